@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan of the cluster was reviewed against the requirements before design
+work began, by working concrete cases through its function, its limits and
+mode changes, and its budgets. Each finding below shows a failing case, and
+the plan was changed to fix it. A second review of the changed plan gave
+DR-12 to DR-14. A finding is serious when its case loses or corrupts rows,
+breaks a handshake or misses a target, and minor when only status is wrong.
+The covering runs are bench runs (slice or cluster bench, by plusargs) or
+flow runs, and none exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - DR-01
+     - After a stream that ended with key 0x500, the next stream's first key
+       0x10 was compared with 0x500, counted as out of order, and closed an
+       empty carry as a count-0 row that was not last. At 256-row streams
+       each output then needed 1.06 rows per cycle.
+     - serious
+     - Reset and end of stream set a first-row flag in stage B, so that row
+       starts a group without a comparison. The carry has a valid bit, and a
+       cleared carry is the merge identity. A count-0 row is written only for
+       a stream with no valid rows.
+     - slice +test=eos and +test=random, cluster +test=random (planned)
+   * - DR-02
+     - An end-of-stream beat K, K, L, L with carry K yields two rows, but the
+       writer held for none, so the flushed last row and its tlast were lost.
+     - serious
+     - A beat's rows are its closed groups plus the flush, and the writer's
+       hold counts them all.
+     - slice +test=eos, with that beat and with a beat that closes four groups
+       plus the flush (planned)
+   * - DR-03
+     - Group lengths 1, 31, 1, 31 (mean 16) held stage C for one cycle in
+       nine, 8 beats in 9 cycles or 30.2 instead of 33.9 G rows/s.
+     - serious
+     - The writer is a queue of at least LANES + 1 rows that drains one row
+       per cycle. A beat holds the input only while the queue lacks room, and
+       the hold comes from registered counts.
+     - slice +test=mixed and cluster +test=mixed, beats_per_cycle at least
+       0.99 (planned)
+   * - DR-04
+     - At 16-row groups, 5 or 6 lanes need 2.5 or 3.0 rows per cycle from two
+       streams that carry 2, and a count taken at first synthesis would have
+       favoured 5 lanes against the placed estimate.
+     - serious
+     - The prefix depth follows LANES, the specification states the output
+       limit, and a lane count is judged on placed cells. DR-13 then fixed
+       LANES at 4.
+     - record of the first synthesis and placement with their cell counts
+       (planned)
+   * - DR-05
+     - With previous key 12 and a beat 9, 7, 5, 3, one pulse reached the top
+       and the status grew by 1 instead of 4.
+     - minor
+     - The slice exports ooo_count, 0 to LANES rows per beat.
+     - slice +test=ooo, cluster +test=ooo with OOO_COUNT read over APB
+       (planned)
+   * - DR-06
+     - With out_ready registered at the slice edge and held high for two
+       cycles, the hop took one row twice and dropped the next.
+     - serious
+     - out_ready pops the output skid directly, within the slice's input
+       budget of 500 ps.
+     - slice +test=backpressure, cluster +test=backpressure (planned)
+   * - DR-07
+     - A one-beat stream whose valid was high only in the cycle before
+       sleep_req rose was taken, sleep_ack came without an empty check, the
+       gate closed, and the beat's rows never appeared.
+     - serious
+     - sleep_ack needs in_ready low for a cycle and every stage but the carry
+       empty. In draining, a registered valid or a non-empty slice returns the
+       controller to awake ahead of sleep_ack.
+     - slice +test=sleep, cluster +test=sleep_race (planned)
+   * - DR-08
+     - With sleep_req registered at the slice's south edge, the beat was taken
+       at edge 5 with no margin. From draining, a valid that came with
+       sleep_ack was ignored and acceptance took 6 to 8 cycles.
+     - serious
+     - sleep_req enters the in_ready register directly, a valid wakes the
+       slice from any state with priority, and the bound is written as
+       acceptance at edge 4.
+     - cluster +test=wake on the RTL and the netlists, cluster
+       +test=sleep_race (planned)
+   * - DR-09
+     - rst_n alone after an odd number of accesses replayed the last access.
+       A write whose toggle fell during rst_n completed with neither effect
+       nor error. presetn alone started a phantom access. The first rst_n
+       length was shorter than one pclk period.
+     - serious
+     - The synchronizers have no reset, the clk side answers with an error
+       while rst_n is low, and the minimum lengths cover the handshake's
+       round trip (32 clk and 4 pclk cycles). DR-12 replaced the presetn
+       part of the first fix.
+     - cluster +test=resets and +test=apb (planned)
+   * - DR-10
+     - In shift, an asleep slice's top gate and the slice's own gates took
+       their enables from scan flops, so they opened only on some cycles and
+       every chain through an asleep slice failed.
+     - serious
+     - Every gba_clock_gate drives the ICG test enable from scan_en.
+     - scan shift simulation started with every slice asleep and random
+       gate-enable contents (planned)
+   * - DR-11
+     - About 21 mW per slice over two VDD bumps, 16.7 mA each, into M8 and M9
+       at 40% per rail fed at one point per bump, dropped 1.8 to 1.95% inside
+       the slice alone, against a share of 1.6%.
+     - serious
+     - The slice is fed over its M9 pins and holds 0.6%. The top draws its M9
+       on the slices' pin tracks, is fed at every bump, and holds 1.8%. The
+       sum is 2.4% at full load and 3.0% at 1.25 times.
+     - sign-off IR at both levels, and the project's IR figure at 1.25 times
+       full load on VDD and VSS (planned)
+   * - DR-12
+     - presetn alone in mid-access set the request toggle from the
+       acknowledge, so the clk side performed the access again, and the next
+       access could complete with the old response.
+     - serious
+     - presetn leaves the request toggle and its payload unchanged. After
+       presetn the pclk side waits until the synchronized acknowledge equals
+       the request toggle, discards that response, and only then starts a new
+       access.
+     - cluster +test=resets, presetn in each cycle of an APB transfer
+       (planned)
+   * - DR-13
+     - The rule for choosing LANES could pick 5 or 6 lanes, which the two
+       outputs cannot carry at 16-row groups (1.25 or 1.5 rows per cycle per
+       stream).
+     - serious
+     - LANES is fixed at 4. Three lanes give at most 24 rows per cycle
+       against the goal of 31.68, and 5 or 6 are capped at 32 by the outputs.
+     - cluster +test=sustained, rows_per_cycle at least 31.68 (planned)
+   * - DR-14
+     - The top could not tell in which cycle ooo_count was valid, so a beat
+       that stalled in stage B could be counted once per stalled cycle.
+     - minor
+     - ooo_count is nonzero for exactly one cycle per taken beat and 0 in
+       every other cycle, so the top adds it every cycle.
+     - slice +test=ooo with stalls, cluster +test=ooo (planned)

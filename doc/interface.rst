@@ -1,0 +1,890 @@
+Cilacapa-GBA interface
+======================
+
+This document defines what is seen at the ports and registers of gba_slice and
+gba_cluster, cycle by cycle. The content of a group row, and the rules that
+decide where groups start and end, are in the Cilacapa-GBA specification,
+section Function.
+
+Every clk-domain signal is sampled at the rising edge of clk, and every
+pclk-domain signal at the rising edge of pclk. "At edge n" names the value
+sampled at that edge, and "after edge n" the value that a register holds from
+that edge on. A transfer on a valid and ready pair happens at an edge at which
+both are 1. A reset value is the value that a register holds after an edge at
+which its reset was sampled low.
+
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 8 50 12
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+     - reset value
+   * - clk
+     - in
+     - 1
+     -
+     - slice clock, gated at the top
+     - n/a
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - synchronous reset, active low
+     - n/a
+   * - in_valid
+     - in
+     - 1
+     - clk
+     - a beat is offered
+     - n/a
+   * - in_ready
+     - out
+     - 1
+     - clk
+     - the slice can take a beat (register)
+     - 0
+   * - in_key
+     - in
+     - 256
+     - clk
+     - key of lane j in bits 64j + 63 to 64j
+     - n/a
+   * - in_value
+     - in
+     - 128
+     - clk
+     - signed value of lane j in bits 32j + 31 to 32j
+     - n/a
+   * - in_row_valid
+     - in
+     - 4
+     - clk
+     - bit j is 1 when lane j holds a row
+     - n/a
+   * - in_eos
+     - in
+     - 1
+     - clk
+     - the beat is its stream's last
+     - n/a
+   * - out_valid
+     - out
+     - 1
+     - clk
+     - a group row is offered (register)
+     - 0
+   * - out_ready
+     - in
+     - 1
+     - clk
+     - the row is taken, popping the output skid directly
+     - n/a
+   * - out_data
+     - out
+     - 208
+     - clk
+     - the group row (register)
+     - undefined
+   * - out_last
+     - out
+     - 1
+     - clk
+     - the row is its stream's last (register)
+     - 0
+   * - sleep_req
+     - in
+     - 1
+     - clk
+     - stop taking beats and report when empty
+     - n/a
+   * - sleep_ack
+     - out
+     - 1
+     - clk
+     - the slice is empty with in_ready low (register)
+     - 0
+   * - empty
+     - out
+     - 1
+     - clk
+     - the slice holds no beat and no finished row (register)
+     - 1
+   * - ooo_count
+     - out
+     - 3
+     - clk
+     - out-of-order rows of the beat that stage B took at the last edge
+       (register)
+     - 0
+   * - scan_en
+     - in
+     - 1
+     - static
+     - 1 in shift: flops shift and every clock gate is open
+     - n/a
+   * - scan_in
+     - in
+     - 2
+     - clk
+     - chain inputs
+     - n/a
+   * - scan_out
+     - out
+     - 2
+     - clk
+     - chain outputs, tied 0 until the chains are stitched
+     - 0
+
+out_data is not checked while out_valid is 0.
+
+
+Cluster ports
+-------------
+
+In the link rows, i runs from 0 to 7. In the stream rows, s is 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 8 46 12
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+     - reset value
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1.06 GHz
+     - n/a
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - synchronous reset of the clk domain, active low
+     - n/a
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 200 MHz, asynchronous to clk
+     - n/a
+   * - presetn
+     - in
+     - 1
+     - pclk
+     - synchronous reset of the pclk domain, active low
+     - n/a
+   * - paddr
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1 and 0 ignored
+     - n/a
+   * - psel, penable, pwrite
+     - in
+     - 1 each
+     - pclk
+     - APB4 select, enable and direction
+     - n/a
+   * - pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+     - n/a
+   * - pstrb
+     - in
+     - 4
+     - pclk
+     - byte strobes of a write, ignored on reads
+     - n/a
+   * - prdata
+     - out
+     - 32
+     - pclk
+     - read data, valid while pready is 1
+     - undefined
+   * - pready
+     - out
+     - 1
+     - pclk
+     - completes the access, 1 for exactly one cycle per access
+     - 0
+   * - pslverr
+     - out
+     - 1
+     - pclk
+     - error response, valid while pready is 1
+     - 0
+   * - scan_en
+     - in
+     - 1
+     - static
+     - 1 in shift
+     - n/a
+   * - scan_in
+     - in
+     - 20
+     - clk, bit 19 pclk
+     - chain inputs (section Scan)
+     - n/a
+   * - scan_out
+     - out
+     - 20
+     - clk, bit 19 pclk
+     - chain outputs, tied 0 until the chains are stitched
+     - 0
+   * - link{i}_valid
+     - in
+     - 1
+     - clk
+     - slice i's in_valid
+     - n/a
+   * - link{i}_ready
+     - out
+     - 1
+     - clk
+     - slice i's in_ready, wired straight through
+     - 0
+   * - link{i}_key
+     - in
+     - 256
+     - clk
+     - slice i's in_key
+     - n/a
+   * - link{i}_value
+     - in
+     - 128
+     - clk
+     - slice i's in_value
+     - n/a
+   * - link{i}_row_valid
+     - in
+     - 4
+     - clk
+     - slice i's in_row_valid
+     - n/a
+   * - link{i}_eos
+     - in
+     - 1
+     - clk
+     - slice i's in_eos
+     - n/a
+   * - m{s}_axis_tvalid
+     - out
+     - 1
+     - clk
+     - a row is offered on stream s
+     - 0
+   * - m{s}_axis_tready
+     - in
+     - 1
+     - clk
+     - the receiver takes the row
+     - n/a
+   * - m{s}_axis_tdata
+     - out
+     - 256
+     - clk
+     - group row in bits 207 to 0, bits 255 to 208 always 0
+     - undefined
+   * - m{s}_axis_tlast
+     - out
+     - 1
+     - clk
+     - the row is the last of its slice's stream
+     - 0
+   * - m{s}_axis_tid
+     - out
+     - 3
+     - clk
+     - number of the slice that made the row
+     - 0
+
+tdata is not checked while tvalid is 0, nor prdata while pready is 0.
+
+
+Link
+----
+
+A beat transfers at an edge at which in_valid and in_ready are both 1. Once
+the sender raises in_valid, it holds in_valid and the beat stable until the
+beat transfers. in_ready is a register::
+
+    in_ready <= !sleep_req && (the input FIFO has room for the beats in flight)
+
+sleep_req enters this register without a register of its own, so in_ready is
+0 after the first edge at which sleep_req is sampled 1. in_ready may fall
+without a transfer. It is 0 after every edge at which rst_n is sampled 0, so
+it is still 0 in the first cycle after reset, and it can be 1 after the first
+edge at which rst_n is sampled 1. Any pattern of in_row_valid is
+legal. A beat with no valid rows and in_eos at 0 changes nothing. in_eos may
+be set on a beat with no valid rows.
+
+At the cluster, link i feeds slice i and link{i}_ready is slice i's in_ready.
+Slices 0 to 3 lie under links 0 to 3 on the north edge and slices 4 to 7 under
+links 4 to 7 on the south edge.
+
+
+Row output
+----------
+
+The slice offers rows on out_valid, out_data and out_last, which are register
+outputs. A row transfers at an edge at which out_valid and out_ready are
+both 1. out_valid never waits for out_ready, and once it is 1 it stays 1, with
+out_data and out_last stable, until the row transfers. out_ready may be 1
+without out_valid. It is not registered in the slice. Rows leave in stream
+order, and every stream ends with exactly one row with out_last at 1.
+
+The cluster offers rows on two AXI4-Stream outputs with the same rules for
+tvalid and tready. Stream 0 carries the rows of slices 0 to 3 and stream 1
+those of slices 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - tdata[207:0]
+     - the group row
+   * - tdata[255:208]
+     - 0
+   * - tlast
+     - the row's out_last
+   * - tid
+     - the slice number, 0 to 7
+
+Rows of one slice keep their stream order. Interleaving between slices is
+free within a fairness rule. Each stream is a chain of four hops running west
+to east, one per slice, starting with slice 0 or 4. The hop of a slice with k
+slices upstream (k = 0 to 3) takes rows from the passing stream and from its
+own slice. Among the picks at which both offer a row, its own slice wins at
+least one in every k + 1, and exactly one in k + 1 while both offer at every
+pick. A hop never idles while either side has a row and it has room. Over
+any window of at least 1,000 rows on a saturated stream, each slice's share
+lies between 24% and 26%.
+
+Each stream carries one row per cycle while tready is 1 and rows are waiting.
+The latency from a link to a stream is not part of the interface. With tready
+held at 1 and no new beats, a slice delivers every accepted row within 1,000
+clk cycles and the cluster within 4,000 (planned bounds for bench time-outs).
+
+
+Out-of-order count
+------------------
+
+ooo_count is a register output. After an edge at which stage B took a beat,
+it holds that beat's number of out-of-order rows, 0 to 4. After every other
+edge it is 0, including stalls, idle cycles and sleep. It is therefore nonzero
+for exactly one cycle for each taken beat that has out-of-order rows, and its
+nonzero values, in order, are the nonzero per-beat counts of the accepted
+beats.
+
+The top registers ooo_count of slice i once and adds the registered value to
+OOO_COUNT_i at every edge, modulo 2^32. An increment is this registered value.
+Every out-of-order row is added exactly once, and by the time a stream's last
+row leaves the cluster, OOO_COUNT_i includes every out-of-order row of that
+stream. The clear of OOO_COUNT_i by an APB write is described in section
+Registers, and its race with an increment in section Collisions.
+
+
+Empty and sleep handshake
+-------------------------
+
+empty is a register output. It is 1 after an edge at which the link register,
+the input FIFO, stages B to C, the writer's queue, the output FIFO and the
+output skid were all empty. The carry may still hold an open group. empty is 1
+in reset. A beat that transfers at edge n makes empty 0 after edge n + 1 at
+the latest, and empty stays 0 until the beat has passed stage C and every
+group row that it closed has left the slice.
+
+sleep_ack is a register output::
+
+    sleep_ack <= sleep_req && !in_ready && (every part listed for empty is empty)
+
+Here in_ready is the register's value before the edge. sleep_ack is 0 in
+reset, and falls at the first edge at which sleep_req is sampled 0. While
+sleep_ack is 1 the slice holds no beat and no finished row, and takes none,
+because in_ready stays 0 while sleep_req is 1. Sleep does not flush the carry,
+and the next beat of the stream continues its open group.
+
+
+Idle controller
+---------------
+
+The top has one controller per slice with three states. It reads these
+values, all of them registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - source
+   * - valid_q
+     - link{i}_valid, registered near slice i
+   * - empty, sleep_ack
+     - slice i's ports
+   * - sleep_enable[i]
+     - CTRL bit i
+   * - IDLE_DELAY
+     - register IDLE_DELAY, bits 7 to 0
+   * - idle_count
+     - the controller's own counter
+
+At every edge idle_count takes idle_count + 1, saturating at 255, when valid_q
+is 0 and empty is 1, and 0 otherwise. It therefore counts the consecutive
+edges at which the slice was seen idle. At every edge the controller takes the
+first row of its state whose condition holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - state
+     - condition
+     - next state
+     - at that edge
+   * - awake
+     - sleep_enable[i] = 1, valid_q = 0, empty = 1 and
+       idle_count >= IDLE_DELAY
+     - draining
+     - sleep_req becomes 1
+   * - awake
+     - otherwise
+     - awake
+     -
+   * - draining
+     - valid_q = 1, or empty = 0, or sleep_enable[i] = 0
+     - awake
+     - sleep_req becomes 0
+   * - draining
+     - sleep_ack = 1
+     - asleep
+     - gate enable becomes 0
+   * - draining
+     - otherwise
+     - draining
+     -
+   * - asleep
+     - valid_q = 1 or sleep_enable[i] = 0
+     - awake
+     - sleep_req becomes 0, gate enable becomes 1
+   * - asleep
+     - otherwise
+     - asleep
+     -
+
+sleep_req is 1 in draining and asleep and 0 in awake. The gate enable is the
+register beside slice i's clock gate at the gate bank. It is 0 only in asleep,
+and the slice's last clock edge before sleep is the edge at which it is
+cleared. While the slice is asleep its outputs hold in_ready at 0, sleep_ack
+at 1, empty at 1, out_valid at 0 and ooo_count at 0. In reset the controller
+is awake with sleep_req at 0, idle_count at 0 and the gate enable at 1. A write
+to CTRL or IDLE_DELAY is used by the controllers from the edge after the one
+that performs it.
+
+SLICE_STATE reports each controller's state as 0 (awake), 1 (draining) or 2
+(asleep). The code 3 never occurs.
+
+
+Wake-up timing
+--------------
+
+Edge 0 is the edge after which link{i}_valid rises. The values are those held
+after each edge, for a slice that was asleep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+     - valid_q
+     - state
+     - sleep_req
+     - gate enable
+     - in_ready
+   * - 0
+     - link{i}_valid rises after this edge
+     - 0
+     - asleep
+     - 1
+     - 0
+     - 0
+   * - 1
+     - valid_q samples the valid
+     - 1
+     - asleep
+     - 1
+     - 0
+     - 0
+   * - 2
+     - the controller sees valid_q and wakes
+     - 1
+     - awake
+     - 0
+     - 1
+     - 0
+   * - 3
+     - first edge through the opened gate
+     - 1
+     - awake
+     - 0
+     - 1
+     - 1
+   * - 4
+     - the beat transfers
+     - 1
+     - awake
+     - 0
+     - 1
+     - 1
+
+sleep_ack falls at edge 3. The requirement is a transfer no later than
+edge 5. From draining the timing is the same, except that the gate is already
+open and the slice keeps running. From awake, with in_ready already 1, the
+beat transfers at edge 1. In every state, a beat whose valid rises after edge
+V transfers no later than edge V + 4, provided the input FIFO has room.
+
+
+Registers
+---------
+
+The register bank is in the clk domain and is reached over APB through the
+bridge. Addresses are byte addresses, and paddr bits 1 and 0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 40
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - read only
+     - 0x47420104
+     - constant: "G", "B", version 1, LANES 4
+   * - 0x004
+     - CTRL
+     - read and write
+     - 0x000000FF
+     - bits 7 to 0: sleep_enable of slices 7 to 0
+   * - 0x008
+     - IDLE_DELAY
+     - read and write
+     - 0x00000010
+     - bits 7 to 0: idle edges before draining
+   * - 0x00C
+     - SLICE_STATE
+     - read only
+     - 0x00000000
+     - bits 2i + 1 and 2i: state of slice i
+   * - 0x010
+     - SCRATCH
+     - read and write
+     - 0x00000000
+     - 32 bits with no effect
+   * - 0x020 + 4i, i = 0 to 7
+     - OOO_COUNT_i
+     - read, write clears
+     - 0x00000000
+     - out-of-order rows of slice i, 32 bits, wrapping
+
+Bits that a register does not list read 0, and writes to them have no effect.
+Read and write registers honour pstrb per byte, so a write with pstrb = 0
+changes nothing and completes without error. A write to OOO_COUNT_i clears
+it, whatever the strobes and data, and a read does not clear it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - effect
+     - prdata
+     - pslverr
+   * - read of a mapped register
+     - none
+     - the register's value before the edge that performs the read
+     - 0
+   * - write to CTRL, IDLE_DELAY or SCRATCH
+     - bytes selected by pstrb are written
+     - 0
+     - 0
+   * - write to OOO_COUNT_i
+     - counter cleared
+     - 0
+     - 0
+   * - write to ID or SLICE_STATE
+     - none
+     - 0
+     - 1
+   * - any access to an unmapped address (0x014 to 0x01C, 0x040 to 0xFFF)
+     - none
+     - 0
+     - 1
+   * - any access that reaches the clk side while it is in reset
+     - none
+     - 0
+     - 1
+
+
+APB access timing
+-----------------
+
+The slave follows APB4 with wait states. An access starts with a setup phase
+(psel at 1, penable at 0) and continues with access cycles (psel and penable
+at 1) until pready is 1. pready, prdata and pslverr are registers of the pclk
+side. The pclk side launches an access at the first pclk edge at which psel is
+1, pready is 0 and the pclk side is idle. It is idle when no access of its own
+is outstanding. After presetn it becomes idle at the first edge at which the
+synchronized acknowledge equals its request toggle, so its first launch comes
+one edge later at the earliest. When the bridge is idle, the launch edge is
+the edge that ends the setup phase. Edge T0 below is the launch edge, and c1
+to c3 are the clk edges that follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - edge
+     - APB
+     - bridge
+   * - T0
+     - setup phase sampled
+     - payload captured, req_toggle flips
+   * - c1, c2
+     -
+     - req_toggle passes the two clk stages
+   * - c3
+     -
+     - clk side performs the access, holds its response and flips ack_toggle
+   * - T1, T2
+     - access cycles, pready 0
+     - ack_toggle passes the two pclk stages
+   * - T3
+     - access cycle, pready 0
+     - pclk side sees the match and sets pready, prdata and pslverr
+   * - T4
+     - access completes with pready 1
+     - pready returns to 0
+
+c3 falls at most 2.83 ns after T0, before T1, so in simulation an access
+launched at T0 completes at T4, three wait states after the setup phase. In
+silicon a metastable pclk stage can delay completion to T5. A new setup phase
+can be sampled at the edge after T4 and is launched there. pslverr is 0
+whenever pready is 0. prdata holds the last response between accesses and is
+read only with pready.
+
+
+CDC bridge
+----------
+
+The bridge carries one access at a time between pclk and clk with a toggle
+handshake. Both synchronizers are gba_sync with two stages and no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - held by
+     - content
+   * - req_toggle
+     - pclk side
+     - flips once per launched access
+   * - request payload
+     - pclk side
+     - address, write flag, write data, strobes, stable from launch until the
+       next launch
+   * - ack_toggle
+     - clk side
+     - takes the synchronized req_toggle once per access
+   * - response
+     - clk side
+     - read data and error flag, stable from the ack_toggle change until the
+       next request
+
+The clk side acts at every edge at which the synchronized req_toggle differs
+from ack_toggle. Out of reset it performs the access once on the register
+bank, holds the response and sets ack_toggle to the synchronized req_toggle.
+In reset it sets ack_toggle the same way but holds the response 0 with error
+1 and has no effect. The pclk side is busy while its synchronized ack_toggle
+differs from req_toggle. At the first edge at which a launched access finds
+it no longer busy, it captures the response into prdata and pslverr and sets
+pready for one cycle.
+
+req_toggle and the request payload have no reset. Their power-up value is
+arbitrary, and the clk side's mirroring during rst_n makes it harmless.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - derivation
+   * - rst_n at the cluster
+     - sampled low at 32 consecutive clk edges
+     - Cilacapa-GBA specification, section Resets
+   * - presetn
+     - sampled low at 4 consecutive pclk edges
+     - Cilacapa-GBA specification, section Resets
+   * - rst_n at a slice
+     - sampled low at 1 clk edge
+     - the slice has no reset pipeline
+
+Both resets are asserted at power-up. Either may later be asserted alone, and
+no port accepts a transfer while the logic behind it is in reset.
+
+rst_n timing
+~~~~~~~~~~~~
+
+Edge A is the first clk edge at which rst_n is sampled low, and edge R the
+first at which it is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - effect
+   * - A
+     - the west reset register takes 0
+   * - A + 1
+     - the top's registers take their reset. Gate enables become 1, the idle
+       controllers awake, the register bank its reset values, and the bridge's
+       clk side starts refusing requests. The register near each slice takes 0.
+   * - A + 2
+     - every slice takes its reset through its opened gate. From here on every
+       link{i}_ready and m{s}_axis_tvalid is 0.
+   * - R
+     - the west reset register takes 1
+   * - R + 1
+     - the top's registers leave reset. The register near each slice takes 1.
+   * - R + 2
+     - the slices leave reset and link{i}_ready rises
+   * - R + 3
+     - the earliest link transfer
+
+rst_n alone
+~~~~~~~~~~~
+
+- Every slice, the merge, the output registers, the idle controllers and the
+  register bank are reset. CTRL, IDLE_DELAY, SCRATCH and every OOO_COUNT_i
+  return to their reset values.
+- Every slice clock gate is forced open from edge A + 1 until the controllers
+  leave reset.
+- Every slice port refuses transfers in reset. in_ready, out_valid and
+  sleep_ack are 0 and empty is 1.
+- Beats taken and rows held before the slices' reset are lost. m{s}_axis_tvalid
+  may fall without a transfer, and a stream cut by the reset has no row with
+  tlast. After R every slice starts a new stream.
+- The pclk side is not reset. The clk side answers every request that it sees
+  in reset with PSLVERR = 1 and no effect, and replays none after R.
+
+A request launched at pclk edge T is performed when T is more than three clk
+periods before edge A, refused when T is after edge A and more than three clk
+periods before edge R, and performed when T is after edge R. Between these
+windows either outcome may occur, but a request is never performed twice.
+
+presetn alone
+~~~~~~~~~~~~~
+
+- The pclk side's registers are reset. pready, prdata and pslverr are 0, and
+  no access is launched.
+- req_toggle and the request payload are unchanged.
+- An access launched before the first edge at which presetn is sampled low is
+  performed exactly once by the clk side, unless the clk side is in reset. Its
+  response is discarded, and the master sees no completion for it.
+- An access whose launch edge would have been an edge with presetn sampled low
+  is never launched or performed.
+- After presetn the pclk side keeps pready at 0 until the synchronized
+  acknowledge equals req_toggle, and only then launches a new access. A write
+  is therefore performed at most once, and a new access never completes with
+  an old response.
+- The clk domain is not affected. Streams continue and registers keep their
+  values.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset has the effects listed for it alone. Asserted together at their
+minimum lengths from any start state, they leave the bridge idle with the
+toggles equal by the time rst_n is released. An access started right after
+presetn is released may still meet the clk side in reset and then completes
+with PSLVERR = 1.
+
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - OOO_COUNT_i
+     - APB write-clear and an increment in the same clk cycle
+     - the counter takes that cycle's increment. Increments of earlier cycles
+       are cleared, and none is counted twice.
+   * - OOO_COUNT_i
+     - APB read and an increment in the same clk cycle
+     - the read returns the value before the increment
+   * - merge hop
+     - passing stream and own slice both offer a row
+     - the rule of section Row output. Otherwise the order between slices is
+       free.
+   * - idle controller
+     - sleep decision at edge N and a valid rising after edge V
+     - V <= N - 2: no decision, the slice stays awake. V = N - 1: the beat
+       transfers at edge N. V = N: the beat transfers at edge N + 1.
+       V >= N + 1: the beat transfers by edge V + 4. The controller returns
+       to awake in every case, and no row is lost.
+   * - idle controller in draining
+     - sleep_ack = 1 at the same edge as valid_q = 1 or empty = 0
+     - awake wins and the gate stays open
+   * - idle controller
+     - APB write to CTRL or IDLE_DELAY and a transition at the same edge
+     - the transition uses the old value, the next edge the new one
+   * - FIFO SRAM
+     - read of the word written at the same edge
+     - never occurs. An entry is read no earlier than the edge after its
+       write.
+   * - bridge clk side
+     - request while rst_n is in effect
+     - refused with PSLVERR = 1, no effect, never replayed
+   * - bridge pclk side
+     - new access while the response to an access launched before presetn is
+       outstanding
+     - the new access waits with pready at 0, and the old response is
+       discarded
+   * - slice link
+     - beat and the slice's reset at the same edge
+     - the reset wins and the beat is lost
+
+
+Scan
+----
+
+In shift, scan_en is 1, both clocks run at 100 MHz, every clock gate is open,
+and every flop shifts from its scan input. Functional outputs are not defined
+in shift. Bits 2i and 2i + 1 of scan_in and scan_out are slice i's chains,
+bits 16 to 18 the top's clk chains and bit 19 its pclk chain. A chain of odd
+length returns its data inverted. In func, scan_en is held at 0.

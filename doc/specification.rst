@@ -1,0 +1,853 @@
+Cilacapa-GBA specification
+==========================
+
+Cilacapa-GBA is one group-by aggregation cluster of the query accelerator,
+which carries four of them. Eight slices each take a sorted row stream and
+reduce every run of equal keys to one group row holding the key and the sum,
+count, minimum and maximum of its values. The top merges the slices' rows onto
+two AXI4-Stream outputs, holds the APB registers, and gates the clock of every
+slice whose stream is idle.
+
+The design is implemented in the ASAP7 PDK at 1.06 GHz. Setup is timed at the
+SS corner (0.63 V, 100 C) and hold at the FF corner (0.77 V, 0 C). What is seen
+at the ports and registers, cycle by cycle, is defined in the Cilacapa-GBA
+interface document. A figure marked *planned* is a design value that no run
+has measured yet.
+
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed
+     - cells
+     - SRAMs
+     - signal layers
+     - power layers
+   * - gba_slice
+     - 8 times, as a hardened block
+     - 24,000 (planned)
+     - 10
+     - M1 to M6
+     - M8, M9
+   * - gba_cluster
+     - once
+     - 14,000 of its own (planned)
+     - none of its own
+     - M1 to M7
+     - M8, M9
+
+The cluster holds 8 x 24,000 + 14,000 = 206,000 cells (planned) and 80 SRAMs.
+The slice is instantiated with no parameter override. Its sizes come from the
+package gba_pkg, where LANES = 4 rows per beat gives a link of
+4 x (64 + 32) = 384 bits, six input SRAMs (384 / 64) and two prefix levels
+(ceil(log2 4)).
+
+
+Function
+--------
+
+Streams and groups
+~~~~~~~~~~~~~~~~~~
+
+A stream is the sequence of beats on one slice's link from reset, or from the
+beat after an end of stream, up to and including the next beat with in_eos set.
+A beat carries four lanes, and lane 0 comes first in stream order. Each lane
+holds a 64-bit key, a 32-bit signed value and a row-valid bit. Any pattern of
+row valids is legal, including none. An invalid row contributes nothing and
+starts no group. Keys compare as 64-bit unsigned numbers.
+
+A valid row starts a new group when it is the first valid row of its stream or
+when its key differs from the key of the previous valid row of the same stream.
+The first valid row of a stream is never compared with the previous stream.
+A valid row that is not the first of its stream is out of order when its key
+is below the previous valid row's key. It starts a new group like any other
+key change and is counted in the slice's out-of-order status. An unsorted
+stream therefore still gives well-formed rows, only more of them than the same
+rows sorted would.
+
+Group row
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - content
+   * - 63:0
+     - key
+     - the key of the group
+   * - 111:64
+     - sum
+     - sum of the values, each sign-extended to 48 bits, modulo 2^48
+   * - 143:112
+     - count
+     - number of valid rows, modulo 2^32
+   * - 175:144
+     - min
+     - least value, signed
+   * - 207:176
+     - max
+     - greatest value, signed
+
+Rows leave a slice in stream order and keep that order on their output stream.
+
+End of stream and empty streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the beat with in_eos set, the group that is still open is written as the
+stream's last row with out_last set, and the carry is cleared. The end-of-stream
+beat may carry valid rows or none. A stream with no valid rows gives exactly one
+row with all 208 bits zero and out_last set, so that every stream ends with a
+visible last row. No other row with a count of 0 is ever written. Because the
+last group of a stream stays open until its end, every stream ends with exactly
+one row marked last.
+
+
+Throughput
+----------
+
+A slice accepts one beat per cycle while its groups average four rows or more.
+The group writer moves one row per cycle, and a beat of four rows then closes
+one group per cycle on average.
+
+The two output streams carry at most one row per cycle each. With groups of G
+rows, a slice at full rate emits 4 / G rows per cycle and the four slices of a
+stream emit 16 / G. The streams are exactly full at G = 16, so the cluster runs
+at full rate whenever groups average 16 rows or more, which is
+8 x 4 x 1.06 GHz = 33.92 G rows/s, about 34 G rows/s. Shorter groups hold the
+slices back through the outputs, and the cluster then takes 2G rows per cycle.
+
+The cluster's goal is 31.68 rows per cycle, 99% of 32, and the slice's is 0.99
+beats per cycle. LANES is fixed at 4 because no other value in the accepted
+range of 3 to 6 meets the cluster's goal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - rows offered per cycle
+     - rows per stream per cycle at 16-row groups
+     - cluster rows per cycle
+     - SRAMs
+   * - 3
+     - 24
+     - 0.75
+     - 24
+     - 72
+   * - 4
+     - 32
+     - 1.00
+     - 32
+     - 80
+   * - 5
+     - 40
+     - 1.25
+     - 32, slices held to 0.8 beats per cycle
+     - 96
+   * - 6
+     - 48
+     - 1.50
+     - 32, slices held to 0.67 beats per cycle
+     - 104
+
+Three lanes stay at 24 rows per cycle whatever the group length. Five or six
+lanes are capped at 32 rows per cycle by the outputs and also need a third
+prefix level.
+
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - stage
+     - unit
+     - work
+   * - L
+     - gba_link_in
+     - Registers the link beat. in_ready is a register output, low while
+       sleep_req is high or the input FIFO lacks room for the beats that may
+       still arrive. sleep_req enters this register directly.
+   * - F
+     - gba_in_fifo
+     - Holds 128 beats. Keys and values are in six SRAMs and the row valids
+       and end-of-stream bits in a 5 x 128 flop array. A read is issued one
+       cycle ahead, and only for a beat that will be consumed.
+   * - B
+     - gba_boundary
+     - Compares each valid row's key with the previous valid row's key, which
+       for the first lane is the last valid key of the stream's earlier beats.
+       It marks group starts and out-of-order rows and counts the out-of-order
+       rows of each beat (ooo_count). A first-row flag, set by reset and by end
+       of stream, makes the next valid row start a group without a comparison.
+   * - P1, P2
+     - gba_prefix
+     - Segmented parallel prefix over the four rows, one tree level per stage.
+       Each node combines a 48-bit sum, a 32-bit count, a signed minimum and a
+       signed maximum, and restarts at each group start.
+   * - C
+     - gba_carry
+     - The carry register with its valid bit. A cleared carry is the identity
+       of the merge. The closing group is merge(carry, first run) and is
+       written only when the carry is valid. The next carry is merge(carry,
+       whole beat) when the beat has no group start, else the beat's last run.
+       At end of stream the carry is flushed and cleared.
+   * - W
+     - gba_group_writer
+     - A queue of at least LANES + 1 = 5 rows that writes one 208-bit row per
+       cycle into the output FIFO. A beat's rows are its closed groups plus,
+       at end of stream, the flush, so at most five.
+   * - O
+     - gba_out_fifo
+     - Holds 128 rows in four SRAMs, each entry the row and its last flag in
+       256 bits, with a two-entry skid register on out_valid, out_data and
+       out_last.
+
+The carry loop sets the slice's clock, since the merge must take one beat per
+cycle. Only the 48-bit add, the count add, two 32-bit compare-selects and the
+select lie in the loop from the carry register back to itself. Every flag that
+steers the select is computed in B, P1 or P2.
+
+A beat that yields more than one row holds the input only while the writer's
+queue lacks room for them. The hold is computed from the queue's registered
+free count and the next beat's row count, which P2 registers. It never comes
+from a combinational full flag, which would join the carry loop's cycle.
+
+Every SRAM is enabled only in a cycle in which it is read or written. A FIFO
+entry is read no earlier than the edge after the one that wrote it, so the
+SRAM's old-word result for a read of the word written at the same edge is never
+used.
+
+
+Memories
+--------
+
+Both FIFOs use the kit's fakeregfile_128x64 behind the wrapper
+gba_sram_128x64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - value
+   * - organization
+     - 1R1W, 128 words of 64 bits, read and write on the same clock
+   * - size
+     - 8.36 x 33.6 um (281 um2)
+   * - read
+     - synchronous, data 218 ps after the clock edge, held until the next read
+   * - write
+     - at the clock edge with write_enable
+   * - setup and hold
+     - 50 ps on every input
+   * - read of the word written at the same edge
+     - returns the old word
+   * - views
+     - abstract layout and a single typical Liberty view
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - per slice
+     - in the cluster
+   * - input FIFO (keys and values)
+     - 6
+     - 48
+   * - output FIFO (rows and last flags)
+     - 4
+     - 32
+   * - total
+     - 10
+     - 80
+
+The kit ships no usable simulation model of this SRAM. The project's own
+model, written from the Liberty view, is sim/fakeregfile_128x64.sv.
+
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - work
+   * - gate bank (gba_gate_bank)
+     - Eight gba_clock_gate instances at the west clock entry, one per slice,
+       with their enable registers beside them.
+   * - gba_idle_ctrl
+     - One controller per slice with the states awake, draining and asleep.
+       It raises sleep_req, closes the slice's gate on sleep_ack and wakes the
+       slice on a registered link valid.
+   * - gba_merge_hop
+     - Two chains along the spine, stream 0 for slices 0 to 3 and stream 1 for
+       slices 4 to 7, each running west to east. Each hop is a two-entry skid
+       register that takes the passing stream or its own slice, weighted k to 1
+       where k slices lie upstream, so every slice gets a quarter of a
+       saturated stream. A hop never idles while either side has a row.
+   * - gba_axis_out
+     - Output register for each stream at the east edge.
+   * - gba_apb_if, gba_cdc_bridge, gba_regs
+     - The APB slave in the pclk domain, a toggle handshake with held data into
+       clk, and the register bank in clk.
+   * - gba_reset_pipe
+     - Registers rst_n at the west edge and again near each slice's spine tap
+       before it enters the slice.
+
+Slice i takes link i and its in_ready drives link{i}_ready directly. The link
+data enter the slice without a top register, and link{i}_valid is also
+registered near the slice for the idle controller.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - logic
+   * - clk
+     - clk
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - slices, merge, output registers, register bank, idle controllers
+   * - pclk
+     - pclk
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - APB slave and the pclk side of the bridge
+
+clk and pclk are asynchronous. Setup uncertainty is 28 ps and hold uncertainty
+8 ps in every mode. Derates are 5% early and late on cells and nets, and 10% on
+the SRAM instances, whose Liberty is a single typical view. In func, scan_en
+is 0. In shift, scan_en is 1 and both clock ports are driven at 100 MHz.
+
+The only crossing between the clocks is the APB bridge. Each toggle enters a
+two-stage gba_sync without reset, and the request payload and the response
+stay stable from before their toggle flips until the handshake completes.
+Every crossing path is bounded by a maximum delay of 0.943 ns with no hold
+check. The receiving side reads held data at least two of its own edges after
+the toggle reaches the first synchronizer stage, so this bound keeps the data
+ahead of its toggle.
+
+
+Resets
+------
+
+Both resets are synchronous and active low. rst_n belongs to clk and presetn to
+pclk. Every register is a mux-D scan flop without an asynchronous reset (the
+kit's SDFH cell). rst_n passes two registers, one at the west edge and one near
+each slice, before it enters the slice. While rst_n is low, the gate bank
+holds every slice clock gate open, because a synchronous reset needs clock
+edges. The slice has no reset pipeline of its own, so one edge with its rst_n
+low resets it. Both resets must be asserted at power-up.
+
+rst_n must be sampled low at 32 consecutive clk edges, and presetn at 4
+consecutive pclk edges. The path into the slices takes 3 edges. The west
+register takes rst_n at the first, the gate-enable register and the register
+near the slice follow at the second, and the slice's registers take their
+reset at the third, the first edge that the opened gate passes. rst_n's length
+is set instead by the round trip of the APB handshake. At power-up the request
+toggle and both synchronizers hold arbitrary values. The clk side must mirror
+the request toggle into the acknowledge toggle, and that acknowledge must
+reach the pclk side, before either side can be trusted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the rst_n round trip
+     - clk cycles
+   * - west reset register
+     - 1
+   * - request toggle through two gba_sync stages, with one more cycle for a
+       metastable first stage
+     - 3
+   * - clk side mirrors it into the acknowledge toggle
+     - 1
+   * - acknowledge through two pclk stages, with up to one pclk cycle of phase
+       (2 x 5 ns)
+     - 10.6
+   * - pclk side sees the match and sets pready (5 ns)
+     - 5.3
+   * - the outstanding access completes (5 ns)
+     - 5.3
+   * - total
+     - 26.2
+
+The 32 cycles leave 5.8 cycles (5.5 ns), more than one pclk period, for a
+metastable pclk stage. When rst_n is released, an access that was outstanding
+when it was asserted has therefore completed at the pclk side, and the two
+toggles agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the presetn length
+     - pclk cycles
+   * - pclk-side registers take their reset
+     - 1
+   * - acknowledge passes both gba_sync stages, which have no reset
+     - 2
+   * - pclk side compares the synchronized acknowledge with its request toggle
+     - 1
+   * - total
+     - 4
+
+On release the pclk side therefore compares its request toggle with an
+acknowledge that has been clocked through the synchronizer, never with a
+power-up value. Note that presetn alone cannot withdraw a request that the
+power-up state leaves pending at the clk side. Only rst_n's mirroring clears
+it, which is why both resets are asserted at power-up.
+
+
+Clock gating
+------------
+
+The gate bank sits at the west clock entry. Each slice's clock passes at most
+two cell levels between the clk port and the slice's clk pin, a buffer and its
+gate (planned). Within each level, register groups with an enable sit behind
+gba_clock_gate, so that at least 95% of each level's flops are gated. Every
+gba_clock_gate drives the kit ICG's test enable from scan_en, so in shift every
+gate is open whatever its enable register holds.
+
+
+Idle control and wake-up
+------------------------
+
+Each slice has its own idle controller. When the slice has been empty with its
+link valid low for more than IDLE_DELAY cycles and its sleep_enable bit is set,
+the
+controller enters draining and raises sleep_req. The slice drops in_ready,
+lets its rows drain, and asserts sleep_ack once it is empty with in_ready low.
+The controller then clears the gate enable and the slice is asleep. The carry
+may keep an open group while the slice sleeps, and the next beat continues it.
+A registered link valid, or the slice becoming non-empty, returns the
+controller to awake from draining with priority over sleep_ack, and a
+registered link valid wakes it from asleep.
+
+The wake-up takes four edges. link{i}_valid is registered near the slice at
+edge 1. At edge 2 the controller clears sleep_req and sets the gate-enable
+register at the gate bank. The slice's first clock edge is edge 3, where
+in_ready takes sleep_req = 0, and the first beat is accepted at edge 4. The
+requirement is acceptance within 5 cycles, because the upstream skid buffer
+has five entries, so the margin is one cycle. The path from the register near
+slice 3 or 7 to its gate-enable register crosses about 440 um of spine
+(planned) in one cycle and is the top's critical wake path. The exact
+transitions and an edge-by-edge table are in the interface document, sections
+Idle controller and Wake-up timing.
+
+
+Scan
+----
+
+Each slice has two chains and the top four. A chain never mixes clk and pclk
+registers, so no lockup latch is needed. The chains are stitched by location
+after the first global placement, and scan_out is tied low in the RTL until
+then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_in and scan_out bit
+     - chain
+     - clock
+     - flops (planned)
+   * - 2i and 2i + 1
+     - slice i
+     - clk, through slice i's gate
+     - about 2,000 each
+   * - 16, 17, 18
+     - top
+     - clk
+     - at most about 2,000 each
+   * - 19
+     - top
+     - pclk
+     - about 100
+
+The kit's scan flop has only an inverted output, so a chain inverts its data at
+every stage and a chain of odd length returns its input inverted.
+
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers, and the
+minimum delay of every port is 0. Every input port of both levels, clock ports
+included, is driven by BUFx4_ASAP7_75t_R, and every output port drives a load
+of 10 fF, in both modes.
+
+.. list-table:: gba_cluster, func
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - delay
+     - origin
+   * - link{i}_valid, _key, _value, _row_valid, _eos
+     - in
+     - clk
+     - 470 ps
+     - the specification's limit
+   * - m{s}_axis_tvalid, _tdata, _tlast, _tid
+     - out
+     - clk
+     - 380 ps
+     - the specification's limit
+   * - paddr, psel, penable, pwrite, pwdata, pstrb, presetn
+     - in
+     - pclk
+     - 2.25 ns
+     - the specification's limit
+   * - prdata, pready, pslverr
+     - out
+     - pclk
+     - 2.25 ns
+     - the specification's limit
+   * - link{i}_ready
+     - out
+     - clk
+     - 380 ps
+     - team
+   * - m{s}_axis_tready
+     - in
+     - clk
+     - 470 ps
+     - team
+   * - rst_n, scan_en, scan_in
+     - in
+     - clk
+     - 470 ps
+     - team
+   * - scan_out[18:0]
+     - out
+     - clk
+     - 380 ps
+     - team
+   * - scan_out[19]
+     - out
+     - pclk
+     - 2.25 ns
+     - team
+
+.. list-table:: gba_slice, func
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - delay
+   * - in_valid, in_key, in_value, in_row_valid, in_eos
+     - in
+     - 530 ps
+   * - out_ready, sleep_req, rst_n, scan_en, scan_in
+     - in
+     - 500 ps
+   * - in_ready, out_valid, out_data, out_last, sleep_ack, empty, ooo_count,
+       scan_out
+     - out
+     - 500 ps
+
+In shift, every port of both levels is budgeted at 30% of the 10 ns period,
+3.0 ns in and out.
+
+At 0.943 ns with 28 ps of setup uncertainty, a cluster input at 470 ps leaves
+0.943 - 0.028 - 0.470 = 0.445 ns inside, and an output at 380 ps leaves
+0.535 ns from the clock at the register to the pin. A slice link input gets
+the top's 470 ps plus 60 ps of top wire across the 8 um edge channel, which
+leaves the slice 0.943 - 0.028 - 0.530 = 0.385 ns from its pin to the link
+register. A slice output at 500 ps leaves 0.415 ns inside the slice, so
+link{i}_ready keeps 0.535 - 0.415 = 0.120 ns for the top wire from the slice's
+north pins to the die edge. out_ready also has 0.415 ns, which its pop of the
+output skid must fit. The APB ports leave 5.0 - 0.028 - 2.25 = 2.72 ns each
+way. These slice budgets are first values, to be revised from the placed top.
+
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice's 24,000 cells, about 4,000 of them scan flops, take about
+3,500 um2 (planned). Its ten SRAMs take 10 x 8.36 x 33.6 = 2,809 um2. At 53%
+starting utilization the core needs (3,500 + 2,809) / 0.53 = 11,904 um2, for
+example 116 x 102 um (11,832 um2, 53.3%, aspect 1.14 against the limit of
+1.3).
+
+Data flow north to south. The link pins (391 of them) sit on the north edge,
+which is a long edge, and the output, control and scan pins (224) on the south
+edge. The six input FIFO SRAMs stand upright in a row under the link band, in
+pairs whose pin edges face a shared logic channel. The four output FIFO SRAMs
+stand the same way above the south band. Boundary, prefix and carry logic fill
+the middle, with the carry loop kept compact. The SRAM clock pins are taken
+from early in the clock tree, so that their 50 ps hold requirement is met by
+skew rather than by thousands of hold buffers. The slice routes on M1 to M6,
+and its abstract obstructs M7 only where it has metal, so top wires can cross
+a slice on M7 between its power vias.
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - um (planned)
+   * - width
+     - 4 slices x 116 + 3 gaps x 10 + 2 edge channels x 8
+     - 510
+   * - height
+     - 2 slices x 102 + spine 40 + 2 edge channels x 8
+     - 260
+
+The outline is 510 x 260 um, an aspect of 1.96. Slices 0 to 3 form the upper
+row, west to east, placed R0 with the link edge north. Slices 4 to 7 form the
+lower row, placed MX with the link edge south, so that every slice's output
+edge faces the spine. Slice i (i mod 4 = c) starts at x = 8 + 126c um, and the
+rows span y = 8 to 110 um (lower) and y = 150 to 252 um (upper), with the spine
+between them. Every channel is 8 or 10 um wide, within the limit of 12 um.
+
+The spine holds the gate bank, the APB slave, the bridge, the register bank
+and the idle controllers at its west end, a merge hop of each chain under each
+slice's output pins, and the output registers at its east end. Its height is
+set by horizontal tracks. The long wires along it are the two merge chains of
+about 214 wires each (row, last, tid, valid, ready), about 8 control wires per
+slice, the eight gated clocks and 33 scan wires, about 540 in all. M4 and M6
+give 40 / 0.048 + 40 / 0.064 = 833 + 625 = 1,458 horizontal tracks in 40 um,
+so the long wires use about 37% of them (planned).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west, within the spine's height
+     - clk, rst_n, pclk, presetn, the APB ports, scan_en, scan_in, scan_out
+   * - north, each over its slice
+     - link 0 to 3
+   * - south, each over its slice
+     - link 4 to 7
+   * - east
+     - m0_axis and m1_axis
+
+The top routes on M1 to M7. M8 and M9 carry power at both levels.
+
+
+Power
+-----
+
+Workloads
+~~~~~~~~~
+
+Full load is every slice streaming one beat per cycle with 16-row groups, the
+cluster bench's sustained run. Idle is the clock running with no stream and
+every slice asleep (the idle run). Partial load is two slices streaming and
+six idle (the partial run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured on
+   * - standard-cell power at idle
+     - at most 12% of full load
+     - routed netlist, idle run
+   * - power at partial load
+     - at most 35% of full load
+     - routed netlist, partial run
+   * - flops behind clock gates
+     - at least 95% at each level
+     - routed netlist
+   * - gate levels from the clk port to each slice
+     - at most 2
+     - routed netlist
+   * - SRAM enabled in a cycle without an access
+     - never
+     - routed netlist, sustained run
+   * - SLVT cells
+     - at most 32%
+     - routed netlist
+   * - static IR drop at 1.25 times full load
+     - at most 3% on VDD and on VSS
+     - routed layout with the bump map
+
+Two streaming slices give about 2 / 8 = 25% of full load, and six idle slices
+at the idle share add about 6 / 8 x 12% = 9%. The estimate of 34% against the
+limit of 35% holds only while idle stays near its own limit (planned). Idle
+leakage at SS dominates, so the cell mix matters. At SS the kit's DFFHQNx1
+leaks about 3 nW in RVT, 21 nW in LVT and 137 nW in SLVT, averaged over the
+states that its Liberty lists. Synthesis maps to RVT and LVT, and SLVT is used
+only to repair named paths.
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+Bumps sit at 50 um pitch over the whole die, alternating VDD and VSS, and land
+on M9 straps. Over 510 x 260 um that is about 10 x 5 = 50 bumps (planned). The
+bump map is a committed file generated by a script from the outline. Its
+offset evens out the bumps over the slice copies as far as the slice pitches of
+126 um and 142 um allow. Each level's grid runs M1 rails up to M8 and M9
+straps, with about 40% of M8 and M9 for each rail. The slice's power pins are
+its M9 straps, and the top draws its M9 straps on the slices' M9 pin tracks, so
+that the bumps over a slice feed it directly.
+
+IR budget
+~~~~~~~~~
+
+Static drop scales with current, so the limit of 3% at 1.25 times full load is
+2.4% at full load. The levels' drops add, and they are split so that no metal
+is counted twice. The slice's share runs from its M9 pins down, and the top's
+from the bumps to the slice pins and its own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - fed at
+     - share
+     - at 0.63 V
+   * - gba_slice
+     - its M9 pins
+     - 0.6%
+     - 3.8 mV
+   * - gba_cluster
+     - every bump, as points on the M9 straps under its pad
+     - 1.8%
+     - 11.3 mV
+   * - sum at full load
+     -
+     - 2.4%
+     - 15.1 mV
+   * - sum at 1.25 times full load
+     -
+     - 3.0%
+     - 18.9 mV
+
+A slice draws about 21 mW at full load (planned), 33 mA from about two VDD
+bumps. For IR, each SRAM draws 1.5 mW while selected and 0.05 mW while
+deselected, weighted by that instance's own enable duty in the workload.
+
+
+Verification
+------------
+
+The specification and a transaction-level SystemVerilog reference model
+(model/gba_model_pkg.sv) come before the RTL. Each level has a self-checking
+bench that checks every row, flag and status count against the model. The
+sustained runs print the goal figures: FIGURE beats_per_cycle from the slice
+bench, at least 0.99, and FIGURE rows_per_cycle from the cluster bench, at
+least 31.68, counted as valid rows accepted on all eight links per clk cycle.
+The cluster's sustained run also gives the activity for full-load power.
+Neither bench exists yet, so every run below is planned.
+
+.. list-table:: slice bench (gba_slice_tb)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - workload and checks
+   * - +test=sustained
+     - one beat per cycle, every row valid, 16-row groups, out_ready high.
+       Prints beats_per_cycle.
+   * - +test=mixed
+     - group lengths 1, 31, 1, 31. Prints beats_per_cycle, at least 0.99.
+   * - +test=random +seed=3
+     - random group lengths, row-valid holes, empty beats, back-to-back and
+       empty streams.
+   * - +test=eos
+     - end-of-stream beats K, K, L, L with carry K, an end-of-stream beat that
+       closes four groups plus the flush, end of stream on a beat with no
+       valid rows, empty streams, first keys below, equal to and above the
+       previous stream's last key, and a first stream after reset with key 0
+       and with a nonzero key.
+   * - +test=ooo
+     - out-of-order keys within and across beats (previous key 12, beat 9, 7,
+       5, 3 gives 4), with stalls, ooo_count checked in every cycle.
+   * - +test=backpressure +seed=5
+     - random out_ready, output stability and order.
+   * - +test=sleep
+     - sleep_req in every cycle around a beat, sleep_ack only when empty with
+       in_ready low, the open carry kept across a sleep.
+   * - +test=reset +seed=7
+     - rst_n in mid-traffic from a random start state, and a beat offered in
+       the first cycle after reset.
+
+.. list-table:: cluster bench (gba_cluster_tb)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - workload and checks
+   * - +test=sustained
+     - all eight links at one beat per cycle, 16-row groups, tready high.
+       Prints rows_per_cycle and beats_per_cycle. Full-load activity.
+   * - +test=partial
+     - slices 0 and 4 streaming, the other six idle. Partial-load activity.
+   * - +test=idle
+     - clock running, no stream, every slice asleep. Idle activity.
+   * - +test=mixed
+     - group lengths 1, 31, 1, 31 on every link.
+   * - +test=random +seed=11
+     - random groups, holes, gaps in valid, back-to-back and empty streams.
+   * - +test=ooo
+     - out-of-order keys, OOO_COUNT read over APB, and clears racing
+       increments.
+   * - +test=backpressure +seed=13
+     - random tready on both streams, per-slice order, payload stability and
+       slice shares.
+   * - +test=wake
+     - wake-up from asleep and from each cycle of draining, acceptance by
+       edge 4.
+   * - +test=sleep_race
+     - a one-beat stream whose valid rises in each cycle from four before to
+       five after the sleep decision.
+   * - +test=apb +seed=17
+     - every register, strobe and error case with both clocks running.
+   * - +test=resets +seed=19
+     - each reset alone in mid-traffic and in each cycle of an APB transfer,
+       both together, minimum lengths from a random start state, and a
+       transfer on every interface in the first cycle after each reset.
+
+The sign-off command runs the benches on the RTL and on the synthesized and
+routed netlists, and judges their coverage and how many mutants they catch.
+The project's own scripts cover the rest, and none has run yet:
+
+- a scan shift simulation through every chain, started with every slice asleep
+  and random contents in every gate-enable register
+- a short four-state simulation in which no control output is unknown after
+  reset
+- flat timing across the hierarchy
+- the idle and partial power ratios, the gated-flop share and gate depth, SRAM
+  enables without an access, the SLVT share and utilization, each on the
+  routed netlist
+- the wake-up bound in netlist simulation
+- static IR at 1.25 times full load on VDD and VSS
+- a CI check of the placed design against the floorplan and scan plan
+  (utilization, keep-outs, pin sides, macro orientation, chains, routing
+  layers)
+
+
+Estimates
+---------
+
+The SRAM's layout view is an abstract and its Liberty a single typical view.
+Timing through the SRAMs therefore carries a 10% derate, and every power and IR
+figure that includes SRAMs is an estimate. The SRAM power used for IR is the
+fixed figure given above, not a characterized one. Cell counts, areas and power
+figures in this document stay planned until a run record replaces them.
