@@ -8,6 +8,7 @@
     "rtl/gba_link_in.sv",
     "rtl/gba_in_fifo.sv",
     "rtl/gba_boundary.sv",
+    "rtl/gba_prefix_node.sv",
     "rtl/gba_prefix.sv",
     "rtl/gba_carry.sv",
     "rtl/gba_group_writer.sv",
@@ -16,6 +17,7 @@
     "rtl/gba_reset_pipe.sv",
     "rtl/gba_gate_bank.sv",
     "rtl/gba_idle_ctrl.sv",
+    "rtl/gba_skid.sv",
     "rtl/gba_merge_hop.sv",
     "rtl/gba_axis_out.sv",
     "rtl/gba_apb_if.sv",
