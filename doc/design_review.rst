@@ -7,8 +7,9 @@ mode changes, and its budgets. Each finding below shows a failing case, and
 the plan was changed to fix it. A second review of the changed plan gave
 DR-12 to DR-14. A finding is serious when its case loses or corrupts rows,
 breaks a handshake or misses a target, and minor when only status is wrong.
-The covering runs are bench runs (slice or cluster bench, by plusargs) or
-flow runs, and none exists yet.
+Where the RTL took another fix than the one first written, the row gives both
+and the reason. The covering runs are bench runs (slice or cluster bench, by
+plusargs) or flow runs, and none has a recorded result yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +27,13 @@ flow runs, and none exists yet.
        each output then needed 1.06 rows per cycle.
      - serious
      - Reset and end of stream set a first-row flag in stage B, so that row
-       starts a group without a comparison. The carry has a valid bit, and a
-       cleared carry is the merge identity. A count-0 row is written only for
-       a stream with no valid rows.
-     - slice +test=eos and +test=random, cluster +test=random (planned)
+       starts a group without a comparison and closes none. The plan also
+       gave the carry a valid bit. The RTL has none, because a carry that no
+       row closes is never written, and the first-row flag already keeps the
+       previous stream's carry out of the new stream. A count-0 row is written
+       only for a stream with no valid rows.
+     - slice +test=eos and +test=random +seed=3,
+       cluster +test=random +seed=11 (planned)
    * - DR-02
      - An end-of-stream beat K, K, L, L with carry K yields two rows, but the
        writer held for none, so the flushed last row and its tlast were lost.
@@ -70,7 +74,8 @@ flow runs, and none exists yet.
      - serious
      - out_ready pops the output skid directly, within the slice's input
        budget of 500 ps.
-     - slice +test=backpressure, cluster +test=backpressure (planned)
+     - slice +test=backpressure +seed=5,
+       cluster +test=backpressure +seed=13 (planned)
    * - DR-07
      - A one-beat stream whose valid was high only in the cycle before
        sleep_req rose was taken, sleep_ack came without an empty check, the
@@ -97,10 +102,11 @@ flow runs, and none exists yet.
        length was shorter than one pclk period.
      - serious
      - The synchronizers have no reset, the clk side answers with an error
-       while rst_n is low, and the minimum lengths cover the handshake's
-       round trip (32 clk and 4 pclk cycles). DR-12 replaced the presetn
-       part of the first fix.
-     - cluster +test=resets and +test=apb (planned)
+       while rst_n is low, and the minimum lengths (32 clk and 4 pclk
+       cycles) cover the bridge's settling and the acknowledge's round trip.
+       DR-12 replaced the toggle with a level handshake, which keeps these
+       rules.
+     - cluster +test=resets +seed=19 and +test=apb +seed=17 (planned)
    * - DR-10
      - In shift, an asleep slice's top gate and the slice's own gates took
        their enables from scan flops, so they opened only on some cycles and
@@ -124,12 +130,20 @@ flow runs, and none exists yet.
        acknowledge, so the clk side performed the access again, and the next
        access could complete with the old response.
      - serious
-     - presetn leaves the request toggle and its payload unchanged. After
-       presetn the pclk side waits until the synchronized acknowledge equals
-       the request toggle, discards that response, and only then starts a new
-       access.
-     - cluster +test=resets, presetn in each cycle of an APB transfer
-       (planned)
+     - The suggested fix left the request toggle unchanged by presetn. It was
+       not taken, because a toggle without reset stays unknown in a
+       four-state simulation, and the four-state reset check needs every
+       control output known. The bridge is a four-phase level handshake
+       instead. presetn clears the request level, which cannot repeat an
+       access, because the clk side acts once per rising request. The
+       acknowledge follows the synchronized request with no reset and
+       settles from any start state. After every access and after presetn the
+       pclk side waits for the acknowledge to fall before it launches again,
+       so no access completes on an earlier acknowledge. presetn's 4 pclk
+       cycles (20 ns) outlast the acknowledge's round trip of about 2 pclk +
+       3 clk cycles.
+     - cluster +test=resets +seed=19, presetn in each cycle of an APB
+       transfer (planned)
    * - DR-13
      - The rule for choosing LANES could pick 5 or 6 lanes, which the two
        outputs cannot carry at 16-row groups (1.25 or 1.5 rows per cycle per

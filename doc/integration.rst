@@ -60,9 +60,11 @@ Both resets are synchronous and active low, and must be driven in step with
 their clocks. The cluster registers rst_n but does not synchronize it. Both
 must be asserted at power-up, rst_n for at least 32 clk cycles and presetn for
 at least 4 pclk cycles. Either may later be asserted alone, with the outcome
-given in the interface document, section Resets. Rows in flight when rst_n is
-asserted are lost, so the stream receivers are reset with the cluster or
-discard rows up to its reset.
+given in the interface document, section Resets. m{s}_axis_tvalid falls at the
+second clk edge at which rst_n is sampled low and link{i}_ready at the third,
+and link{i}_ready rises again at the third edge at which rst_n is sampled high
+at the earliest. Rows in flight when rst_n is asserted are lost, so the stream
+receivers are reset with the cluster or discard rows up to its reset.
 
 
 Ports
@@ -78,6 +80,10 @@ are on the west edge.
 The upstream skid buffer of every link must hold at least five beats, because
 an asleep slice takes its first beat at the fourth edge after its valid rises.
 m{s}_axis_tdata bits 255 to 208 are always 0.
+
+Every APB access crosses into clk and back, so it has at least four wait
+states, and back-to-back accesses take seven pclk cycles each. The APB master
+must not rely on a fixed number of wait states.
 
 
 Scan

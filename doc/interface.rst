@@ -98,7 +98,7 @@ Slice ports
      - 1
      - clk
      - the row is its stream's last (register)
-     - 0
+     - undefined
    * - sleep_req
      - in
      - 1
@@ -143,7 +143,7 @@ Slice ports
      - chain outputs, tied 0 until the chains are stitched
      - 0
 
-out_data is not checked while out_valid is 0.
+out_data and out_last are not checked while out_valid is 0.
 
 
 Cluster ports
@@ -213,8 +213,8 @@ In the link rows, i runs from 0 to 7. In the stream rows, s is 0 or 1.
      - out
      - 32
      - pclk
-     - read data, valid while pready is 1
-     - undefined
+     - read data, valid while pready is 1, otherwise the last response
+     - 0
    * - pready
      - out
      - 1
@@ -304,15 +304,16 @@ In the link rows, i runs from 0 to 7. In the stream rows, s is 0 or 1.
      - 1
      - clk
      - the row is the last of its slice's stream
-     - 0
+     - undefined
    * - m{s}_axis_tid
      - out
      - 3
      - clk
      - number of the slice that made the row
-     - 0
+     - undefined
 
-tdata is not checked while tvalid is 0, nor prdata while pready is 0.
+tdata, tlast and tid are not checked while tvalid is 0, nor prdata while
+pready is 0.
 
 
 Link
@@ -322,7 +323,14 @@ A beat transfers at an edge at which in_valid and in_ready are both 1. Once
 the sender raises in_valid, it holds in_valid and the beat stable until the
 beat transfers. in_ready is a register::
 
-    in_ready <= !sleep_req && (the input FIFO has room for the beats in flight)
+    in_ready <= !sleep_req && (fifo_count + link_valid + in_ready < 128)
+
+Here fifo_count is the number of beats in the input FIFO, link_valid is 1
+while the link register holds a beat on its way into the FIFO, and in_ready is
+the register's value before the edge. The rule reserves room for a beat that
+transfers at this edge and one that may transfer at the next, because the
+decision is taken without in_valid. With in_valid held at 1 and the pipeline
+stalled, the input FIFO fills to all 128 entries before in_ready stays 0.
 
 sleep_req enters this register without a register of its own, so in_ready is
 0 after the first edge at which sleep_req is sampled 1. in_ready may fall
@@ -391,8 +399,10 @@ for exactly one cycle for each taken beat that has out-of-order rows, and its
 nonzero values, in order, are the nonzero per-beat counts of the accepted
 beats.
 
-The top registers ooo_count of slice i once and adds the registered value to
-OOO_COUNT_i at every edge, modulo 2^32. An increment is this registered value.
+The top registers ooo_count of slice i once, at the slice's spine tap, and adds
+the registered value to OOO_COUNT_i at every edge, modulo 2^32. An increment
+is this registered value. The rows of a beat that stage B takes at edge n are
+therefore in ooo_count after edge n and in OOO_COUNT_i after edge n + 2.
 Every out-of-order row is added exactly once, and by the time a stream's last
 row leaves the cluster, OOO_COUNT_i includes every out-of-order row of that
 stream. The clear of OOO_COUNT_i by an APB write is described in section
@@ -484,6 +494,14 @@ first row of its state whose condition holds:
      - otherwise
      - asleep
      -
+
+Draining therefore starts at the (IDLE_DELAY + 1)th consecutive edge at which
+valid_q = 0 and empty = 1 are sampled, provided sleep_enable[i] is 1 there.
+With the reset value of 16 that is the 17th such edge, and with IDLE_DELAY = 0
+the first. The first such edge after a link valid comes no earlier than two
+edges after the last edge at which link{i}_valid was sampled 1, because
+valid_q is a register. idle_count keeps counting while sleep_enable[i] is 0,
+so setting the bit after a long idle time starts draining at the next edge.
 
 sleep_req is 1 in draining and asleep and 0 in awake. The gate enable is the
 register beside slice i's clock gate at the gate bank. It is 0 only in asleep,
@@ -647,13 +665,29 @@ APB access timing
 The slave follows APB4 with wait states. An access starts with a setup phase
 (psel at 1, penable at 0) and continues with access cycles (psel and penable
 at 1) until pready is 1. pready, prdata and pslverr are registers of the pclk
-side. The pclk side launches an access at the first pclk edge at which psel is
-1, pready is 0 and the pclk side is idle. It is idle when no access of its own
-is outstanding. After presetn it becomes idle at the first edge at which the
-synchronized acknowledge equals its request toggle, so its first launch comes
-one edge later at the earliest. When the bridge is idle, the launch edge is
-the edge that ends the setup phase. Edge T0 below is the launch edge, and c1
-to c3 are the clk edges that follow it.
+side, which has three states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - meaning
+   * - IDLE
+     - no access outstanding. The pclk side launches an access at the first
+       edge at which psel and penable are both 1, and goes to BUSY.
+   * - BUSY
+     - the request is 1. At the first edge at which the synchronized
+       acknowledge is 1, the pclk side captures the response into prdata and
+       pslverr, sets pready for one cycle, clears the request and goes to
+       RETURN.
+   * - RETURN
+     - waits for the synchronized acknowledge to be 0, then goes to IDLE at
+       that edge. presetn also leaves the pclk side in RETURN.
+
+The launch edge is therefore the first edge of the access phase, not the edge
+that ends the setup phase. Edge T0 below is the launch edge, and c1 to c3 are
+the clk edges that follow it.
 
 .. list-table::
    :header-rows: 1
@@ -663,37 +697,50 @@ to c3 are the clk edges that follow it.
      - APB
      - bridge
    * - T0
-     - setup phase sampled
-     - payload captured, req_toggle flips
+     - first access cycle sampled, pready 0
+     - request word loaded, request rises
    * - c1, c2
      -
-     - req_toggle passes the two clk stages
+     - request passes the two clk stages
    * - c3
      -
-     - clk side performs the access, holds its response and flips ack_toggle
+     - clk side performs the access, loads its response and raises the
+       acknowledge
    * - T1, T2
      - access cycles, pready 0
-     - ack_toggle passes the two pclk stages
+     - acknowledge passes the two pclk stages
    * - T3
      - access cycle, pready 0
-     - pclk side sees the match and sets pready, prdata and pslverr
+     - pclk side captures the response, sets pready and clears the request
    * - T4
      - access completes with pready 1
-     - pready returns to 0
+     - pready returns to 0. The acknowledge has fallen at the clk side.
+   * - T5
+     -
+     - the falling acknowledge passes the pclk stages
+   * - T6
+     -
+     - RETURN ends
+   * - T7
+     - the earliest launch of the next access
+     -
 
 c3 falls at most 2.83 ns after T0, before T1, so in simulation an access
-launched at T0 completes at T4, three wait states after the setup phase. In
-silicon a metastable pclk stage can delay completion to T5. A new setup phase
-can be sampled at the edge after T4 and is launched there. pslverr is 0
-whenever pready is 0. prdata holds the last response between accesses and is
-read only with pready.
+completes at T4 with four wait states (T0 to T3). A master that starts its
+next setup phase in the cycle after T4 has its first access cycle sampled at
+T6, which is not yet a launch, and is launched at T7, so back-to-back
+accesses take seven pclk cycles each. In silicon a metastable pclk stage can
+add one cycle to each wait on the acknowledge. pslverr is 0 whenever pready is
+0. prdata holds the last response between accesses and is read only with
+pready.
 
 
 CDC bridge
 ----------
 
-The bridge carries one access at a time between pclk and clk with a toggle
-handshake. Both synchronizers are gba_sync with two stages and no reset.
+The bridge carries one access at a time between pclk and clk with a
+four-phase level handshake. Both synchronizers are gba_sync with two stages
+and no reset.
 
 .. list-table::
    :header-rows: 1
@@ -701,32 +748,35 @@ handshake. Both synchronizers are gba_sync with two stages and no reset.
    * - signal
      - held by
      - content
-   * - req_toggle
+   * - request
      - pclk side
-     - flips once per launched access
-   * - request payload
+     - rises at a launch, falls when the response is captured or at an edge
+       with presetn sampled low
+   * - request word
      - pclk side
-     - address, write flag, write data, strobes, stable from launch until the
-       next launch
-   * - ack_toggle
+     - address, write flag, write data and strobes, loaded at the launch and
+       unchanged until the next launch. It has no reset.
+   * - acknowledge
      - clk side
-     - takes the synchronized req_toggle once per access
+     - takes the synchronized request at every clk edge, with no reset and no
+       enable
    * - response
      - clk side
-     - read data and error flag, stable from the ack_toggle change until the
-       next request
+     - read data and error flag, loaded at the edge that performs an access
+       and unchanged until the next one
 
-The clk side acts at every edge at which the synchronized req_toggle differs
-from ack_toggle. Out of reset it performs the access once on the register
-bank, holds the response and sets ack_toggle to the synchronized req_toggle.
-In reset it sets ack_toggle the same way but holds the response 0 with error
-1 and has no effect. The pclk side is busy while its synchronized ack_toggle
-differs from req_toggle. At the first edge at which a launched access finds
-it no longer busy, it captures the response into prdata and pslverr and sets
-pready for one cycle.
+The clk side performs an access at an edge at which the synchronized request
+is 1 and the acknowledge is still 0, so it acts exactly once for each rising
+request, and never on a request that stays high. Out of reset it performs the
+access on the register bank and loads the response. In reset it loads read
+data 0 with the error flag 1 and has no effect. The acknowledge needs no
+reset, because it follows the synchronized request and settles from any start
+state within three clk edges once the request is known.
 
-req_toggle and the request payload have no reset. Their power-up value is
-arbitrary, and the clk side's mirroring during rst_n makes it harmless.
+The pclk side launches a new access only from IDLE, which it reaches only
+after seeing the acknowledge low. The acknowledge that completes an access
+has therefore risen for that access's own request, and a new access never
+completes on an earlier acknowledge.
 
 
 Resets
@@ -768,18 +818,26 @@ first at which it is sampled high again.
    * - A + 1
      - the top's registers take their reset. Gate enables become 1, the idle
        controllers awake, the register bank its reset values, and the bridge's
-       clk side starts refusing requests. The register near each slice takes 0.
+       clk side refuses every access that reaches it from here on. The merge
+       hops and output registers are emptied, so every m{s}_axis_tvalid is 0
+       from here on. The register near each slice takes 0.
    * - A + 2
      - every slice takes its reset through its opened gate. From here on every
-       link{i}_ready and m{s}_axis_tvalid is 0.
+       link{i}_ready is 0.
    * - R
      - the west reset register takes 1
    * - R + 1
-     - the top's registers leave reset. The register near each slice takes 1.
+     - the top's registers leave reset, and the bridge's clk side performs
+       accesses again. The register near each slice takes 1.
    * - R + 2
      - the slices leave reset and link{i}_ready rises
    * - R + 3
      - the earliest link transfer
+
+m{s}_axis_tvalid therefore falls at the second edge at which rst_n is sampled
+low, and link{i}_ready at the third. A row that transfers at edge A + 1 still
+reaches the receiver. A beat that transfers at edge A + 1 or A + 2 is lost
+with everything else that the slice holds.
 
 rst_n alone
 ~~~~~~~~~~~
@@ -794,29 +852,35 @@ rst_n alone
 - Beats taken and rows held before the slices' reset are lost. m{s}_axis_tvalid
   may fall without a transfer, and a stream cut by the reset has no row with
   tlast. After R every slice starts a new stream.
-- The pclk side is not reset. The clk side answers every request that it sees
-  in reset with PSLVERR = 1 and no effect, and replays none after R.
+- The pclk side is not reset. The clk side answers every access that reaches
+  it in reset with PSLVERR = 1 and no effect, and replays none after R.
 
-A request launched at pclk edge T is performed when T is more than three clk
-periods before edge A, refused when T is after edge A and more than three clk
-periods before edge R, and performed when T is after edge R. Between these
-windows either outcome may occur, but a request is never performed twice.
+The clk side acts on a request at the third clk edge after its launch edge,
+the fourth when a synchronizer stage goes metastable. The access is performed
+when that edge is A or earlier, or R + 1 or later, and refused with
+PSLVERR = 1 when it lies between A + 1 and R. A write performed at edge A or
+earlier is undone by the register bank's reset at A + 1. No access is
+performed twice.
 
 presetn alone
 ~~~~~~~~~~~~~
 
-- The pclk side's registers are reset. pready, prdata and pslverr are 0, and
-  no access is launched.
-- req_toggle and the request payload are unchanged.
-- An access launched before the first edge at which presetn is sampled low is
-  performed exactly once by the clk side, unless the clk side is in reset. Its
-  response is discarded, and the master sees no completion for it.
+- The pclk side's registers are reset. The request falls and the pclk side
+  waits in RETURN. pready, pslverr and prdata are 0, and no access is
+  launched.
+- The request word has no reset and keeps its value until the next launch.
+- An access launched before the first edge at which presetn is sampled low
+  has held the request at 1 for at least one pclk period, which the clk side
+  always sees. It is performed exactly once, or refused if the clk domain is in
+  reset. Its response is discarded, and the master sees no completion for it.
 - An access whose launch edge would have been an edge with presetn sampled low
   is never launched or performed.
-- After presetn the pclk side keeps pready at 0 until the synchronized
-  acknowledge equals req_toggle, and only then launches a new access. A write
-  is therefore performed at most once, and a new access never completes with
-  an old response.
+- After presetn the pclk side keeps pready at 0 in RETURN until the
+  synchronized acknowledge is 0, and only then launches a new access. A write
+  is therefore performed at most once, and a new access never completes on an
+  earlier acknowledge. At the minimum length the acknowledge is already low
+  when presetn is released, so the first access after it has the timing of
+  section APB access timing.
 - The clk domain is not affected. Streams continue and registers keep their
   values.
 
@@ -824,10 +888,10 @@ Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset has the effects listed for it alone. Asserted together at their
-minimum lengths from any start state, they leave the bridge idle with the
-toggles equal by the time rst_n is released. An access started right after
-presetn is released may still meet the clk side in reset and then completes
-with PSLVERR = 1.
+minimum lengths from any start state, they leave the bridge idle, with the
+request and the acknowledge at 0, by the time presetn is released, and rst_n
+is still low then. An access started right after presetn is released may
+therefore meet the clk side in reset and then completes with PSLVERR = 1.
 
 
 Collisions
@@ -841,9 +905,11 @@ Collisions
      - requests that meet
      - outcome
    * - OOO_COUNT_i
-     - APB write-clear and an increment in the same clk cycle
-     - the counter takes that cycle's increment. Increments of earlier cycles
-       are cleared, and none is counted twice.
+     - APB write-clear and an increment at the same clk edge c
+     - the counter takes that edge's increment, which holds the out-of-order
+       rows of the beat that stage B took at edge c - 2. Rows of beats taken
+       at c - 3 or earlier are cleared, rows of beats taken at c - 1 or later
+       are added after the clear, and no row is counted twice.
    * - OOO_COUNT_i
      - APB read and an increment in the same clk cycle
      - the read returns the value before the increment
@@ -868,13 +934,13 @@ Collisions
      - never occurs. An entry is read no earlier than the edge after its
        write.
    * - bridge clk side
-     - request while rst_n is in effect
+     - an access performed at an edge from A + 1 to R of rst_n
      - refused with PSLVERR = 1, no effect, never replayed
    * - bridge pclk side
-     - new access while the response to an access launched before presetn is
-       outstanding
-     - the new access waits with pready at 0, and the old response is
-       discarded
+     - new access while the acknowledge of an access launched before presetn
+       is still 1
+     - the new access waits with pready at 0 until the acknowledge falls, and
+       the old response is discarded
    * - slice link
      - beat and the slice's reset at the same edge
      - the reset wins and the beat is lost

@@ -23,24 +23,33 @@ Levels
 
    * - level
      - placed
-     - cells
+     - placed cells (estimate)
+     - size check (planned cells)
      - SRAMs
      - signal layers
      - power layers
    * - gba_slice
      - 8 times, as a hardened block
-     - 24,000 (planned)
+     - 24,000
+     - 48,000
      - 10
      - M1 to M6
      - M8, M9
    * - gba_cluster
      - once
-     - 14,000 of its own (planned)
+     - 14,000 of its own
+     - 28,000
      - none of its own
      - M1 to M7
      - M8, M9
 
-The cluster holds 8 x 24,000 + 14,000 = 206,000 cells (planned) and 80 SRAMs.
+The estimate is the size as placed, with scan, hold repair and the clock tree.
+By it the cluster holds 8 x 24,000 + 14,000 = 206,000 cells and 80 SRAMs.
+The size check at sign-off counts synthesized cells against the planned cells
+of the specification's limits, and passes up to 1.5 times that figure (72,000
+for the slice and 42,000 for the top). The floorplan is sized from the
+estimate.
+
 The slice is instantiated with no parameter override. Its sizes come from the
 package gba_pkg, where LANES = 4 rows per beat gives a link of
 4 x (64 + 32) = 384 bits, six input SRAMs (384 / 64) and two prefix levels
@@ -100,12 +109,12 @@ End of stream and empty streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the beat with in_eos set, the group that is still open is written as the
-stream's last row with out_last set, and the carry is cleared. The end-of-stream
-beat may carry valid rows or none. A stream with no valid rows gives exactly one
-row with all 208 bits zero and out_last set, so that every stream ends with a
-visible last row. No other row with a count of 0 is ever written. Because the
-last group of a stream stays open until its end, every stream ends with exactly
-one row marked last.
+stream's last row with out_last set, and the next valid row starts the next
+stream's first group. The end-of-stream beat may carry valid rows or none. A
+stream with no valid rows gives exactly one row with all 208 bits zero and
+out_last set, so that every stream ends with a visible last row. No other row
+with a count of 0 is ever written. Because the last group of a stream stays
+open until its end, every stream ends with exactly one row marked last.
 
 
 Throughput
@@ -172,38 +181,50 @@ Slice pipeline
      - work
    * - L
      - gba_link_in
-     - Registers the link beat. in_ready is a register output, low while
-       sleep_req is high or the input FIFO lacks room for the beats that may
-       still arrive. sleep_req enters this register directly.
+     - Registers the link beat. in_ready is a register output, set at an
+       edge only when sleep_req is 0 and the beats in the input FIFO, plus
+       one for a beat in the link register, plus one when in_ready is
+       already 1, number fewer than 128. sleep_req enters this register
+       directly.
    * - F
      - gba_in_fifo
      - Holds 128 beats. Keys and values are in six SRAMs and the row valids
-       and end-of-stream bits in a 5 x 128 flop array. A read is issued one
-       cycle ahead, and only for a beat that will be consumed.
+       and end-of-stream bits in a 5 x 128 flop array, read together. A read
+       is issued only in a cycle in which the pipeline advances, and a data
+       register behind the SRAMs takes the beat at the next edge.
    * - B
      - gba_boundary
      - Compares each valid row's key with the previous valid row's key, which
-       for the first lane is the last valid key of the stream's earlier beats.
-       It marks group starts and out-of-order rows and counts the out-of-order
-       rows of each beat (ooo_count). A first-row flag, set by reset and by end
-       of stream, makes the next valid row start a group without a comparison.
+       for the first lane is the last valid key of the stream's earlier
+       beats. It marks group starts, closes (a start that is not the
+       stream's first valid row) and out-of-order rows, counts the
+       out-of-order rows of each beat (ooo_count), and gives every lane the
+       key of the group that it belongs to. A first-row flag, set by reset
+       and by end of stream, makes the next valid row start a group without
+       a comparison and without closing one.
    * - P1, P2
      - gba_prefix
-     - Segmented parallel prefix over the four rows, one tree level per stage.
-       Each node combines a 48-bit sum, a 32-bit count, a signed minimum and a
-       signed maximum, and restarts at each group start.
+     - Segmented parallel prefix over the four rows, one tree level per stage,
+       with a sum, a count, a signed minimum and a signed maximum that restart
+       at each group start. Each register is sized to the rows that it can
+       cover, so the widest sum has 34 bits and the widest count 3. P2 also
+       reduces the head of the beat, the valid rows ahead of its first group
+       start, to one sum, count, minimum and maximum, and registers the
+       number of rows that the beat will write.
    * - C
      - gba_carry
-     - The carry register with its valid bit. A cleared carry is the identity
-       of the merge. The closing group is merge(carry, first run) and is
-       written only when the carry is valid. The next carry is merge(carry,
-       whole beat) when the beat has no group start, else the beat's last run.
-       At end of stream the carry is flushed and cleared.
+     - The carry register holds the group that the previous beats left open,
+       with a 48-bit sum and a 32-bit count. It has no valid bit and is
+       neither reset nor cleared at end of stream. The closing group is
+       merge(carry, head). The next carry is merge(carry, head) when the
+       beat has no group start, else the beat's last run. The beat's closed
+       groups and, at end of stream, its flush are handed to W at the edge
+       that loads the carry.
    * - W
      - gba_group_writer
-     - A queue of at least LANES + 1 = 5 rows that writes one 208-bit row per
-       cycle into the output FIFO. A beat's rows are its closed groups plus,
-       at end of stream, the flush, so at most five.
+     - A queue of LANES + 1 = 5 rows that writes one 208-bit row per cycle
+       into the output FIFO. A beat's rows are its closed groups plus, at
+       end of stream, the flush, so at most five.
    * - O
      - gba_out_fifo
      - Holds 128 rows in four SRAMs, each entry the row and its last flag in
@@ -213,12 +234,21 @@ Slice pipeline
 The carry loop sets the slice's clock, since the merge must take one beat per
 cycle. Only the 48-bit add, the count add, two 32-bit compare-selects and the
 select lie in the loop from the carry register back to itself. Every flag that
-steers the select is computed in B, P1 or P2.
+steers the select, and every key, is computed in B, P1 or P2, and the prefix
+values are widened to 48 and 32 bits only in C.
 
-A beat that yields more than one row holds the input only while the writer's
-queue lacks room for them. The hold is computed from the queue's registered
-free count and the next beat's row count, which P2 registers. It never comes
-from a combinational full flag, which would join the carry loop's cycle.
+The carry needs no valid bit because of the first-row flag in B. The first
+valid row of a stream starts a group but closes none, so whatever the carry
+holds from reset or from the previous stream is never written, and the beat
+that holds that row loads the carry from its own last run. A stream with no
+valid rows flushes a row of zeros in place of the carry.
+
+A beat that yields more than one row holds the pipeline only while the
+writer's queue lacks room for them. The hold is 1 while P2 holds a beat whose
+row count exceeds the queue's free entries, both taken from registers, and
+it stops stages F to P2 and the FIFO's reads. It never comes from a
+combinational full flag, which would join the carry loop's cycle. The link
+register and the FIFO's writes go on while the hold is 1.
 
 Every SRAM is enabled only in a cycle in which it is read or written. A FIFO
 entry is read no earlier than the edge after the one that wrote it, so the
@@ -293,12 +323,18 @@ Top
        slices 4 to 7, each running west to east. Each hop is a two-entry skid
        register that takes the passing stream or its own slice, weighted k to 1
        where k slices lie upstream, so every slice gets a quarter of a
-       saturated stream. A hop never idles while either side has a row.
+       saturated stream. A hop never idles while either side has a row. The
+       first slice of each chain has nothing upstream, so its hop is a plain
+       gba_skid.
    * - gba_axis_out
-     - Output register for each stream at the east edge.
+     - A two-entry skid register (gba_skid) for each stream at the east edge,
+       so that tready stops there and does not reach the last hop in the same
+       cycle.
    * - gba_apb_if, gba_cdc_bridge, gba_regs
-     - The APB slave in the pclk domain, a toggle handshake with held data into
-       clk, and the register bank in clk.
+     - The APB slave in the pclk domain, a four-phase level handshake with a
+       held request word into clk, and the register bank in clk. Each
+       slice's ooo_count is registered once at its spine tap, and the
+       counters at the west end add it a cycle later.
    * - gba_reset_pipe
      - Registers rst_n at the west edge and again near each slice's spine tap
        before it enters the slice.
@@ -335,13 +371,15 @@ clk and pclk are asynchronous. Setup uncertainty is 28 ps and hold uncertainty
 the SRAM instances, whose Liberty is a single typical view. In func, scan_en
 is 0. In shift, scan_en is 1 and both clock ports are driven at 100 MHz.
 
-The only crossing between the clocks is the APB bridge. Each toggle enters a
-two-stage gba_sync without reset, and the request payload and the response
-stay stable from before their toggle flips until the handshake completes.
-Every crossing path is bounded by a maximum delay of 0.943 ns with no hold
-check. The receiving side reads held data at least two of its own edges after
-the toggle reaches the first synchronizer stage, so this bound keeps the data
-ahead of its toggle.
+The only crossing between the clocks is the APB bridge. Its request level
+enters clk, and its acknowledge level returns to pclk, each through a
+two-stage gba_sync without reset. The request word is loaded at the edge that
+raises the request and changes only at the next launch, which waits until the
+acknowledge has fallen. The response word is loaded at the clk edge that
+performs the access and stays until the next access. Every crossing path is
+bounded by a maximum delay of 0.943 ns with no hold check. The receiving side
+reads a held word at least two of its own edges after the level reaches the
+first synchronizer stage, so this bound keeps the word ahead of its level.
 
 
 Resets
@@ -353,64 +391,68 @@ kit's SDFH cell). rst_n passes two registers, one at the west edge and one near
 each slice, before it enters the slice. While rst_n is low, the gate bank
 holds every slice clock gate open, because a synchronous reset needs clock
 edges. The slice has no reset pipeline of its own, so one edge with its rst_n
-low resets it. Both resets must be asserted at power-up.
+low resets it. Both resets must be asserted at power-up, because the bridge's
+clk side settles only once the pclk side drives a known request level.
 
 rst_n must be sampled low at 32 consecutive clk edges, and presetn at 4
-consecutive pclk edges. The path into the slices takes 3 edges. The west
-register takes rst_n at the first, the gate-enable register and the register
-near the slice follow at the second, and the slice's registers take their
-reset at the third, the first edge that the opened gate passes. rst_n's length
-is set instead by the round trip of the APB handshake. At power-up the request
-toggle and both synchronizers hold arbitrary values. The clk side must mirror
-the request toggle into the acknowledge toggle, and that acknowledge must
-reach the pclk side, before either side can be trusted.
+consecutive pclk edges.
+
+The logic behind rst_n needs three edges. The west register takes rst_n at the
+first. The top's registers, the gate-enable registers and the register near
+each slice take their reset at the second, and the slices at the third, the
+first edge that the opened gate passes. The out-of-order counters leave reset
+one edge before the slices. Their tap registers, which have no reset, hold the
+slices' reset value of ooo_count by then only if rst_n was low at three edges.
+The bridge's clk side has no reset. Its acknowledge follows the synchronized
+request at every edge, so it settles within three clk edges of any start state
+(four with a metastable stage) once the request level is known.
 
 .. list-table::
    :header-rows: 1
 
-   * - step of the rst_n round trip
-     - clk cycles
-   * - west reset register
-     - 1
-   * - request toggle through two gba_sync stages, with one more cycle for a
-       metastable first stage
+   * - what rst_n must cover
+     - clk edges low
+   * - reset through the pipeline to every slice, with the tap registers
+       holding the slices' reset value
      - 3
-   * - clk side mirrors it into the acknowledge toggle
-     - 1
-   * - acknowledge through two pclk stages, with up to one pclk cycle of phase
-       (2 x 5 ns)
-     - 10.6
-   * - pclk side sees the match and sets pready (5 ns)
-     - 5.3
-   * - the outstanding access completes (5 ns)
-     - 5.3
-   * - total
-     - 26.2
+   * - at power-up, presetn's first edge up to one pclk period after rst_n
+       is asserted (5.3 clk cycles), then the bridge's clk side settling
+       from its start state (4), so that every access that the start state
+       sets off is refused
+     - 10
+   * - an APB access launched just before rst_n is asserted, at most five
+       pclk cycles (25 ns) from launch to completion
+     - 27
 
-The 32 cycles leave 5.8 cycles (5.5 ns), more than one pclk period, for a
-metastable pclk stage. When rst_n is released, an access that was outstanding
-when it was asserted has therefore completed at the pclk side, and the two
-toggles agree.
+The needs overlap rather than add. The specification's 32 edges (30.2 ns)
+cover the longest of them with a margin of five cycles, so an access launched
+before rst_n is asserted completes at the APB, performed or refused, before
+rst_n is released.
+
+presetn clears the request level, and its length is set by the acknowledge's
+round trip. The request must stay low until the clk side has seen it fall and
+dropped the acknowledge, and until that has passed both pclk stages, about
+2 pclk + 3 clk cycles (12.8 ns).
 
 .. list-table::
    :header-rows: 1
 
    * - step of the presetn length
-     - pclk cycles
-   * - pclk-side registers take their reset
+     - pclk edge
+   * - the pclk side takes its reset and the request level falls
      - 1
-   * - acknowledge passes both gba_sync stages, which have no reset
-     - 2
-   * - pclk side compares the synchronized acknowledge with its request toggle
-     - 1
-   * - total
+   * - the clk side sees the fall and drops the acknowledge within 3 clk
+       cycles, 4 with a metastable stage (3.8 ns)
+     - before 2
+   * - the acknowledge is low through both pclk stages
+     - 3
+   * - one more edge for a metastable pclk stage
      - 4
 
-On release the pclk side therefore compares its request toggle with an
-acknowledge that has been clocked through the synchronizer, never with a
-power-up value. Note that presetn alone cannot withdraw a request that the
-power-up state leaves pending at the clk side. Only rst_n's mirroring clears
-it, which is why both resets are asserted at power-up.
+Four edges hold the request low for at least 20 ns. On release the pclk side
+therefore sees a low acknowledge, leaves its RETURN state at the first edge,
+and times its first access normally. The same round trip settles the
+synchronizers and the acknowledge register from their power-up values.
 
 
 Clock gating
@@ -427,16 +469,17 @@ gate is open whatever its enable register holds.
 Idle control and wake-up
 ------------------------
 
-Each slice has its own idle controller. When the slice has been empty with its
-link valid low for more than IDLE_DELAY cycles and its sleep_enable bit is set,
-the
-controller enters draining and raises sleep_req. The slice drops in_ready,
-lets its rows drain, and asserts sleep_ack once it is empty with in_ready low.
-The controller then clears the gate enable and the slice is asleep. The carry
-may keep an open group while the slice sleeps, and the next beat continues it.
-A registered link valid, or the slice becoming non-empty, returns the
-controller to awake from draining with priority over sleep_ack, and a
-registered link valid wakes it from asleep.
+Each slice has its own idle controller. It counts the consecutive edges at
+which the slice reports empty and its registered link valid is low. When the
+slice's sleep_enable bit is set, the controller enters draining and raises
+sleep_req at the (IDLE_DELAY + 1)th such edge, the 17th with the reset value
+of 16. The slice drops in_ready, lets its rows drain, and asserts sleep_ack
+once it is empty with in_ready low. The controller then clears the gate enable
+and the slice is asleep. The carry may keep an open group while the slice
+sleeps, and the next beat continues it. A registered link valid, or the slice
+becoming non-empty, returns the controller to awake from draining with
+priority over sleep_ack, and a registered link valid wakes it from asleep.
+Clearing sleep_enable returns it to awake from either state.
 
 The wake-up takes four edges. link{i}_valid is registered near the slice at
 edge 1. At edge 2 the controller clears sleep_req and sets the gate-enable
@@ -582,11 +625,11 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice's 24,000 cells, about 4,000 of them scan flops, take about
-3,500 um2 (planned). Its ten SRAMs take 10 x 8.36 x 33.6 = 2,809 um2. At 53%
-starting utilization the core needs (3,500 + 2,809) / 0.53 = 11,904 um2, for
-example 116 x 102 um (11,832 um2, 53.3%, aspect 1.14 against the limit of
-1.3).
+The slice's 24,000 placed cells (the estimate, not the size check's 48,000),
+about 4,000 of them scan flops, take about 3,500 um2 (planned). Its ten SRAMs
+take 10 x 8.36 x 33.6 = 2,809 um2. At 53% starting utilization the core needs
+(3,500 + 2,809) / 0.53 = 11,904 um2, for example 116 x 102 um (11,832 um2,
+53.3%, aspect 1.14 against the limit of 1.3).
 
 Data flow north to south. The link pins (391 of them) sit on the north edge,
 which is a long edge, and the output, control and scan pins (224) on the south
@@ -657,7 +700,8 @@ Workloads
 Full load is every slice streaming one beat per cycle with 16-row groups, the
 cluster bench's sustained run. Idle is the clock running with no stream and
 every slice asleep (the idle run). Partial load is two slices streaming and
-six idle (the partial run).
+six idle (the partial run, in which slices 0 and 5 stream, one on each output
+stream).
 
 .. list-table::
    :header-rows: 1
@@ -754,7 +798,7 @@ sustained runs print the goal figures: FIGURE beats_per_cycle from the slice
 bench, at least 0.99, and FIGURE rows_per_cycle from the cluster bench, at
 least 31.68, counted as valid rows accepted on all eight links per clk cycle.
 The cluster's sustained run also gives the activity for full-load power.
-Neither bench exists yet, so every run below is planned.
+No bench run has been recorded yet, so every run below is planned.
 
 .. list-table:: slice bench (gba_slice_tb)
    :header-rows: 1
@@ -798,7 +842,8 @@ Neither bench exists yet, so every run below is planned.
      - all eight links at one beat per cycle, 16-row groups, tready high.
        Prints rows_per_cycle and beats_per_cycle. Full-load activity.
    * - +test=partial
-     - slices 0 and 4 streaming, the other six idle. Partial-load activity.
+     - slices 0 and 5 streaming, one on each output stream, the other six
+       asleep. Partial-load activity.
    * - +test=idle
      - clock running, no stream, every slice asleep. Idle activity.
    * - +test=mixed

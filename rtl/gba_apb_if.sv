@@ -27,7 +27,7 @@ module gba_apb_if (
   apb_state_t state;
   logic       prdata_clk;
 
-  assign launch = state == IDLE && psel && penable && !pready;
+  assign launch = state == IDLE && psel && penable;
   assign capture = state == BUSY && acknowledged;
 
   // After each access, and after presetn, RETURN waits for the acknowledge to
