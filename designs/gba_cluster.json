@@ -73,7 +73,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/gba_cluster.cfg.tcl",
+    "config": "flow/cluster/settings.tcl",
     "sdc": [
       "constraints/gba_cluster.sdc"
     ]

@@ -1,0 +1,39 @@
+set platform $::env(PLATFORM_DIR)
+
+# layouts, unless a database brought them
+if {[[ord::get_db] getTech] eq "NULL"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+}
+
+# slow corner only (SS, 0.63 V, 100 C)
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
+# wires
+source $platform/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis on
+# the grid. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# cells kept out of repair
+set_dont_use [get_lib_cells $dont_use_cells]

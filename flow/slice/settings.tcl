@@ -1,0 +1,71 @@
+set macro_masters {fakeregfile_128x64}
+
+# floorplan
+# The aspect gives a core height that holds both SRAM rows (2 x 33.6 um), the
+# link and output bands and about 20 um between the rows for the boundary,
+# prefix and carry logic.
+set core_utilization 0.53
+set core_aspect 1.15
+set max_aspect 1.3
+set core_margin 1.08
+set row_site asap7sc7p5t
+set link_band 5.4
+set output_band 5.4
+set min_channel 12.0
+
+# macros
+set sram_master fakeregfile_128x64
+set input_fifo_srams {*u_in_fifo*}
+set output_fifo_srams {*u_out_fifo*}
+set input_fifo_count 6
+set output_fifo_count 4
+set sram_halo {1.08 0.54}
+set sram_pin_layer M4
+
+# pins, first matching pattern wins
+# The pins sit on the north and south edges, so they take the vertical layer
+# between M4 and M6.
+set pin_layer M5
+set pin_sides {
+  in_* north
+  * south
+}
+set center_pin clk
+
+# taps, 25 um steps keeping every cell within the kit's 30 um
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# grid: layer, width, spacing, pitch and offset of the first strap centre from
+# the core origin
+# M8 and M9 straps stay under 0.5 um wide, where the kit allows 0.12 um
+# spacing at any length, and each rail gets 40% of the layer. Wider straps
+# need 0.5 to 1.0 um and leave each rail about a third.
+# M5 straps come every 2.16 um so that every SRAM has straps of both nets over
+# its M4 supply pins. M6 straps lie on M8 straps of their own net.
+set rail_layers {M1 M2}
+set grid_straps {
+  M5 0.12 2.04 4.32 1.08
+  M6 0.288 3.912 9.6 0.6
+  M8 0.48 0.12 1.2 0.6
+  M9 0.48 0.12 1.2 0.6
+}
+set grid_pin_layer M9
+set landing_layer M7
+
+# routing, M1 left to cell pins and rails
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_tie {TIELOx1_ASAP7_75t_R L}
+set scan_chains 2
+set scan_enable scan_en
+set scan_inputs scan_in
+set scan_outputs scan_out
+set scan_strip_width 10.0
+
+# placement
+set place_density 0.60
+set tie_pins {*/TIEHIx1_ASAP7_75t_*/H */TIELOx1_ASAP7_75t_*/L}
+set tie_separation 0.2

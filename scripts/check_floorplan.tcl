@@ -1,0 +1,441 @@
+# the specification's floorplan limits; the routing limits come from the
+# sign-off limits file, the tap reach from the kit
+set spec_utilization 0.53
+set spec_max_aspect 1.3
+set spec_srams 10
+set kit_tap_reach 30.0
+
+set passes 0
+set failures 0
+proc result {name ok detail} {
+  global passes failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr passes
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    result $name 0 "could not run: $message"
+  }
+}
+
+set macro_masters {}
+set block_lefs {}
+set block_libs {}
+source $::env(CHECK_SETTINGS)
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc layer_number {name} {
+  return [[$::tech findLayer $name] getRoutingLevel]
+}
+
+# sign-off routing limits
+set limits {}
+set channel [open $::env(CHECK_LIMITS)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*(top_layer|top_supply_layer)\s*=\s*"(\S+)"} $line -> key value]} {
+    dict set limits $key $value
+  }
+}
+close $channel
+
+# outline
+check outline {
+  set width [um [$die dx]]
+  set height [um [$die dy]]
+  set aspect [expr {$width / $height}]
+  result outline [expr {$width >= $height && $aspect <= $spec_max_aspect && $max_aspect <= $spec_max_aspect}] \
+    [format "%.2f x %.2f um, aspect %.3f, long edge north, limit %.2f" $width $height $aspect $spec_max_aspect]
+}
+
+# utilization: cells, taps and SRAMs over the core
+check utilization {
+  set area 0.0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+  result utilization [expr {$core_utilization == $spec_utilization && $utilization >= $spec_utilization - 0.02 \
+      && $utilization <= $spec_utilization + 0.07}] \
+    [format "%.1f%% placed from %.0f%% at the start" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
+
+# SRAMs: upright, pin edges facing a shared channel, rows at the bands
+proc sram_row {pattern} {
+  set row {}
+  foreach inst $::macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend row [list $inst [[$inst getBBox] xMin]]
+    }
+  }
+  return [lmap pair [lsort -integer -index 1 $row] {lindex $pair 0}]
+}
+check macros {
+  set input_row [sram_row $input_fifo_srams]
+  set output_row [sram_row $output_fifo_srams]
+  set problems {}
+  if {[llength $macros] != $spec_srams || [llength $input_row] != $input_fifo_count \
+      || [llength $output_row] != $output_fifo_count} {
+    lappend problems "[llength $macros] SRAMs, [llength $input_row] input and [llength $output_row] output"
+  }
+  foreach row [list $input_row $output_row] {
+    foreach {west east} $row {
+      set west_box [$west getBBox]
+      set east_box [$east getBBox]
+      if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+        lappend problems "[$west getName] [$west getOrient] and [$east getName] [$east getOrient] do not face each other"
+      }
+      set gap [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+      if {$gap < $min_channel} {
+        lappend problems [format "channel of %.2f um at [$west getName]" $gap]
+      }
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      lappend problems "[$inst getName] outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "[$inst getName] is [$inst getPlacementStatus]"
+    }
+  }
+  set link_edge [expr {[$core yMax] - $link_band * $dbu}]
+  foreach inst $input_row {
+    if {[[$inst getBBox] yMax] > $link_edge} {
+      lappend problems "[$inst getName] reaches into the link band"
+    }
+  }
+  set output_edge [expr {[$core yMin] + $output_band * $dbu}]
+  foreach inst $output_row {
+    if {[[$inst getBBox] yMin] < $output_edge} {
+      lappend problems "[$inst getName] reaches into the south band"
+    }
+  }
+  result macros [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : \
+    "[llength $input_row] input and [llength $output_row] output SRAMs in facing pairs"}]
+}
+
+# halos: no cell within the keep-out around an SRAM
+check halos {
+  lassign $sram_halo halo_x halo_y
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set keep [$macro getBBox]
+      if {[$box xMax] > [$keep xMin] - $halo_x * $dbu && [$box xMin] < [$keep xMax] + $halo_x * $dbu \
+          && [$box yMax] > [$keep yMin] - $halo_y * $dbu && [$box yMin] < [$keep yMax] + $halo_y * $dbu} {
+        lappend intruders [$inst getName]
+      }
+    }
+  }
+  result halos [expr {[llength $intruders] == 0}] \
+    [string trim "[llength $intruders] cells inside the SRAM halos of $halo_x x $halo_y um [lrange $intruders 0 4]"]
+}
+
+# pins: sides by interface, clock in the middle of the south edge, spread over the edge
+proc pin_side {name} {
+  foreach {pattern side} $::pin_sides {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return none
+}
+check pins {
+  set problems {}
+  set spans [dict create north {} south {}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+      lappend problems "$name unplaced"
+      continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {[$box yMax] == [$die yMax]} {
+      set side north
+    } elseif {[$box yMin] == [$die yMin]} {
+      set side south
+    } else {
+      set side other
+    }
+    if {$side ne [pin_side $name] || $layer ne $pin_layer} {
+      lappend problems "$name on the $side edge ($layer), given [pin_side $name] ($pin_layer)"
+    }
+    if {[dict exists $spans $side]} {
+      dict lappend spans $side [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {$name eq $center_pin} {
+      set offset [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
+      if {$offset > 1.0} {
+        lappend problems [format "$name %.2f um off the middle" $offset]
+      }
+    }
+  }
+  dict for {side xs} $spans {
+    set xs [lsort -integer $xs]
+    if {[llength $xs] > 1} {
+      set span [expr {double([lindex $xs end] - [lindex $xs 0]) / [$die dx]}]
+      if {$span < 0.8} {
+        lappend problems [format "$side pins span %.0f%% of the edge" [expr {100 * $span}]]
+      }
+    }
+  }
+  set north [llength [dict get $spans north]]
+  set south [llength [dict get $spans south]]
+  result pins [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : \
+    "$north on the north edge, $south on the south edge, $center_pin in the middle"}]
+}
+
+# taps: every cell within reach of a tap in its own row
+check taps {
+  set taps {}
+  set far {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+  }
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest 1e12
+    if {[dict exists $taps [$box yMin]]} {
+      foreach tap_x [dict get $taps [$box yMin]] {
+        set nearest [expr {min($nearest, abs($tap_x - $x))}]
+      }
+    }
+    set worst [expr {max($worst, [um $nearest])}]
+    if {[um $nearest] > $kit_tap_reach} {
+      lappend far [$inst getName]
+    }
+  }
+  result taps [expr {[llength $far] == 0 && $tap_distance < $kit_tap_reach}] \
+    [format "%d cells, farthest %.1f um from a tap in its row, reach %.0f um, %d beyond" \
+      $cells $worst $kit_tap_reach [llength $far]]
+}
+
+# scan: chains from scan_in[c] to scan_out[c] through SI and QN, buffers
+# allowed between flops, every scan flop in exactly one chain
+proc is_buffer {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}]
+}
+
+proc next_hop {net port} {
+  set front [list $net]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return [list port $port]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+          return [list flop $inst]
+        }
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list none ""]
+}
+
+check scan {
+  set problems {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      dict set flops [$inst getName] 0
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+      lappend problems "[$inst getName] ($master) is no scan flop"
+    }
+  }
+  set lengths {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in "$scan_inputs\[$chain\]"
+    set scan_out "$scan_outputs\[$chain\]"
+    set net [[$block findBTerm $scan_in] getNet]
+    set length 0
+    while 1 {
+      lassign [next_hop $net $scan_out] kind item
+      if {$kind eq "port"} {
+        break
+      }
+      if {$kind eq "none"} {
+        lappend problems "chain $chain breaks after $length flops"
+        break
+      }
+      set name [$item getName]
+      if {[dict get $flops $name]} {
+        lappend problems "$name twice in the chains"
+        break
+      }
+      dict set flops $name 1
+      incr length
+      set net [[$item findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+  set unchained [llength [lsearch -all [dict values $flops] 0]]
+  if {$unchained} {
+    lappend problems "$unchained scan flops in no chain"
+  }
+  set lengths_sorted [lsort -integer $lengths]
+  if {[llength $lengths] == $scan_chains && [lindex $lengths_sorted end] - [lindex $lengths_sorted 0] > 1} {
+    lappend problems "unbalanced chains $lengths"
+  }
+  result scan [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : \
+    "$scan_chains chains of [join $lengths " and "] flops"}]
+}
+
+# layers: signals up to the limit, supply pins on the top supply layer, M7
+# only as via landings (the grid's own patches for the minimum area)
+set landing_size 0.5
+check layers {
+  set problems {}
+  lassign [split $signal_layers -] low high
+  if {[layer_number $high] > [layer_number [dict get $limits top_layer]]} {
+    lappend problems "signal layers $signal_layers above [dict get $limits top_layer]"
+  }
+  if {$grid_pin_layer ne [dict get $limits top_supply_layer]} {
+    lappend problems "supply pins on $grid_pin_layer, not [dict get $limits top_supply_layer]"
+  }
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $grid_pin_layer} {
+            lappend problems "$name pin on [[$box getTechLayer] getName]"
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $landing_layer
+            && max([um [$box getDX]], [um [$box getDY]]) > $landing_size} {
+          lappend problems [format "$name strap of %.2f x %.2f um on $landing_layer" [um [$box getDX]] [um [$box getDY]]]
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [$wire getShapes] {
+        if {[layer_number [[$shape getTechLayer] getName]] > [layer_number $high]} {
+          lappend problems "[$net getName] routed above $high"
+          break
+        }
+      }
+    }
+  }
+  result layers [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : \
+    "signals $signal_layers, supply pins $grid_pin_layer, $landing_layer only as via landings"}]
+}
+
+# SRAM supplies: each SRAM's VDD and VSS pins reach the straps by vias
+check supplies {
+  set problems {}
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    foreach name {VDD VSS} {
+      set vias 0
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] || [$box xMin] < [$keep xMin] || [$box xMax] > [$keep xMax] \
+              || [$box yMin] < [$keep yMin] || [$box yMax] > [$keep yMax]} {
+            continue
+          }
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq $sram_pin_layer} {
+            incr vias
+          }
+        }
+      }
+      set iterm [$macro findITerm $name]
+      if {$vias == 0 || $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $name} {
+        lappend problems "[$macro getName]/$name not on the grid"
+      }
+    }
+  }
+  result supplies [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : \
+    "[llength $macros] SRAMs with VDD and VSS on the grid"}]
+}
+
+puts "check_floorplan: $passes passed, $failures failed"
+exit [expr {$failures > 0}]
