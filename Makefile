@@ -7,11 +7,40 @@ LEVELS := gba_slice gba_cluster
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all help
+.PHONY: all help ci
 all: help
 
 help:
-	@echo "make bench | ci | synth-LEVEL | place-LEVEL | signoff"
+	@echo "make ci | synth-LEVEL | place-LEVEL | views-gba_slice | picture-LEVEL | sim-LEVEL TEST=name | bench-sim-LEVEL"
+
+# checks of every landing, in order; scripts/ci.sh runs each as a target
+CI_STEPS = lock function-gba_slice function-gba_cluster place-gba_slice equiv-placed-gba_slice \
+  early-gba_slice check-floorplan-gba_slice check-floorplan-case-gba_slice views-gba_slice \
+  synth-gba_cluster early-gba_cluster-synth
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+SIGNOFF = signoff
+FUNCTION_CHECKS = lock,design,bench,mutants
+
+.PHONY: lock function-gba_slice function-gba_cluster equiv-placed-gba_slice early-gba_slice early-gba_cluster-synth
+
+lock:
+	$(SIGNOFF) lock
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$*.function
+
+equiv-placed-gba_slice: place-gba_slice
+	$(MAKE) equiv-gba_slice EQUIV_NETLIST=$(BUILD)/gba_slice/pnr/gba_slice_placed.v
+
+early-gba_slice: place-gba_slice
+	$(SIGNOFF) run signoff/gba_slice.toml --early $(BUILD)/gba_slice/pnr/3_place.def --out $(BUILD)/signoff/gba_slice.early
+
+# the top is not placed in CI: its synthesized netlist, with the slice's views
+early-gba_cluster-synth: synth-gba_cluster views-gba_slice
+	$(SIGNOFF) run signoff/gba_cluster.toml --early $(BUILD)/gba_cluster/synth/gba_cluster.v --out $(BUILD)/signoff/gba_cluster.early
 
 # digest of a stage's inputs; its date moves only when the content changes
 # usage: $(call digest,NAME,FILES) as a prerequisite
