@@ -58,8 +58,8 @@ set link_outputs [get_ports -filter "direction == output" link*]
 set stream_inputs [get_ports {m0_axis_tready m1_axis_tready}]
 set stream_outputs [get_ports -filter "direction == output" m*_axis_*]
 set clk_inputs [get_ports {rst_n scan_en}]
-set scan_inputs [get_ports $clk_scan_in]
-set scan_outputs [get_ports $clk_scan_out]
+set scan_data_in [get_ports $clk_scan_in]
+set scan_data_out [get_ports $clk_scan_out]
 set apb_inputs [get_ports {presetn paddr* psel penable pwrite pwdata* pstrb*}]
 set apb_outputs [get_ports {prdata* pready pslverr}]
 
@@ -91,10 +91,10 @@ if {$mode eq "func"} {
   # Scan data carries nothing in func, where scan_en is 0, and the chip holds it still.
   # Its paths stay timed with no outside delay, since the chains cross the whole top
   # from the west edge and a link budget on top of that wire cannot be met.
-  set_input_delay {*}$clk_outside -max 0 $scan_inputs
-  set_input_delay {*}$clk_outside -min 0 $scan_inputs
-  set_output_delay {*}$clk_outside -max 0 $scan_outputs
-  set_output_delay {*}$clk_outside -min 0 $scan_outputs
+  set_input_delay {*}$clk_outside -max 0 $scan_data_in
+  set_input_delay {*}$clk_outside -min 0 $scan_data_in
+  set_output_delay {*}$clk_outside -max 0 $scan_data_out
+  set_output_delay {*}$clk_outside -min 0 $scan_data_out
 
   # APB ports and presetn, 2.25 ns each way
   set_input_delay {*}$pclk_outside -max 2250 $apb_inputs
@@ -109,8 +109,8 @@ if {$mode eq "func"} {
   set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[19]}]
 } else {
   # every port, scan ports included, 3 ns each way on the 10 ns shift clocks
-  set clk_side_inputs [concat $link_inputs $stream_inputs $clk_inputs $scan_inputs]
-  set clk_side_outputs [concat $link_outputs $stream_outputs $scan_outputs]
+  set clk_side_inputs [concat $link_inputs $stream_inputs $clk_inputs $scan_data_in]
+  set clk_side_outputs [concat $link_outputs $stream_outputs $scan_data_out]
   set_input_delay {*}$clk_outside -max 3000 $clk_side_inputs
   set_input_delay {*}$clk_outside -min 0 $clk_side_inputs
   set_output_delay {*}$clk_outside -max 3000 $clk_side_outputs
