@@ -89,11 +89,11 @@ if {$mode eq "func"} {
   set_input_delay {*}$clk_outside -min 0 $clk_inputs
 
   # Scan data carries nothing in func, where scan_en is 0, and the chip holds it still.
-  # Its paths stay timed with no outside delay, since the chains cross the whole top
-  # from the west edge and a link budget on top of that wire cannot be met.
-  set_input_delay {*}$clk_outside -max 0 $scan_data_in
+  # Its paths stay timed with a 100 ps outside delay, since the chains cross the whole
+  # top from the west edge and a link budget on top of that wire cannot be met.
+  set_input_delay {*}$clk_outside -max 100 $scan_data_in
   set_input_delay {*}$clk_outside -min 0 $scan_data_in
-  set_output_delay {*}$clk_outside -max 0 $scan_data_out
+  set_output_delay {*}$clk_outside -max 100 $scan_data_out
   set_output_delay {*}$clk_outside -min 0 $scan_data_out
 
   # APB ports and presetn, 2.25 ns each way
@@ -103,9 +103,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
   # the pclk chain's scan data, as the clk chains'
-  set_input_delay {*}$pclk_outside -max 0 [get_ports {scan_in[19]}]
+  set_input_delay {*}$pclk_outside -max 100 [get_ports {scan_in[19]}]
   set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[19]}]
-  set_output_delay {*}$pclk_outside -max 0 [get_ports {scan_out[19]}]
+  set_output_delay {*}$pclk_outside -max 100 [get_ports {scan_out[19]}]
   set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[19]}]
 } else {
   # every port, scan ports included, 3 ns each way on the 10 ns shift clocks

@@ -17,7 +17,7 @@ slice_env = DESIGN=gba_slice FLOW_SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SD
 # $(1) stage script, $(2) input, $(3) results folder, $(4) log
 define slice_stage
 @mkdir -p $(SLICE_PNR)/logs
-$(slice_env) STAGE_INPUT=$(2) RESULTS=$(3) $(PNR_RUN) $(1) > $(SLICE_PNR)/logs/$(4).log 2>&1 \
+$(slice_env) $(5) STAGE_INPUT=$(2) RESULTS=$(3) $(PNR_RUN) $(1) > $(SLICE_PNR)/logs/$(4).log 2>&1 \
   || { tail -30 $(SLICE_PNR)/logs/$(4).log; exit 1; }
 endef
 
@@ -41,9 +41,12 @@ $(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/2_scan.odb \
   $(call digest,gba_slice-place,flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl)
 	$(call slice_stage,flow/common/place.tcl,$<,$(SLICE_PNR),3_place)
 
-# LEF abstract and slow-corner Liberty model for the top
-$(SLICE_VIEWS)/gba_slice.lef: $(SLICE_PNR)/3_place.odb $(call digest,gba_slice-views,flow/common/views.tcl)
+# LEF abstract and slow-corner Liberty model for the top, then the typical
+# and fast models, each corner in a session of its own
+$(SLICE_VIEWS)/gba_slice.lef: $(SLICE_PNR)/3_place.odb $(call digest,gba_slice-views,flow/common/views.tcl flow/common/kit.tcl)
 	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_VIEWS),4_views)
+	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_VIEWS),4_views_tt,CORNER=TT)
+	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_VIEWS),4_views_ff,CORNER=FF)
 
 $(SLICE_PNR)/gba_slice_placed.png: $(SLICE_PNR)/3_place.odb $(call digest,gba_slice-picture,flow/common/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_PNR)/3_place.def PICTURE=$@ PICTURE_WIDTH=800 \

@@ -10,12 +10,12 @@ name = "shift"
 sdc = ["constraints/gba_cluster.sdc"]
 
 # the team's budgets beside the locked ones: link*_ready 380 ps, m*_axis_tready 470 ps,
-# reset and scan enable 470 ps; scan data carries nothing in func and has no outside delay
+# reset and scan enable 470 ps; scan data carries nothing in func and has 100 ps outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -41,3 +41,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [power]
 workload = "test=sustained"
+
+# the hardened slice, from the slice's own flow
+[[macro]]
+name = "gba_slice"
+lef = "build/gba_slice/views/gba_slice.lef"
+lib = { slow = "build/gba_slice/views/gba_slice_SS.lib", typical = "build/gba_slice/views/gba_slice_TT.lib", fast = "build/gba_slice/views/gba_slice_FF.lib" }

@@ -14,10 +14,12 @@ if {[[ord::get_db] getTech] eq "NULL"} {
   }
 }
 
-# slow corner only (SS, 0.63 V, 100 C)
+# one corner a session: SS (0.63 V, 100 C) unless CORNER names TT or FF,
+# since a session with several gives every view the slow clock-to-output
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
   }
 }
 foreach macro $macro_masters {

@@ -22,7 +22,10 @@ close $filtered
 
 source flow/common/open.tcl
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_SS $results/${design}_SS.lib
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+if {$corner ne "SS"} {
+  exit
+}
 
 # abstract for the top
 # Signal layers and M8 are closed over the die, but for the pin strips at the
