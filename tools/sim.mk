@@ -11,13 +11,13 @@ bench_runs = $(shell python3 -c "import json;d=json.load(open('designs/$(1).json
 .PHONY: sim-gba_slice sim-gba_cluster bench-sim-gba_slice bench-sim-gba_cluster
 
 # one run: make sim-gba_slice TEST=sustained
-sim-%:
+$(addprefix sim-,$(LEVELS)): sim-%:
 	@mkdir -p $(BUILD)/sim/$*
 	$(SIM) sim --cache $(BUILD)/sim/$*/cache $(SIM_MODELS) $(call bench_files,$*) --top $*_tb --seed $(SIM_SEED) +test=$(TEST) $(SIM_ARGS) +period_ns=$(PERIOD_NS) 2>&1 | tee $(BUILD)/sim/$*/$(TEST).log
 	@tail -1 $(BUILD)/sim/$*/$(TEST).log | grep -qx 'BENCH PASS'
 
 # every run that design.json lists, each to its own log; fails on the first run without BENCH PASS
-bench-sim-%:
+$(addprefix bench-sim-,$(LEVELS)): bench-sim-%:
 	@mkdir -p $(BUILD)/sim/$*
 	@set -e; for run in $(call bench_runs,$*); do \
 	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-zA-Z0-9=_\n' '_'); \
