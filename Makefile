@@ -29,7 +29,7 @@ FUNCTION_CHECKS = lock,design,bench,mutants
 lock:
 	$(SIGNOFF) lock
 
-function-%:
+$(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$*.function
 
 equiv-placed-gba_slice: place-gba_slice
