@@ -69,7 +69,8 @@
   "spec": "doc/specification.rst",
   "model": "model/gba_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "gba_slice"
   ],
   "platform": "asap7",
   "flow": {

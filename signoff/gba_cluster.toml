@@ -47,3 +47,10 @@ workload = "test=sustained"
 name = "gba_slice"
 lef = "build/gba_slice/views/gba_slice.lef"
 lib = { slow = "build/gba_slice/views/gba_slice_SS.lib", typical = "build/gba_slice/views/gba_slice_TT.lib", fast = "build/gba_slice/views/gba_slice_FF.lib" }
+
+# scan is swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement; scan_en is 0 in functional mode"

@@ -37,3 +37,10 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [power]
 workload = "test=sustained"
+
+# scan is swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement; scan_en is 0 in functional mode"

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row a run that decided something, failed ones too. Slack is setup at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps uncertainty; before the clock tree the
+clock is ideal, and hold, overflow and DRC are not measured until their
+stage exists (n/m).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - R01
+     - both
+     - e62dbb1, 10ae910
+     - synthesis
+     - estimate met
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 5,398 (slice, SRAMs included)
+     - 16,788 and 14,273
+   * - R02
+     - gba_slice
+     - 10ae910
+     - placement with scan
+     - +60.1
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 3,098.7
+     - 18,188
+   * - R03
+     - gba_cluster
+     - before 10ae910 (stand-in slice view)
+     - placement with scan
+     - -346.0
+     - -6,188.8
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 21,616
+   * - R04
+     - gba_cluster
+     - 10ae910
+     - placement with scan
+     - +57.8
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 3,351.2
+     - 21,691
