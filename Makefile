@@ -5,6 +5,7 @@ BUILD ?= build
 THREADS ?= 4
 LEVELS := gba_slice gba_cluster
 
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all help ci

@@ -9,7 +9,9 @@ DR-12 to DR-14. A finding is serious when its case loses or corrupts rows,
 breaks a handshake or misses a target, and minor when only status is wrong.
 Where the RTL took another fix than the one first written, the row gives both
 and the reason. The covering runs are bench runs (slice or cluster bench, by
-plusargs) or flow runs, and none has a recorded result yet.
+plusargs) or flow runs. A bench run marked *passes* passed in the sign-off
+command's bench check at commit 51dc600. A run marked *planned* belongs to the
+first full pass through routing and does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ plusargs) or flow runs, and none has a recorded result yet.
        previous stream's carry out of the new stream. A count-0 row is written
        only for a stream with no valid rows.
      - slice +test=eos and +test=random +seed=3,
-       cluster +test=random +seed=11 (planned)
+       cluster +test=random +seed=11 (passes)
    * - DR-02
      - An end-of-stream beat K, K, L, L with carry K yields two rows, but the
        writer held for none, so the flushed last row and its tlast were lost.
@@ -41,7 +43,7 @@ plusargs) or flow runs, and none has a recorded result yet.
      - A beat's rows are its closed groups plus the flush, and the writer's
        hold counts them all.
      - slice +test=eos, with that beat and with a beat that closes four groups
-       plus the flush (planned)
+       plus the flush (passes)
    * - DR-03
      - Group lengths 1, 31, 1, 31 (mean 16) held stage C for one cycle in
        nine, 8 beats in 9 cycles or 30.2 instead of 33.9 G rows/s.
@@ -50,7 +52,7 @@ plusargs) or flow runs, and none has a recorded result yet.
        per cycle. A beat holds the input only while the queue lacks room, and
        the hold comes from registered counts.
      - slice +test=mixed and cluster +test=mixed, beats_per_cycle at least
-       0.99 (planned)
+       0.99 (passes, 1.0000 in both benches)
    * - DR-04
      - At 16-row groups, 5 or 6 lanes need 2.5 or 3.0 rows per cycle from two
        streams that carry 2, and a count taken at first synthesis would have
@@ -60,14 +62,14 @@ plusargs) or flow runs, and none has a recorded result yet.
        limit, and a lane count is judged on placed cells. DR-13 then fixed
        LANES at 4.
      - record of the first synthesis and placement with their cell counts
-       (planned)
+       (runs R01 and R02)
    * - DR-05
      - With previous key 12 and a beat 9, 7, 5, 3, one pulse reached the top
        and the status grew by 1 instead of 4.
      - minor
      - The slice exports ooo_count, 0 to LANES rows per beat.
      - slice +test=ooo, cluster +test=ooo with OOO_COUNT read over APB
-       (planned)
+       (passes)
    * - DR-06
      - With out_ready registered at the slice edge and held high for two
        cycles, the hop took one row twice and dropped the next.
@@ -75,7 +77,7 @@ plusargs) or flow runs, and none has a recorded result yet.
      - out_ready pops the output skid directly, within the slice's input
        budget of 500 ps.
      - slice +test=backpressure +seed=5,
-       cluster +test=backpressure +seed=13 (planned)
+       cluster +test=backpressure +seed=13 (passes)
    * - DR-07
      - A one-beat stream whose valid was high only in the cycle before
        sleep_req rose was taken, sleep_ack came without an empty check, the
@@ -84,7 +86,7 @@ plusargs) or flow runs, and none has a recorded result yet.
      - sleep_ack needs in_ready low for a cycle and every stage but the carry
        empty. In draining, a registered valid or a non-empty slice returns the
        controller to awake ahead of sleep_ack.
-     - slice +test=sleep, cluster +test=sleep_race (planned)
+     - slice +test=sleep, cluster +test=sleep_race (passes)
    * - DR-08
      - With sleep_req registered at the slice's south edge, the beat was taken
        at edge 5 with no margin. From draining, a valid that came with
@@ -93,8 +95,8 @@ plusargs) or flow runs, and none has a recorded result yet.
      - sleep_req enters the in_ready register directly, a valid wakes the
        slice from any state with priority, and the bound is written as
        acceptance at edge 4.
-     - cluster +test=wake on the RTL and the netlists, cluster
-       +test=sleep_race (planned)
+     - cluster +test=wake and +test=sleep_race on the RTL (passes);
+       on the netlists (planned)
    * - DR-09
      - rst_n alone after an odd number of accesses replayed the last access.
        A write whose toggle fell during rst_n completed with neither effect
@@ -106,7 +108,7 @@ plusargs) or flow runs, and none has a recorded result yet.
        cycles) cover the bridge's settling and the acknowledge's round trip.
        DR-12 replaced the toggle with a level handshake, which keeps these
        rules.
-     - cluster +test=resets +seed=19 and +test=apb +seed=17 (planned)
+     - cluster +test=resets +seed=19 and +test=apb +seed=17 (passes)
    * - DR-10
      - In shift, an asleep slice's top gate and the slice's own gates took
        their enables from scan flops, so they opened only on some cycles and
@@ -143,7 +145,7 @@ plusargs) or flow runs, and none has a recorded result yet.
        cycles (20 ns) outlast the acknowledge's round trip of about 2 pclk +
        3 clk cycles.
      - cluster +test=resets +seed=19, presetn in each cycle of an APB
-       transfer (planned)
+       transfer (passes)
    * - DR-13
      - The rule for choosing LANES could pick 5 or 6 lanes, which the two
        outputs cannot carry at 16-row groups (1.25 or 1.5 rows per cycle per
@@ -151,11 +153,11 @@ plusargs) or flow runs, and none has a recorded result yet.
      - serious
      - LANES is fixed at 4. Three lanes give at most 24 rows per cycle
        against the goal of 31.68, and 5 or 6 are capped at 32 by the outputs.
-     - cluster +test=sustained, rows_per_cycle at least 31.68 (planned)
+     - cluster +test=sustained, rows_per_cycle at least 31.68 and every slice at 0.99 beats per cycle (passes, 32.0)
    * - DR-14
      - The top could not tell in which cycle ooo_count was valid, so a beat
        that stalled in stage B could be counted once per stalled cycle.
      - minor
      - ooo_count is nonzero for exactly one cycle per taken beat and 0 in
        every other cycle, so the top adds it every cycle.
-     - slice +test=ooo with stalls, cluster +test=ooo (planned)
+     - slice +test=ooo with stalls, cluster +test=ooo (passes)
