@@ -26,3 +26,17 @@ $(addprefix bench-sim-,$(LEVELS)): bench-sim-%:
 	  echo "$$name: $$last"; \
 	  [ "$$last" = "BENCH PASS" ]; \
 	done
+
+# Check benches, outside the sign-off command. A netlist runs from unknown
+# with the kit's cell models and without their timing blocks, so that it is a
+# zero-delay four-state simulation.
+# $(1) log, $(2) bench top, $(3) sources, $(4) argument file, $(5) include folder
+define sim_check_rtl
+$(SIM) sim --cache $(dir $(1))cache --threads $(THREADS) --seed $(SIM_SEED) --top $(2) \
+  $(SIM_MODELS) $(3) $(if $(4),-f $(4)) $(if $(5),-I $(5)) > $(1) 2>&1
+endef
+
+define sim_check_netlist
+$(SIM) sim --cache $(dir $(1))cache --threads $(THREADS) --seed $(SIM_SEED) --top $(2) -nospecify \
+  $(3) $(if $(4),-f $(4)) $(if $(5),-I $(5)) > $(1) 2>&1
+endef
