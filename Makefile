@@ -59,3 +59,5 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include tools/pnr.mk
 -include flow/slice.mk
 -include flow/cluster.mk
+-include flow/netlist_checks.mk
+-include flow/signoff_checks.mk
