@@ -140,8 +140,9 @@ Slice ports
      - out
      - 2
      - clk
-     - chain outputs, tied 0 until the chains are stitched
-     - 0
+     - chain outputs: 0 in the RTL, the last flop of each chain once the
+       chains are stitched, and then not defined outside shift
+     - undefined
 
 out_data and out_last are not checked while out_valid is 0.
 
@@ -243,8 +244,9 @@ In the link rows, i runs from 0 to 7. In the stream rows, s is 0 or 1.
      - out
      - 20
      - clk, bit 19 pclk
-     - chain outputs, tied 0 until the chains are stitched
-     - 0
+     - chain outputs: 0 in the RTL, the last flop of each chain once the
+       chains are stitched, and then not defined outside shift
+     - undefined
    * - link{i}_valid
      - in
      - 1
