@@ -1,0 +1,126 @@
+# Checks of the project's own beside sign-off: timing of the cluster flat, with
+# every slice read as its netlist, and static IR drop at 1.25 times full load.
+# Each prints PASS or FAIL with its figure, and a FAIL fails the target.
+
+CHECKS = $(BUILD)/checks
+CHECKS_PLACED = $(CHECKS)/placed
+
+.PHONY: check-flat-timing check-flat-timing-case check-ir-125 check-ir-125-case
+
+# placed stand-ins
+# Until the levels are routed, each level's netlist and parasitics come from
+# its placed database, the parasitics estimated from the placement.
+placed_parasitics = PLACED_NETLIST=$(CHECKS_PLACED)/$(1).v PLACED_SPEF=$(CHECKS_PLACED)/$(1).spef \
+  $(PNR_RUN) scripts/placed_parasitics.tcl > $(CHECKS_PLACED)/$(1).log 2>&1 \
+  || { tail -20 $(CHECKS_PLACED)/$(1).log; exit 1; }
+
+$(CHECKS_PLACED)/gba_slice.v $(CHECKS_PLACED)/gba_slice.spef &: $(SLICE_PNR)/3_place.odb scripts/placed_parasitics.tcl
+	@mkdir -p $(CHECKS_PLACED)
+	$(slice_env) STAGE_INPUT=$< RESULTS=$(CHECKS_PLACED) $(call placed_parasitics,gba_slice)
+
+$(CHECKS_PLACED)/gba_cluster.v $(CHECKS_PLACED)/gba_cluster.spef &: $(CLUSTER_PNR)/3_place.odb scripts/placed_parasitics.tcl
+	@mkdir -p $(CHECKS_PLACED)
+	$(cluster_env) STAGE_INPUT=$< RESULTS=$(CHECKS_PLACED) $(call placed_parasitics,gba_cluster)
+
+# flat timing
+# FLAT_STAGE=placed times the placed netlists with ideal clocks. FLAT_STAGE=routed
+# reads the final netlist and SPEF that each level's layout flow writes, and
+# FLAT_STAGE=signoff those that each level's sign-off run leaves in its folder,
+# both with the clocks propagated. Each mode and corner is a session of its own.
+FLAT_STAGE ?= placed
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_OUT = $(CHECKS)/flat_timing/$(FLAT_STAGE)
+FLAT_INPUTS =
+
+ifeq ($(FLAT_STAGE),placed)
+FLAT_SLICE_NETLIST = $(CHECKS_PLACED)/gba_slice.v
+FLAT_SLICE_SPEF = $(CHECKS_PLACED)/gba_slice.spef
+FLAT_CLUSTER_NETLIST = $(CHECKS_PLACED)/gba_cluster.v
+FLAT_CLUSTER_SPEF = $(CHECKS_PLACED)/gba_cluster.spef
+FLAT_INPUTS = $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_CLUSTER_NETLIST) $(FLAT_CLUSTER_SPEF)
+else ifeq ($(FLAT_STAGE),routed)
+FLAT_SLICE_NETLIST = $(SLICE_PNR)/gba_slice_final.v
+FLAT_SLICE_SPEF = $(SLICE_PNR)/gba_slice.spef
+FLAT_CLUSTER_NETLIST = $(CLUSTER_PNR)/gba_cluster_final.v
+FLAT_CLUSTER_SPEF = $(CLUSTER_PNR)/gba_cluster.spef
+else
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/gba_slice
+FLAT_CLUSTER_RUN ?= $(BUILD)/signoff/gba_cluster
+FLAT_SLICE_NETLIST = $(FLAT_SLICE_RUN)/layout/final.v
+FLAT_SLICE_SPEF = $(FLAT_SLICE_RUN)/parasitics/@CORNER@.spef
+FLAT_CLUSTER_NETLIST = $(FLAT_CLUSTER_RUN)/layout/final.v
+FLAT_CLUSTER_SPEF = $(FLAT_CLUSTER_RUN)/parasitics/@CORNER@.spef
+endif
+
+# $(1) output folder, $(2) a script sourced after the constraints, if any
+flat_env = FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(1) FLAT_EXTRA=$(2) \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF)
+
+define flat_timing
+mkdir -p $(1); rm -f $(1)/*.result; \
+for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+  $(call flat_env,$(1),$(2)) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR_RUN) scripts/flat_timing.tcl \
+    > $(1)/$${mode}_$$corner.log 2>&1 || tail -5 $(1)/$${mode}_$$corner.log; \
+done; done; \
+python3 scripts/flat_timing_verdict.py $(1) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --stage $(FLAT_STAGE)
+endef
+
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing_verdict.py
+	@$(call flat_timing,$(FLAT_OUT),)
+
+# the check must fail when one slice's clock branch comes late
+check-flat-timing-case: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing_verdict.py
+	@{ $(call flat_timing,$(CHECKS)/flat_timing/case,tests/cases/flat_slice_clock_late.tcl); } \
+	  > $(CHECKS)/flat_timing_case.txt 2>&1; status=$$?; cat $(CHECKS)/flat_timing_case.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL flat_timing:.*hold func FF -' $(CHECKS)/flat_timing_case.txt
+
+# static IR at 1.25 times full load
+# The slice is fed over its M9 pins, the top at the points under each bump of
+# the bump map, which is written again from the top's floorplan and must equal
+# the committed one. The slice runs first, since every slice copy at the top
+# draws the slice's full-load power. The databases default to the placed ones;
+# IR_SLICE_DB and IR_CLUSTER_DB name routed ones.
+IR_SCALE = 1.25
+IR_SUPPLY = 0.63
+IR_OUT = $(CHECKS)/ir_125
+IR_SLICE_DB ?= $(SLICE_PNR)/3_place.odb
+IR_CLUSTER_DB ?= $(CLUSTER_PNR)/3_place.odb
+IR_VCD ?=
+IR_VCD_SCOPE ?=
+
+ir_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_VCD=$(IR_VCD) IR_VCD_SCOPE=$(IR_VCD_SCOPE)
+
+# $(1) level, $(2) database, $(3) feed, $(4) more settings
+define ir_level
+mkdir -p $(IR_OUT)/$(1); \
+$(4) $(ir_env) STAGE_INPUT=$(2) RESULTS=$(IR_OUT)/$(1) REPORTS=$(IR_OUT)/$(1) IR_OUT=$(IR_OUT)/$(1) IR_FEED=$(3) \
+  $(PNR_RUN) scripts/ir_125.tcl > $(IR_OUT)/$(1)/ir_125.log 2>&1 || tail -20 $(IR_OUT)/$(1)/ir_125.log
+endef
+
+# $(1) a script sourced before the top's analysis, if any
+define ir_125
+rm -f $(IR_OUT)/*/ir_125.result; mkdir -p $(IR_OUT); \
+python3 scripts/bump_map.py --def $(CLUSTER_PNR)/1_floorplan.def --lef $(SLICE_LEF) \
+  --csv $(IR_OUT)/bumps.csv --sources $(IR_OUT)/power_sources.toml > $(IR_OUT)/bump_map.log \
+  || { echo "FAIL ir_125: no bump map from the top floorplan"; exit 1; }; \
+diff -q $(CLUSTER_BUMPS) $(IR_OUT)/bumps.csv > /dev/null \
+  || { echo "FAIL ir_125: the floorplan gives another bump map than $(CLUSTER_BUMPS)"; exit 1; }; \
+$(call ir_level,gba_slice,$(IR_SLICE_DB),pins,$(slice_env)); \
+$(call ir_level,gba_cluster,$(IR_CLUSTER_DB),$(IR_OUT)/power_sources.toml,$(cluster_env) IR_EXTRA=$(1) \
+  IR_SLICE_MW=$$(sed -n 's/.* full_load_mw \([0-9.]*\) .*/\1/p' $(IR_OUT)/gba_slice/ir_125.result)); \
+python3 scripts/ir_125_verdict.py $(IR_OUT)/gba_slice/ir_125.result $(IR_OUT)/gba_cluster/ir_125.result --scale $(IR_SCALE)
+endef
+
+IR_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(CLUSTER_PNR)/1_floorplan.odb scripts/ir_125.tcl scripts/ir_125_verdict.py
+
+check-ir-125: $(IR_INPUTS)
+	@$(call ir_125,)
+
+# the check must fail when the top is fed from the west column of bumps alone
+check-ir-125-case: IR_OUT = $(CHECKS)/ir_125_case
+check-ir-125-case: $(IR_INPUTS)
+	@{ $(call ir_125,tests/cases/ir_west_bumps_only.tcl); } > $(CHECKS)/ir_125_case.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/ir_125_case.txt; \
+	  test $$status -ne 0 && grep -Eq '^FAIL ir_125:.*; VDD [0-9.]+%' $(CHECKS)/ir_125_case.txt

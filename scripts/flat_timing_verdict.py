@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Verdict of the flat timing sessions: every mode and corner met, setup and hold."""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+# a slack this large means that the session timed no path
+NO_PATH_PS = 1e20
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--stage", required=True)
+    args = parser.parse_args()
+
+    faults = []
+    rows = []
+    for mode in args.modes:
+        for corner in args.corners:
+            path = args.folder / f"{mode}_{corner}.result"
+            if not path.is_file():
+                faults.append(f"{mode} {corner} did not run")
+                continue
+            words = path.read_text().split()
+            figures = dict(zip(words[::2], words[1::2]))
+            rows.append(figures)
+            for check in ("setup", "hold"):
+                slack = float(figures[f"{check}_wns_ps"])
+                if not math.isfinite(slack) or abs(slack) > NO_PATH_PS:
+                    faults.append(f"{check} {mode} {corner} timed no path")
+                elif slack < 0:
+                    faults.append(f"{check} {mode} {corner} {slack:.1f} ps")
+            if int(figures["unannotated"]):
+                faults.append(f"{mode} {corner}: {figures['unannotated']} loaded nets without parasitics")
+
+    print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
+    for figures in rows:
+        print(f"{figures['mode']:6} {figures['corner']:6} {float(figures['setup_wns_ps']):10.1f} "
+              f"{float(figures['setup_tns_ps']):10.1f} {float(figures['hold_wns_ps']):10.1f} "
+              f"{float(figures['hold_tns_ps']):10.1f}")
+
+    setup = min((float(f["setup_wns_ps"]) for f in rows), default=float("nan"))
+    hold = min((float(f["hold_wns_ps"]) for f in rows), default=float("nan"))
+    figure = f"worst setup {setup:.1f} ps, worst hold {hold:.1f} ps, {args.stage} netlists"
+    if faults:
+        print(f"FAIL flat_timing: {figure}; " + "; ".join(faults))
+        sys.exit(1)
+    print(f"PASS flat_timing: {figure}")
+
+
+if __name__ == "__main__":
+    main()
