@@ -40,3 +40,27 @@ define sim_check_netlist
 $(SIM) sim --cache $(dir $(1))cache --threads $(THREADS) --seed $(SIM_SEED) --top $(2) -nospecify \
   $(3) $(if $(4),-f $(4)) $(if $(5),-I $(5)) > $(1) 2>&1
 endef
+
+# Cell models for the power and SRAM enable checks. The simulator leaves the
+# pins of a `celldefine module out of its activity file, so the kit's RVT
+# models are copied without those lines, and each UDP is kept once. LVT and
+# SLVT cells, which the kit gives no models, are renamed copies of RVT.
+SIM_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+# $(1) threshold suffix (R, L or SL), $(2) output
+define sim_activity_models
+@test "$(words $(SIM_KIT_MODELS))" = 6 || { echo "expected 5 cell model files and empty.v, found $(SIM_KIT_MODELS)"; exit 1; }
+@mkdir -p $(dir $(2))
+cat $(SIM_KIT_MODELS) \
+  | awk -v keep=$(if $(filter R,$(1)),1,0) '/^primitive/ { skip = !keep || seen[$$2]++ } !skip && !/^`(end)?celldefine/ { print } /^endprimitive/ { skip = 0 }' \
+  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(1)/g' > $(2)
+endef
+
+# A netlist run of the cluster bench that ends at $(5) ps and writes the
+# activity of every net below the bench's dut from $(4) ps on, as SAIF.
+# $(1) log, $(2) sources and plusargs, $(3) activity file
+define sim_netlist_activity
+$(SIM) sim --cache $(basename $(1)).cache --threads $(THREADS) --seed $(SIM_SEED) --top gba_cluster_tb -nospecify \
+  $(2) --activity $(3) --activity-scope gba_cluster_tb.dut --activity-from $(4) -timeout $(5) > $(1) 2>&1
+endef
