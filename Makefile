@@ -61,3 +61,4 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include flow/cluster.mk
 -include flow/netlist_checks.mk
 -include flow/signoff_checks.mk
+-include flow/checks.mk
