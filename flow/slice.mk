@@ -67,3 +67,82 @@ check-floorplan-case-gba_slice: $(SLICE_PNR)/3_place.odb
 	CHECK_SETTINGS=tests/cases/slice_pin_side_swapped.tcl $(check_floorplan) > $(SLICE_PNR)/reports/check_floorplan_case.txt 2>&1; \
 	  status=$$?; grep -E '^FAIL|check_floorplan' $(SLICE_PNR)/reports/check_floorplan_case.txt; \
 	  test $$status -eq 1 && grep -q '^FAIL pins' $(SLICE_PNR)/reports/check_floorplan_case.txt
+
+# Clock tree, routing and hand-off views of the routed slice. The tree and
+# repair stages time SS and FF in one session. Each view corner is written
+# from a session of its own.
+SLICE_CORNERS = SS FF
+SLICE_ROUTED_VIEWS = $(BUILD)/gba_slice/routed_views
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_SRAM_LIB = $(BUILD)/kit/fakeregfile_128x64.lib
+
+.PHONY: cts-gba_slice route-gba_slice final-gba_slice gds-gba_slice routed-views-gba_slice check-sram-clock-case-gba_slice \
+  picture-routed-gba_slice
+
+cts-gba_slice: $(SLICE_PNR)/4_cts.odb
+	@cat $(SLICE_PNR)/reports/4_cts_summary.txt
+route-gba_slice: $(SLICE_PNR)/5_route.odb
+	@cat $(SLICE_PNR)/reports/5_1_global_route_summary.txt
+final-gba_slice: $(SLICE_PNR)/6_final.odb $(SLICE_SRAM_LIB)
+	@cat $(SLICE_PNR)/reports/6_final_summary.txt
+gds-gba_slice: $(SLICE_PNR)/gba_slice.gds
+routed-views-gba_slice: $(SLICE_ROUTED_VIEWS)/gba_slice.lef
+picture-routed-gba_slice: $(SLICE_PNR)/gba_slice_routed.png
+
+# SRAM timing without the kit's placeholder power, for sign-off, which adds
+# the specification's SRAM power instead
+$(SLICE_SRAM_LIB): flow/common/sram_lib.py
+	@mkdir -p $(@D)
+	python3 flow/common/sram_lib.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
+
+$(SLICE_PNR)/4_cts.odb: $(SLICE_PNR)/3_place.odb \
+  $(call digest,gba_slice-cts,flow/slice/cts.tcl flow/slice/timing_reports.tcl flow/common/kit.tcl $(SLICE_SETTINGS))
+	$(call slice_stage,flow/slice/cts.tcl,$<,$(SLICE_PNR),4_cts,CORNERS="$(SLICE_CORNERS)")
+
+# global route, repair, fillers and detailed route
+$(SLICE_PNR)/5_route.odb: $(SLICE_PNR)/4_cts.odb $(call digest,gba_slice-route,flow/slice/route.tcl)
+	$(call slice_stage,flow/slice/route.tcl,$<,$(SLICE_PNR),5_route,CORNERS="$(SLICE_CORNERS)")
+
+# DEF, netlist, SPEF and the routed timing
+$(SLICE_PNR)/6_final.odb: $(SLICE_PNR)/5_route.odb $(call digest,gba_slice-final,flow/slice/final.tcl)
+	$(call slice_stage,flow/slice/final.tcl,$<,$(SLICE_PNR),6_final,CORNERS="$(SLICE_CORNERS)")
+
+$(SLICE_PNR)/gba_slice.gds: $(SLICE_PNR)/6_final.odb flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_PNR)/6_final.def gba_slice $@ \
+	  --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) --empty 'fakeregfile_.*' \
+	  > $(SLICE_PNR)/logs/7_gds.log 2>&1 || { tail -20 $(SLICE_PNR)/logs/7_gds.log; exit 1; }
+	@tail -2 $(SLICE_PNR)/logs/7_gds.log
+
+routed_model_env = SDC_FILE=$(SLICE_ROUTED_VIEWS)/gba_slice_views.sdc SPEF_FILE=$(SLICE_PNR)/gba_slice.spef
+
+# The abstract and the filtered SDC come from the placed views' script on the
+# routed database. Its slow model, from estimated wires, is then replaced by
+# one from the extracted parasitics like the other two.
+$(SLICE_ROUTED_VIEWS)/gba_slice.lef: $(SLICE_PNR)/6_final.odb $(SLICE_PNR)/gba_slice.gds \
+  $(call digest,gba_slice-routed-views,flow/common/views.tcl flow/slice/routed_model.tcl flow/common/kit.tcl)
+	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_ROUTED_VIEWS),8_views)
+	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_ss,$(routed_model_env) CORNER=SS)
+	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_tt,$(routed_model_env) CORNER=TT)
+	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_ff,$(routed_model_env) CORNER=FF)
+	cp $(SLICE_PNR)/gba_slice_final.v $(SLICE_ROUTED_VIEWS)/gba_slice.v
+	cp $(SLICE_PNR)/gba_slice.spef $(SLICE_PNR)/gba_slice.gds $(SLICE_ROUTED_VIEWS)/
+	cp $(SLICE_SDC) $(SLICE_ROUTED_VIEWS)/gba_slice.sdc
+
+$(SLICE_PNR)/gba_slice_routed.png: $(SLICE_PNR)/6_final.odb flow/slice/picture.py
+	$(KLAYOUT_PYTHON) flow/slice/picture.py $(SLICE_PNR)/6_final.def $@ 800 $(SLICE_LEFS) \
+	  > $(SLICE_PNR)/logs/8_picture.log 2>&1 || { tail -20 $(SLICE_PNR)/logs/8_picture.log; exit 1; }
+
+# The tree stage must stop when the SRAM clocks come from the leaves, where
+# their inputs miss hold before repair.
+SLICE_CASES = $(BUILD)/gba_slice/cases
+check-sram-clock-case-gba_slice: $(SLICE_PNR)/3_place.odb
+	@mkdir -p $(SLICE_CASES)/sram_clock
+	$(slice_env) FLOW_SETTINGS=tests/cases/slice_sram_clock_late.tcl CORNERS="$(SLICE_CORNERS)" \
+	  STAGE_INPUT=$< RESULTS=$(SLICE_CASES)/sram_clock REPORTS=$(SLICE_CASES)/sram_clock \
+	  $(PNR_RUN) flow/slice/cts.tcl > $(SLICE_CASES)/sram_clock/4_cts.log 2>&1; \
+	  status=$$?; grep 'misses hold' $(SLICE_CASES)/sram_clock/4_cts.log; \
+	  test $$status -ne 0 && grep -q 'SRAM input .* misses hold by' $(SLICE_CASES)/sram_clock/4_cts.log

@@ -31,12 +31,28 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The kit's timing view with its placeholder power taken out (make
+# final-gba_slice), since [power] gives the specification's SRAM power.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+lib = { typical = "build/kit/fakeregfile_128x64.lib" }
 
+[files]
+synth = "build/gba_slice/synth/gba_slice.v"
+def = "build/gba_slice/pnr/6_final.def"
+gds = "build/gba_slice/pnr/gba_slice.gds"
+
+# Full load is the sustained run's measured window. Each SRAM draws 1.5 mW
+# in a cycle with an access and 0.05 mW in one without. In that window the
+# six input FIFO SRAMs have an access in every cycle (1.5 mW) and the four
+# output FIFO SRAMs in half of the cycles (0.775 mW), which is 1.21 mW an
+# instance on average, since the value applies to every instance.
 [power]
 workload = "test=sustained"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+macro_mw.fakeregfile_128x64 = 1.21
 
 # scan is swapped in after the floorplan and stitched after placement
 [[inserted]]

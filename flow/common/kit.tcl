@@ -16,17 +16,32 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 
 # one corner a session: SS (0.63 V, 100 C) unless CORNER names TT or FF,
 # since a session with several gives every view the slow clock-to-output
+# The clock tree and repair stages set CORNERS (SS FF) instead, so that
+# setup is repaired at SS and hold at FF in one session. Their views are
+# never written from such a session.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+set corners [list $corner]
+set corner_option {}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+  define_corners {*}$corners
+}
+foreach timing_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $timing_corner]
   }
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach lib $block_libs {
-  read_liberty $lib
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${timing_corner}_nldm_2*.lib*]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach lib $block_libs {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # wires

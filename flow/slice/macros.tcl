@@ -43,10 +43,46 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # for the control logic around the clock pin.
 set input_y [expr {$row_height * floor(($core_uy - $link_band - $sram_height) / $row_height)}]
 set output_y [expr {$row_height * ceil(($core_ly + $output_band) / $row_height)}]
+
+# Each row also keeps the SRAM pins on tracks of their layer, since the
+# router finds no access to a pin between tracks.
+set pin_grid [$block findTrackGrid [$tech findLayer $sram_pin_layer]]
+lassign [$pin_grid getGridPatternY 0] track_origin - track_step
+set pin_box [[lindex [[lindex [$sram getMTerms] 0] getMPins] 0] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin}]
+proc on_tracks {y} {
+  global dbu pin_offset track_step
+  expr {(round($y * $dbu) + $pin_offset) % $track_step == 0}
+}
+for {set step 0} {![on_tracks $input_y] && $step < 16} {incr step} {
+  set input_y [expr {$input_y - $row_height}]
+}
+for {set step 0} {![on_tracks $output_y] && $step < 16} {incr step} {
+  set output_y [expr {$output_y + $row_height}]
+}
+if {![on_tracks $input_y] || ![on_tracks $output_y]} {
+  error "no SRAM row puts the $sram_pin_layer pins on tracks"
+}
 set output_x [concat [lrange $pair_x 0 1] [lrange $pair_x end-1 end]]
 
+# An unmirrored SRAM's access wires end on the crossing tracks of the pin
+# layer, and a track in the outer part of its pins puts that end next to the
+# supply pins behind them. Such an SRAM moves west until a track lies at
+# least sram_track_inset into its pins.
+lassign [$pin_grid getGridPatternX 0] cross_origin - cross_step
+set pin_width [expr {[$pin_box xMax] - [$pin_box xMin]}]
+set track_inset [expr {round($sram_track_inset * $dbu)}]
+
 proc place_pairs {names xs y} {
+  global dbu cross_origin cross_step pin_width track_inset
   foreach name $names x $xs orient [lrepeat [expr {[llength $names] / 2}] MY R0] {
+    if {$orient eq "R0"} {
+      set x [expr {round($x * $dbu)}]
+      while {($cross_origin - $x - $track_inset) % $cross_step > $pin_width - $track_inset} {
+        incr x -1
+      }
+      set x [expr {$x / double($dbu)}]
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
   }
@@ -54,3 +90,36 @@ proc place_pairs {names xs y} {
 place_pairs $input_srams $pair_x $input_y
 place_pairs $output_srams $output_x $output_y
 puts [format "SRAM channels %.3f um, input row at %.3f um, output row at %.3f um" $channel $input_y $output_y]
+
+# The SRAM's own obstruction on the pin layer stops short of the pin edge,
+# and the strip left open is full of its supply pins. The router took that
+# strip for access wires and shorted them to the supplies, so it is closed
+# here from the supply pins' edge on.
+set sram_obstruction {}
+foreach obstruction [$sram getObstructions] {
+  if {[[$obstruction getTechLayer] getName] eq $sram_pin_layer} {
+    set sram_obstruction $obstruction
+  }
+}
+set supply_edge [$sram getWidth]
+foreach mterm [$sram getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set supply_edge [expr {min($supply_edge, [$box xMin])}]
+      }
+    }
+  }
+}
+foreach name [concat $input_srams $output_srams] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set strip [expr {[$sram_obstruction xMin] - $supply_edge}]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] - [$sram_obstruction xMin]}]
+  } else {
+    set x1 [expr {[$box xMin] + $supply_edge}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer $sram_pin_layer] \
+    $x1 [$box yMin] [expr {$x1 + $strip}] [$box yMax]
+}

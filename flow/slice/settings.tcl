@@ -21,6 +21,7 @@ set input_fifo_count 6
 set output_fifo_count 4
 set sram_halo {1.08 0.54}
 set sram_pin_layer M4
+set sram_track_inset 0.015
 
 # pins, first matching pattern wins
 # The pins sit on the north and south edges, so they take the vertical layer
@@ -41,11 +42,14 @@ set tap_distance 25
 # M8 and M9 straps stay under 0.5 um wide, where the kit allows 0.12 um
 # spacing at any length, and each rail gets 40% of the layer. Wider straps
 # need 0.5 to 1.0 um and leave each rail about a third.
-# M5 straps come every 2.16 um so that every SRAM has straps of both nets over
-# its M4 supply pins. M6 straps lie on M8 straps of their own net.
+# M5 straps of the two nets alternate every 1.08 um. The 18 nm cell rails
+# reach the grid only where an M5 strap of their net crosses them, so this
+# pitch sets most of the drop in the rows and is chosen for the slice's share
+# of the drop. Every SRAM also gets straps of both nets over its M4 supply
+# pins. M6 straps lie on M8 straps of their own net.
 set rail_layers {M1 M2}
 set grid_straps {
-  M5 0.12 2.04 4.32 1.08
+  M5 0.12 0.96 2.16 0.54
   M6 0.288 3.912 9.6 0.6
   M8 0.48 0.12 1.2 0.6
   M9 0.48 0.12 1.2 0.6
@@ -69,3 +73,36 @@ set scan_strip_width 10.0
 set place_density 0.60
 set tie_pins {*/TIEHIx1_ASAP7_75t_*/H */TIELOx1_ASAP7_75t_*/L}
 set tie_separation 0.2
+
+# port buffers, put in ahead of the clock tree
+set port_buffer BUFx4_ASAP7_75t_R
+
+# clock tree
+set clock_wire_layer M5
+set sram_clock_pin_names {rclk wclk}
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_max_skew 30
+set clock_max_slew 50
+set sram_clock_lead 150
+set sram_clock_buffer BUFx6f_ASAP7_75t_R
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_adjustments {
+  M2-M6 0.25
+}
+set route_iterations 64
+set filler_masters {}
+foreach vt {R L SL} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${filler}_ASAP7_75t_$vt
+  }
+}
+
+# hand-off netlists leave out the cells without logic
+set physical_cells [concat [list $tap_master] $filler_masters]

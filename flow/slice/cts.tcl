@@ -1,0 +1,172 @@
+source flow/common/open.tcl
+
+# clock wires are estimated on M5, the middle of the clock layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# SRAM clock pins off the tree
+# The tree builder would give them a macro tree of their own that arrives
+# after the registers. They are hung on an upper level of the register tree
+# below, so that the 50 ps hold at their inputs is met by skew.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  lappend srams $inst
+  foreach pin $sram_clock_pin_names {
+    set iterm [$inst findITerm $pin]
+    set root_net [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "[llength $srams] SRAMs taken off [$root_net getName]"
+
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# buffers of the ungated tree, and their clock arrival at SS
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+      lappend found $inst {*}[tree_buffers [output_net $inst]]
+    }
+  }
+  return $found
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival > -1e9} {
+    lappend arrivals $arrival
+  }
+}
+set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latest [expr {$register_arrival - $sram_clock_lead}]
+set taps {}
+foreach inst [tree_buffers $root_net] {
+  if {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] <= $latest} {
+    lappend taps $inst
+  }
+}
+if {![llength $taps]} {
+  error "no tree buffer is $sram_clock_lead ps ahead of the registers' mean arrival"
+}
+puts [format "registers at %.1f ps on average, %d tree buffers by %.1f ps" $register_arrival [llength $taps] $latest]
+
+# Each SRAM gets a buffer of its own beside its clock pins, driven by the
+# nearest of those tree buffers.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set buffer_width [$buffer_master getWidth]
+lassign $sram_halo halo_x halo_y
+foreach inst $srams {
+  set box [$inst getBBox]
+  set pin_box [[lindex [[[$inst findITerm [lindex $sram_clock_pin_names 0]] getMTerm] getMPins] 0] getBBox]
+  set pin_y [expr {[$box yMin] + [$pin_box yMin]}]
+  if {[$inst getOrient] eq "MY"} {
+    set pin_x [$box xMax]
+    set buffer_x [expr {$pin_x + round($halo_x * $dbu)}]
+  } else {
+    set pin_x [$box xMin]
+    set buffer_x [expr {$pin_x - round($halo_x * $dbu) - $buffer_width}]
+  }
+
+  set nearest ""
+  foreach tap $taps {
+    set tap_box [$tap getBBox]
+    set distance [expr {abs([$tap_box xCenter] - $pin_x) + abs([$tap_box yCenter] - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $tap
+      set best $distance
+    }
+  }
+
+  set name "[$inst getName]_clock"
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [output_net $nearest]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach pin $sram_clock_pin_names {
+    [$inst findITerm $pin] connect $net
+  }
+  puts [format "%s clocked from %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach inst $srams {
+  set pin [get_pins [$inst getName]/[lindex $sram_clock_pin_names 0]]
+  puts [format "%s clock %.1f ps ahead of the registers" [$inst getName] \
+    [expr {$register_arrival - [get_property $pin arrival_max_rise]}]]
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# The SRAM inputs must meet hold by skew alone, before any repair.
+set sram_hold ""
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin_name in $sram_clock_pin_names} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$pin_name] slack_min]
+    if {$slack < 1e9 && ($sram_hold eq "" || $slack < $sram_hold)} {
+      set sram_hold $slack
+      set sram_hold_pin "[$inst getName]/$pin_name"
+    }
+  }
+}
+if {$sram_hold eq ""} {
+  error "no SRAM input is timed for hold"
+}
+if {$sram_hold < 0} {
+  error [format "SRAM input %s misses hold by %.1f ps before repair" $sram_hold_pin [expr {-$sram_hold}]]
+}
+puts [format "SRAM inputs meet hold by skew with %.1f ps to spare (%s)" $sram_hold $sram_hold_pin]
+puts [format "tree built: setup %.1f ps at %s, hold %.1f ps at %s" \
+  [worst_slack -max -corner [lindex $corners 0]] [lindex $corners 0] \
+  [worst_slack -min -corner [lindex $corners end]] [lindex $corners end]]
+
+# repair, setup at SS and hold at FF with a margin
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+set report_stage 4_cts
+source flow/slice/timing_reports.tcl
+

@@ -1,0 +1,6 @@
+# The SDC is the views' copy without input drivers, and the clock is the
+# routed tree's.
+set ::clock_tree_built 1
+source flow/common/open.tcl
+read_spef $::env(SPEF_FILE)
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
