@@ -64,3 +64,14 @@ stage exists (n/m).
      - n/m
      - 3,351.2
      - 21,691
+   * - R05
+     - gba_slice
+     - 548510e
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +47.4 (SS)
+     - 0
+     - +6.8 (FF)
+     - none
+     - 0
+     - 3,423.8
+     - 21,668
