@@ -41,7 +41,7 @@ early-gba_slice: place-gba_slice
 
 # the top is not placed in CI: its synthesized netlist, with the slice's views
 early-gba_cluster-synth: synth-gba_cluster views-gba_slice
-	$(SIGNOFF) run signoff/gba_cluster.toml --early $(BUILD)/gba_cluster/synth/gba_cluster.v --out $(BUILD)/signoff/gba_cluster.early
+	$(SIGNOFF) run signoff/gba_cluster.toml -D slice_views=$(BUILD)/gba_slice/views --early $(BUILD)/gba_cluster/synth/gba_cluster.v --out $(BUILD)/signoff/gba_cluster.early
 
 # digest of a stage's inputs; its date moves only when the content changes
 # usage: $(call digest,NAME,FILES) as a prerequisite

@@ -70,3 +70,76 @@ bumps-gba_cluster: $(CLUSTER_PNR)/1_floorplan.odb scripts/bump_map.py
 check-bumps-gba_cluster: $(CLUSTER_PNR)/1_floorplan.odb scripts/bump_map.py
 	$(bump_map) --csv $(CLUSTER_PNR)/bumps.csv
 	diff $(CLUSTER_BUMPS) $(CLUSTER_PNR)/bumps.csv
+
+# Clock trees, routing and the hand-off views of the top. From the clock tree
+# on, the slices are timed by the routed slice's views, whose models carry
+# the slice's own insertion delay, and every corner is loaded for repair. The
+# placement keeps the placed views, since its clocks are ideal, so the two
+# abstracts must be the same.
+SLICE_ROUTED_VIEWS ?= $(BUILD)/gba_slice/routed_views
+SLICE_GDS ?= $(BUILD)/gba_slice/pnr/gba_slice.gds
+CLUSTER_CORNERS = SS TT FF
+# The DEF reader looks for a relative LEF beside the DEF, and a block whose
+# LEF it misses loses its size, which misplaces the mirrored slices.
+CLUSTER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LEF))
+CLUSTER_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CLUSTER_CLOCK_INPUTS = flow/cluster/clock.tcl flow/cluster/corners.tcl flow/cluster/channels.tcl flow/cluster/timing_reports.tcl \
+  flow/cluster.mk
+
+cluster_routed_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
+  REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
+  CORNERS="$(CLUSTER_CORNERS)"
+
+# $(1) stage script, $(2) input, $(3) log
+define cluster_routed_stage
+@mkdir -p $(CLUSTER_PNR)/logs
+$(cluster_routed_env) STAGE_INPUT=$(2) RESULTS=$(CLUSTER_PNR) $(PNR_RUN) $(1) > $(CLUSTER_PNR)/logs/$(3).log 2>&1 \
+  || { tail -30 $(CLUSTER_PNR)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: cts-gba_cluster grt-gba_cluster route-gba_cluster final-gba_cluster gds-gba_cluster \
+  picture-routed-gba_cluster
+
+cts-gba_cluster: $(CLUSTER_PNR)/4_cts.odb
+	@cat $(CLUSTER_PNR)/reports/4_cts_clock.txt $(CLUSTER_PNR)/reports/4_cts_summary.txt
+grt-gba_cluster: $(CLUSTER_PNR)/5_1_global_route.odb
+	@cat $(CLUSTER_PNR)/reports/5_1_global_route_summary.txt
+route-gba_cluster: $(CLUSTER_PNR)/5_route.odb
+final-gba_cluster: $(CLUSTER_PNR)/6_final.odb
+	@cat $(CLUSTER_PNR)/reports/6_final_clock.txt $(CLUSTER_PNR)/reports/6_final_summary.txt
+gds-gba_cluster: $(CLUSTER_PNR)/gba_cluster.gds
+picture-routed-gba_cluster: $(CLUSTER_PNR)/gba_cluster_routed.png
+
+# slice gates at the clk port, the trunk, the taps and the leaf trees, then
+# repair
+$(CLUSTER_PNR)/4_cts.odb: $(CLUSTER_PNR)/3_place.odb $(SLICE_ROUTED_VIEWS)/gba_slice.lef \
+  $(call digest,gba_cluster-cts,flow/cluster/cts.tcl $(CLUSTER_CLOCK_INPUTS) $(CLUSTER_SETTINGS) \
+    $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib))
+	@cmp -s $(SLICE_LEF) $(SLICE_ROUTED_VIEWS)/gba_slice.lef \
+	  || { echo "the top was placed on $(SLICE_LEF), which differs from $(SLICE_ROUTED_VIEWS)/gba_slice.lef"; exit 1; }
+	$(call cluster_routed_stage,flow/cluster/cts.tcl,$<,4_cts)
+
+# global route and repair on its wires
+$(CLUSTER_PNR)/5_1_global_route.odb: $(CLUSTER_PNR)/4_cts.odb $(call digest,gba_cluster-grt,flow/cluster/global_route.tcl flow/cluster/channels.tcl)
+	$(call cluster_routed_stage,flow/cluster/global_route.tcl,$<,5_1_global_route)
+
+# fillers and detailed route
+$(CLUSTER_PNR)/5_route.odb: $(CLUSTER_PNR)/5_1_global_route.odb $(call digest,gba_cluster-route,flow/cluster/route.tcl)
+	$(call cluster_routed_stage,flow/cluster/route.tcl,$<,5_route)
+
+# DEF, netlist, SPEF and the routed timing
+$(CLUSTER_PNR)/6_final.odb: $(CLUSTER_PNR)/5_route.odb $(call digest,gba_cluster-final,flow/cluster/final.tcl)
+	$(call cluster_routed_stage,flow/cluster/final.tcl,$<,6_final)
+
+# The slices' own layout is merged from the slice's GDS, in which the kit's
+# SRAM stays an empty cell.
+$(CLUSTER_PNR)/gba_cluster.gds: $(CLUSTER_PNR)/6_final.odb $(SLICE_GDS) flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CLUSTER_PNR)/6_final.def gba_cluster $@ \
+	  --lef $(CLUSTER_LEFS) --gds $(CLUSTER_CELL_GDS) $(SLICE_GDS) --empty 'fakeregfile_.*' \
+	  > $(CLUSTER_PNR)/logs/7_gds.log 2>&1 || { tail -20 $(CLUSTER_PNR)/logs/7_gds.log; exit 1; }
+	@tail -2 $(CLUSTER_PNR)/logs/7_gds.log
+
+$(CLUSTER_PNR)/gba_cluster_routed.png: $(CLUSTER_PNR)/6_final.odb flow/cluster/picture.py
+	$(KLAYOUT_PYTHON) flow/cluster/picture.py $(CLUSTER_PNR)/6_final.def $@ 800 $(CLUSTER_LEFS) \
+	  > $(CLUSTER_PNR)/logs/8_picture.log 2>&1 || { tail -20 $(CLUSTER_PNR)/logs/8_picture.log; exit 1; }

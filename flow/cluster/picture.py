@@ -1,10 +1,12 @@
-# Draws a placed layout from its DEF: slices, standard cells, taps, regions and
-# signal pins. Cells are drawn as their outlines, since their own shapes are far
-# below a pixel at this size.
+# Draws a placed or routed layout from its DEF: slices, standard cells, the
+# clock trunk, taps, regions and signal pins. Cells are drawn as their
+# outlines, since their own shapes are far below a pixel at this size, and
+# fillers and decaps are left out.
 # usage: python picture.py DEF PNG WIDTH LEF...
 # The DEF reader looks for relative LEF paths beside the DEF, so they are made
 # absolute.
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -19,6 +21,7 @@ config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (100/0)"
 config.produce_regions = True
+config.instance_property_name = 1
 config.region_layer = "REGIONS (101/0)"
 layout = db.Layout()
 layout.read(def_file, options)
@@ -27,14 +30,18 @@ top = layout.top_cell()
 picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell(top.name)
-die, slices, cells, taps, regions, pins = (picture.layer(number, 0) for number in range(1, 7))
+die, slices, cells, taps, regions, pins, trunk = (picture.layer(number, 0) for number in range(1, 8))
 canvas.shapes(die).insert(top.bbox())
+clock_cells = re.compile(r"^(clk_|slice\d_clock|\w+_clock_(tap|free|pad)|gate_bank_enable_clock)")
 for inst in top.each_inst():
     name = inst.cell.name
+    if name.startswith(("FILLER", "DECAP")):
+        continue
     if name.startswith("TAPCELL"):
         canvas.shapes(taps).insert(inst.bbox())
     elif "_ASAP7_75t_" in name:
-        canvas.shapes(cells).insert(inst.bbox())
+        layer = trunk if clock_cells.match(inst.property(1) or "") else cells
+        canvas.shapes(layer).insert(inst.bbox())
     elif not name.startswith("VIA"):
         canvas.shapes(slices).insert(inst.bbox())
 canvas.shapes(regions).insert(top.shapes(layout.layer(101, 0)))
@@ -58,6 +65,7 @@ styles = {
     4: (0x9a9a9a, 0x9a9a9a, 0),
     5: (0xffffff, 0xd08020, 1),
     6: (0xc03030, 0xc03030, 0),
+    7: (0x20a040, 0x20a040, 0),
 }
 layer = view.begin_layers()
 while not layer.at_end():

@@ -22,8 +22,11 @@ set slice_pattern {g_slice[%d].u_slice}
 set link_pin_layer M5
 set edge_pin_layers {M4 M6}
 set clock_pin_layer M6
-set west_pin_reach 30.0
-set east_pin_reach 12.0
+# Edge pins stay within the height of the spine. The channels beside the end
+# slices are too narrow to take the APB and stream wires round the slices'
+# corners.
+set west_pin_reach 0.0
+set east_pin_reach 0.0
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -51,7 +54,7 @@ set clock_layers M4-M7
 # sleep_ack are budgeted at the slice edge, and only keep_closed and wake cross
 # the spine to the gate bank.
 set west_width 36.0
-set east_width 24.0
+set east_width 48.0
 set column_groups {
   {g_stream[%s].u_hop%k.*}
   {g_slice[%i].u_idle_ctrl.*}
@@ -79,3 +82,70 @@ set max_chain 2000
 set place_density 0.60
 set tie_pins {*/TIEHIx1_ASAP7_75t_*/H */TIELOx1_ASAP7_75t_*/L}
 set tie_separation 0.2
+
+# clock tree
+# The stage draws the trunk itself: the slice gates beside the clk port, a
+# gated branch from each gate to its slice, and a trunk along the spine to a
+# tap for each spine region. The tree builder adds the leaf trees behind the
+# taps and the top's own gates.
+set clock_wire_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_max_skew 30
+set clock_max_slew 50
+
+# trunk
+# Branches run in lanes of their own near the middle of the spine, with a
+# repeater every trunk_spacing um. Pads of trunk_pad_buffer then bring every
+# tap's registers and every slice's registers (its pin and its own insertion
+# delay) to the latest of them, in passes of whole pads, each of about
+# trunk_pad_step ps at SS.
+set gate_bank_x 3.0
+set trunk_root_buffer BUFx16f_ASAP7_75t_R
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_spacing 90.0
+set trunk_column_reach 30.0
+set trunk_lane_step 1.08
+set trunk_pin_clearance 2.0
+set trunk_pad_buffer BUFx2_ASAP7_75t_R
+set trunk_pad_step 25.0
+set trunk_pad_passes 6
+set trunk_tolerance 10.0
+
+# The slice gates are clocked about 60 ps after the port and check their
+# enable with 78 ps of setup at SS, while the enable registers beside them
+# take the wake and keep_closed wires from the far end of the spine. Clocked
+# this far ahead of the other registers, they leave both paths about the same
+# margin.
+set gate_enable_lead 180.0
+
+# repair after the tree, setup at SS and hold at every corner
+# Every link bit needs hold buffers at FF, where the slices' own trees come
+# later against the top's than at SS, so hold repair may add more than its
+# usual share of buffers.
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 40
+
+# Sign-off's extraction read the scan enable's slew at the gate bank 3% over
+# the library's limit where the router's own had met it. The scan enable is
+# under case analysis, so its nets are repaired only when asked for.
+set slew_margin 10
+set cap_margin 10
+
+# routing
+set m8_slice_spacing 1.0
+set m8_slice_run 1.8
+set route_adjustments {
+  M2-M7 0.25
+}
+set route_iterations 64
+set filler_masters {}
+foreach vt {R L SL} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${filler}_ASAP7_75t_$vt
+  }
+}
+
+# hand-off netlists leave out the cells without logic
+set physical_cells [concat [list $tap_master] $filler_masters]

@@ -1,0 +1,34 @@
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/cluster/query.tcl
+source flow/cluster/clock.tcl
+source flow/cluster/corners.tcl
+set_propagated_clock [all_clocks]
+
+# layout and netlist for sign-off
+# The DEF is written before extraction, which drops the router's patches.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells $physical_cells $results/${design}_final.v
+
+# The kit's extraction rules hold one corner, so a single SPEF serves the
+# slow, typical and fast timing.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/${design}.spef
+read_spef $results/${design}.spef
+
+# markers left by the router
+set drc_report $reports/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "no router report $drc_report"
+}
+set channel [open $drc_report]
+set markers [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
+close $channel
+
+set report_stage 6_final
+source flow/cluster/timing_reports.tcl
+set channel [open $summary_file a]
+puts $channel "router_markers $markers"
+close $channel
+puts "router_markers $markers"

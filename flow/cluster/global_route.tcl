@@ -1,0 +1,36 @@
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/cluster/query.tcl
+source flow/cluster/clock.tcl
+source flow/cluster/corners.tcl
+source flow/cluster/channels.tcl
+set_propagated_clock [all_clocks]
+close_channels
+
+# global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s" \
+  [worst_slack -max -corner [lindex $corners 0]] [lindex $corners 0] \
+  [worst_slack -min -corner [lindex $corners end]] [lindex $corners end]]
+
+# repair on the global routes
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+open_channels
+check_placement
+global_connect
+
+write_db $results/5_1_global_route.odb
+write_def $results/5_1_global_route.def
+set report_stage 5_1_global_route
+source flow/cluster/timing_reports.tcl
