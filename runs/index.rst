@@ -75,3 +75,14 @@ stage exists (n/m).
      - 0
      - 3,423.8
      - 21,668
+   * - R06
+     - gba_cluster
+     - see the record
+     - routed, GDS, whole sign-off: FAIL (structure, crossings, drc, lvs, record)
+     - +3.9 (SS)
+     - 0
+     - +3.9 (FF)
+     - none
+     - 0 router markers; DRC failed on the slice placement in the GDS
+     - 4,380.8
+     - 37,035
