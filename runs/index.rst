@@ -77,7 +77,7 @@ stage exists (n/m).
      - 21,668
    * - R06
      - gba_cluster
-     - see the record
+     - f24b6e1
      - routed, GDS, whole sign-off: FAIL (structure, crossings, drc, lvs, record)
      - +3.9 (SS)
      - 0

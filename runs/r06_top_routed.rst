@@ -1,8 +1,8 @@
 R06 top routed, first whole sign-off run
 ========================================
 
-The top with the eight slices as hardened blocks (the slice's routed LEF
-abstract, SS, TT and FF models and GDS from R05), through its scripted clock
+The top at commit f24b6e1, with the eight slices as hardened blocks (the
+slice's routed LEF abstract, SS, TT and FF models and GDS from R05), through its scripted clock
 trunk and trees, hold repair at FF, global and detailed routing, fill, the
 GDS merge and the whole sign-off run (``signoff run signoff/gba_cluster.toml
 -j 8``, about 56 minutes, most of it DRC).

@@ -25,7 +25,9 @@ constant tdata and tid bits, the ignored paddr[1:0] and the APB bridge's
 crossings, and DRC and LVS passed on a GDS whose merge places the mirrored
 slices as the database does, each in a run of its own on the same layout. No
 whole run of the top has passed, so the design is not signed off. The RTL is
-not frozen yet. Figures below come from the runs that runs/ records.
+not frozen yet. Figures below come from the runs that runs/ records: the
+slice's from commit 548510e (R05), the top's from its flow at commit f24b6e1
+(R06), and the project's own checks on those routed netlists.
 
 Closed: the specification, interface and review table (doc/), the reference
 model, the RTL of both levels at full size (LANES = 4, 80 SRAMs), both
