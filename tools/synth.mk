@@ -27,11 +27,11 @@ synth-gba_cluster: $(BUILD)/gba_cluster/synth/gba_cluster.v
 $(BUILD)/gba_slice/synth/gba_slice.v: $(call digest,synth-gba_slice,$(RTL_SLICE) constraints/gba_slice.sdc tools/synth.tcl tools/synth.mk)
 	$(call synth_recipe,gba_slice,$(RTL_SLICE))
 
-# Without the slice's timing model (SYNTH_SLICE_LIB, written with the slice's views),
-# the slice pins get default times: outputs at 0.4 and inputs due at 0.6 of the period.
-SYNTH_SLICE_LIB ?=
+# The slice's slow timing model from its placed views gives the slice pins their
+# times; CI and the full flow read the same one, so both build the same netlist.
+SYNTH_SLICE_LIB ?= $(BUILD)/gba_slice/views/gba_slice_SS.lib
 
-$(BUILD)/gba_cluster/synth/gba_cluster.v: $(call digest,synth-gba_cluster,$(RTL_CLUSTER) constraints/gba_cluster.sdc tools/synth.tcl tools/synth.mk $(SYNTH_SLICE_LIB))
+$(BUILD)/gba_cluster/synth/gba_cluster.v: $(SYNTH_SLICE_LIB) $(call digest,synth-gba_cluster,$(RTL_CLUSTER) constraints/gba_cluster.sdc tools/synth.tcl tools/synth.mk $(SYNTH_SLICE_LIB))
 	$(call synth_recipe,gba_cluster,$(RTL_CLUSTER),$(SYNTH_SLICE_LIB))
 
 # make equiv-gba_slice [EQUIV_NETLIST=netlist]; without a netlist, the synthesized one
