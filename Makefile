@@ -62,3 +62,21 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include flow/netlist_checks.mk
 -include flow/signoff_checks.mk
 -include flow/checks.mk
+
+# Every level from the RTL to GDS, each level's whole sign-off run, then the
+# project's own checks, in that order. Outside CI: it takes hours.
+OWN_CHECKS = check-flat-timing check-ir-125 check-idle-power check-partial-power check-clock-gating \
+  check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice
+
+.PHONY: signoff signoff-gba_slice signoff-gba_cluster
+
+signoff-gba_slice:
+	$(MAKE) gds-gba_slice routed-views-gba_slice picture-routed-gba_slice
+	$(SIGNOFF) run signoff/gba_slice.toml -j 8
+
+signoff-gba_cluster: signoff-gba_slice
+	$(MAKE) gds-gba_cluster picture-routed-gba_cluster
+	$(SIGNOFF) run signoff/gba_cluster.toml -j 8
+
+signoff: signoff-gba_cluster
+	scripts/ci.sh $(OWN_CHECKS)

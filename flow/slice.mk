@@ -28,6 +28,7 @@ floorplan-gba_slice: $(SLICE_PNR)/1_floorplan.odb
 place-gba_slice: $(SLICE_PNR)/3_place.odb
 	@cat $(SLICE_PNR)/reports/3_place_summary.txt
 views-gba_slice: $(SLICE_VIEWS)/gba_slice.lef
+$(SLICE_VIEWS)/gba_slice_SS.lib: $(SLICE_VIEWS)/gba_slice.lef ;
 picture-gba_slice: $(SLICE_PNR)/gba_slice_placed.png
 
 $(SLICE_PNR)/1_floorplan.odb: $(SLICE_NETLIST) $(call digest,gba_slice-floorplan,$(SLICE_FLOORPLAN_INPUTS))
