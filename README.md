@@ -70,7 +70,10 @@ flow through placement with scan, equivalence of the placed slice with its
 RTL, the early sign-off checks of both levels, and the floorplan check with
 its failing case. The whole flow, the sign-off runs and the project's own
 checks (`check-*` targets, each with a `-case` target that shows it failing)
-run outside CI. `make help` lists the other targets: synthesis, placement,
+run outside CI. `make signoff` chains them: both levels to GDS, each level's
+whole sign-off run, then the checks. Its stages and checks have each been run
+on their own, but the chained target has not yet been run from a clean
+checkout. `make help` lists the other targets: synthesis, placement,
 views and pictures for each level, and the benches in the simulator. Results
 go to `build/`, and a stage is redone when the content of its inputs changes.
 
