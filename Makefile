@@ -36,7 +36,8 @@ $(addprefix function-,$(LEVELS)): function-%:
 equiv-placed-gba_slice: place-gba_slice
 	$(MAKE) equiv-gba_slice EQUIV_NETLIST=$(BUILD)/gba_slice/pnr/gba_slice_placed.v
 
-early-gba_slice: place-gba_slice
+# the sign-off configuration reads the SRAM's timing view from a run-time copy
+early-gba_slice: place-gba_slice $(BUILD)/kit/fakeregfile_128x64.lib
 	$(SIGNOFF) run signoff/gba_slice.toml --early $(BUILD)/gba_slice/pnr/3_place.def --out $(BUILD)/signoff/gba_slice.early
 
 # the top is not placed in CI: its synthesized netlist, with the slice's views
