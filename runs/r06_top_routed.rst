@@ -54,11 +54,20 @@ and a run of drc and lvs alone on the new GDS passes 3 of 3 and 7 of 7 (DRC
 took 59 minutes). No whole run has been repeated since, so the record check
 and the verdict still stand at FAIL.
 
-The 11,055 hold buffers are the top's weakest point, and their cause is not
-yet read from the paths. The likely one is the clock: the top's registers see
-a latency of 574 ps with 190 ps of skew, and the spine registers beside each
-slice tap are not matched to that slice's port registers, as the plan asks,
-so paths between them would carry the difference as hold.
+The 11,055 hold buffers are the top's weakest point. The spine registers at
+each slice tap are matched to that slice's port registers within about 25 ps
+at SS, as the clock reports show. The first buffers of the hold chains lie
+on short paths within and between the merge hops (about 2,750), on slice
+out_data into the hops (about 880), on scan neighbours (about 850) and on the
+link inputs (about 790). Their common cause is about 600 ps of clock path
+that launch and capture do not share, under the 5% derate: the gates sit at
+the west clock entry and the slice adds its own 290 ps tree. Two further
+points for the next pass: the legalizer kept port, tie and repair buffers out
+of the spine regions, so the clock stage dissolves the regions and moves
+about 1,600 cells back from the side channels, and keep_closed runs from the
+register bank at the west end through each idle controller and back to the
+gate bank in one cycle, which the flow copes with by copying the enable
+logic beside each gate.
 
 The project's own checks on these routed netlists: idle 1.86% and partial
 26.1% of full load, gates 98.6% and 96.5%, slice gates at level 2, SRAM
