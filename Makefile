@@ -46,8 +46,10 @@ early-gba_cluster-synth: synth-gba_cluster views-gba_slice
 
 # digest of a stage's inputs; its date moves only when the content changes
 # usage: $(call digest,NAME,FILES) as a prerequisite
+# Files under $(BUILD) are left out, since a digest is taken before the
+# stages run: they are the stage's own prerequisites, judged by date.
 define digest
-$(shell mkdir -p $(BUILD)/digest && sha256sum $(2) 2>/dev/null | sha256sum > $(BUILD)/digest/$(1).new && \
+$(shell mkdir -p $(BUILD)/digest && sha256sum $(filter-out $(BUILD)/%,$(2)) 2>/dev/null | sha256sum > $(BUILD)/digest/$(1).new && \
   (cmp -s $(BUILD)/digest/$(1).new $(BUILD)/digest/$(1) || mv $(BUILD)/digest/$(1).new $(BUILD)/digest/$(1)); \
   rm -f $(BUILD)/digest/$(1).new; echo $(BUILD)/digest/$(1))
 endef

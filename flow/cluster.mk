@@ -37,7 +37,7 @@ place-gba_cluster: $(CLUSTER_PNR)/3_place.odb
 picture-gba_cluster: $(CLUSTER_PNR)/gba_cluster_placed.png
 
 # slices placed with their halos, pins, taps and grid, and the DEF for the bump map
-$(CLUSTER_PNR)/1_floorplan.odb: $(CLUSTER_NETLIST) $(SLICE_LEF) \
+$(CLUSTER_PNR)/1_floorplan.odb: $(CLUSTER_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
   $(call digest,gba_cluster-floorplan,$(CLUSTER_FLOORPLAN_INPUTS))
 	$(call cluster_stage,flow/cluster/floorplan.tcl,$(CLUSTER_NETLIST),1_floorplan)
 
@@ -114,6 +114,7 @@ picture-routed-gba_cluster: $(CLUSTER_PNR)/gba_cluster_routed.png
 # slice gates at the clk port, the trunk, the taps and the leaf trees, then
 # repair
 $(CLUSTER_PNR)/4_cts.odb: $(CLUSTER_PNR)/3_place.odb $(SLICE_ROUTED_VIEWS)/gba_slice.lef \
+  $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib) \
   $(call digest,gba_cluster-cts,flow/cluster/cts.tcl $(CLUSTER_CLOCK_INPUTS) $(CLUSTER_SETTINGS) \
     $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib))
 	@cmp -s $(SLICE_LEF) $(SLICE_ROUTED_VIEWS)/gba_slice.lef \

@@ -133,6 +133,8 @@ $(SLICE_ROUTED_VIEWS)/gba_slice.lef: $(SLICE_PNR)/6_final.odb $(SLICE_PNR)/gba_s
 	cp $(SLICE_PNR)/gba_slice.spef $(SLICE_PNR)/gba_slice.gds $(SLICE_ROUTED_VIEWS)/
 	cp $(SLICE_SDC) $(SLICE_ROUTED_VIEWS)/gba_slice.sdc
 
+$(foreach corner,TT FF,$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib): $(SLICE_ROUTED_VIEWS)/gba_slice.lef
+
 $(SLICE_PNR)/gba_slice_routed.png: $(SLICE_PNR)/6_final.odb flow/slice/picture.py
 	$(KLAYOUT_PYTHON) flow/slice/picture.py $(SLICE_PNR)/6_final.def $@ 800 $(SLICE_LEFS) \
 	  > $(SLICE_PNR)/logs/8_picture.log 2>&1 || { tail -20 $(SLICE_PNR)/logs/8_picture.log; exit 1; }
