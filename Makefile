@@ -62,9 +62,9 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include tools/pnr.mk
 -include flow/slice.mk
 -include flow/cluster.mk
+-include flow/checks.mk
 -include flow/netlist_checks.mk
 -include flow/signoff_checks.mk
--include flow/checks.mk
 
 # Every level from the RTL to GDS, each level's whole sign-off run, then the
 # project's own checks, in that order. Outside CI: it takes hours.

@@ -80,17 +80,28 @@ check-flat-timing-case: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timi
 # The slice is fed over its M9 pins, the top at the points under each bump of
 # the bump map, which is written again from the top's floorplan and must equal
 # the committed one. The slice runs first, since every slice copy at the top
-# draws the slice's full-load power. The databases default to the placed ones;
-# IR_SLICE_DB and IR_CLUSTER_DB name routed ones.
+# draws the slice's full-load power. Full load is the activity of the bench's
+# sustained run on the netlists of the stage that the power checks measure:
+# slice 0's nets for the slice, the top's own nets for the top.
 IR_SCALE = 1.25
 IR_SUPPLY = 0.63
 IR_OUT = $(CHECKS)/ir_125
+# The top reads the slice's model of the same stage: the placed model, whose
+# clock tree is not built, puts every slice register on its clk pin (825 fF).
+ifeq ($(MEASURE_STAGE),routed)
+IR_SLICE_DB ?= $(SLICE_PNR)/6_final.odb
+IR_CLUSTER_DB ?= $(CLUSTER_PNR)/6_final.odb
+IR_SLICE_MODEL ?= $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib
+else
 IR_SLICE_DB ?= $(SLICE_PNR)/3_place.odb
 IR_CLUSTER_DB ?= $(CLUSTER_PNR)/3_place.odb
-IR_VCD ?=
-IR_VCD_SCOPE ?=
+IR_SLICE_MODEL ?= $(SLICE_LIB)
+endif
+IR_SAIF ?= $(MEASURE_OUT)/activity/sustained.saif
+IR_CLUSTER_SCOPE = gba_cluster_tb dut
+IR_SLICE_SCOPE = $(IR_CLUSTER_SCOPE) g_slice\[0\]\.u_slice
 
-ir_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_VCD=$(IR_VCD) IR_VCD_SCOPE=$(IR_VCD_SCOPE)
+ir_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_SAIF=$(IR_SAIF)
 
 # $(1) level, $(2) database, $(3) feed, $(4) more settings
 define ir_level
@@ -107,13 +118,13 @@ python3 scripts/bump_map.py --def $(CLUSTER_PNR)/1_floorplan.def --lef $(SLICE_L
   || { echo "FAIL ir_125: no bump map from the top floorplan"; exit 1; }; \
 diff -q $(CLUSTER_BUMPS) $(IR_OUT)/bumps.csv > /dev/null \
   || { echo "FAIL ir_125: the floorplan gives another bump map than $(CLUSTER_BUMPS)"; exit 1; }; \
-$(call ir_level,gba_slice,$(IR_SLICE_DB),pins,$(slice_env)); \
-$(call ir_level,gba_cluster,$(IR_CLUSTER_DB),$(IR_OUT)/power_sources.toml,$(cluster_env) IR_EXTRA=$(1) \
+$(call ir_level,gba_slice,$(IR_SLICE_DB),pins,$(slice_env) IR_SAIF_SCOPE='$(IR_SLICE_SCOPE)'); \
+$(call ir_level,gba_cluster,$(IR_CLUSTER_DB),$(IR_OUT)/power_sources.toml,$(cluster_env) SLICE_LIB=$(IR_SLICE_MODEL) IR_SAIF_SCOPE='$(IR_CLUSTER_SCOPE)' IR_EXTRA=$(1) \
   IR_SLICE_MW=$$(sed -n 's/.* full_load_mw \([0-9.]*\) .*/\1/p' $(IR_OUT)/gba_slice/ir_125.result)); \
 python3 scripts/ir_125_verdict.py $(IR_OUT)/gba_slice/ir_125.result $(IR_OUT)/gba_cluster/ir_125.result --scale $(IR_SCALE)
 endef
 
-IR_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(CLUSTER_PNR)/1_floorplan.odb scripts/ir_125.tcl scripts/ir_125_verdict.py
+IR_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(IR_SAIF) $(IR_SLICE_MODEL) $(CLUSTER_PNR)/1_floorplan.odb scripts/ir_125.tcl scripts/ir_125_verdict.py
 
 check-ir-125: $(IR_INPUTS)
 	@$(call ir_125,)

@@ -6,13 +6,71 @@ set out $::env(IR_OUT)
 file mkdir $out
 
 # full-load power of the cells
-# Activity comes from the workload's VCD where one is given. Without it the
-# inputs toggle in half of the cycles, as random data at one beat a cycle
-# does, and the timer propagates that through the logic.
-if {[info exists ::env(IR_VCD)] && $::env(IR_VCD) ne ""} {
-  set source "VCD $::env(IR_VCD)"
-  set scope [expr {[info exists ::env(IR_VCD_SCOPE)] ? $::env(IR_VCD_SCOPE) : ""}]
-  read_vcd {*}[expr {$scope ne "" ? [list -scope $scope] : {}}] $::env(IR_VCD)
+# Activity comes from the workload's SAIF where one is given: the nets that the
+# simulator dumped right under IR_SAIF_SCOPE, a list of the SAIF's instance
+# names from the bench down to this level. The simulator writes each net once,
+# and the timer's SAIF reader matches pins only, so every pin of a net gets
+# the net's toggles. Without a SAIF the inputs toggle in half of the cycles,
+# as random data at one beat a cycle does, and the timer propagates that.
+if {[info exists ::env(IR_SAIF)] && $::env(IR_SAIF) ne ""} {
+  set source "SAIF [file tail $::env(IR_SAIF)]"
+  set scope [split $::env(IR_SAIF_SCOPE) " "]
+  set channel [open $::env(IR_SAIF)]
+  set scopes {}
+  set in_nets 0
+  set tick_ps 1.0
+  set duration_ps 0.0
+  set saif_nets 0
+  set matched 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TX \d+\) \(TC (\d+)\)\)$} $line -> name high toggles]} {
+      if {$scopes ne $scope} {
+        continue
+      }
+      incr saif_nets
+      set net [get_nets -quiet [string map {\\. .} $name]]
+      if {[llength $net] != 1} {
+        set net [get_nets -quiet [string map {\\ {}} $name]]
+      }
+      if {[llength $net] != 1} {
+        continue
+      }
+      set pins [get_pins -quiet -of_objects $net]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      incr matched
+      set_power_activity -pins [lmap pin $pins {get_full_name $pin}] \
+        -density [expr {$toggles / $duration_ps}] -duty [expr {$high * $tick_ps / $duration_ps}]
+    } elseif {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
+      lappend scopes $name
+    } elseif {$line eq "(NET"} {
+      set in_nets 1
+    } elseif {$line eq ")"} {
+      if {$in_nets} {
+        set in_nets 0
+      } else {
+        set scopes [lrange $scopes 0 end-1]
+      }
+    } elseif {[regexp {^\(TIMESCALE (\d+) (\w+)\)$} $line -> number unit]} {
+      set tick_ps [expr {$number * [dict get {fs 1e-3 ps 1.0 ns 1e3 us 1e6} $unit]}]
+    } elseif {[regexp {^\(DURATION (\d+)\)$} $line -> ticks]} {
+      set duration_ps [expr {$ticks * $tick_ps}]
+    }
+  }
+  close $channel
+  if {$duration_ps <= 0 || $saif_nets == 0} {
+    error "$::env(IR_SAIF) has no duration or no nets under $::env(IR_SAIF_SCOPE)"
+  }
+
+  # A net that the SAIF misses would take the timer's default activity, so
+  # the check stops where the SAIF leaves out more than a few nets.
+  set design_nets [llength [get_nets *]]
+  set matched_pct [expr {100.0 * $matched / max(1, $design_nets)}]
+  append source [format " (%d of %d nets)" $matched $design_nets]
+  if {$matched_pct < 95.0} {
+    error [format "the SAIF gives activity to %d of %d nets (%.1f%%)" $matched $design_nets $matched_pct]
+  }
 } else {
   set source vectorless
   set_power_activity -input -activity 0.5 -duty 0.5
@@ -173,8 +231,9 @@ dict for {net result} $results {
 }
 close $report
 
+set source_word [expr {$source eq "vectorless" ? "vectorless" : "saif:[file tail $::env(IR_SAIF)]"}]
 set channel [open $out/ir_125.result w]
 puts $channel [format "level %s database %s source %s full_load_mw %.3f vdd_pct %.4f vss_pct %.4f loose_supply_pins %d" \
-  $design [file tail $::env(STAGE_INPUT)] [lindex $source 0] $full_load_mw [lindex [dict get $results VDD] 0] [lindex [dict get $results VSS] 0] \
+  $design [file tail $::env(STAGE_INPUT)] $source_word $full_load_mw [lindex [dict get $results VDD] 0] [lindex [dict get $results VSS] 0] \
   [llength $loose]]
 close $channel
