@@ -74,12 +74,18 @@ OWN_CHECKS = check-flat-timing check-ir-125 check-idle-power check-partial-power
 .PHONY: signoff signoff-gba_slice signoff-gba_cluster
 
 signoff-gba_slice:
-	$(MAKE) gds-gba_slice routed-views-gba_slice picture-routed-gba_slice
+	$(MAKE) gds-gba_slice routed-views-gba_slice picture-routed-gba_slice $(SLICE_SRAM_LIB)
 	$(SIGNOFF) run signoff/gba_slice.toml -j 8
 
 signoff-gba_cluster: signoff-gba_slice
 	$(MAKE) gds-gba_cluster picture-routed-gba_cluster
 	$(SIGNOFF) run signoff/gba_cluster.toml -j 8
 
+# the checks read the routed netlists, the sign-off runs' parasitics and the
+# routed databases
+ROUTED_CHECK_SETTINGS = MEASURE_STAGE=routed FLAT_STAGE=signoff \
+  SIM_SLICE_NETLIST=$(SLICE_PNR)/gba_slice_final.v SIM_CLUSTER_NETLIST=$(CLUSTER_PNR)/gba_cluster_final.v \
+  NETLIST_CHECKS=$(BUILD)/checks_routed
+
 signoff: signoff-gba_cluster
-	scripts/ci.sh $(OWN_CHECKS)
+	$(ROUTED_CHECK_SETTINGS) scripts/ci.sh $(OWN_CHECKS)
