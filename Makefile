@@ -23,7 +23,7 @@ ci:
 	scripts/ci.sh $(CI_STEPS)
 
 SIGNOFF = signoff
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: lock function-gba_slice function-gba_cluster equiv-placed-gba_slice early-gba_slice early-gba_cluster-synth
 
