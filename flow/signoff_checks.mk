@@ -5,7 +5,7 @@
 CHECKS = $(BUILD)/checks
 CHECKS_PLACED = $(CHECKS)/placed
 
-.PHONY: check-flat-timing check-flat-timing-case check-ir-125 check-ir-125-case
+.PHONY: check-flat-timing check-flat-timing-case check-ir-125 check-ir-125-case check-ir-125-case-scope
 
 # placed stand-ins
 # Until the levels are routed, each level's netlist and parasitics come from
@@ -135,3 +135,11 @@ check-ir-125-case: $(IR_INPUTS)
 	@{ $(call ir_125,tests/cases/ir_west_bumps_only.tcl); } > $(CHECKS)/ir_125_case.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/ir_125_case.txt; \
 	  test $$status -ne 0 && grep -Eq '^FAIL ir_125:.*; VDD [0-9.]+%' $(CHECKS)/ir_125_case.txt
+
+# the check must fail when the SAIF has no nets under the slice's scope
+check-ir-125-case-scope: IR_OUT = $(CHECKS)/ir_125_scope_case
+check-ir-125-case-scope: IR_SLICE_SCOPE = $(IR_CLUSTER_SCOPE) g_slice_missing
+check-ir-125-case-scope: $(IR_INPUTS)
+	@{ $(call ir_125,); } > $(CHECKS)/ir_125_scope_case.txt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|Error)' $(CHECKS)/ir_125_scope_case.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL ir_125: no result for gba_slice' $(CHECKS)/ir_125_scope_case.txt
