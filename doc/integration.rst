@@ -98,10 +98,10 @@ opens every clock gate.
 Floorplan
 ---------
 
-The planned outline is 510 x 260 um. The cluster routes its signals on M1 to
-M7 and its grid on M8 and M9, every metal layer of the kit, so the integrating
-level routes around it. The outline, the pin positions and the bump offset are
-frozen at RTL freeze.
+The outline is 482.832 x 250.830 um (121,109 um2), frozen with the RTL. The
+cluster routes its signals on M1 to M7 and its grid on M8 and M9, every metal
+layer of the kit, so the integrating level routes around it. The outline, the
+pin positions and the bump offset stay as they are from RTL freeze on.
 
 
 Supplies

@@ -690,6 +690,37 @@ so the long wires use about 37% of them (planned).
 
 The top routes on M1 to M7. M8 and M9 carry power at both levels.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline was frozen with the RTL. The slice's core is sized for 53%
+utilization of its synthesized cells (3,001 um2) and SRAMs (2,809 um2), which
+gives a core of 10,973 um2 inside a 1.08 um margin. The top's die follows from
+the slice abstract, the column gaps and the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width (um)
+     - die height (um)
+     - die area (um2)
+     - core area (um2)
+   * - gba_slice
+     - 114.426
+     - 99.900
+     - 11,431
+     - 10,973
+   * - gba_cluster
+     - 482.832
+     - 250.830
+     - 121,109
+     - 120,313
+
+The columns stand 118.8 um apart, with 4.374 um channels between slices, and
+the spine runs from y = 105.30 to 145.53 um. Every later layout keeps these
+outlines.
+
 
 Power
 -----
