@@ -86,3 +86,25 @@ stage exists (n/m).
      - 0 router markers; DRC failed on the slice placement in the GDS
      - 4,380.8
      - 37,035
+   * - R07
+     - both
+     - 57ebb66 (layout), clean rebuild
+     - routed, GDS, whole sign-off: slice SIGNOFF PASS; top FAIL on its obsolete record row alone
+     - +47.4 and +4.5 (SS)
+     - 0
+     - +6.8 and +2.4 (FF)
+     - none
+     - 0
+     - 3,423.8 and 4,400.1
+     - 21,668 and 37,201
+   * - R08
+     - gba_cluster
+     - R07 with hold cells freed (not committed)
+     - routed, sign-off slack only
+     - +0.8 to +9.3
+     - 0
+     - +1.5 to +8.9
+     - none
+     - n/m
+     - 4,039.9 to 4,087.6
+     - 33,991 to 35,144

@@ -1,4 +1,21 @@
 name,figure,value
+gba_cluster,bench_beats_per_cycle,1
+gba_cluster,bench_rows_per_cycle,32
+gba_cluster,bench_window_end_ns,3197.7
+gba_cluster,bench_window_start_ns,368.7
+gba_cluster,cell_area_um2,4400.05
+gba_cluster,core_area_um2,120313
+gba_cluster,die_area_um2,121109
+gba_cluster,excepted_endpoints,1524
+gba_cluster,exceptions,5
+gba_cluster,hold_slack_ns,0.002394
+gba_cluster,max_delays_ns,0.943
+gba_cluster,period_ns,0.943
+gba_cluster,power_mw,175.585
+gba_cluster,setup_slack_ns,0.004503
+gba_cluster,synth_cells,14270
+gba_cluster,timed_endpoints,26544
+gba_cluster,wire_length_um,375019
 gba_slice,bench_beats_per_cycle,1
 gba_slice,bench_window_end_ns,2225.7
 gba_slice,bench_window_start_ns,292.4

@@ -8,72 +8,85 @@ sum, count, minimum and maximum. The top merges the slices' rows onto two
 every idle slice. It is built in the ASAP7 PDK for 1.06 GHz (0.943 ns) at the
 SS corner, with the slice hardened once and placed eight times.
 
-![The top routed with its eight slices (R06)](doc/images/gba_cluster_routed.png)
+![The top routed with its eight slices (R07)](doc/images/gba_cluster_routed.png)
 
-The top routed on the slices' abstracts (run R06); the lower row of slices is
+The top routed on the slices' abstracts (run R07); the lower row of slices is
 mirrored and the spine between the rows holds the top's logic. The routed
-slice (R05) is in doc/images/gba_slice_routed.png, and both placed levels
-beside it. The pictures are written by the flow's picture targets.
+slice is in doc/images/gba_slice_routed.png, and both placed levels beside
+it. The pictures are written by the flow's picture targets.
 
 ## Status
 
-The slice is signed off: its whole sign-off run gives SIGNOFF PASS (run R05,
-commit 548510e). The top is routed to GDS with the eight hardened slices. Its
-one whole sign-off run failed in structure, crossings, DRC, LVS and record
-(R06). Structure and crossings then passed once the configuration listed the
-constant tdata and tid bits, the ignored paddr[1:0] and the APB bridge's
-crossings, and DRC and LVS passed on a GDS whose merge places the mirrored
-slices as the database does, each in a run of its own on the same layout. No
-whole run of the top has passed, so the design is not signed off. The RTL is
-not frozen yet. Figures below come from the runs that runs/ records: the
-slice's from commit 548510e (R05), the top's from its flow at commit f24b6e1
-(R06), and the project's own checks on those routed netlists.
+The RTL is frozen as of commit f0224fd: rtl/ and sim/ have not changed since,
+and a later change needs a reason from a report, a review or a failing test.
+The outlines are frozen with it (the specification's Floorplan section):
+
+| level | die (um) | die area (um2) | core area (um2) |
+|---|---|---|---|
+| gba_slice | 114.426 x 99.900 | 11,431 | 10,973 (53% of it at the start) |
+| gba_cluster | 482.832 x 250.830 | 121,109 | 120,313 |
+
+Both levels were rebuilt from a clean checkout to GDS (run R07, layout
+scripts as at commit 57ebb66, unchanged since). The slice is signed off: its
+whole sign-off run gives SIGNOFF PASS, bit for bit the layout of R05. The
+top's whole run passed 29 checks and failed only its record check, because
+the pending row that stood for the missing record was still listed once the
+run had written the record. That row is removed, and the design is not
+signed off until a whole run of the top passes against the record. The
+project's own checks all pass on the routed layouts. signoff/pending is
+empty. Figures below come from run R07 unless another run is named.
 
 Closed: the specification, interface and review table (doc/), the reference
-model, the RTL of both levels at full size (LANES = 4, 80 SRAMs), both
-benches, constraints for func and shift, synthesis, floorplans, scan, clock
-trees, routing and GDS of both levels, the slice's hand-off views, the bump
-map, the project's own checks, and CI.
+model, the RTL of both levels at full size (LANES = 4, 80 SRAMs) and its
+freeze, both benches, constraints for func and shift, synthesis, floorplans,
+scan, clock trees, routing and GDS of both levels, the slice's hand-off views,
+the bump map, the project's own checks, coverage in CI, and CI.
 
-Open: a whole sign-off run of the top that passes (the record row stands in
-signoff/pending), the project's IR check at 1.25 times full load (it reads
-vectorless power and fails; see below), the top's 11,055 hold buffers, RTL
-freeze with coverage in CI, and the top's hand-off views.
+Open: a whole sign-off run of the top that passes, and `make signoff` run as
+one target from a clean checkout; thin hold at the top's FF corner (+2.4 ps
+in sign-off, +1.0 ps flat) on the link inputs, with 10,296 hold buffers, a
+third of the top's cells (R08 tried the kit's hold cells); the hand-off
+package.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R05 |
-| sign-off, top | SIGNOFF PASS | whole run FAIL (structure, crossings, drc, lvs, record; 25 pass); the first four pass since in runs of their own | R06 |
-| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +47.4 ps, top +3.9 ps, flat across the levels +4.0 ps | R05, R06, check-flat-timing |
-| hold at FF | 0 | slice +6.8 ps, top +3.9 ps, flat +3.9 ps | R05, R06, check-flat-timing |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R07 |
+| sign-off, top | SIGNOFF PASS | 29 checks pass; record failed on the obsolete pending row, since removed | R07 |
+| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +47.4 ps, top +4.5 ps, flat across the levels +13.8 ps | R07, check-flat-timing |
+| hold at FF | 0 | slice +6.8 ps, top +2.4 ps, flat +1.0 ps | R07, check-flat-timing |
 | slice throughput, 16-row groups and 1,31 | 0.99 beats per cycle | 1.0000 | slice bench |
 | cluster throughput | 31.68 rows per cycle | 32.0 | cluster bench |
-| idle standard-cell power | 12% of full load | 1.86% (1.46 of 78.4 mW) | check-idle-power, routed |
-| two slices streaming, six idle | 35% of full load | 26.1% | check-partial-power, routed |
-| flops behind clock gates | 95% at each level | slice 98.6%, top 96.5% | check-clock-gating, routed |
-| slice clock gated within two levels of the root | 2 | 2 (a buffer, then the gate) for all eight | check-clock-gating, routed |
-| no SRAM enabled without an access | none | enables equal accesses on all 80 SRAMs | check-sram-enables, routed |
-| SLVT share of cells | 32% | 0% | check-cell-mix, routed |
+| idle standard-cell power | 12% of full load | 1.95% (1.480 of 75.720 mW) | check-idle-power |
+| two slices streaming, six idle | 35% of full load | 26.45% | check-partial-power |
+| flops behind clock gates | 95% at each level | slice 98.6%, top 96.5% | check-clock-gating |
+| slice clock gated within two levels of the root | 2 | 2 (a buffer, then the gate) for all eight | check-clock-gating |
+| no SRAM enabled without an access | none | enables equal accesses on all 80 SRAMs | check-sram-enables |
+| SLVT share of cells | 32% | 0% | check-cell-mix |
 | first beat after valid, idle slice | 5 cycles | edge 4, RTL and routed netlists | cluster bench, check-wake |
-| static IR at 1.25 times full load | 3% per rail | 6.05% VDD, 6.18% VSS with vectorless power (fails); sign-off drops at the workload scaled by 1.25: 2.48% | check-ir-125, R05, R06 |
-| static IR at the workload, each level's share | slice 0.6%, top 1.8% | slice 0.44%, top 1.54% | R05, R06 |
+| static IR at 1.25 times full load | 3% per rail | 2.72% VDD, 2.89% VSS at the sustained run's activity | check-ir-125 |
+| static IR at the workload, each level's share | slice 0.6%, top 1.8% | slice 0.44%, top 1.55% | R07 |
 | scan shift through every chain | all 20 chains | passes on the routed netlists | check-scan |
 | no control output unknown after reset | none | passes on RTL and routed netlists | check-reset-x |
-| mutants caught | 26 of 30, 14 of 20 control | slice 30 and 20, cluster 28 and 20 | sign-off function checks |
-| lines and branches covered | 90% | 100% and 100% at both levels | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 control | slice 30 and 20, cluster 28 and 20 | R07 |
+| lines and branches covered | 90% | 100% and 100% at both levels | R07, CI |
+
+The project's own checks were run with `make signoff`'s settings on the R07
+layouts. check-ir-125 notes that the top's own part of the drop (2.32% VDD,
+2.38% VSS at 1.25 times) is above its share of 2.25%, while the sum is within
+the limit.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks at both levels, the slice's
+command's lock, design, bench, coverage and mutant checks at both levels, the slice's
 flow through placement with scan, equivalence of the placed slice with its
 RTL, the early sign-off checks of both levels, and the floorplan check with
 its failing case. The whole flow, the sign-off runs and the project's own
 checks (`check-*` targets, each with a `-case` target that shows it failing)
 run outside CI. `make signoff` chains them: both levels to GDS, each level's
-whole sign-off run, then the checks. Its stages and checks have each been run
-on their own, but the chained target has not yet been run from a clean
-checkout. `make help` lists the other targets: synthesis, placement,
+whole sign-off run, then the checks on the routed layouts. Its stages, runs
+and checks have each been run on their own from a clean build (R07), but the
+chained target has not yet been run as one from a clean checkout. `make help` lists the other targets: synthesis, placement,
 views and pictures for each level, and the benches in the simulator. Results
 go to `build/`, and a stage is redone when the content of its inputs changes.
 
