@@ -108,3 +108,14 @@ stage exists (n/m).
      - n/m
      - 4,039.9 to 4,087.6
      - 33,991 to 35,144
+   * - R09
+     - both
+     - fc6a663, make signoff from a clean clone
+     - routed, GDS, whole sign-off: SIGNOFF PASS at both levels, own checks pass
+     - +47.4 and +4.5 (SS)
+     - 0
+     - +6.8 and +2.4 (FF)
+     - none
+     - 0
+     - 3,423.8 and 4,400.1
+     - 21,668 and 37,201

@@ -26,32 +26,29 @@ The outlines are frozen with it (the specification's Floorplan section):
 | gba_slice | 114.426 x 99.900 | 11,431 | 10,973 (53% of it at the start) |
 | gba_cluster | 482.832 x 250.830 | 121,109 | 120,313 |
 
-Both levels were rebuilt from a clean checkout to GDS (run R07, layout
-scripts as at commit 57ebb66, unchanged since). The slice is signed off: its
-whole sign-off run gives SIGNOFF PASS, bit for bit the layout of R05. The
-top's whole run passed 29 checks and failed only its record check, because
-the pending row that stood for the missing record was still listed once the
-run had written the record. That row is removed, and the design is not
-signed off until a whole run of the top passes against the record. The
-project's own checks all pass on the routed layouts. signoff/pending is
-empty. Figures below come from run R07 unless another run is named.
+Both levels are signed off. `make signoff`, run as one target from a clean
+checkout of commit fc6a663 (run R09), built both levels to GDS and gave
+SIGNOFF PASS in the whole sign-off run of the slice (29 checks) and of the
+top (30 checks), and every one of the project's own checks passed on the
+routed layouts. The layouts are bit for bit those of run R07, whose runs
+wrote the records in runs/signoff.csv. signoff/pending is empty. Figures
+below come from R07 and R09, which agree.
 
 Closed: the specification, interface and review table (doc/), the reference
 model, the RTL of both levels at full size (LANES = 4, 80 SRAMs) and its
 freeze, both benches, constraints for func and shift, synthesis, floorplans,
 scan, clock trees, routing and GDS of both levels, the slice's hand-off views,
-the bump map, the project's own checks, coverage in CI, and CI.
+the bump map, the project's own checks, coverage in CI, CI, and the sign-off
+of both levels by `make signoff`.
 
-Open: a whole sign-off run of the top that passes, and `make signoff` run as
-one target from a clean checkout; thin hold at the top's FF corner (+2.4 ps
-in sign-off, +1.0 ps flat) on the link inputs, with 10,296 hold buffers, a
-third of the top's cells (R08 tried the kit's hold cells); the hand-off
-package.
+Open: thin hold at the top's FF corner (+2.4 ps in sign-off, +1.0 ps flat) on
+the link inputs, with 10,296 hold buffers, a third of the top's cells (R08
+tried the kit's hold cells); the hand-off package.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R07 |
-| sign-off, top | SIGNOFF PASS | 29 checks pass; record failed on the obsolete pending row, since removed | R07 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R09 (and R07) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R09 (R07 failed only on an obsolete pending row) |
 | setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +47.4 ps, top +4.5 ps, flat across the levels +13.8 ps | R07, check-flat-timing |
 | hold at FF | 0 | slice +6.8 ps, top +2.4 ps, flat +1.0 ps | R07, check-flat-timing |
 | slice throughput, 16-row groups and 1,31 | 0.99 beats per cycle | 1.0000 | slice bench |
@@ -70,8 +67,8 @@ package.
 | mutants caught | 26 of 30, 14 of 20 control | slice 30 and 20, cluster 28 and 20 | R07 |
 | lines and branches covered | 90% | 100% and 100% at both levels | R07, CI |
 
-The project's own checks were run with `make signoff`'s settings on the R07
-layouts. check-ir-125 notes that the top's own part of the drop (2.32% VDD,
+The project's own checks ran inside `make signoff` (R09) and, before it, with
+its settings on the R07 layouts. check-ir-125 notes that the top's own part of the drop (2.32% VDD,
 2.38% VSS at 1.25 times) is above its share of 2.25%, while the sum is within
 the limit.
 
@@ -84,9 +81,8 @@ RTL, the early sign-off checks of both levels, and the floorplan check with
 its failing case. The whole flow, the sign-off runs and the project's own
 checks (`check-*` targets, each with a `-case` target that shows it failing)
 run outside CI. `make signoff` chains them: both levels to GDS, each level's
-whole sign-off run, then the checks on the routed layouts. Its stages, runs
-and checks have each been run on their own from a clean build (R07), but the
-chained target has not yet been run as one from a clean checkout. `make help` lists the other targets: synthesis, placement,
+whole sign-off run, then the checks on the routed layouts; from a clean
+checkout it takes about an hour (R09). `make help` lists the other targets: synthesis, placement,
 views and pictures for each level, and the benches in the simulator. Results
 go to `build/`, and a stage is redone when the content of its inputs changes.
 
