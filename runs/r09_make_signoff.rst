@@ -34,3 +34,14 @@ Not covered by this run: the antenna check, which is not applicable on a kit
 without antenna rules, and the SRAMs' contents in DRC and LVS, which stay
 empty cells of the kit's abstract. The top's FF hold slack of +2.4 ps, and
 +1.0 ps flat, is the thinnest margin of the design (R08).
+
+The top's mutant draw catches 28 of 30 (the bar is 26). The two survivors are
+``!own_turn`` stuck at 1 in the credit of stream 1's hop 1
+(rtl/gba_merge_hop.sv, line 46) and ``sleep_req`` stuck at 1 in slice 1's
+asleep term of the idle controller (rtl/gba_idle_ctrl.sv, line 57). With a
+one-bit credit the first lets the credit wrap on a pick that the own slice
+does not contest, so a returning own row may follow one passing row, while
+contested picks still alternate. That is within the interface's fairness
+rule, so no test that keeps to the rule separates it. The second was judged
+in an earlier session as a state that no legal input sequence reaches, and
+has not been proved.
