@@ -23,7 +23,7 @@ The outlines are frozen with it (the specification's Floorplan section):
 
 | level | die (um) | die area (um2) | core area (um2) |
 |---|---|---|---|
-| gba_slice | 114.426 x 99.900 | 11,431 | 10,973 (53% of it at the start) |
+| gba_slice | 114.426 x 99.900 | 11,431 | 10,973, sized for 53% utilization at the start |
 | gba_cluster | 482.832 x 250.830 | 121,109 | 120,313 |
 
 Both levels are signed off. `make signoff`, run as one target from a clean
