@@ -25,6 +25,22 @@ have the same SHA-256 as those of R07.
    PASS check-wake           PASS check-floorplan-gba_slice
    ci: 11 passed, 0 failed
 
+The top's worst paths in this run, from its func timing reports (slack in
+ns), are both link inputs that cross the top into a slice:
+
+.. code-block:: text
+
+   timing/func/SS/setup.rpt
+   Startpoint: link7_valid (input port clocked by clk)
+   Endpoint: g_slice[7].u_slice (rising edge-triggered flip-flop clocked by clk)
+   Path Type: max
+                                           0.0045   slack (MET)
+   timing/func/FF/hold.rpt
+   Startpoint: link3_valid (input port clocked by clk)
+   Endpoint: g_slice[3].u_slice (rising edge-triggered flip-flop clocked by clk)
+   Path Type: min
+                                           0.0024   slack (MET)
+
 The figures equal R07's: the slice at +47.4 ps setup (SS) and +6.8 ps hold
 (FF), 20.69 mW; the top at +4.5 ps and +2.4 ps, 175.6 mW, IR 1.55% of its
 1.8%; flat timing +13.8 ps and +1.0 ps; IR at 1.25 times full load 2.72% VDD
