@@ -105,7 +105,7 @@ POWER_WORKLOAD=$(1) POWER_STAGE=$(MEASURE_STAGE) POWER_ACTIVITY=$(2) POWER_SCOPE
 mv $(3).part $(3); grep '^$(1) (' $(basename $(3)).log
 endef
 
-$(MEASURE_OUT)/power/%.txt: $(MEASURE_OUT)/activity/%.saif $(MEASURE_SLICE_SPEF) $(MEASURE_CLUSTER_SPEF) scripts/activity_power.tcl
+$(MEASURE_OUT)/power/%.txt: $(MEASURE_OUT)/activity/%.saif $(MEASURE_SLICE_SPEF) $(MEASURE_CLUSTER_SPEF) scripts/activity_power.tcl flow/common/liberty.tcl
 	@$(call measure_power,$*,$<,$@,)
 
 # idle and partial-load power, each against full load
@@ -128,7 +128,7 @@ check-idle-power-case: $(MEASURE_OUT)/activity/idle.saif $(MEASURE_OUT)/power/su
 measure_gating = GATING_LEVEL=$(1) GATING_NETLIST=$(2) GATING_SLICE_LIB=$(MEASURE_SLICE_LIB) GATING_CASE=$(4) \
   $(PNR_RUN) scripts/flop_gating.tcl > $(3) 2>&1
 
-check-clock-gating: $(MEASURE_SLICE_NETLIST) $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SLICE_LIB) scripts/flop_gating.tcl
+check-clock-gating: $(MEASURE_SLICE_NETLIST) $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SLICE_LIB) scripts/flop_gating.tcl flow/common/liberty.tcl
 	@mkdir -p $(MEASURE_OUT)/gating
 	@$(call measure_gating,gba_slice,$(MEASURE_SLICE_NETLIST),$(MEASURE_OUT)/gating/gba_slice.txt,); slice=$$?; \
 	  $(call measure_gating,gba_cluster,$(MEASURE_CLUSTER_NETLIST),$(MEASURE_OUT)/gating/gba_cluster.txt,); top=$$?; \
@@ -137,7 +137,7 @@ check-clock-gating: $(MEASURE_SLICE_NETLIST) $(MEASURE_CLUSTER_NETLIST) $(MEASUR
 	  test $$slice -eq 0 -a $$top -eq 0
 
 # the check must fail on both levels of tests/cases/clock_gates_bypassed.tcl
-check-clock-gating-case: $(MEASURE_SLICE_NETLIST) $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SLICE_LIB) scripts/flop_gating.tcl
+check-clock-gating-case: $(MEASURE_SLICE_NETLIST) $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SLICE_LIB) scripts/flop_gating.tcl flow/common/liberty.tcl
 	@mkdir -p $(MEASURE_CASES)
 	@$(call measure_gating,gba_slice,$(MEASURE_SLICE_NETLIST),$(MEASURE_CASES)/gating_gba_slice.txt,tests/cases/clock_gates_bypassed.tcl); slice=$$?; \
 	  $(call measure_gating,gba_cluster,$(MEASURE_CLUSTER_NETLIST),$(MEASURE_CASES)/gating_gba_cluster.txt,tests/cases/clock_gates_bypassed.tcl); top=$$?; \

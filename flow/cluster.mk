@@ -13,7 +13,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CLUSTER_BUMPS = flow/cluster/bumps.csv
 
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_SDC) $(CLUSTER_SETTINGS) $(SLICE_LIB) tools/pnr.mk \
-  flow/common/open.tcl flow/common/kit.tcl flow/cluster/query.tcl \
+  flow/common/open.tcl flow/common/kit.tcl flow/common/liberty.tcl flow/cluster/query.tcl \
   flow/cluster/floorplan.tcl flow/cluster/slices.tcl flow/cluster/pins.tcl flow/cluster/taps.tcl flow/cluster/grid.tcl
 CLUSTER_PLACE_INPUTS = flow/common/scan_stitch.tcl flow/common/reports.tcl \
   flow/cluster/place.tcl flow/cluster/regions.tcl flow/cluster/scan.tcl
@@ -84,7 +84,7 @@ CLUSTER_CORNERS = SS TT FF
 CLUSTER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LEF))
 CLUSTER_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-CLUSTER_CLOCK_INPUTS = flow/cluster/clock.tcl flow/cluster/corners.tcl flow/cluster/channels.tcl flow/cluster/timing_reports.tcl \
+CLUSTER_CLOCK_INPUTS = flow/common/kit.tcl flow/common/liberty.tcl flow/cluster/clock.tcl flow/cluster/corners.tcl flow/cluster/channels.tcl flow/cluster/timing_reports.tcl \
   flow/cluster.mk
 
 cluster_routed_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \

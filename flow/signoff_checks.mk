@@ -67,7 +67,7 @@ done; done; \
 python3 scripts/flat_timing_verdict.py $(1) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --stage $(FLAT_STAGE)
 endef
 
-check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing_verdict.py
+check-flat-timing: $(FLAT_INPUTS) flow/common/liberty.tcl scripts/flat_timing.tcl scripts/flat_timing_verdict.py
 	@$(call flat_timing,$(FLAT_OUT),)
 
 # the check must fail when one slice's clock branch comes late

@@ -9,7 +9,7 @@ SLICE_VIEWS = $(BUILD)/gba_slice/views
 OPENROAD ?= openroad
 
 SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETTINGS) tools/pnr.mk \
-  flow/common/open.tcl flow/common/kit.tcl \
+  flow/common/open.tcl flow/common/kit.tcl flow/common/liberty.tcl \
   flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/taps.tcl flow/slice/grid.tcl
 
 slice_env = DESIGN=gba_slice FLOW_SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) REPORTS=$(SLICE_PNR)/reports
@@ -44,7 +44,7 @@ $(SLICE_PNR)/3_place.odb: $(SLICE_PNR)/2_scan.odb \
 
 # LEF abstract and slow-corner Liberty model for the top, then the typical
 # and fast models, each corner in a session of its own
-$(SLICE_VIEWS)/gba_slice.lef: $(SLICE_PNR)/3_place.odb $(call digest,gba_slice-views,flow/common/views.tcl flow/common/kit.tcl)
+$(SLICE_VIEWS)/gba_slice.lef: $(SLICE_PNR)/3_place.odb $(call digest,gba_slice-views,flow/common/views.tcl flow/common/kit.tcl flow/common/liberty.tcl)
 	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_VIEWS),4_views)
 	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_VIEWS),4_views_tt,CORNER=TT)
 	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_VIEWS),4_views_ff,CORNER=FF)
@@ -101,7 +101,7 @@ $(SLICE_SRAM_LIB): flow/common/sram_lib.py
 	python3 flow/common/sram_lib.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
 
 $(SLICE_PNR)/4_cts.odb: $(SLICE_PNR)/3_place.odb \
-  $(call digest,gba_slice-cts,flow/slice/cts.tcl flow/slice/timing_reports.tcl flow/common/kit.tcl $(SLICE_SETTINGS))
+  $(call digest,gba_slice-cts,flow/slice/cts.tcl flow/slice/timing_reports.tcl flow/common/kit.tcl flow/common/liberty.tcl $(SLICE_SETTINGS))
 	$(call slice_stage,flow/slice/cts.tcl,$<,$(SLICE_PNR),4_cts,CORNERS="$(SLICE_CORNERS)")
 
 # global route, repair, fillers and detailed route
@@ -124,7 +124,7 @@ routed_model_env = SDC_FILE=$(SLICE_ROUTED_VIEWS)/gba_slice_views.sdc SPEF_FILE=
 # routed database. Its slow model, from estimated wires, is then replaced by
 # one from the extracted parasitics like the other two.
 $(SLICE_ROUTED_VIEWS)/gba_slice.lef: $(SLICE_PNR)/6_final.odb $(SLICE_PNR)/gba_slice.gds \
-  $(call digest,gba_slice-routed-views,flow/common/views.tcl flow/slice/routed_model.tcl flow/common/kit.tcl)
+  $(call digest,gba_slice-routed-views,flow/common/views.tcl flow/slice/routed_model.tcl flow/common/kit.tcl flow/common/liberty.tcl)
 	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_ROUTED_VIEWS),8_views)
 	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_ss,$(routed_model_env) CORNER=SS)
 	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_tt,$(routed_model_env) CORNER=TT)

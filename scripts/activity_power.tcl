@@ -2,13 +2,14 @@
 # slices are read as their netlists, so that each copy gets its own activity,
 # and standard-cell power is everything but the SRAM macros.
 set platform $::env(PLATFORM_DIR)
+source flow/common/liberty.tcl
 set workload $::env(POWER_WORKLOAD)
 set stage $::env(POWER_STAGE)
 
 # libraries at SS
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    read_liberty [kit_library $group $vt SS]
   }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib

@@ -1,6 +1,7 @@
 # One mode and one corner a session, since a session with several corners
 # mixes their clock latencies.
 set platform $::env(PLATFORM_DIR)
+source flow/common/liberty.tcl
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set stage $::env(FLAT_STAGE)
@@ -16,9 +17,9 @@ set name ${mode}_$corner
 file mkdir $out/liberty
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    read_liberty [kit_library $group $vt $corner]
   }
-  set kit_file [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib]
+  set kit_file [kit_library SEQ $vt $corner]
   set channel [open $kit_file]
   set text [read $channel]
   close $channel

@@ -5,10 +5,11 @@ set spec_gated_share 0.95
 set spec_gate_level 2
 
 set platform $::env(PLATFORM_DIR)
+source flow/common/liberty.tcl
 set level $::env(GATING_LEVEL)
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    read_liberty [kit_library $group $vt SS]
   }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib

@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] liberty.tcl]
 
 # layouts, unless a database brought them
 if {[[ord::get_db] getTech] eq "NULL"} {
@@ -33,7 +34,7 @@ foreach timing_corner $corners {
   }
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${timing_corner}_nldm_2*.lib*]
+      read_liberty {*}$corner_option [kit_library $group $vt $timing_corner]
     }
   }
   foreach macro $macro_masters {
