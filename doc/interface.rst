@@ -375,15 +375,36 @@ those of slices 4 to 7.
    * - tid
      - the slice number, 0 to 7
 
-Rows of one slice keep their stream order. Interleaving between slices is
-free within a fairness rule. Each stream is a chain of four hops running west
-to east, one per slice, starting with slice 0 or 4. The hop of a slice with k
-slices upstream (k = 0 to 3) takes rows from the passing stream and from its
-own slice. Among the picks at which both offer a row, its own slice wins at
-least one in every k + 1, and exactly one in k + 1 while both offer at every
-pick. A hop never idles while either side has a row and it has room. Over
-any window of at least 1,000 rows on a saturated stream, each slice's share
-lies between 24% and 26%.
+Rows of one slice keep their stream order. Each stream is a chain of four
+hops running west to east, one per slice, starting with slice 0 or 4, whose
+hop has nothing upstream. The hop of a slice with k slices upstream (k = 1 to
+3) takes rows from the passing stream and from its own slice. A pick is an
+edge at which the hop takes a row, and it takes at most one. The order of the
+two sides at a hop is fixed by these rules, and free only where the table
+says so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - at a pick
+     - row taken
+   * - only one side offers a row
+     - that row. A hop never idles while either side has a row and it has
+       room.
+   * - both offer, and both have offered at every pick since the hop last
+       took its own slice's row (or since reset)
+     - fixed: the passing row until the hop has taken k passing rows since
+       that own row (or reset), then the own row. While both offer, the own
+       slice therefore gets exactly one pick in every k + 1.
+   * - both offer, and a pick since the own slice's last row took a passing
+       row while the own slice offered none
+     - free, within the bound below
+
+While its own slice offers a row, a hop takes at most k passing rows before
+that row. In the free case the own row can therefore go first or after up to
+k passing rows. Over any window of at least 1,000 rows on a saturated stream,
+each slice's share lies between 24% and 26%.
 
 Each stream carries one row per cycle while tready is 1 and rows are waiting.
 The latency from a link to a stream is not part of the interface. With tready
@@ -895,6 +916,47 @@ request and the acknowledge at 0, by the time presetn is released, and rst_n
 is still low then. An access started right after presetn is released may
 therefore meet the clk side in reset and then completes with PSLVERR = 1.
 
+Outputs without a reset value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row payload is held in registers without reset, in the slice's output
+skid, the merge hops and the stream outputs. These outputs are therefore
+undefined from power-up until the first row passes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - defined from
+     - read only with
+   * - m{s}_axis_tdata[207:0]
+     - the first row on stream s
+     - m{s}_axis_tvalid
+   * - m{s}_axis_tlast
+     - the first row on stream s
+     - m{s}_axis_tvalid
+   * - m{s}_axis_tid[1:0]
+     - the first row on stream s
+     - m{s}_axis_tvalid
+   * - out_data and out_last of a slice
+     - the slice's first row
+     - out_valid
+   * - scan_out, at both levels
+     - never outside shift, once the chains are stitched
+     - scan_en
+
+m{s}_axis_tdata[255:208] is 0 and m{s}_axis_tid[2] is s from power-up,
+because both are constants. A later rst_n does not clear the payload
+registers, which keep the values of an earlier row.
+
+This is safe because a receiver samples tdata, tlast and tid only at a
+transfer, an edge at which tvalid and tready are both 1, as AXI4-Stream
+defines, and tvalid is a register that is 0 from edge A + 1 of every rst_n.
+The same holds for out_data and out_last, which are read only with out_valid,
+0 in reset. Inside the cluster every valid bit that goes with a payload is
+reset and is set only with a row that its source offers as valid, so an
+undefined payload never travels with a valid row.
+
 
 Collisions
 ----------
@@ -917,8 +979,9 @@ Collisions
      - the read returns the value before the increment
    * - merge hop
      - passing stream and own slice both offer a row
-     - the rule of section Row output. Otherwise the order between slices is
-       free.
+     - the table of section Row output: fixed while both sides have offered
+       at every pick since the own slice's last row, otherwise free within a
+       wait of k passing rows
    * - idle controller
      - sleep decision at edge N and a valid rising after edge V
      - V <= N - 2: no decision, the slice stays awake. V = N - 1: the beat
