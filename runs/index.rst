@@ -119,3 +119,14 @@ stage exists (n/m).
      - 0
      - 3,423.8 and 4,400.1
      - 21,668 and 37,201
+   * - R10
+     - gba_cluster, idle controller
+     - 3613180
+     - proof: the surviving sleep_req mutant is equivalent under the interface's rules
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
