@@ -191,3 +191,25 @@ check-cell-mix-case: $(MEASURE_SLICE_DEF) scripts/cell_mix.tcl
 	  status=$$?; grep -h '^FAIL' $(MEASURE_CASES)/cell_mix_slvt_swap.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL gba_slice_slvt_share' $(MEASURE_CASES)/cell_mix_slvt_swap.txt \
 	  && echo "check-cell-mix fails on tests/cases/cell_mix_slvt_swap.tcl, as it must"
+
+# the placed top against its floorplan and scan targets
+check_floorplan_cluster = CHECK_DB=$(CLUSTER_PNR)/3_place.odb CHECK_SETTINGS=$(CLUSTER_SETTINGS) \
+  CHECK_LIMITS=signoff/gba_cluster.limits.toml SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
+  $(PNR_RUN) scripts/check_floorplan_cluster.tcl
+
+.PHONY: check-floorplan-gba_cluster check-floorplan-case-gba_cluster
+
+check-floorplan-gba_cluster: $(CLUSTER_PNR)/3_place.odb
+	CHECK_TARGETS=flow/cluster/floorplan_check.tcl $(check_floorplan_cluster) > $(CLUSTER_PNR)/reports/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|check_floorplan' $(CLUSTER_PNR)/reports/check_floorplan.txt \
+	  || tail -5 $(CLUSTER_PNR)/reports/check_floorplan.txt; exit $$status
+
+# the check must fail on targets that stand slice 5 upright, and on nothing else
+check-floorplan-case-gba_cluster: $(CLUSTER_PNR)/3_place.odb
+	CHECK_TARGETS=tests/cases/cluster_slice_upright.tcl $(check_floorplan_cluster) > $(CLUSTER_PNR)/reports/check_floorplan_case.txt 2>&1; \
+	  status=$$?; grep -E '^FAIL|check_floorplan' $(CLUSTER_PNR)/reports/check_floorplan_case.txt \
+	  || tail -5 $(CLUSTER_PNR)/reports/check_floorplan_case.txt; \
+	  test $$status -eq 1 \
+	  && grep -q '^FAIL slices: g_slice\[5\]\.u_slice is MX in the lower row' $(CLUSTER_PNR)/reports/check_floorplan_case.txt \
+	  && grep -q '^check_floorplan: .* 1 failed$$' $(CLUSTER_PNR)/reports/check_floorplan_case.txt \
+	  && echo "check-floorplan-gba_cluster fails on tests/cases/cluster_slice_upright.tcl, as it must"

@@ -5,24 +5,7 @@ set spec_max_aspect 1.3
 set spec_srams 10
 set kit_tap_reach 30.0
 
-set passes 0
-set failures 0
-proc result {name ok detail} {
-  global passes failures
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr passes
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-
-proc check {name body} {
-  if {[catch {uplevel 1 $body} message]} {
-    result $name 0 "could not run: $message"
-  }
-}
+source [file join [file dirname [info script]] floorplan_procs.tcl]
 
 set macro_masters {}
 set block_lefs {}
@@ -42,25 +25,11 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-proc layer_number {name} {
-  return [[$::tech findLayer $name] getRoutingLevel]
-}
-
 # sign-off routing limits
-set limits {}
-set channel [open $::env(CHECK_LIMITS)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*(top_layer|top_supply_layer)\s*=\s*"(\S+)"} $line -> key value]} {
-    dict set limits $key $value
-  }
-}
-close $channel
+set limits [read_limits $::env(CHECK_LIMITS)]
 
 # outline
 check outline {
@@ -147,33 +116,12 @@ check macros {
 # halos: no cell within the keep-out around an SRAM
 check halos {
   lassign $sram_halo halo_x halo_y
-  set intruders {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach macro $macros {
-      set keep [$macro getBBox]
-      if {[$box xMax] > [$keep xMin] - $halo_x * $dbu && [$box xMin] < [$keep xMax] + $halo_x * $dbu \
-          && [$box yMax] > [$keep yMin] - $halo_y * $dbu && [$box yMin] < [$keep yMax] + $halo_y * $dbu} {
-        lappend intruders [$inst getName]
-      }
-    }
-  }
+  set intruders [cells_near $macros $halo_x $halo_y]
   result halos [expr {[llength $intruders] == 0}] \
     [string trim "[llength $intruders] cells inside the SRAM halos of $halo_x x $halo_y um [lrange $intruders 0 4]"]
 }
 
 # pins: sides by interface, clock in the middle of the south edge, spread over the edge
-proc pin_side {name} {
-  foreach {pattern side} $::pin_sides {
-    if {[string match $pattern $name]} {
-      return $side
-    }
-  }
-  return none
-}
 check pins {
   set problems {}
   set spans [dict create north {} south {}]
@@ -226,34 +174,7 @@ check pins {
 
 # taps: every cell within reach of a tap in its own row
 check taps {
-  set taps {}
-  set far {}
-  set cells 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
-    }
-  }
-  set worst 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-      continue
-    }
-    incr cells
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set nearest 1e12
-    if {[dict exists $taps [$box yMin]]} {
-      foreach tap_x [dict get $taps [$box yMin]] {
-        set nearest [expr {min($nearest, abs($tap_x - $x))}]
-      }
-    }
-    set worst [expr {max($worst, [um $nearest])}]
-    if {[um $nearest] > $kit_tap_reach} {
-      lappend far [$inst getName]
-    }
-  }
+  lassign [tap_distances $kit_tap_reach] cells worst far
   result taps [expr {[llength $far] == 0 && $tap_distance < $kit_tap_reach}] \
     [format "%d cells, farthest %.1f um from a tap in its row, reach %.0f um, %d beyond" \
       $cells $worst $kit_tap_reach [llength $far]]
@@ -261,51 +182,6 @@ check taps {
 
 # scan: chains from scan_in[c] to scan_out[c] through SI and QN, buffers
 # allowed between flops, every scan flop in exactly one chain
-proc is_buffer {inst} {
-  set inputs 0
-  set outputs 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      incr inputs
-    } elseif {[$mterm getIoType] eq "OUTPUT"} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}]
-}
-
-proc next_hop {net port} {
-  set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-          return [list port $port]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-          return [list flop $inst]
-        }
-        if {[$iterm isInputSignal] && [is_buffer $inst]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return [list none ""]
-}
-
 check scan {
   set problems {}
   set flops {}
@@ -328,7 +204,7 @@ check scan {
       if {$kind eq "port"} {
         break
       }
-      if {$kind eq "none"} {
+      if {$kind ne "flop"} {
         lappend problems "chain $chain breaks after $length flops"
         break
       }
@@ -437,5 +313,4 @@ check supplies {
     "[llength $macros] SRAMs with VDD and VSS on the grid"}]
 }
 
-puts "check_floorplan: $passes passed, $failures failed"
-exit [expr {$failures > 0}]
+finish
