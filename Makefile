@@ -17,7 +17,7 @@ help:
 # checks of every landing, in order; scripts/ci.sh runs each as a target
 CI_STEPS = lock function-gba_slice function-gba_cluster place-gba_slice equiv-placed-gba_slice \
   early-gba_slice check-floorplan-gba_slice check-floorplan-case-gba_slice views-gba_slice \
-  synth-gba_cluster early-gba_cluster-synth
+  synth-gba_cluster early-gba_cluster-synth check-floorplan-gba_cluster check-floorplan-case-gba_cluster
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -69,7 +69,8 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 # Every level from the RTL to GDS, each level's whole sign-off run, then the
 # project's own checks, in that order. Outside CI: it takes hours.
 OWN_CHECKS = check-flat-timing check-ir-125 check-idle-power check-partial-power check-clock-gating \
-  check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice
+  check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
+  check-floorplan-gba_cluster
 
 .PHONY: signoff signoff-gba_slice signoff-gba_cluster
 

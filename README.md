@@ -75,10 +75,10 @@ the limit.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels, the slice's
-flow through placement with scan, equivalence of the placed slice with its
-RTL, the early sign-off checks of both levels, and the floorplan check with
-its failing case. The whole flow, the sign-off runs and the project's own
+command's lock, design, bench, coverage and mutant checks at both levels, the
+flow through placement with scan at both levels, equivalence of the placed
+slice with its RTL, the early sign-off checks of both levels, and the
+floorplan checks of both levels with their failing cases. The whole flow, the sign-off runs and the project's own
 checks (`check-*` targets, each with a `-case` target that shows it failing)
 run outside CI. `make signoff` chains them: both levels to GDS, each level's
 whole sign-off run, then the checks on the routed layouts; from a clean
