@@ -78,10 +78,12 @@ set tie_separation 0.2
 set port_buffer BUFx4_ASAP7_75t_R
 
 # clock tree
+# LVT buffers take the insertion delay from 276 to 221 ps at SS, which the top
+# adds to every slice register's latency.
 set clock_wire_layer M5
 set sram_clock_pin_names {rclk wclk}
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30
 set clock_max_slew 50
