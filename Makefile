@@ -40,7 +40,7 @@ equiv-placed-gba_slice: place-gba_slice
 early-gba_slice: place-gba_slice $(BUILD)/kit/fakeregfile_128x64.lib
 	$(SIGNOFF) run signoff/gba_slice.toml --early $(BUILD)/gba_slice/pnr/3_place.def --out $(BUILD)/signoff/gba_slice.early
 
-# the top is not placed in CI: its synthesized netlist, with the slice's views
+# the top's synthesized netlist, with the slice's placed views
 early-gba_cluster-synth: synth-gba_cluster views-gba_slice
 	$(SIGNOFF) run signoff/gba_cluster.toml -D slice_views=$(BUILD)/gba_slice/views --early $(BUILD)/gba_cluster/synth/gba_cluster.v --out $(BUILD)/signoff/gba_cluster.early
 
@@ -65,22 +65,27 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include flow/checks.mk
 -include flow/netlist_checks.mk
 -include flow/signoff_checks.mk
+-include flow/formal.mk
 
 # Every level from the RTL to GDS, each level's whole sign-off run, then the
 # project's own checks, in that order. Outside CI: it takes hours.
 OWN_CHECKS = check-flat-timing check-ir-125 check-idle-power check-partial-power check-clock-gating \
   check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
-  check-floorplan-gba_cluster
+  check-floorplan-gba_cluster proof-idle-ctrl
 
 .PHONY: signoff signoff-gba_slice signoff-gba_cluster
 
+# each level's run under the release bars, with nothing open; SIGNOFF_RELEASE=
+# runs without them
+SIGNOFF_RELEASE ?= --release
+
 signoff-gba_slice:
 	$(MAKE) gds-gba_slice routed-views-gba_slice picture-routed-gba_slice $(SLICE_SRAM_LIB)
-	$(SIGNOFF) run signoff/gba_slice.toml -j 8
+	$(SIGNOFF) run signoff/gba_slice.toml -j 8 $(SIGNOFF_RELEASE)
 
 signoff-gba_cluster: signoff-gba_slice
 	$(MAKE) gds-gba_cluster picture-routed-gba_cluster
-	$(SIGNOFF) run signoff/gba_cluster.toml -j 8
+	$(SIGNOFF) run signoff/gba_cluster.toml -j 8 $(SIGNOFF_RELEASE)
 
 # the checks read the routed netlists, the sign-off runs' parasitics and the
 # routed databases
