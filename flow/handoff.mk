@@ -1,0 +1,175 @@
+# Hand-off views of the routed top, written like the slice's: the abstract, a
+# timing model at each corner, each from a session of its own, the netlist,
+# the parasitics under each corner's name and an SDC for each mode. Every view
+# is then read back in a session of its own, and the models' port timing is
+# compared with the routed top's. make handoff collects both levels' views,
+# the bump map and the power and IR reports into one folder with a manifest.
+# This file reads the other includes' variables, so it is included last.
+
+CLUSTER_VIEWS = $(BUILD)/gba_cluster/routed_views
+CLUSTER_READ = $(CLUSTER_VIEWS)/read
+CLUSTER_COMPARE = $(CLUSTER_VIEWS)/compare
+CLUSTER_VIEW_SDC = $(CLUSTER_VIEWS)/gba_cluster_views.sdc
+# the SDC's load on every output, at which the models are compared
+PORT_LOAD_FF = 10
+
+.PHONY: routed-views-gba_cluster check-model-gba_cluster check-model-case-gba_cluster handoff
+
+routed-views-gba_cluster: $(CLUSTER_VIEWS)/gba_cluster.lef
+check-model-gba_cluster: $(CLUSTER_VIEWS)/model_vs_routed.txt
+	@cat $<
+
+cluster_view_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) REPORTS=$(CLUSTER_VIEWS)/reports \
+  SLICE_LEF=$(SLICE_ROUTED_VIEWS)/gba_slice.lef STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb
+
+# A failed step removes the abstract, so that the next call writes every view
+# again.
+# $(1) script, $(2) log, $(3) corner, $(4) more settings
+define cluster_view
+@mkdir -p $(CLUSTER_PNR)/logs
+$(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$(3).lib CORNER=$(3) $(4) RESULTS=$(CLUSTER_VIEWS) \
+  $(PNR_RUN) $(1) > $(CLUSTER_PNR)/logs/$(2).log 2>&1 \
+  || { tail -30 $(CLUSTER_PNR)/logs/$(2).log; rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
+endef
+
+# $(1) view, $(2) file, $(3) log, $(4) more settings
+define read_view
+@mkdir -p $(CLUSTER_READ)
+DESIGN=gba_cluster READ_VIEW=$(1) VIEW_FILE=$(2) READ_OUT=$(CLUSTER_READ) $(4) \
+  $(OPENROAD) -no_init -no_splash -exit flow/cluster/read_views.tcl > $(CLUSTER_READ)/$(3).log 2>&1 \
+  || { tail -5 $(CLUSTER_READ)/$(3).log; echo "FAIL reading $(2) back, log in $(CLUSTER_READ)/$(3).log"; \
+    rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
+endef
+
+read_netlist_env = SLICE_LEF=$(SLICE_ROUTED_VIEWS)/gba_slice.lef SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib
+
+CLUSTER_VIEW_INPUTS = flow/cluster/abstract.tcl flow/cluster/views_sdc.tcl flow/cluster/routed_model.tcl \
+  flow/cluster/read_views.tcl flow/common/open.tcl flow/common/kit.tcl flow/common/liberty.tcl \
+  $(CLUSTER_SDC) $(CLUSTER_SETTINGS) $(CLUSTER_BUMPS)
+
+# The abstract, the SDC of each mode, then the models from the routed
+# parasitics. The kit's extraction rules hold one corner, so one SPEF serves
+# all three and is given each corner's name. The netlist of the final stage
+# already leaves out taps, fillers and decaps.
+$(CLUSTER_VIEWS)/gba_cluster.lef: $(CLUSTER_PNR)/6_final.odb $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_PNR)/gba_cluster.spef \
+  $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib) \
+  $(call digest,gba_cluster-routed-views,$(CLUSTER_VIEW_INPUTS))
+	@rm -rf $(CLUSTER_READ) && mkdir -p $(CLUSTER_VIEWS)
+	$(call cluster_view,flow/cluster/abstract.tcl,9_abstract,SS)
+	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_func,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=func)
+	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_shift,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=shift)
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_ss,SS,SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef)
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_tt,TT,SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef)
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_ff,FF,SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef)
+	cp $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_VIEWS)/gba_cluster.v
+	for corner in $(CLUSTER_CORNERS); do cp $(CLUSTER_PNR)/gba_cluster.spef $(CLUSTER_VIEWS)/gba_cluster_$$corner.spef; done
+	$(call read_view,lef,$(CLUSTER_VIEWS)/gba_cluster.lef,lef,BUMPS=$(CLUSTER_BUMPS))
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_SS.lib,liberty_ss)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_TT.lib,liberty_tt)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_FF.lib,liberty_ff)
+	$(call read_view,netlist,$(CLUSTER_VIEWS)/gba_cluster.v,netlist,$(read_netlist_env))
+	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_func,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_func.sdc SDC_MODE=func)
+	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_shift,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_shift.sdc SDC_MODE=shift)
+	@for view in lef gba_cluster_SS gba_cluster_TT gba_cluster_FF; do \
+	  cmp -s $(CLUSTER_READ)/ports_netlist.txt $(CLUSTER_READ)/ports_$$view.txt \
+	    || { echo "FAIL the ports of $$view differ from the netlist's ($(CLUSTER_READ))"; rm -f $@; exit 1; }; \
+	done
+	@echo "views of gba_cluster written and read back, ports alike in abstract, models and netlist"
+
+$(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).lib $(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
+  $(foreach mode,func shift,$(CLUSTER_VIEWS)/gba_cluster_$(mode).sdc) $(CLUSTER_VIEWS)/gba_cluster.v: $(CLUSTER_VIEWS)/gba_cluster.lef
+
+# models against the routed top
+# $(1) corner
+define port_timing
+@mkdir -p $(CLUSTER_COMPARE)
+$(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$(1).lib CORNER=$(1) RESULTS=$(CLUSTER_COMPARE) \
+  SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef PORT_LOAD_FF=$(PORT_LOAD_FF) \
+  PORT_TIMING=$(CLUSTER_COMPARE)/routed_$(1).txt $(PNR_RUN) scripts/port_timing.tcl > $(CLUSTER_COMPARE)/routed_$(1).log 2>&1 \
+  || { tail -20 $(CLUSTER_COMPARE)/routed_$(1).log; exit 1; }
+endef
+
+model_vs_routed = python3 scripts/model_vs_routed.py --load-ff $(PORT_LOAD_FF)
+
+$(CLUSTER_VIEWS)/model_vs_routed.txt: $(CLUSTER_VIEWS)/gba_cluster.lef scripts/port_timing.tcl scripts/model_vs_routed.py
+	$(call port_timing,SS)
+	$(call port_timing,TT)
+	$(call port_timing,FF)
+	@$(model_vs_routed) $(foreach corner,$(CLUSTER_CORNERS),--corner $(corner) $(CLUSTER_VIEWS)/gba_cluster_$(corner).lib \
+	  $(CLUSTER_COMPARE)/routed_$(corner).txt) > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
+
+# The comparison must fail on a model written with the clock left ideal, as
+# it would be before the tree.
+CLUSTER_CASES = $(BUILD)/gba_cluster/cases
+check-model-case-gba_cluster: $(CLUSTER_VIEWS)/model_vs_routed.txt
+	@mkdir -p $(CLUSTER_CASES)/model
+	@$(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib CORNER=SS RESULTS=$(CLUSTER_CASES)/model \
+	  SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef MODEL_CASE=tests/cases/model_clock_ideal.tcl \
+	  $(PNR_RUN) flow/cluster/routed_model.tcl > $(CLUSTER_CASES)/model/model.log 2>&1 \
+	  || { tail -20 $(CLUSTER_CASES)/model/model.log; exit 1; }
+	@$(model_vs_routed) --corner SS $(CLUSTER_CASES)/model/gba_cluster_SS.lib $(CLUSTER_COMPARE)/routed_SS.txt \
+	  > $(CLUSTER_CASES)/model/verdict.txt; status=$$?; cat $(CLUSTER_CASES)/model/verdict.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL model_vs_routed: .*clock_tree_max .* off by' $(CLUSTER_CASES)/model/verdict.txt \
+	  && echo "check-model-gba_cluster fails on tests/cases/model_clock_ideal.tcl, as it must"
+
+# hand-off package
+# Reports that only the whole sign-off run writes (make signoff), and those of
+# the IR check at 1.25 times full load, are taken as they stand: a missing one
+# fails the package with the command that writes it. The sign-off reports
+# must also come from the layouts in the package, which the manifest script
+# checks against the hashes that each sign-off run recorded.
+HANDOFF = $(BUILD)/handoff
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+HANDOFF_MEASURE = $(CHECKS)/targets/routed
+HANDOFF_POWER = $(foreach run,idle partial sustained,$(HANDOFF_MEASURE)/power/$(run).txt $(HANDOFF_MEASURE)/power/$(run).rpt)
+HANDOFF_ACTIVITY = $(foreach run,idle partial sustained,$(HANDOFF_MEASURE)/activity/$(run).saif)
+HANDOFF_SIGNOFF = $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/power/power.log \
+  $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(foreach rail,VDD VSS,$(SIGNOFF_RUNS)/$(level)/ir/$(rail).log \
+  $(SIGNOFF_RUNS)/$(level)/ir/$(rail).voltage.csv))
+HANDOFF_IR_125 = $(foreach level,$(LEVELS),$(IR_OUT)/$(level)/ir_125.rpt $(IR_OUT)/$(level)/ir_125.result \
+  $(IR_OUT)/$(level)/VDD.voltage.csv $(IR_OUT)/$(level)/VSS.voltage.csv)
+
+# The power checks make their reports from the routed netlists only once
+# routed layouts stand at the start of a make call.
+ifeq ($(MEASURE_STAGE),routed)
+$(HANDOFF_MEASURE)/power/%.rpt: $(HANDOFF_MEASURE)/power/%.txt
+	@test -f $@ || { echo "FAIL handoff: $< was written without $@"; exit 1; }
+else
+$(HANDOFF_POWER) $(HANDOFF_ACTIVITY):
+	@echo "FAIL handoff: no $@; the layouts are not routed yet: run make signoff"; exit 1
+endif
+
+$(HANDOFF_SIGNOFF):
+	@echo "FAIL handoff: no $@; run make signoff, or signoff run signoff/$(word 1,$(subst /, ,$(patsubst $(SIGNOFF_RUNS)/%,%,$@))).toml"; exit 1
+
+$(HANDOFF_IR_125): $(IR_SLICE_DB) $(IR_CLUSTER_DB)
+	@echo "FAIL handoff: $@ is missing or older than the layouts; run make check-ir-125 MEASURE_STAGE=routed, as make signoff does"; exit 1
+
+HANDOFF_DOCS = doc/specification.rst doc/interface.rst doc/integration.rst
+
+HANDOFF_INPUTS = $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_PNR)/gba_slice.gds \
+  $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/model_vs_routed.txt $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_BUMPS) \
+  $(HANDOFF_POWER) $(HANDOFF_ACTIVITY) $(HANDOFF_SIGNOFF) $(HANDOFF_IR_125) $(HANDOFF_DOCS) scripts/handoff_manifest.py
+
+handoff: $(HANDOFF_INPUTS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gba_slice $(HANDOFF)/gba_cluster $(HANDOFF)/power $(HANDOFF)/activity $(HANDOFF)/doc \
+	  $(foreach level,$(LEVELS),$(HANDOFF)/ir_workload/$(level) $(HANDOFF)/ir_125/$(level) $(HANDOFF)/signoff/$(level))
+	cp $(SLICE_PNR)/gba_slice.gds $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_ROUTED_VIEWS)/gba_slice.v \
+	  $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib $(SLICE_ROUTED_VIEWS)/gba_slice_TT.lib $(SLICE_ROUTED_VIEWS)/gba_slice_FF.lib \
+	  $(SLICE_ROUTED_VIEWS)/gba_slice.sdc $(SLICE_ROUTED_VIEWS)/gba_slice_views.sdc $(HANDOFF)/gba_slice/
+	for corner in $(CLUSTER_CORNERS); do cp $(SLICE_ROUTED_VIEWS)/gba_slice.spef $(HANDOFF)/gba_slice/gba_slice_$$corner.spef; done
+	cp $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/gba_cluster.v \
+	  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).lib $(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
+	  $(CLUSTER_VIEWS)/gba_cluster_func.sdc $(CLUSTER_VIEWS)/gba_cluster_shift.sdc $(CLUSTER_VIEWS)/model_vs_routed.txt \
+	  $(CLUSTER_BUMPS) $(HANDOFF)/gba_cluster/
+	cp $(HANDOFF_POWER) $(HANDOFF)/power/
+	cp $(HANDOFF_ACTIVITY) $(HANDOFF)/activity/
+	cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
+	$(foreach level,$(LEVELS),cp $(SIGNOFF_RUNS)/$(level)/ir/*.log $(SIGNOFF_RUNS)/$(level)/ir/*.voltage.csv \
+	  $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(HANDOFF)/ir_workload/$(level)/ && \
+	  cp $(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/power/power.log $(HANDOFF)/signoff/$(level)/ && \
+	  cp $(IR_OUT)/$(level)/ir_125.* $(IR_OUT)/$(level)/*.voltage.csv $(HANDOFF)/ir_125/$(level)/ &&) true
+	python3 scripts/handoff_manifest.py $(HANDOFF) \
+	  --layout $(SIGNOFF_RUNS)/gba_slice/report.json $(SLICE_PNR)/6_final.def $(SLICE_PNR)/gba_slice.gds \
+	  --layout $(SIGNOFF_RUNS)/gba_cluster/report.json $(CLUSTER_PNR)/6_final.def $(CLUSTER_PNR)/gba_cluster.gds
