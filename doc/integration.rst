@@ -1,115 +1,514 @@
 Integration notes
 =================
 
-The cluster is handed over as one hardened block, gba_cluster, that contains
-eight placed copies of the hardened gba_slice. The accelerator places four
-clusters, each fed by its scan-and-filter units. These notes list what the
-integrating level must provide and what it receives. Port behaviour is in the
-Cilacapa-GBA interface document, and budgets and floorplan are in the
+The cluster is handed over as one hardened block, gba_cluster, which holds
+eight placed copies of the hardened slice gba_slice and, in the spine between
+their two rows, the top's own logic. The accelerator places four clusters,
+each fed by its scan-and-filter units. Port behaviour is defined in the
+Cilacapa-GBA interface document, and budgets, floorplan and clocking in the
 Cilacapa-GBA specification.
 
+Every figure below is read from a view or report that make writes, and names
+the run that made it and the file that holds it, so that it can be read again
+from a later layout. The figures of this edition come from run R07, the
+routed layout that R09 rebuilt bit for bit.
 
-Views
------
 
-Every view is built by make from a clean checkout, and none is committed. None
-has been built yet.
+Hand-off package
+----------------
+
+``make handoff`` collects the package into handoff/ in the build folder. Its
+MANIFEST.txt gives the commit that built it, whether that tree was clean,
+each level's sign-off verdict, and the SHA-256 and size of every file. The
+package is built and never committed. It is made from the routed layouts, the
+top's views (``make routed-views-gba_cluster``, which reads every view back in
+a session of its own), the comparison of the top's models with its routed
+timing (``make check-model-gba_cluster``), both levels' whole sign-off runs
+and the project's power and IR checks, which ``make signoff`` runs. A missing
+report stops it with the command that writes the report, and so does a
+sign-off run that judged another layout than the one in the package.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - folder
+     - files
+     - content
+   * - gba_cluster
+     - gba_cluster.gds, gba_cluster.lef
+     - the layout with the slices merged in, and its abstract
+   * -
+     - gba_cluster_SS.lib, gba_cluster_TT.lib, gba_cluster_FF.lib
+     - timing models, one corner each
+   * -
+     - gba_cluster.v
+     - the routed netlist with its scan chains, without taps, fillers and
+       decaps
+   * -
+     - gba_cluster_SS.spef, gba_cluster_TT.spef, gba_cluster_FF.spef
+     - routed parasitics. The kit has one set of extraction rules, so the
+       three files hold the same extraction under each corner's name.
+   * -
+     - gba_cluster_func.sdc, gba_cluster_shift.sdc
+     - the constraints of each mode as read on the routed clock tree, without
+       input drivers
+   * -
+     - bumps.csv, model_vs_routed.txt
+     - the bump map, and the models' port timing against the routed top's
+   * - gba_slice
+     - the same views of the slice, and gba_slice.sdc with its copy
+       gba_slice_views.sdc, which drops the input drivers
+     - for reference only, since the cluster's views contain the slices
+   * - power, activity
+     - idle, partial and sustained (.txt, .rpt, .saif)
+     - power at SS of the cluster bench's three workloads on the routed
+       netlists, and the activity of each run
+   * - ir_workload/LEVEL
+     - VDD.log, VSS.log, the voltage maps, activity.tcl
+     - sign-off's static IR at the sustained run, with the activity that it
+       read
+   * - ir_125/LEVEL
+     - ir_125.rpt, ir_125.result, ir_125.log, the voltage maps
+     - static IR at 1.25 times full load, from activity/sustained.saif
+   * - signoff/LEVEL
+     - report.json, power.log
+     - each level's sign-off verdict, figures and power
+   * - doc
+     - the specification, the interface document and these notes
+     -
+
+
+Outline and pins
+----------------
+
+The abstract is a block of 482.832 x 250.830 um (121,109 um2), the outline
+frozen at RTL freeze. Every signal pin lies on the die edge as a shape of its
+layer's minimum area.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the cluster with its slices merged in
-   * - LEF
-     - the cluster's abstract: outline, pins, routing obstructions on M1 to M7
-       and the M8 and M9 grid
-   * - Liberty
-     - timing model of the cluster at the SS, TT and FF corners
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed cluster
-   * - SDC
-     - constraints of the func and shift modes
-   * - slice views
-     - the slice's abstract and timing model
-   * - bump map
-     - bump positions and nets over the cluster's outline
-   * - power and IR
-     - reports with the activity files of the runs that made them
+   * - edge
+     - ports
+     - layer
+     - span (um)
+   * - north
+     - link 0 to 3, 391 pins each, every link over its slice
+     - M5
+     - x = 7.2 to 475.6
+   * - south
+     - link 4 to 7, at the same x as links 0 to 3
+     - M5
+     - x = 7.2 to 475.6
+   * - east
+     - m0_axis and m1_axis, stream 0 above stream 1
+     - M4, M6
+     - y = 105.3 to 145.4
+   * - west
+     - clk, pclk, rst_n, presetn, the APB ports, scan_en, scan_in, scan_out
+     - M4, M6
+     - y = 105.3 to 145.4
 
-Power and IR figures include the SRAMs, whose model is abstract and
-typical-only, so they are estimates.
+Pin shapes are 0.024 x 0.096 um on M5, 0.084 x 0.024 um on M4 and
+0.069 x 0.032 um on M6 (abstract, R07). The cluster is placed R0 or MX. MX
+swaps the north and south edges and keeps the bump sites and the M9 straps in
+place, since both are symmetric about the middle bump row. Mirrored about the
+vertical axis, the cluster would move its bump sites by 0.032 um and swap VDD
+and VSS on them, and would need a bump grid of its own.
+
+
+Halo and keep-outs
+------------------
+
+The abstract obstructs M1 to M7 where the cluster has metal, with shapes
+grown to merge with their neighbours, and M8 over the slices, whose own
+abstracts close that layer. Every signal pin is kept clear along its edge by
+its layer's spacing, so that a wire of the integrating level reaches it from
+outside the die. M9 carries only the supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - M8
+   * - share of the outline obstructed (R07)
+     - 96.2%
+     - 96.4%
+     - 88.4%
+     - 91.7%
+     - 85.6%
+     - 91.7%
+     - 43.5%
+     - 75.5%
+
+M7 is open over about half of the outline, mostly over the slices between the
+grid's via landings, and wires of the integrating level may cross the cluster
+there. The rest of M8 holds the cluster's own straps, which are supply pins.
+Standard cells of the integrating level should keep 1.08 um from the outline,
+the halo that the cluster leaves around each of its slices. The cluster's own
+rows end about 0.55 um inside the outline.
+
+
+Supply straps and bumps
+-----------------------
+
+VDD and VSS are pins on M8 and M9. The M9 straps run north to south over the
+whole height, 0.48 um wide with 0.12 um between them, and alternate every
+0.6 um, so each net repeats every 1.2 um: VDD from x = 1.44 um to 481.44 um
+(401 straps) and VSS from x = 2.04 um to 480.84 um (400). The M8 straps have
+the same width and period from west to east, VDD from y = 0.90 um and VSS
+from y = 1.50 um, across the spine, the channels and the edges. Over the
+slices M8 belongs to the slices' own grid.
+
+Fifty bumps sit on a 50 um pitch with 16 um pads, at x = 16.4 + 50i um
+(i = 0 to 9) and y = 25.415 + 50j um (j = 0 to 4), VDD where i + j is even
+and VSS where it is odd, as bumps.csv lists. Every pad crosses at least 13 M9
+straps of its own net (the abstract's read-back, R07). The integrating
+level's bump grid must fall on these points, so the origins of two clusters
+must lie whole multiples of 50 um apart in x and in y, with an even number of
+bumps between them in x and y together, to keep VDD on VDD. A pitch of 500 um
+along x and 300 um along y does so.
 
 
 Clocks
 ------
 
-clk (1.06 GHz) and pclk (200 MHz) enter on the west edge and are asynchronous
-to each other. In shift both are driven at 100 MHz. The cluster's clock tree
-starts at its clk pin, and its insertion delay is given in the cluster's
-Liberty model. No clock leaves the cluster.
+clk enters on the west edge on M6 at y = 125.4 um, beside the gate bank, and
+pclk on M4 at y = 130.7 um. They are asynchronous to each other. In shift
+both are driven at 100 MHz. No clock leaves the cluster. Each model gives the
+insertion delay of its clock as min_clock_tree_path and max_clock_tree_path,
+over the transition at the port. With a sharp edge the rising edge reaches
+the earliest and the latest register as follows (R07, the models):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest register (ps)
+     - latest register (ps)
+     - mean arrival (ps)
+   * - clk
+     - SS
+     - 418.9
+     - 615.2
+     - 580.7
+   * - clk
+     - TT
+     - 289.7
+     - 429.0
+     - 408.0
+   * - clk
+     - FF
+     - 214.8
+     - 326.0
+     - 309.4
+   * - pclk
+     - SS
+     - 100.7
+     - 128.6
+     - 129.8
+   * - pclk
+     - TT
+     - 68.8
+     - 90.0
+     - 89.4
+   * - pclk
+     - FF
+     - 51.1
+     - 68.2
+     - 66.9
+
+The latest clk registers are those inside the slices, with each slice's own
+tree. The earliest are the gate-enable registers at the west entry, which are
+clocked ahead on purpose. The mean arrival over the top's registers is
+sign-off's figure (signoff/gba_cluster/report.json, R07), taken with
+BUFx4_ASAP7_75t_R driving the clock port, and is the point from which the
+port budgets count.
+
+
+Timing models
+-------------
+
+Each model is written from the routed database with the routed parasitics,
+one corner a session, with the clock tree propagated, and from the
+constraints without their input drivers, so that its arcs follow the
+transition that the integrating level delivers. Its setup and hold checks
+hold the cluster's 5% derates, which an integrating level's derates do not
+reach, while its clock-to-output and insertion delays leave them out, so that
+the integrating level's derates scale them once. Clock uncertainty is left to
+the user. The model holds no path exception. The only ones, between clk and
+pclk, lie inside the cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - link input setup, latest (ps)
+     - link input hold, latest (ps)
+     - stream clock to output, latest (ps)
+     - stream clock to output, earliest (ps)
+   * - SS
+     - -169.3
+     - 508.1
+     - 948.1
+     - 699.8
+   * - TT
+     - -132.3
+     - 349.2
+     - 660.6
+     - 494.3
+   * - FF
+     - -114.8
+     - 263.7
+     - 497.5
+     - 376.1
+
+The figures are at a sharp edge on every input and 10 fF on every output
+(model_vs_routed.txt, R07). A negative setup time means that a link input may
+arrive that long after the capturing edge at the clk pin, because the tree
+delays the edge at the slices by 0.4 to 0.6 ns at SS. The 98 constant outputs
+(m{s}_axis_tdata[255:208] and m{s}_axis_tid[2]) have no arc.
+``make check-model-gba_cluster`` times the routed top at each corner in the
+models' terms and fails where a model is off by more than 2 ps on a check or
+an insertion delay, or by more than 10 ps on a clock to output, whose model is
+the driver's table over its load without the wire to the pin. In R07 the
+checks and insertion delays agree to 0.1 ps, and the clock to output to
+6.4 ps (SS, m1_axis_tdata[144]).
+
+
+Port budgets
+------------
+
+The cluster is constrained with these budgets (constraints of the cluster,
+func and shift). Each counts from the mean clock arrival given under Clocks,
+the minimum delay of every port is 0, every input is driven by
+BUFx4_ASAP7_75t_R and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - func
+     - shift
+   * - link{i}_valid, _key, _value, _row_valid, _eos
+     - in
+     - clk
+     - 470 ps
+     - 3.0 ns
+   * - link{i}_ready
+     - out
+     - clk
+     - 380 ps
+     - 3.0 ns
+   * - m{s}_axis_tvalid, _tdata, _tlast, _tid
+     - out
+     - clk
+     - 380 ps
+     - 3.0 ns
+   * - m{s}_axis_tready, rst_n, scan_en
+     - in
+     - clk
+     - 470 ps
+     - 3.0 ns
+   * - paddr, psel, penable, pwrite, pwdata, pstrb, presetn
+     - in
+     - pclk
+     - 2.25 ns
+     - 3.0 ns
+   * - prdata, pready, pslverr
+     - out
+     - pclk
+     - 2.25 ns
+     - 3.0 ns
+   * - scan_in, scan_out (bit 19 on pclk, the others on clk)
+     - in, out
+     - clk, pclk
+     - 100 ps
+     - 3.0 ns
+
+The hand-off SDC of each mode holds these budgets with the reference register
+resolved on the routed tree, times in ps and capacitances in fF. Hold at the
+link inputs is the design's thinnest margin, +2.4 ps at FF in sign-off and
++1.0 ps in flat timing (R07), so a link input must not change before its
+minimum delay of 0 after the mean clock arrival.
 
 
 Resets
 ------
 
-Both resets are synchronous and active low, and must be driven in step with
-their clocks. The cluster registers rst_n but does not synchronize it. Both
-must be asserted at power-up, rst_n for at least 32 clk cycles and presetn for
-at least 4 pclk cycles. Either may later be asserted alone, with the outcome
-given in the interface document, section Resets. m{s}_axis_tvalid falls at the
-second clk edge at which rst_n is sampled low and link{i}_ready at the third,
-and link{i}_ready rises again at the third edge at which rst_n is sampled high
-at the earliest. Rows in flight when rst_n is asserted are lost, so the stream
-receivers are reset with the cluster or discard rows up to its reset.
+Both resets are synchronous and active low, and are driven in step with their
+clocks. The cluster registers rst_n but does not synchronize it. Both must be
+asserted at power-up, because the APB bridge's clk side settles only once the
+pclk side drives a known request level. presetn's first low edge must come
+within one pclk period after rst_n is asserted, which the length of rst_n
+allows for.
 
+.. list-table::
+   :header-rows: 1
 
-Ports
------
+   * - reset
+     - minimum length
+   * - rst_n
+     - sampled low at 32 consecutive clk edges
+   * - presetn
+     - sampled low at 4 consecutive pclk edges
 
-The cluster's port budgets, drivers and loads for both modes are in the
-specification, section Port budgets, and the integrating level must deliver
-its inputs and take its outputs within them. Each link enters over its own
-slice, links 0 to 3 on the north edge and links 4 to 7 on the south edge. The
-two streams leave on the east edge, and the APB, clock, reset and scan ports
-are on the west edge.
-
-The upstream skid buffer of every link must hold at least five beats, because
-an asleep slice takes its first beat at the fourth edge after its valid rises.
-m{s}_axis_tdata bits 255 to 208 are always 0.
-
-Every APB access crosses into clk and back, so it has at least four wait
-states, and back-to-back accesses take seven pclk cycles each. The APB master
-must not rely on a fixed number of wait states.
+Either reset may later be asserted alone, with the outcome given in the
+interface document, section Resets. m{s}_axis_tvalid falls at the second clk
+edge at which rst_n is sampled low and link{i}_ready at the third.
+link{i}_ready rises at the third edge at which rst_n is sampled high, and the
+earliest link transfer is at the fourth. Rows and beats in flight when rst_n
+is asserted are lost, so the stream receivers are reset with the cluster or
+discard rows up to its reset. Asserted together at their minimum lengths,
+presetn ends first, and an APB access started right after it may meet the clk
+side still in reset and then completes with PSLVERR = 1.
 
 
 Scan
 ----
 
-The cluster has 20 chains. Bits 2i and 2i + 1 of scan_in and scan_out belong
-to slice i, bits 16 to 18 to the top's clk registers and bit 19 to its pclk
-registers. scan_en must be 1 in shift and 0 in functional operation. It also
-opens every clock gate.
+scan_en is 1 in shift and 0 in functional operation, and opens every clock
+gate. Both clocks shift at 100 MHz. The kit's scan flop has only an inverted
+output, so a chain of odd length returns its data inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_in and scan_out bits
+     - chains
+     - clock
+     - flops a chain (R07)
+   * - 2i, 2i + 1
+     - slice i
+     - clk, through slice i's gate
+     - 2,433 and 2,434
+   * - 16, 17, 18
+     - top
+     - clk
+     - 1,569
+   * - 19
+     - top
+     - pclk
+     - 86
+
+The 20 chains hold all 43,729 flops, as the scan shift check traced them on
+the routed netlists (check-scan, R07).
 
 
-Floorplan
----------
+Power and IR drop
+-----------------
 
-The outline is 482.832 x 250.830 um (121,109 um2), frozen with the RTL. The
-cluster routes its signals on M1 to M7 and its grid on M8 and M9, every metal
-layer of the kit, so the integrating level routes around it. The outline, the
-pin positions and the bump offset stay as they are from RTL freeze on.
+Power is taken at SS with the activity of each cluster bench run on the
+routed netlists. Full load is the sustained run, every slice streaming at one
+beat per cycle with 16-row groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - standard cells (mW)
+     - share of full load
+     - limit
+     - source (R07)
+   * - idle
+     - 1.480
+     - 1.95%
+     - 12%
+     - power/idle.txt
+   * - partial, slices 0 and 5 streaming
+     - 20.030
+     - 26.45%
+     - 35%
+     - power/partial.txt
+   * - sustained
+     - 75.720
+     - 100%
+     -
+     - power/sustained.txt
+
+At the sustained run sign-off gives the cluster 175.6 mW, of which 165.5 mW
+are the slices at 20.69 mW each and 10.0 mW the top's own cells
+(signoff/LEVEL/report.json, R07). These totals include the SRAMs at the
+specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
+The SRAM power in power/ comes from the kit's placeholder view and is no
+figure of the design.
+
+The static IR limit of 3% per rail at 1.25 times full load is shared between
+the levels, whose drops add: 0.6% for the slice and 1.8% for the top at full
+load, 0.75% and 2.25% at 1.25 times. Each slice is fed at its own M9 pins,
+the top at points on the M9 straps under every bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - rail
+     - gba_slice
+     - gba_cluster
+     - sum
+     - limit
+     - source (R07)
+   * - sustained run
+     - worse rail
+     - 0.44%
+     - 1.55%
+     - 1.99%
+     - 2.4%
+     - ir_workload, sign-off
+   * - 1.25 times
+     - VDD
+     - 0.398%
+     - 2.320%
+     - 2.72%
+     - 3%
+     - ir_125, check-ir-125
+   * - 1.25 times
+     - VSS
+     - 0.515%
+     - 2.376%
+     - 2.89%
+     - 3%
+     - ir_125, check-ir-125
+
+The top's part at 1.25 times full load is above its share of 2.25%, while
+the sum stays within the limit. Every IR figure rests on the SRAM power above
+and is an estimate. Drop above the bumps, in the package and the board, is
+not part of the budget.
 
 
-Supplies
---------
+SRAM abstract
+-------------
 
-The cluster has one supply pair, VDD and VSS, at 0.63 V at the SS corner.
-Bumps sit at 50 um pitch over the whole outline, alternating VDD and VSS, and
-land on the cluster's M9 straps as given by the bump map. The static IR budget
-of 3% per rail at 1.25 times full load is spent from the bumps down, 1.8% in
-the top and 0.6% in each slice at full load. Drop above the bumps, in the
-package and the board, is not part of it.
+The 80 SRAMs are the kit's fakeregfile_128x64: an abstract layout that stays
+an empty cell in the GDS, and a single typical Liberty view. Timing through
+them carries a 10% derate. Resting on this model are the timing of every
+SRAM path inside the slices, every power and IR figure that includes the
+SRAMs, and DRC and LVS within the SRAM outlines, which see no SRAM layout.
+
+
+What was not checked
+--------------------
+
+- Placing four clusters and routing to the abstract's pins with a router of
+  the integrating level. The abstract's pins were checked only for their
+  place on the edge, their clearance from the obstructions and the bumps'
+  landing on the M9 straps.
+- The models against the routed top at input transitions other than a sharp
+  edge and at loads other than 10 fF.
+- The shift SDC for endpoints without a clock, since OpenSTA passes no clock
+  through a gate whose test enable is held at 1. It was read on the netlist
+  without an error or a warning.
+- Crosstalk, electromigration, which the kit gives no current limits for,
+  and antennas, for which the kit has no rules and the abstract no values.
+- IR drop above the bumps.
