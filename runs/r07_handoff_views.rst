@@ -2,9 +2,9 @@ R07 hand-off views of the top
 =============================
 
 The top's hand-off views were written from the routed layout of R07 (``make
-routed-views-gba_cluster``, 70 s at 4 threads), read back in sessions of their
+routed-views-gba_cluster``, 67 s at 4 threads), read back in sessions of their
 own, and the models' port timing was compared with the routed top's (``make
-check-model-gba_cluster``, 20 s). ``make handoff`` then collected the package
+check-model-gba_cluster``, 7 s). ``make handoff`` then collected the package
 with R07's sign-off runs and checks (2 s once the reports stand, 40 s where it first redid the three power reports; 469 MB in 60 files). The layout was
 not rebuilt for this, and its DEF and GDS have the hashes that both sign-off
 runs recorded.
