@@ -1,3 +1,8 @@
 # place and route (laypnr); a stage script runs with the pinned thread count
 PNR = laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# laypnr's hold repair by default also pads ends that already meet the hold
+# margin, which took 4,045 hold buffers at the top's global route for 200
+# ends that missed it (run R12). -hold_missed_only pads only those ends.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
