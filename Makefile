@@ -66,12 +66,13 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include flow/netlist_checks.mk
 -include flow/signoff_checks.mk
 -include flow/formal.mk
+-include flow/handoff.mk
 
 # Every level from the RTL to GDS, each level's whole sign-off run, then the
 # project's own checks, in that order. Outside CI: it takes hours.
 OWN_CHECKS = check-flat-timing check-ir-125 check-idle-power check-partial-power check-clock-gating \
   check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
-  check-floorplan-gba_cluster proof-idle-ctrl
+  check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster
 
 .PHONY: signoff signoff-gba_slice signoff-gba_cluster
 

@@ -476,7 +476,10 @@ puts [format "tree built: setup %.1f ps at %s, hold %.1f ps at %s" \
 # repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+# options of the router's own, from the tool binding
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent \
+  {*}$hold_repair_options
 detailed_placement
 open_channels
 check_placement

@@ -16,9 +16,10 @@ write_verilog -remove_cells $physical_cells $results/${design}_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/${design}.spef
 read_spef $results/${design}.spef
+read_sdc $::env(SDC_FILE)
 
 # markers left by the router
-set drc_report $reports/5_route_drc.rpt
+set drc_report $reports/5_2_eco_drc.rpt
 if {![file exists $drc_report]} {
   error "no router report $drc_report"
 }

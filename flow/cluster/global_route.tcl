@@ -14,6 +14,9 @@ foreach {layers adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# port budgets from the register nearest the mean on the routes' parasitics
+read_sdc $::env(SDC_FILE)
 puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s" \
   [worst_slack -max -corner [lindex $corners 0]] [lindex $corners 0] \
   [worst_slack -min -corner [lindex $corners end]] [lindex $corners end]]
@@ -22,7 +25,10 @@ puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s" \
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+# options of the router's own, from the tool binding
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent \
+  {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

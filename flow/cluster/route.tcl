@@ -76,3 +76,7 @@ detailed_route \
 
 write_db $results/5_route.odb
 write_def $results/5_route.def
+
+# parasitics of the routed wires, for the hold pass that follows
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef

@@ -95,10 +95,12 @@ set clock_max_skew 30
 set clock_max_slew 50
 
 # trunk
-# Every buffer of the clock, from the root to the leaves, is LVT. The
-# slices' branches and the top's regions are clocked across no common path
-# but the root, so the 5% derates act on nearly all of their insertion delay;
-# the faster cells take the latency goal from 650 to 516 ps at SS.
+# Every buffer of the clock, from the root to the leaves and the pads too, is
+# LVT. The slices' branches and the top's regions are clocked across no
+# common path but the root, so the 5% derates act on nearly all of their
+# insertion delay; the faster cells take the latency goal from 650 to 516 ps
+# at SS. The pads are balanced at SS, and RVT pads, which slow more at SS
+# than the LVT trunk, left the regions early at FF against the slices.
 # Branches run in lanes of their own near the middle of the spine, with a
 # repeater every trunk_spacing um. Pads of trunk_pad_buffer then bring every
 # tap's registers and every slice's registers (its pin and its own insertion
@@ -111,8 +113,8 @@ set trunk_spacing 90.0
 set trunk_column_reach 30.0
 set trunk_lane_step 1.08
 set trunk_pin_clearance 2.0
-set trunk_pad_buffer BUFx2_ASAP7_75t_R
-set trunk_pad_step 25.0
+set trunk_pad_buffer BUFx2_ASAP7_75t_L
+set trunk_pad_step 18.0
 set trunk_pad_passes 6
 set trunk_tolerance 10.0
 
@@ -124,12 +126,14 @@ set trunk_tolerance 10.0
 set gate_enable_lead 180.0
 
 # repair after the tree, setup at SS and hold at every corner
-# Every link bit needs hold buffers at FF, where the slices' own trees come
-# later against the top's than at SS, so hold repair may add more than its
-# usual share of buffers.
+# The repairs before routing see all corners in one session, where the
+# register that port budgets count from is a compromise between them, and on
+# wires that are still estimates. The hold margin covers that, and the pass
+# on the routed wires then times FF alone, as sign-off does.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 15
 set hold_buffer_percent 40
+set eco_hold_margin 15
 
 # Sign-off's extraction read the scan enable's slew at the gate bank 3% over
 # the library's limit where the router's own had met it. The scan enable is

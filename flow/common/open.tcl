@@ -19,6 +19,13 @@ if {[file extension $stage_input] eq ".odb"} {
   link_design $design
 }
 
+# Port budgets count from the register nearest the mean clock arrival, so on
+# a routed layout the parasitics are read before the constraints, as sign-off
+# does, or another register may be chosen.
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+}
+
 # A constraint that names nothing, or an endpoint that none reaches, stops
 # the stage.
 tee -variable sdc_messages "read_sdc $::env(SDC_FILE)"

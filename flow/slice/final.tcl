@@ -12,6 +12,7 @@ write_verilog -remove_cells $physical_cells $results/${design}_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/${design}.spef
 read_spef $results/${design}.spef
+read_sdc $::env(SDC_FILE)
 
 # routing markers left by the router
 set markers 0
