@@ -130,3 +130,47 @@ stage exists (n/m).
      - n/m
      - n/m
      - n/m
+   * - R11
+     - both
+     - f505006, whole sign-off with --record
+     - routed, GDS, whole sign-off: SIGNOFF PASS at both levels
+     - +46.2 and +58.9 (SS)
+     - 0
+     - +10.0 and +1.1 (FF)
+     - none
+     - 0
+     - 3,443.5 and 3,990.5
+     - 21,949 and 31,662
+   * - R12
+     - gba_cluster
+     - f505006 with LVT trunk pads (not committed alone)
+     - routed, GDS, flow timing only
+     - +50.5 (flow)
+     - 0
+     - -0.5 (flow, FF)
+     - none
+     - 0
+     - n/m
+     - 30,907
+   * - R13
+     - both
+     - af02f4f, whole sign-off with --record
+     - routed, GDS, whole sign-off: SIGNOFF PASS at both levels
+     - +46.2 and +38.2 (SS)
+     - 0
+     - +10.0 and +10.3 (FF)
+     - none
+     - 0
+     - 3,443.5 and 3,777.4
+     - 21,949 and 29,201
+   * - R14
+     - gba_cluster
+     - R07 layout, IR check varied
+     - static IR analysis only
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
