@@ -11,7 +11,7 @@ Where the RTL took another fix than the one first written, the row gives both
 and the reason. The covering runs are bench runs (slice or cluster bench, by
 plusargs) or flow runs. A bench run marked *passes* passed in the sign-off
 command's bench check at commit 51dc600. The netlist and IR checks named in a
-row passed on the routed layouts of run R07.
+row passed on the routed layouts of run R15, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ row passed on the routed layouts of run R07.
        slice from any state with priority, and the bound is written as
        acceptance at edge 4.
      - cluster +test=wake and +test=sleep_race on the RTL (passes);
-       check-wake on the routed netlists (R07)
+       check-wake on the routed netlists (R15)
    * - DR-09
      - rst_n alone after an odd number of accesses replayed the last access.
        A write whose toggle fell during rst_n completed with neither effect
@@ -116,7 +116,7 @@ row passed on the routed layouts of run R07.
      - serious
      - Every gba_clock_gate drives the ICG test enable from scan_en.
      - check-scan, the scan shift simulation on the routed netlists, started
-       with every slice asleep and random gate-enable contents (R07)
+       with every slice asleep and random gate-enable contents (R15)
    * - DR-11
      - About 21 mW per slice over two VDD bumps, 16.7 mA each, into M8 and M9
        at 40% per rail fed at one point per bump, dropped 1.8 to 1.95% inside
@@ -125,8 +125,9 @@ row passed on the routed layouts of run R07.
      - The slice is fed over its M9 pins and holds 0.6%. The top draws its M9
        on the slices' pin tracks, is fed at every bump, and holds 1.8%. The
        sum is 2.4% at full load and 3.0% at 1.25 times.
-     - sign-off IR at both levels (R05, R07), and check-ir-125 at 1.25 times
-       full load on VDD and VSS (R07)
+     - sign-off IR at both levels (R05, R07, R15), and check-ir-125 at 1.25
+       times full load on VDD and VSS (R15; the top's part stays above its
+       share, R14)
    * - DR-12
      - presetn alone in mid-access set the request toggle from the
        acknowledge, so the clk side performed the access again, and the next

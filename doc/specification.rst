@@ -465,6 +465,23 @@ gba_clock_gate, so that at least 95% of each level's flops are gated. Every
 gba_clock_gate drives the kit ICG's test enable from scan_en, so in shift every
 gate is open whatever its enable register holds.
 
+Clock trees
+~~~~~~~~~~~
+
+Every clock buffer at both levels is LVT. A slice's tree reaches its
+registers about 215 ps after its clk pin at SS, and its SRAM clock pins hang
+on an early buffer of that tree. At the top, one root buffer at the clk port
+drives the eight slice gates and a trunk along the middle of the spine. Each
+gate drives a branch of repeaters to its slice's clk pin, and each spine
+region takes a tap from the trunk, with the tree builder's leaf trees behind
+it. LVT pads before the taps and on the near slices' branches bring every
+region's registers and every slice's registers to the latest of them, about
+516 ps at SS. A slice and the top's registers share only the port and the
+root buffer, so the 5% derates act on nearly all of both latencies. Hold is
+repaired before routing on all corners with a margin of 15 ps, and once more
+on the routed top at FF alone, the corner and the port reference that
+sign-off reads.
+
 
 Idle control and wake-up
 ------------------------
@@ -829,7 +846,8 @@ sustained runs print the goal figures: FIGURE beats_per_cycle from the slice
 bench, at least 0.99, and FIGURE rows_per_cycle from the cluster bench, at
 least 31.68, counted as valid rows accepted on all eight links per clk cycle.
 The cluster's sustained run also gives the activity for full-load power.
-No bench run has been recorded yet, so every run below is planned.
+Every run below passes in the sign-off command's bench check, on the RTL and
+on the netlists; runs/ names the sign-off runs.
 
 .. list-table:: slice bench (gba_slice_tb)
    :header-rows: 1
@@ -902,7 +920,8 @@ No bench run has been recorded yet, so every run below is planned.
 
 The sign-off command runs the benches on the RTL and on the synthesized and
 routed netlists, and judges their coverage and how many mutants they catch.
-The project's own scripts cover the rest, and none has run yet:
+The project's own scripts cover the rest. ``make signoff`` runs each of
+them on the routed layouts after the sign-off runs of both levels:
 
 - a scan shift simulation through every chain, started with every slice asleep
   and random contents in every gate-enable register
@@ -914,9 +933,12 @@ The project's own scripts cover the rest, and none has run yet:
   routed netlist
 - the wake-up bound in netlist simulation
 - static IR at 1.25 times full load on VDD and VSS
-- a CI check of the placed design against the floorplan and scan plan
+- a check of each level's placed design against the floorplan and scan plan
   (utilization, keep-outs, pin sides, macro orientation, chains, routing
-  layers)
+  layers), which CI also runs
+- a proof that the idle controller's surviving mutant is equivalent under
+  the interface's input rules
+- a comparison of the top's timing models with its routed timing
 
 
 Estimates

@@ -8,82 +8,127 @@ sum, count, minimum and maximum. The top merges the slices' rows onto two
 every idle slice. It is built in the ASAP7 PDK for 1.06 GHz (0.943 ns) at the
 SS corner, with the slice hardened once and placed eight times.
 
-![The top routed with its eight slices (R07)](doc/images/gba_cluster_routed.png)
+![The top routed with its eight slices (R15)](doc/images/gba_cluster_routed.png)
 
-The top routed on the slices' abstracts (run R07); the lower row of slices is
+The top routed on the slices' abstracts (run R15); the lower row of slices is
 mirrored and the spine between the rows holds the top's logic. The routed
 slice is in doc/images/gba_slice_routed.png, and both placed levels beside
 it. The pictures are written by the flow's picture targets.
 
-## Status
+## Release 1.0
 
-The RTL is frozen as of commit f0224fd: rtl/ and sim/ have not changed since,
-and a later change needs a reason from a report, a review or a failing test.
-The outlines are frozen with it (the specification's Floorplan section):
+Release 1.0 is the commit that first carries this section. Its figures come
+from run R15: `make signoff` from a clean checkout of commit 43815b3, with
+an empty home folder, which built both levels from the RTL to GDS, ran each
+level's whole sign-off run under the release bars (`--release`, nothing
+open), ran every one of the project's own checks on the routed layouts, and
+then built the hand-off package with `make handoff`. Commits after 43815b3
+up to the release change documents only. CI (`make ci` through `.ci/run`,
+with an empty home folder) passed on a clean checkout of 43815b3:
+13 checks passed, none failed, in 16 minutes.
 
-| level | die (um) | die area (um2) | core area (um2) |
+| level | die (um) | die area (um2) | result of R15 |
 |---|---|---|---|
-| gba_slice | 114.426 x 99.900 | 11,431 | 10,973, sized for 53% utilization at the start |
-| gba_cluster | 482.832 x 250.830 | 121,109 | 120,313 |
+| gba_slice | 114.426 x 99.900 | 11,431 | SIGNOFF PASS, 29 checks |
+| gba_cluster | 482.832 x 250.830 | 121,109 | SIGNOFF PASS, 30 checks |
 
-Both levels are signed off. `make signoff`, run as one target from a clean
-checkout of commit fc6a663 (run R09), built both levels to GDS and gave
-SIGNOFF PASS in the whole sign-off run of the slice (29 checks) and of the
-top (30 checks), and every one of the project's own checks passed on the
-routed layouts. The layouts are bit for bit those of run R07, whose runs
-wrote the records in runs/signoff.csv. signoff/pending is empty. Figures
-below come from R07 and R09, which agree.
+The outlines are those frozen with the RTL (the specification, section
+Floorplan), and the RTL is that of commit f0224fd: rtl/ has not changed since.
+signoff/pending is empty.
 
-Closed: the specification, interface and review table (doc/), the reference
-model, the RTL of both levels at full size (LANES = 4, 80 SRAMs) and its
-freeze, both benches, constraints for func and shift, synthesis, floorplans,
-scan, clock trees, routing and GDS of both levels, the slice's hand-off views,
-the bump map, the project's own checks, coverage in CI, CI, and the sign-off
-of both levels by `make signoff`.
+## Targets and results
 
-Open: thin hold at the top's FF corner (+2.4 ps in sign-off, +1.0 ps flat) on
-the link inputs, with 10,296 hold buffers, a third of the top's cells (R08
-tried the kit's hold cells); the hand-off package.
+| target | limit | measured (R15) |
+|---|---|---|
+| sign-off, slice | SIGNOFF PASS under --release | SIGNOFF PASS, 29 checks |
+| sign-off, top | SIGNOFF PASS under --release | SIGNOFF PASS, 30 checks (record 19 of 19) |
+| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +46.2 ps, top +38.2 ps; flat across the levels +29.0 ps (top +38.8, crossings +66.4) |
+| hold at FF | 0 | slice +10.0 ps, top +10.3 ps; flat +10.0 ps (top +12.9, crossings +15.0) |
+| slice throughput, 16-row groups and 1,31 | 0.99 beats per cycle | 1.0000 (slice bench) |
+| cluster throughput | 31.68 rows per cycle | 32.0 (cluster bench) |
+| idle standard-cell power | 12% of full load | 2.16% (1.625 of 75.400 mW), check-idle-power |
+| two slices streaming, six idle | 35% of full load | 26.67% (20.110 mW), check-partial-power |
+| flops behind clock gates | 95% at each level | slice 98.6%, top 96.5%, check-clock-gating |
+| slice clock gated within two levels of the root | 2 | 2 (a buffer, then the gate) for all eight |
+| no SRAM enabled without an access | none | enables equal accesses on all 80 SRAMs in four workloads, check-sram-enables |
+| SLVT share of cells | 32% | 0%, check-cell-mix |
+| first beat after valid, idle slice | 5 cycles | edge 4 on the RTL and the routed netlists, check-wake |
+| static IR at 1.25 times full load | 3% per rail | VDD 2.826%, VSS 2.862% at the sustained run's activity, check-ir-125 (the top's part 2.325% and 2.367%, above its 2.25% share) |
+| static IR at the workload, each level's share | slice 0.6%, top 1.8% | slice 0.39%, top 1.55% (sign-off) |
+| die area | slice 11,431.2 um2, top 121,109 um2 | 11,431.2 and 121,108.8 um2 |
+| scan shift through every chain | all 20 chains | passes on the routed netlists, check-scan |
+| no control output unknown after reset | none | passes on the RTL and the routed netlists, check-reset-x |
+| mutants caught | 26 of 30, 14 of 20 control | slice 30 and 20, top 28 and 20 |
+| lines and branches covered | 90% | 100% and 100% at both levels |
+| top hold buffers | at most half of R07's 10,296 | 2,823 |
+| top timing models against the routed top | within 2 ps (checks), 10 ps (clock to output) | 24 figures within, check-model-gba_cluster |
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R09 (and R07) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R09 (R07 failed only on an obsolete pending row) |
-| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +47.4 ps, top +4.5 ps, flat across the levels +13.8 ps | R07, check-flat-timing |
-| hold at FF | 0 | slice +6.8 ps, top +2.4 ps, flat +1.0 ps | R07, check-flat-timing |
-| slice throughput, 16-row groups and 1,31 | 0.99 beats per cycle | 1.0000 | slice bench |
-| cluster throughput | 31.68 rows per cycle | 32.0 | cluster bench |
-| idle standard-cell power | 12% of full load | 1.95% (1.480 of 75.720 mW) | check-idle-power |
-| two slices streaming, six idle | 35% of full load | 26.45% | check-partial-power |
-| flops behind clock gates | 95% at each level | slice 98.6%, top 96.5% | check-clock-gating |
-| slice clock gated within two levels of the root | 2 | 2 (a buffer, then the gate) for all eight | check-clock-gating |
-| no SRAM enabled without an access | none | enables equal accesses on all 80 SRAMs | check-sram-enables |
-| SLVT share of cells | 32% | 0% | check-cell-mix |
-| first beat after valid, idle slice | 5 cycles | edge 4, RTL and routed netlists | cluster bench, check-wake |
-| static IR at 1.25 times full load | 3% per rail | 2.72% VDD, 2.89% VSS at the sustained run's activity | check-ir-125 |
-| static IR at the workload, each level's share | slice 0.6%, top 1.8% | slice 0.44%, top 1.55% | R07 |
-| scan shift through every chain | all 20 chains | passes on the routed netlists | check-scan |
-| no control output unknown after reset | none | passes on RTL and routed netlists | check-reset-x |
-| mutants caught | 26 of 30, 14 of 20 control | slice 30 and 20, cluster 28 and 20 | R07 |
-| lines and branches covered | 90% | 100% and 100% at both levels | R07, CI |
+Figures that include the SRAMs rest on the kit's abstract SRAM (one typical
+Liberty view, a fixed power for IR) and are estimates.
 
-The project's own checks ran inside `make signoff` (R09) and, before it, with
-its settings on the R07 layouts. check-ir-125 notes that the top's own part of the drop (2.32% VDD,
-2.38% VSS at 1.25 times) is above its share of 2.25%, while the sum is within
-the limit.
+## Closed and open
+
+Closed: the specification, interface and review table; the reference model;
+the RTL of both levels at full size (LANES = 4, 80 SRAMs) and its freeze; both
+benches; constraints for func and shift; synthesis, floorplans, scan, clock
+trees, routing, the hold pass on the routed top and GDS of both levels; the
+hand-off views of both levels and the hand-off package; the bump map; the
+project's own checks, with the top's floorplan check and the proof of the idle
+controller's surviving mutant; coverage in CI; and the sign-off of both levels
+by `make signoff` under the release bars.
+
+The top's hold closure was taken back to its causes (runs R11 to R13): LVT
+clock buffers and pads at both levels, port budgets counted from the register
+that sign-off picks, and a hold pass on the routed top at FF. Its hold buffers
+fell from 10,296 (R07) to 2,823, and its setup and hold at the link inputs
+from +4.5 and +2.4 ps to +38.2 and +10.3 ps.
+
+Open, with reasons:
+
+- The top's own part of the drop at 1.25 times full load reads 2.325% on VDD and 2.367% on VSS in
+  check-ir-125, above the specification's top share of 2.25%, while the sum
+  with the slice's part stays within 3% and sign-off reads the top at
+  1.55% of its 1.8% at the workload. R14 traces the excess to the slice
+  abstract, whose M9 straps the top's analysis sees untied because the
+  slice's own M8 lies under an obstruction; the top's M8 and M9 offer no fix,
+  and an analysis that carries the slice's M8 into the top was not written.
+- The merge hop's surviving mutant (rtl/gba_merge_hop.sv, the credit's
+  `!own_turn` stuck at 1) changes only an order that the interface leaves
+  free (doc/interface.rst, section Row output); no test that keeps to the
+  specification separates it. The idle controller's survivor is proved
+  equivalent under the interface's input rules (R10).
+- Each slice keeps 2,857 hold buffers and 640 tie cells on its SRAM write
+  masks; neither was worked on, since the slice was signed off unchanged.
+- keep_closed crosses the top twice in one cycle; it meets timing with margin
+  and was left as it is.
+- The shift-mode SDC of the top's hand-off views is read back without errors,
+  but OpenROAD passes no clock through a clock gate whose scan enable is held
+  at 1, so its check_setup cannot be complete in shift.
+
+## Hand-off
+
+`make handoff` collects into build/handoff/ the GDS, abstracts, timing
+models at SS, TT and FF, netlists, SPEF and SDC of both levels, the bump map,
+the power reports of the idle, partial and sustained runs and the IR reports
+at the workload and at 1.25 times full load with their activity files, and
+MANIFEST.txt with each file's SHA-256 and size and the commit that built it.
+It is built, not committed. doc/integration.rst is written for the engineer
+who places four clusters, and runs/r15_release.rst keeps excerpts of the
+package and of the sign-off reports.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels, the
-flow through placement with scan at both levels, equivalence of the placed
-slice with its RTL, the early sign-off checks of both levels, and the
-floorplan checks of both levels with their failing cases. The whole flow, the sign-off runs and the project's own
-checks (`check-*` targets, each with a `-case` target that shows it failing)
-run outside CI. `make signoff` chains them: both levels to GDS, each level's
-whole sign-off run, then the checks on the routed layouts; from a clean
-checkout it takes about an hour (R09). `make help` lists the other targets: synthesis, placement,
-views and pictures for each level, and the benches in the simulator. Results
+slice's flow through placement with scan, equivalence of the placed slice with
+its RTL, the early sign-off checks of both levels, the floorplan checks of the
+placed slice and the placed top, each with its failing case, and the slice's
+placed views. The whole flow, the sign-off runs and the project's own checks
+(`check-*` targets, each with a `-case` target that shows it failing) run
+outside CI. `make signoff` chains them: both levels to GDS, each level's whole
+sign-off run under the release bars, then the checks on the routed layouts;
+from a clean checkout it takes about 51 minutes (R15). `make handoff`
+then builds the hand-off package. `make help` lists the other targets. Results
 go to `build/`, and a stage is redone when the content of its inputs changes.
 
 The project needs the `signoff` command, which is its sign-off, and the tools
@@ -98,10 +143,11 @@ Only tools/ names them.
 | sim/ | simulation models of the kit SRAM and clock gate for the project's own runs |
 | model/ | the transaction-level reference model |
 | tb/ | the slice and cluster benches |
+| formal/ | the proof of the idle controller under the interface's input rules |
 | constraints/ | one SDC a level, for func and shift |
 | flow/ | the layout stages as OpenROAD scripts, and their make rules |
 | tools/ | what binds the steps to the installed tools |
-| scripts/ | the floorplan check, the bump map generator, the CI driver |
+| scripts/ | the project's checks, the bump map generator, the hand-off manifest, the CI driver |
 | designs/, signoff/ | the sign-off command's design files, configurations, locked limits and pending rows |
 | doc/ | the specification, interface, review table and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
