@@ -10,8 +10,9 @@ Cilacapa-GBA specification.
 
 Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
-from a later layout. The figures of this edition come from run R07, the
-routed layout that R09 rebuilt bit for bit.
+from a later layout. The figures of this edition come from run R15, in which
+``make signoff`` and ``make handoff`` ran from a clean checkout of commit
+43815b3 and both levels passed sign-off.
 
 
 Hand-off package
@@ -104,18 +105,19 @@ layer's minimum area.
    * - east
      - m0_axis and m1_axis, stream 0 above stream 1
      - M4, M6
-     - y = 105.3 to 145.4
+     - y = 105.3 to 145.5
    * - west
      - clk, pclk, rst_n, presetn, the APB ports, scan_en, scan_in, scan_out
      - M4, M6
-     - y = 105.3 to 145.4
+     - y = 105.3 to 145.5
 
 Pin shapes are 0.024 x 0.096 um on M5, 0.084 x 0.024 um on M4 and
-0.069 x 0.032 um on M6 (abstract, R07). The cluster is placed R0 or MX. MX
-swaps the north and south edges and keeps the bump sites and the M9 straps in
-place, since both are symmetric about the middle bump row. Mirrored about the
-vertical axis, the cluster would move its bump sites by 0.032 um and swap VDD
-and VSS on them, and would need a bump grid of its own.
+0.069 x 0.032 um on M6, where clk's is 0.070 um wide (abstract, R15). The
+cluster is placed R0 or MX. MX swaps the north and south edges and keeps the
+bump sites and the M9 straps in place, since both are symmetric about the
+middle bump row. Mirrored about the vertical axis, the cluster would move its
+bump sites by 0.032 um and swap VDD and VSS on them, and would need a bump
+grid of its own.
 
 
 Halo and keep-outs
@@ -139,14 +141,14 @@ outside the die. M9 carries only the supply pins.
      - M6
      - M7
      - M8
-   * - share of the outline obstructed (R07)
+   * - share of the outline obstructed (R15)
      - 96.2%
-     - 96.4%
-     - 88.4%
-     - 91.7%
+     - 96.3%
+     - 88.1%
+     - 91.6%
      - 85.6%
-     - 91.7%
-     - 43.5%
+     - 91.9%
+     - 43.6%
      - 75.5%
 
 M7 is open over about half of the outline, mostly over the slices between the
@@ -171,7 +173,7 @@ slices M8 belongs to the slices' own grid.
 Fifty bumps sit on a 50 um pitch with 16 um pads, at x = 16.4 + 50i um
 (i = 0 to 9) and y = 25.415 + 50j um (j = 0 to 4), VDD where i + j is even
 and VSS where it is odd, as bumps.csv lists. Every pad crosses at least 13 M9
-straps of its own net (the abstract's read-back, R07). The integrating
+straps of its own net (the abstract's read-back, R15). The integrating
 level's bump grid must fall on these points, so the origins of two clusters
 must lie whole multiples of 50 um apart in x and in y, with an even number of
 bumps between them in x and y together, to keep VDD on VDD. A pitch of 500 um
@@ -186,7 +188,7 @@ pclk on M4 at y = 130.7 um. They are asynchronous to each other. In shift
 both are driven at 100 MHz. No clock leaves the cluster. Each model gives the
 insertion delay of its clock as min_clock_tree_path and max_clock_tree_path,
 over the transition at the port. With a sharp edge the rising edge reaches
-the earliest and the latest register as follows (R07, the models):
+the earliest and the latest register as follows (R15, the models):
 
 .. list-table::
    :header-rows: 1
@@ -198,41 +200,45 @@ the earliest and the latest register as follows (R07, the models):
      - mean arrival (ps)
    * - clk
      - SS
-     - 418.9
-     - 615.2
-     - 580.7
+     - 306.8
+     - 499.8
+     - 462.3
    * - clk
      - TT
-     - 289.7
-     - 429.0
-     - 408.0
+     - 223.8
+     - 370.1
+     - 339.8
    * - clk
      - FF
-     - 214.8
-     - 326.0
-     - 309.4
+     - 174.9
+     - 296.3
+     - 269.5
    * - pclk
      - SS
-     - 100.7
-     - 128.6
-     - 129.8
+     - 100.5
+     - 113.2
+     - 117.4
    * - pclk
      - TT
-     - 68.8
-     - 90.0
-     - 89.4
+     - 72.4
+     - 82.6
+     - 84.2
    * - pclk
      - FF
-     - 51.1
-     - 68.2
-     - 66.9
+     - 56.6
+     - 64.9
+     - 65.6
 
-The latest clk registers are those inside the slices, with each slice's own
-tree. The earliest are the gate-enable registers at the west entry, which are
-clocked ahead on purpose. The mean arrival over the top's registers is
-sign-off's figure (signoff/gba_cluster/report.json, R07), taken with
-BUFx4_ASAP7_75t_R driving the clock port, and is the point from which the
-port budgets count.
+The earliest clk registers are the gate-enable registers at the west entry,
+which are clocked ahead on purpose. The latest are the slices' registers,
+behind each slice's own tree, and the top's registers that the tree balances
+against them. The routed top's clock report gives late arrivals of the rising
+edge, which are longer than the models' delays. At SS it reaches the slices'
+registers at 487.0 to 524.0 ps and the top's own at 348.9 to 535.8 ps
+(gba_cluster/pnr/reports/6_final_clock.txt, R15). The mean arrival over the
+top's registers is sign-off's figure (signoff/gba_cluster/report.json, R15),
+taken with BUFx4_ASAP7_75t_R driving the clock port, and is the point from
+which the port budgets count.
 
 
 Timing models
@@ -257,32 +263,33 @@ pclk, lie inside the cluster.
      - stream clock to output, latest (ps)
      - stream clock to output, earliest (ps)
    * - SS
-     - -169.3
-     - 508.1
-     - 948.1
-     - 699.8
+     - -109.1
+     - 376.4
+     - 791.4
+     - 587.0
    * - TT
-     - -132.3
-     - 349.2
-     - 660.6
-     - 494.3
+     - -112.8
+     - 279.0
+     - 570.9
+     - 427.5
    * - FF
-     - -114.8
-     - 263.7
-     - 497.5
-     - 376.1
+     - -110.3
+     - 222.3
+     - 445.7
+     - 335.8
 
 The figures are at a sharp edge on every input and 10 fF on every output
-(model_vs_routed.txt, R07). A negative setup time means that a link input may
+(model_vs_routed.txt, R15). A negative setup time means that a link input may
 arrive that long after the capturing edge at the clk pin, because the tree
-delays the edge at the slices by 0.4 to 0.6 ns at SS. The 98 constant outputs
-(m{s}_axis_tdata[255:208] and m{s}_axis_tid[2]) have no arc.
+delays the edge at the slices' registers by about 0.5 ns at SS, as given
+under Clocks. The 98 constant outputs (m{s}_axis_tdata[255:208] and
+m{s}_axis_tid[2]) have no arc.
 ``make check-model-gba_cluster`` times the routed top at each corner in the
 models' terms and fails where a model is off by more than 2 ps on a check or
 an insertion delay, or by more than 10 ps on a clock to output, whose model is
-the driver's table over its load without the wire to the pin. In R07 the
-checks and insertion delays agree to 0.1 ps, and the clock to output to
-6.4 ps (SS, m1_axis_tdata[144]).
+the driver's table over its load without the wire to the pin. In R15 the
+checks and insertion delays agree to within 0.05 ps, and the clock to output
+to 5.5 ps (SS, m0_axis_tdata[163]).
 
 
 Port budgets
@@ -338,10 +345,40 @@ BUFx4_ASAP7_75t_R and every output drives 10 fF.
      - 3.0 ns
 
 The hand-off SDC of each mode holds these budgets with the reference register
-resolved on the routed tree, times in ps and capacitances in fF. Hold at the
-link inputs is the design's thinnest margin, +2.4 ps at FF in sign-off and
-+1.0 ps in flat timing (R07), so a link input must not change before its
-minimum delay of 0 after the mean clock arrival.
+resolved on the routed tree, times in ps and capacitances in fF. With them the
+worst margins of either mode are as follows, in sign-off of the top and in
+flat timing of the top with its eight slices on sign-off's netlists and
+parasitics (signoff/gba_cluster/report.json and check-flat-timing, R15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - paths
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - sign-off
+     - the top
+     - +38.2
+     - +10.3
+   * - flat timing
+     - within the top
+     - +38.8
+     - +12.9
+   * - flat timing
+     - between the top and a slice
+     - +66.4
+     - +15.0
+   * - flat timing
+     - within a slice
+     - +29.0
+     - +10.0
+
+Sign-off's worst setup path runs from m1_axis_tready into the clock gate of
+stream 1's output, and its worst hold path from link3_key into slice 3. Hold
+at the link inputs is the top's thinnest margin in sign-off, and the thinnest
+hold of flat timing lies inside a slice. A link input must not change before
+its minimum delay of 0 after the mean clock arrival.
 
 
 Resets
@@ -388,7 +425,7 @@ output, so a chain of odd length returns its data inverted.
    * - scan_in and scan_out bits
      - chains
      - clock
-     - flops a chain (R07)
+     - flops a chain (R15)
    * - 2i, 2i + 1
      - slice i
      - clk, through slice i's gate
@@ -403,7 +440,7 @@ output, so a chain of odd length returns its data inverted.
      - 86
 
 The 20 chains hold all 43,729 flops, as the scan shift check traced them on
-the routed netlists (check-scan, R07).
+the routed netlists (check-scan, R15).
 
 
 Power and IR drop
@@ -420,26 +457,26 @@ beat per cycle with 16-row groups.
      - standard cells (mW)
      - share of full load
      - limit
-     - source (R07)
+     - source (R15)
    * - idle
-     - 1.480
-     - 1.95%
+     - 1.625
+     - 2.16%
      - 12%
      - power/idle.txt
    * - partial, slices 0 and 5 streaming
-     - 20.030
-     - 26.45%
+     - 20.110
+     - 26.67%
      - 35%
      - power/partial.txt
    * - sustained
-     - 75.720
+     - 75.400
      - 100%
      -
      - power/sustained.txt
 
-At the sustained run sign-off gives the cluster 175.6 mW, of which 165.5 mW
-are the slices at 20.69 mW each and 10.0 mW the top's own cells
-(signoff/LEVEL/report.json, R07). These totals include the SRAMs at the
+At the sustained run sign-off gives the cluster 175.3 mW, of which 166.1 mW
+are the slices at 20.76 mW each and 9.2 mW the top's own cells
+(signoff/LEVEL/report.json, R15). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
 figure of the design.
@@ -458,26 +495,26 @@ the top at points on the M9 straps under every bump.
      - gba_cluster
      - sum
      - limit
-     - source (R07)
+     - source (R15)
    * - sustained run
      - worse rail
-     - 0.44%
+     - 0.39%
      - 1.55%
-     - 1.99%
+     - 1.94%
      - 2.4%
      - ir_workload, sign-off
    * - 1.25 times
      - VDD
-     - 0.398%
-     - 2.320%
-     - 2.72%
+     - 0.501%
+     - 2.325%
+     - 2.826%
      - 3%
      - ir_125, check-ir-125
    * - 1.25 times
      - VSS
-     - 0.515%
-     - 2.376%
-     - 2.89%
+     - 0.495%
+     - 2.367%
+     - 2.862%
      - 3%
      - ir_125, check-ir-125
 
