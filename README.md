@@ -34,7 +34,11 @@ with an empty home folder) passed on a clean checkout of 43815b3:
 
 The outlines are those frozen with the RTL (the specification, section
 Floorplan), and the RTL is that of commit f0224fd: rtl/ has not changed since.
-signoff/pending is empty.
+signoff/pending holds one row, of the project's own checks: the top's part of
+the IR drop at 1.25 times full load, above its share (see Open below). R15 ran
+before the row was written down; the row names no sign-off check, and a
+whole sign-off run of the slice under the release bars, run again with the
+row in place, still gave SIGNOFF PASS.
 
 ## Targets and results
 
@@ -85,7 +89,7 @@ from +4.5 and +2.4 ps to +38.2 and +10.3 ps.
 
 Open, with reasons:
 
-- The top's own part of the drop at 1.25 times full load reads 2.325% on VDD and 2.367% on VSS in
+- The top's own part (signoff/pending, ir_125_top_share) of the drop at 1.25 times full load reads 2.325% on VDD and 2.367% on VSS in
   check-ir-125, above the specification's top share of 2.25%, while the sum
   with the slice's part stays within 3% and sign-off reads the top at
   1.55% of its 1.8% at the workload. R14 traces the excess to the slice
