@@ -99,7 +99,7 @@ mkdir -p $(dir $(3)); \
 POWER_WORKLOAD=$(1) POWER_STAGE=$(MEASURE_STAGE) POWER_ACTIVITY=$(2) POWER_SCOPE=gba_cluster_tb.dut \
   POWER_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) POWER_CLUSTER_NETLIST=$(MEASURE_CLUSTER_NETLIST) \
   POWER_SLICE_SPEF=$(MEASURE_SLICE_SPEF) POWER_CLUSTER_SPEF=$(MEASURE_CLUSTER_SPEF) \
-  POWER_RESULT=$(3).part POWER_REPORT=$(basename $(3)).rpt POWER_CASE=$(4) \
+  POWER_RESULT=$(3).part POWER_REPORT=$(basename $(3)).rpt POWER_CASE=$(4) POWER_INSTANCES=$(basename $(3)).instances.tsv \
   $(PNR_RUN) scripts/activity_power.tcl > $(basename $(3)).log 2>&1 \
   || { tail -5 $(basename $(3)).log; echo "FAIL power of the $(1) run, log in $(basename $(3)).log"; exit 1; }; \
 mv $(3).part $(3); grep '^$(1) (' $(basename $(3)).log

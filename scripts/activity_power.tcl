@@ -165,5 +165,30 @@ puts $channel [format "standard_cell_leakage_mw %.4f" $leakage_mw]
 puts $channel [format "macro_mw %.4f" [mw Macro 3]]
 close $channel
 
+# power of each cell, for the drop analysis of the whole cluster
+# An SRAM also gives the share of cycles in which it is selected: the sum of
+# its read and write enable duties, at most 1, since a read and a write may
+# fall in the same cycle.
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set channel [open $::env(POWER_INSTANCES).part w]
+  puts $channel "instance\tmaster\twatts\tselected"
+  foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+    set master [get_property $cell ref_name]
+    set selected ""
+    if {$master eq "fakeregfile_128x64"} {
+      set selected 0.0
+      foreach pin_name {ren_in wen_in} {
+        set pin [get_pins -of_objects $cell -filter "name == $pin_name"]
+        set selected [expr {$selected + [lindex [get_property $pin activity] 1]}]
+      }
+      set selected [format %.6f [expr {min(1.0, $selected)}]]
+    }
+    set watts [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+    puts $channel [format "%s\t%s\t%.6e\t%s" [string map {\\ {}} [get_full_name $cell]] $master $watts $selected]
+  }
+  close $channel
+  file rename -force $::env(POWER_INSTANCES).part $::env(POWER_INSTANCES)
+}
+
 puts [format "%s (%s): standard cells %.3f mW, of which leakage %.3f mW, SRAMs %.3f mW, %.1f%% of pins annotated" \
   $workload $stage $standard_cell_mw $leakage_mw [mw Macro 3] [expr {100 * $annotated_share}]]
