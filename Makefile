@@ -11,8 +11,45 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 .PHONY: all help ci
 all: help
 
+# LEVEL is gba_slice or gba_cluster
 help:
-	@echo "make ci | synth-LEVEL | place-LEVEL | views-gba_slice | picture-LEVEL | sim-LEVEL TEST=name | bench-sim-LEVEL"
+	@echo "make TARGET, where LEVEL is gba_slice or gba_cluster"
+	@echo ""
+	@echo "release and CI"
+	@echo "  signoff                  both levels to GDS, each sign-off run under the release bars, then every own check"
+	@echo "  signoff-LEVEL            one level to GDS and its sign-off run (the top's runs the slice's first)"
+	@echo "  handoff                  the hand-off package in build/handoff, after make signoff"
+	@echo "  ci                       the checks of every landing"
+	@echo "  lock                     the locked limits against signoff/"
+	@echo "  function-LEVEL           the sign-off command's design, bench, coverage and mutant checks"
+	@echo "  early-gba_slice, early-gba_cluster-synth   early sign-off checks of the placed slice and the top's netlist"
+	@echo ""
+	@echo "simulation, synthesis and equivalence"
+	@echo "  sim-LEVEL TEST=name      one bench run on the RTL"
+	@echo "  bench-sim-LEVEL          every bench run on the RTL"
+	@echo "  synth-LEVEL              synthesis"
+	@echo "  equiv-LEVEL              equivalence of the netlist with the RTL (EQUIV_NETLIST names another netlist)"
+	@echo "  equiv-placed-gba_slice   equivalence of the placed slice with the RTL"
+	@echo ""
+	@echo "layout, by stage"
+	@echo "  floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL gds-LEVEL grt-gba_cluster"
+	@echo "  bumps-gba_cluster        writes the bump map from the top's floorplan"
+	@echo "  check-bumps-gba_cluster  the committed bump map against the floorplan"
+	@echo "  views-gba_slice          the placed slice's abstract and timing models"
+	@echo "  routed-views-LEVEL       the routed level's hand-off views"
+	@echo "  picture-LEVEL picture-routed-LEVEL   pictures of the placed and routed layouts"
+	@echo ""
+	@echo "the project's own checks, each with the case that it must fail on"
+	@echo "  check-flat-timing(-case)             timing across both levels"
+	@echo "  check-ir-cluster(-case, -case-scope) static IR of the cluster with every slice's own grid, the exit criterion"
+	@echo "  check-ir-125(-case, -case-scope)     static IR of each level on the slice abstract"
+	@echo "  ir-study                 the cluster's IR with one input changed at a time"
+	@echo "  check-idle-power(-case) check-partial-power check-clock-gating(-case) check-sram-enables(-case)"
+	@echo "  check-cell-mix(-case) check-scan check-scan-case-cut check-scan-case-test-enable"
+	@echo "  check-reset-x(-case) check-wake(-case) check-sram-clock-case-gba_slice"
+	@echo "  check-floorplan-LEVEL check-floorplan-case-LEVEL"
+	@echo "  check-model-gba_cluster check-model-case-gba_cluster   the top's timing models against the routed top"
+	@echo "  proof-idle-ctrl(-case)   the idle controller's proof under the interface's input rules"
 
 # checks of every landing, in order; scripts/ci.sh runs each as a target
 CI_STEPS = lock function-gba_slice function-gba_cluster place-gba_slice equiv-placed-gba_slice \
@@ -70,7 +107,7 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 
 # Every level from the RTL to GDS, each level's whole sign-off run, then the
 # project's own checks, in that order. Outside CI: it takes hours.
-OWN_CHECKS = check-flat-timing check-ir-125 check-idle-power check-partial-power check-clock-gating \
+OWN_CHECKS = check-flat-timing check-ir-cluster check-ir-125 check-idle-power check-partial-power check-clock-gating \
   check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
   check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster
 

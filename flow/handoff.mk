@@ -145,15 +145,22 @@ $(HANDOFF_SIGNOFF):
 $(HANDOFF_IR_125): $(IR_SLICE_DB) $(IR_CLUSTER_DB)
 	@echo "FAIL handoff: $@ is missing or older than the layouts; run make check-ir-125 MEASURE_STAGE=routed, as make signoff does"; exit 1
 
+HANDOFF_IR_CLUSTER = $(foreach name,ir_cluster.rpt ir_cluster.setup ir_slices.setup VDD_drop.png VSS_drop.png \
+  VDD.voltage.csv VSS.voltage.csv VDD.sources.csv VSS.sources.csv,$(IR_CLUSTER_OUT)/$(name))
+
+$(HANDOFF_IR_CLUSTER): $(IR_SLICE_DB) $(IR_CLUSTER_DB)
+	@echo "FAIL handoff: $@ is missing or older than the layouts; run make check-ir-cluster MEASURE_STAGE=routed, as make signoff does"; exit 1
+
 HANDOFF_DOCS = doc/specification.rst doc/interface.rst doc/integration.rst
 
 HANDOFF_INPUTS = $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_PNR)/gba_slice.gds \
   $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/model_vs_routed.txt $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_BUMPS) \
-  $(HANDOFF_POWER) $(HANDOFF_ACTIVITY) $(HANDOFF_SIGNOFF) $(HANDOFF_IR_125) $(HANDOFF_DOCS) scripts/handoff_manifest.py
+  $(HANDOFF_POWER) $(HANDOFF_ACTIVITY) $(HANDOFF_SIGNOFF) $(HANDOFF_IR_125) $(HANDOFF_IR_CLUSTER) $(HANDOFF_DOCS) \
+  scripts/handoff_manifest.py
 
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gba_slice $(HANDOFF)/gba_cluster $(HANDOFF)/power $(HANDOFF)/activity $(HANDOFF)/doc \
+	mkdir -p $(HANDOFF)/gba_slice $(HANDOFF)/gba_cluster $(HANDOFF)/power $(HANDOFF)/activity $(HANDOFF)/doc $(HANDOFF)/ir_cluster \
 	  $(foreach level,$(LEVELS),$(HANDOFF)/ir_workload/$(level) $(HANDOFF)/ir_125/$(level) $(HANDOFF)/signoff/$(level))
 	cp $(SLICE_PNR)/gba_slice.gds $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_ROUTED_VIEWS)/gba_slice.v \
 	  $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib $(SLICE_ROUTED_VIEWS)/gba_slice_TT.lib $(SLICE_ROUTED_VIEWS)/gba_slice_FF.lib \
@@ -166,6 +173,7 @@ handoff: $(HANDOFF_INPUTS)
 	cp $(HANDOFF_POWER) $(HANDOFF)/power/
 	cp $(HANDOFF_ACTIVITY) $(HANDOFF)/activity/
 	cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
+	cp $(HANDOFF_IR_CLUSTER) $(HANDOFF)/ir_cluster/
 	$(foreach level,$(LEVELS),cp $(SIGNOFF_RUNS)/$(level)/ir/*.log $(SIGNOFF_RUNS)/$(level)/ir/*.voltage.csv \
 	  $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(HANDOFF)/ir_workload/$(level)/ && \
 	  cp $(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/power/power.log $(HANDOFF)/signoff/$(level)/ && \

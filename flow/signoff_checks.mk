@@ -101,7 +101,7 @@ IR_SAIF ?= $(MEASURE_OUT)/activity/sustained.saif
 IR_CLUSTER_SCOPE = gba_cluster_tb dut
 IR_SLICE_SCOPE = $(IR_CLUSTER_SCOPE) g_slice\[0\]\.u_slice
 
-ir_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_SAIF=$(IR_SAIF)
+ir_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_SAIF=$(IR_SAIF) IR_PAD_UM=$(IR_PAD_UM) IR_CONTACT_UM=$(IR_CONTACT_UM)
 
 # $(1) level, $(2) database, $(3) feed, $(4) more settings
 define ir_level
@@ -119,12 +119,13 @@ python3 scripts/bump_map.py --def $(CLUSTER_PNR)/1_floorplan.def --lef $(SLICE_L
 diff -q $(CLUSTER_BUMPS) $(IR_OUT)/bumps.csv > /dev/null \
   || { echo "FAIL ir_125: the floorplan gives another bump map than $(CLUSTER_BUMPS)"; exit 1; }; \
 $(call ir_level,gba_slice,$(IR_SLICE_DB),pins,$(slice_env) IR_SAIF_SCOPE='$(IR_SLICE_SCOPE)'); \
-$(call ir_level,gba_cluster,$(IR_CLUSTER_DB),$(IR_OUT)/power_sources.toml,$(cluster_env) SLICE_LIB=$(IR_SLICE_MODEL) IR_SAIF_SCOPE='$(IR_CLUSTER_SCOPE)' IR_EXTRA=$(1) \
+$(call ir_level,gba_cluster,$(IR_CLUSTER_DB),$(CLUSTER_BUMPS),$(cluster_env) SLICE_LIB=$(IR_SLICE_MODEL) IR_SAIF_SCOPE='$(IR_CLUSTER_SCOPE)' IR_EXTRA=$(1) \
   IR_SLICE_MW=$$(sed -n 's/.* full_load_mw \([0-9.]*\) .*/\1/p' $(IR_OUT)/gba_slice/ir_125.result)); \
 python3 scripts/ir_125_verdict.py $(IR_OUT)/gba_slice/ir_125.result $(IR_OUT)/gba_cluster/ir_125.result --scale $(IR_SCALE)
 endef
 
-IR_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(IR_SAIF) $(IR_SLICE_MODEL) $(CLUSTER_PNR)/1_floorplan.odb scripts/ir_125.tcl scripts/ir_125_verdict.py
+IR_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(IR_SAIF) $(IR_SLICE_MODEL) $(CLUSTER_PNR)/1_floorplan.odb $(CLUSTER_BUMPS) \
+  scripts/ir_125.tcl scripts/bump_feed.tcl scripts/ir_125_verdict.py
 
 check-ir-125: $(IR_INPUTS)
 	@$(call ir_125,)
@@ -143,3 +144,83 @@ check-ir-125-case-scope: $(IR_INPUTS)
 	@{ $(call ir_125,); } > $(CHECKS)/ir_125_scope_case.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|Error)' $(CHECKS)/ir_125_scope_case.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL ir_125: no result for gba_slice' $(CHECKS)/ir_125_scope_case.txt
+
+# Static IR of the whole cluster in one solve at 1.25 times full load: the
+# routed top with every slice copy's own grid and cells drawn in place of its
+# abstract, fed at the bump pads, each cell at its power in the sustained
+# run. Each slice copy is also solved alone, fed over its M9 pins, which gives
+# the slice's part; the top's part is the rest. The specification's exit
+# criterion reads this check.
+.PHONY: check-ir-cluster check-ir-cluster-case check-ir-cluster-case-scope
+IR_CLUSTER_OUT = $(CHECKS)/ir_cluster
+IR_POWER_TABLE ?= $(MEASURE_OUT)/power/sustained.instances.tsv
+IR_POWER_RESULT = $(MEASURE_OUT)/power/sustained.txt
+# bump pad and the pillar's contact on it, the pessimistic ends of the ranges
+# that the specification derives (section Grid and bumps)
+IR_PAD_UM ?= 16
+IR_CONTACT_UM ?= 8
+IR_CLUSTER_SCRIPTS = scripts/ir_slice_grid.tcl scripts/ir_slice_copies.tcl scripts/ir_cluster.tcl scripts/ir_common.tcl \
+  scripts/bump_feed.tcl scripts/ir_cluster_verdict.py scripts/ir_map.py
+ir_cluster_env = $(ir_env) IR_BUMPS=$(CLUSTER_BUMPS) IR_SLICE_GRID=$(IR_CLUSTER_OUT)/slice_grid.tsv
+
+# $(1) a command run on the slice grid before the solves, $(2) power table
+define ir_cluster
+rm -rf $(IR_CLUSTER_OUT); mkdir -p $(IR_CLUSTER_OUT); \
+python3 scripts/bump_map.py --def $(CLUSTER_PNR)/1_floorplan.def --lef $(SLICE_LEF) \
+  --csv $(IR_CLUSTER_OUT)/bumps.csv --sources $(IR_CLUSTER_OUT)/power_sources.toml > $(IR_CLUSTER_OUT)/bump_map.log \
+  || { echo "FAIL ir_cluster: no bump map from the top floorplan"; exit 1; }; \
+diff -q $(CLUSTER_BUMPS) $(IR_CLUSTER_OUT)/bumps.csv > /dev/null \
+  || { echo "FAIL ir_cluster: the floorplan gives another bump map than $(CLUSTER_BUMPS)"; exit 1; }; \
+test -s $(2) || { echo "FAIL ir_cluster: no power table $(2); run the power of the sustained run again"; exit 1; }; \
+$(slice_env) $(ir_cluster_env) STAGE_INPUT=$(IR_SLICE_DB) RESULTS=$(IR_CLUSTER_OUT) IR_OUT=$(IR_CLUSTER_OUT) \
+  $(PNR_RUN) scripts/ir_slice_grid.tcl > $(IR_CLUSTER_OUT)/slice_grid.log 2>&1 \
+  || { tail -5 $(IR_CLUSTER_OUT)/slice_grid.log; echo "FAIL ir_cluster: no slice grid from $(IR_SLICE_DB)"; exit 1; }; \
+$(1) \
+$(slice_env) $(ir_cluster_env) STAGE_INPUT=$(IR_SLICE_DB) RESULTS=$(IR_CLUSTER_OUT) IR_OUT=$(IR_CLUSTER_OUT) IR_POWER=$(2) \
+  $(PNR_RUN) scripts/ir_slice_copies.tcl > $(IR_CLUSTER_OUT)/ir_slices.log 2>&1 \
+  || { grep -m5 -E '^(Error|\[ERROR)' $(IR_CLUSTER_OUT)/ir_slices.log; echo "FAIL ir_cluster: the slice copies' solves stopped, log in $(IR_CLUSTER_OUT)/ir_slices.log"; exit 1; }; \
+$(cluster_env) $(ir_cluster_env) STAGE_INPUT=$(IR_CLUSTER_DB) RESULTS=$(IR_CLUSTER_OUT) IR_OUT=$(IR_CLUSTER_OUT) IR_POWER=$(2) \
+  $(PNR_RUN) scripts/ir_cluster.tcl > $(IR_CLUSTER_OUT)/ir_cluster.log 2>&1 \
+  || { grep -m5 -E '^(Error|\[ERROR)' $(IR_CLUSTER_OUT)/ir_cluster.log; echo "FAIL ir_cluster: the cluster's solve stopped, log in $(IR_CLUSTER_OUT)/ir_cluster.log"; exit 1; }; \
+$(foreach net,VDD VSS,$(KLAYOUT_PYTHON) scripts/ir_map.py $(IR_CLUSTER_OUT)/$(net).voltage.csv $(IR_CLUSTER_OUT)/ir_cluster.setup \
+  $(CLUSTER_BUMPS) $(net) $(IR_CLUSTER_OUT)/$(net)_drop.png 900 > $(IR_CLUSTER_OUT)/$(net)_map.log 2>&1 \
+  || { tail -5 $(IR_CLUSTER_OUT)/$(net)_map.log; echo "FAIL ir_cluster: no $(net) drop map"; exit 1; };) \
+python3 scripts/ir_cluster_verdict.py $(IR_CLUSTER_OUT) --power-result $(IR_POWER_RESULT) --power-table $(2) \
+  --report $(IR_CLUSTER_OUT)/ir_cluster.rpt
+endef
+
+IR_CLUSTER_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(IR_POWER_RESULT) $(CLUSTER_PNR)/1_floorplan.odb $(CLUSTER_BUMPS) $(IR_CLUSTER_SCRIPTS)
+
+check-ir-cluster: $(IR_CLUSTER_INPUTS)
+	@$(call ir_cluster,,$(IR_POWER_TABLE))
+
+# the check must fail on a slice grid without its M8 to M9 vias
+check-ir-cluster-case: IR_CLUSTER_OUT = $(CHECKS)/ir_cluster_case
+check-ir-cluster-case: $(IR_CLUSTER_INPUTS)
+	@( $(call ir_cluster,python3 tests/cases/ir_slice_grid_without_v8.py $(IR_CLUSTER_OUT)/slice_grid.tsv &&,$(IR_POWER_TABLE)) ) \
+	  > $(CHECKS)/ir_cluster_case.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/ir_cluster_case.txt; \
+	  test $$status -ne 0 && grep -q 'VDD has shapes or cells cut off from its feed' $(CHECKS)/ir_cluster_case.txt
+
+# the check must fail on a power table whose activity missed the slices
+check-ir-cluster-case-scope: IR_CLUSTER_OUT = $(CHECKS)/ir_cluster_scope_case
+check-ir-cluster-case-scope: $(IR_CLUSTER_INPUTS)
+	@mkdir -p $(CHECKS); grep -v '^g_slice\[[0-9]*\]\.u_slice/' $(IR_POWER_TABLE) > $(CHECKS)/power_without_slices.tsv; \
+	( $(call ir_cluster,,$(CHECKS)/power_without_slices.tsv) ) > $(CHECKS)/ir_cluster_scope_case.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/ir_cluster_scope_case.txt; \
+	  test $$status -ne 0 && grep -q 'the power run gives 0 slice copies' $(CHECKS)/ir_cluster_scope_case.txt
+
+# The cluster's drop analysis with one input changed at a time, for the
+# reconciliation with check-ir-125 and with sign-off and for the range of the
+# bump feed. Each variant runs check-ir-cluster into a folder of its own;
+# scripts/ir_study.sh lists the variants and tabulates them.
+.PHONY: ir-study
+IR_STUDY = $(CHECKS)/ir_study
+
+# power without parasitics, as check-ir-125 prices its cells
+$(IR_STUDY)/power/sustained.txt: MEASURE_CLUSTER_SPEF =
+$(IR_STUDY)/power/sustained.txt: $(MEASURE_OUT)/activity/sustained.saif scripts/activity_power.tcl flow/common/liberty.tcl
+	@$(call measure_power,sustained,$<,$@,)
+
+ir-study: $(IR_CLUSTER_INPUTS) $(IR_STUDY)/power/sustained.txt
+	@scripts/ir_study.sh $(IR_STUDY)

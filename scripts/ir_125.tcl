@@ -140,20 +140,11 @@ foreach inst [$block getInsts] {
 
 # sources
 # The slice is fed over its M9 pins, which are all of its M9. The top is fed
-# at the bump feed points that the bump map script writes for sign-off, each a
-# square of the M9 strap width, and carries every slice as a load on that
-# slice's M9 pins.
-set feed {}
+# at the bump pads of the bump map, as the cluster's drop analysis is, and
+# carries every slice as a load on that slice's M9 pins.
 if {$::env(IR_FEED) ne "pins"} {
-  set channel [open $::env(IR_FEED)]
-  set text [read $channel]
-  close $channel
-  foreach net {VDD VSS} {
-    if {![regexp -line "^sources\\.$net = \\\[(.*)\\\]\$" $text -> list]} {
-      error "$::env(IR_FEED) gives no feed points for $net"
-    }
-    dict set feed $net [lmap {- x y} [regexp -all -inline {\["M9", ([-0-9.]+), ([-0-9.]+)\]} $list] {list $x $y}]
-  }
+  source scripts/bump_feed.tcl
+  set pads [bump_pads $::env(IR_FEED) $::env(IR_PAD_UM) $::env(IR_CONTACT_UM) [dict create VDD $supply VSS 0.0]]
 }
 if {[info exists ::env(IR_EXTRA)] && $::env(IR_EXTRA) ne ""} {
   source $::env(IR_EXTRA)
@@ -168,27 +159,9 @@ foreach net {VDD VSS} {
     lappend options -source_type FULL
     set feed_words "every M9 shape"
   } else {
-    set strap_width {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-          lappend strap_width [expr {min([$wire getDX], [$wire getDY]) / double($dbu)}]
-        }
-      }
-    }
-    set size [tcl::mathfunc::min {*}$strap_width]
-    set sources $out/$net.sources.csv
-    set channel [open $sources w]
-    foreach point [dict get $feed $net] {
-      lassign $point x y
-      puts $channel "$x, $y, $size, $volts"
-    }
-    close $channel
-    if {![llength [dict get $feed $net]]} {
-      error "no $net feed points"
-    }
-    lappend options -vsrc $sources
-    set feed_words "[llength [dict get $feed $net]] points of $size um"
+    set count [write_bump_sources $pads $net $volts $out/$net.sources.csv]
+    lappend options -vsrc $out/$net.sources.csv
+    set feed_words "$count pads of $::env(IR_PAD_UM) um"
   }
   analyze_power_grid {*}$options
 
