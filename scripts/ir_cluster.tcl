@@ -225,7 +225,7 @@ puts $channel [format "drawn_mw %.4f" $drawn_mw]
 puts $channel "cells_without_power $cells_without_power"
 puts $channel "slices [llength $slices]"
 puts $channel "slice_m9 $m9_covered on the top's straps, $m9_added added"
-puts $channel "pad_um $::env(IR_PAD_UM) contact_um $contact_um"
+puts $channel "pads $::env(IR_PAD_UM) um square, fed over its central square of $contact_um um"
 puts $channel "resistances $resistances"
 set die [$block getDieArea]
 puts $channel [format "die_um %.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \

@@ -140,7 +140,7 @@ def main():
         f"slice copies alone: {slices['copies_mw']} mW at full load",
         f"cells without logic, drawing nothing: {cluster['cells_without_power']}",
         f"slice M9: {cluster['slice_m9']}",
-        f"bump pads: {cluster['pad_um']}",
+        f"bump pads: {cluster['pads']}",
         f"resistances (ohm a square or a cut): {cluster['resistances']}",
     ]
     args.report.write_text("\n".join(header + lines) + "\n")
