@@ -41,7 +41,7 @@ help:
 	@echo ""
 	@echo "the project's own checks, each with the case that it must fail on"
 	@echo "  check-flat-timing(-case)             timing across both levels"
-	@echo "  check-ir-cluster(-case, -case-scope) static IR of the cluster with every slice's own grid, the exit criterion"
+	@echo "  check-ir-cluster(-case, -case-scope, -case-feed)   static IR of the cluster with every slice's own grid"
 	@echo "  check-ir-125(-case, -case-scope)     static IR of each level on the slice abstract"
 	@echo "  ir-study                 the cluster's IR with one input changed at a time"
 	@echo "  check-idle-power(-case) check-partial-power check-clock-gating(-case) check-sram-enables(-case)"

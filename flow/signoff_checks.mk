@@ -151,7 +151,7 @@ check-ir-125-case-scope: $(IR_INPUTS)
 # run. Each slice copy is also solved alone, fed over its M9 pins, which gives
 # the slice's part; the top's part is the rest. The specification's exit
 # criterion reads this check.
-.PHONY: check-ir-cluster check-ir-cluster-case check-ir-cluster-case-scope
+.PHONY: check-ir-cluster check-ir-cluster-case check-ir-cluster-case-scope check-ir-cluster-case-feed
 IR_CLUSTER_OUT = $(CHECKS)/ir_cluster
 IR_POWER_TABLE ?= $(MEASURE_OUT)/power/sustained.instances.tsv
 IR_POWER_RESULT = $(MEASURE_OUT)/power/sustained.txt
@@ -209,6 +209,14 @@ check-ir-cluster-case-scope: $(IR_CLUSTER_INPUTS)
 	( $(call ir_cluster,,$(CHECKS)/power_without_slices.tsv) ) > $(CHECKS)/ir_cluster_scope_case.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/ir_cluster_scope_case.txt; \
 	  test $$status -ne 0 && grep -q 'the power run gives 0 slice copies' $(CHECKS)/ir_cluster_scope_case.txt
+
+# the check must fail when the top is fed from the west column of bumps alone
+check-ir-cluster-case-feed: IR_CLUSTER_OUT = $(CHECKS)/ir_cluster_feed_case
+check-ir-cluster-case-feed: $(IR_CLUSTER_INPUTS)
+	@( IR_EXTRA=tests/cases/ir_west_bumps_only.tcl; export IR_EXTRA; $(call ir_cluster,,$(IR_POWER_TABLE)) ) \
+	  > $(CHECKS)/ir_cluster_feed_case.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/ir_cluster_feed_case.txt; \
+	  test $$status -ne 0 && grep -Eq '^FAIL ir_cluster: .*VDD [0-9.]+% over 3%.*gba_cluster part' $(CHECKS)/ir_cluster_feed_case.txt
 
 # The cluster's drop analysis with one input changed at a time, for the
 # reconciliation with check-ir-125 and with sign-off and for the range of the
