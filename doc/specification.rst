@@ -799,6 +799,28 @@ straps, with about 40% of M8 and M9 for each rail. The slice's power pins are
 its M9 straps, and the top draws its M9 straps on the slices' M9 pin tracks, so
 that the bumps over a slice feed it directly.
 
+Each bump lands on a square pad on the kit's Pad layer, above M9. At 50 um
+pitch a micro-bump pad is commonly a third to a half of the pitch wide, 16 to
+25 um. The bump map takes 16 um, the narrow end, which covers 13 M9 straps
+of each net at their period of 1.2 um. The pad is joined to every
+strap of its own net beneath it by V9 cuts at the layer's width and spacing
+(0.04 um and 0.057 um). A 0.48 um strap takes five cuts across, so a 5 x 5
+array stands every 0.48 um along the strap, 33 arrays and 825 cuts over the
+pad's 16 um. At 6.3 ohm a cut (V8's value, since V9 has the same cut width and
+the kit gives none) that is 7.6 mohm a strap, far below the strap's own
+resistance, so the pad feeds each strap of its net over the whole length
+under the pad. The pillar lands on the pad's opening in the passivation,
+which is half to all of the pad wide. The drop analyses take half, an 8 um
+square at the pad's centre, as the source, the pessimistic end. The pad's own
+sheet resistance is taken as M9's.
+
+Sign-off's configuration feeds each bump at three points on every strap of
+its net under the pad, at the pad's centre row and 6 um above and below it,
+each a square of the strap's width. These points lie inside the pad and cover
+part of what the pad feeds, so sign-off's feed is the more pessimistic of the
+two, by 0.02 points on the cluster's drop at 1.25 times full load (run
+R16).
+
 IR budget
 ~~~~~~~~~
 
@@ -819,7 +841,7 @@ from the bumps to the slice pins and its own cells.
      - 0.6%
      - 3.8 mV
    * - gba_cluster
-     - every bump, as points on the M9 straps under its pad
+     - every bump pad, as derived above
      - 1.8%
      - 11.3 mV
    * - sum at full load
@@ -834,6 +856,23 @@ from the bumps to the slice pins and its own cells.
 A slice draws about 21 mW at full load (planned), 33 mA from about two VDD
 bumps. For IR, each SRAM draws 1.5 mW while selected and 0.05 mW while
 deselected, weighted by that instance's own enable duty in the workload.
+
+The exit criterion reads the worst drop of one static solve of the whole
+cluster at 1.25 times full load (check-ir-cluster). The solve takes the routed
+top with every slice copy's own grid drawn in place of its abstract: its M1
+rails to M9 straps and every via between them. Each cell and SRAM of the top
+and of every copy draws its own power from the sustained run, each copy with
+its own activity, and the current enters at the bump pads as derived above.
+Its worst drop over every instance is what a cell sees, with no metal counted
+twice or left out. The shares are judged in the same check: the slice's part
+is each copy solved alone, fed over its M9 pins, and the top's part is every
+instance's drop in the whole solve less its drop in its copy alone. Wires take
+the kit script's sheet resistances, M8, M9 and Pad that of M7, whose width
+and pitch they share in the technology LEF, and cuts the platform's
+resistance a cut. check-ir-125 solves each level on its own, the top with
+every slice as its abstract, and reads the top's part higher, because the
+abstract leaves the slice's M8 under an obstruction and its M9 straps untied.
+Sign-off reads each level on its own at the workload.
 
 
 Verification

@@ -185,3 +185,14 @@ stage exists (n/m).
      - 0
      - 3,443.5 and 3,777.4
      - 21,949 and 29,201
+   * - R16
+     - both
+     - R15 layouts, check-ir-cluster at 1f11e6f
+     - static IR of the whole cluster with every slice's own grid: VDD 1.425%, VSS 1.492% at 1.25 times full load
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m

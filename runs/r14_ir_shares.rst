@@ -47,7 +47,9 @@ the sustained run's SAIF on the routed netlists, 161.25 mW with every slice at
 19.18 mW, while sign-off takes each slice at its own run's power, 20.69 mW, for
 175.6 mW. Resistance: the check reads the platform's wire values from the
 database, where the cut layers have none, while sign-off sets the kit's cut
-resistances, which alone raises the check by about 0.3 points. Feed: the
+resistances, which alone raises the check by about 0.3 points. (R16 corrects
+this: the database holds the platform's cut resistances, so the 0.3 points
+came from M8 and M9 at 0.401 ohm a square.) Feed: the
 check gives the solver a voltage source of the strap's width at each point,
 sign-off turns each point's box into a pin of the net. The feed model is the
 largest term: the size of the source square alone moves the figure from 2.32%
