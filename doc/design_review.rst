@@ -11,7 +11,8 @@ Where the RTL took another fix than the one first written, the row gives both
 and the reason. The covering runs are bench runs (slice or cluster bench, by
 plusargs) or flow runs. A bench run marked *passes* passed in the sign-off
 command's bench check at commit 51dc600. The netlist and IR checks named in a
-row passed on the routed layouts of run R15, the release run.
+row passed on the routed layouts of runs R15 and R17, the release runs, which
+built the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +126,9 @@ row passed on the routed layouts of run R15, the release run.
      - The slice is fed over its M9 pins and holds 0.6%. The top draws its M9
        on the slices' pin tracks, is fed at every bump, and holds 1.8%. The
        sum is 2.4% at full load and 3.0% at 1.25 times.
-     - sign-off IR at both levels (R05, R07, R15), and check-ir-125 at 1.25
-       times full load on VDD and VSS (R15; the top's part stays above its
-       share, R14)
+     - sign-off IR at both levels (R05, R07, R15, R17), and check-ir-cluster
+       at 1.25 times full load on VDD and VSS, the whole cluster with every
+       slice's own grid, each level's part within its share (R16, R17)
    * - DR-12
      - presetn alone in mid-access set the request toggle from the
        acknowledge, so the clk side performed the access again, and the next

@@ -12,7 +12,9 @@ Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
 from a later layout. The figures of this edition come from run R15, in which
 ``make signoff`` and ``make handoff`` ran from a clean checkout of commit
-43815b3 and both levels passed sign-off.
+43815b3 and both levels passed sign-off, and the static IR figures at 1.25
+times full load from run R17, the same from commit a87ade8. R17 built the
+same layouts as R15, so every other figure holds for it too.
 
 
 Hand-off package
@@ -69,9 +71,16 @@ sign-off run that judged another layout than the one in the package.
      - VDD.log, VSS.log, the voltage maps, activity.tcl
      - sign-off's static IR at the sustained run, with the activity that it
        read
+   * - ir_cluster
+     - ir_cluster.rpt, ir_cluster.setup, ir_slices.setup, VDD_drop.png,
+       VSS_drop.png, the voltage maps and sources
+     - static IR at 1.25 times full load of the whole cluster with every
+       slice's own grid, which the limit is judged on, and its split into
+       the levels' parts
    * - ir_125/LEVEL
      - ir_125.rpt, ir_125.result, ir_125.log, the voltage maps
-     - static IR at 1.25 times full load, from activity/sustained.saif
+     - static IR at 1.25 times full load of each level on its own, the top on
+       the slice abstract, from activity/sustained.saif
    * - signoff/LEVEL
      - report.json, power.log
      - each level's sign-off verdict, figures and power
@@ -483,45 +492,63 @@ figure of the design.
 
 The static IR limit of 3% per rail at 1.25 times full load is shared between
 the levels, whose drops add: 0.6% for the slice and 1.8% for the top at full
-load, 0.75% and 2.25% at 1.25 times. Each slice is fed at its own M9 pins,
-the top at points on the M9 straps under every bump.
+load, 0.75% and 2.25% at 1.25 times. The figure that the limit is judged on
+comes from one solve of the whole cluster, the routed top with every slice
+copy's own grid and cells drawn in place of its abstract, each cell at its
+power in the sustained run, fed at the bump pads (check-ir-cluster). The
+specification (sections Grid and bumps, IR budget) derives the pads: 16 um on
+the Pad layer over each bump, joined by V9 cut arrays to the 13 M9 straps of
+its net beneath it, fed over its central 8 um. An integrating level that
+draws pads and cuts of its own should keep them at least this large.
 
 .. list-table::
    :header-rows: 1
 
    * - load
      - rail
-     - gba_slice
-     - gba_cluster
-     - sum
-     - limit
-     - source (R15)
-   * - sustained run
-     - worse rail
-     - 0.39%
-     - 1.55%
-     - 1.94%
-     - 2.4%
-     - ir_workload, sign-off
+     - whole cluster
+     - gba_slice part
+     - gba_cluster part
+     - source (R17)
    * - 1.25 times
      - VDD
-     - 0.501%
-     - 2.325%
-     - 2.826%
-     - 3%
-     - ir_125, check-ir-125
+     - 1.425%
+     - 0.502%
+     - 1.221%
+     - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VSS
-     - 0.495%
-     - 2.367%
-     - 2.862%
-     - 3%
-     - ir_125, check-ir-125
+     - 1.492%
+     - 0.506%
+     - 1.039%
+     - ir_cluster, check-ir-cluster
+   * - 1.25 times
+     - VDD, VSS
+     - 
+     - 0.501%, 0.495%
+     - 2.294%, 2.335%
+     - ir_125, check-ir-125 (slice abstract)
+   * - sustained run
+     - worse rail
+     - 
+     - 0.39%
+     - 1.55%
+     - ir_workload, sign-off
 
-The top's part at 1.25 times full load is above its share of 2.25%, while
-the sum stays within the limit. Every IR figure rests on the SRAM power above
-and is an estimate. Drop above the bumps, in the package and the board, is
-not part of the budget.
+The slice's part is each copy alone, fed over its M9 pins, and the top's part
+is each instance's drop in the whole solve less its drop in its copy alone.
+Both are within their shares. ir_cluster/ holds the report, both rails'
+voltages at every instance pin, the sources and a drop map of each rail
+(doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png show the same). The
+worst drops lie on the north edges of slices 1 and 2, which are farthest from
+a pad of their net. check-ir-125 solves the top on the slice abstract, which
+leaves the slice's M8 under an obstruction, and reads the top's part about
+1.1 to 1.3 points higher than the whole solve. An integrating level that
+analyses its own grid on the cluster's abstract will see the same: the
+abstract's M9 straps are tied inside each slice every 1.2 um by M8, which the
+abstract does not show. Every IR figure rests on the SRAM power above and is
+an estimate. Drop above the bumps, in the package and the board, is not part
+of the budget.
 
 
 SRAM abstract
@@ -548,4 +575,6 @@ What was not checked
   without an error or a warning.
 - Crosstalk, electromigration, which the kit gives no current limits for,
   and antennas, for which the kit has no rules and the abstract no values.
-- IR drop above the bumps.
+- IR drop above the bumps, and dynamic drop. The bump pads and their V9
+  cuts are not in the layouts: the IR analyses draw them as the
+  specification derives them.

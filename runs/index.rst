@@ -196,3 +196,14 @@ stage exists (n/m).
      - n/m
      - n/m
      - n/m
+   * - R17
+     - both
+     - a87ade8, make signoff and make handoff from a clean clone, release bars
+     - routed, GDS, whole sign-off under --release: SIGNOFF PASS at both levels, own checks pass with check-ir-cluster, hand-off package built
+     - +46.2 and +38.2 (SS)
+     - 0
+     - +10.0 and +10.3 (FF)
+     - none
+     - 0
+     - 3,443.5 and 3,777.4
+     - 21,949 and 29,201

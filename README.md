@@ -8,41 +8,45 @@ sum, count, minimum and maximum. The top merges the slices' rows onto two
 every idle slice. It is built in the ASAP7 PDK for 1.06 GHz (0.943 ns) at the
 SS corner, with the slice hardened once and placed eight times.
 
-![The top routed with its eight slices (R15)](doc/images/gba_cluster_routed.png)
+![The top routed with its eight slices (R17)](doc/images/gba_cluster_routed.png)
 
-The top routed on the slices' abstracts (run R15); the lower row of slices is
-mirrored and the spine between the rows holds the top's logic. The routed
+The top routed on the slices' abstracts (runs R15 and R17, which built the
+same layout); the lower row of slices is mirrored and the spine between the
+rows holds the top's logic. The routed
 slice is in doc/images/gba_slice_routed.png, and both placed levels beside
-it. The pictures are written by the flow's picture targets.
+it. The pictures are written by the flow's picture targets. The drop maps of
+both rails at 1.25 times full load, which check-ir-cluster draws, are
+doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that first carries this section. Its figures come
-from run R15: `make signoff` from a clean checkout of commit 43815b3, with
-an empty home folder, which built both levels from the RTL to GDS, ran each
+Release 1.1 is the commit that first carries this section. Its figures come
+from run R17: `make signoff` from a clean checkout of commit a87ade8, with an
+empty home folder, which built both levels from the RTL to GDS, ran each
 level's whole sign-off run under the release bars (`--release`, nothing
 open), ran every one of the project's own checks on the routed layouts, and
-then built the hand-off package with `make handoff`. Commits after 43815b3
+then built the hand-off package with `make handoff`. Commits after a87ade8
 up to the release change documents only. CI (`make ci` through `.ci/run`,
-with an empty home folder) passed on a clean checkout of 43815b3:
-13 checks passed, none failed, in 16 minutes.
+with an empty home folder) passed on a clean checkout of a87ade8: 13 checks
+passed, none failed, in 18 minutes.
 
-| level | die (um) | die area (um2) | result of R15 |
+| level | die (um) | die area (um2) | result of R17 |
 |---|---|---|---|
 | gba_slice | 114.426 x 99.900 | 11,431 | SIGNOFF PASS, 29 checks |
 | gba_cluster | 482.832 x 250.830 | 121,109 | SIGNOFF PASS, 30 checks |
 
 The outlines are those frozen with the RTL (the specification, section
 Floorplan), and the RTL is that of commit f0224fd: rtl/ has not changed since.
-signoff/pending holds one row, of the project's own checks: the top's part of
-the IR drop at 1.25 times full load, above its share (see Open below). R15 ran
-before the row was written down; the row names no sign-off check, and a
-whole sign-off run of the slice under the release bars, run again with the
-row in place, still gave SIGNOFF PASS.
+R17 built the same layouts as R15 (release 1.0). What changed is the static IR
+analysis at 1.25 times full load: check-ir-cluster solves the whole cluster
+with every slice copy's own grid in place of its abstract, fed at bump pads
+that the specification derives, and the exit criterion now reads it (run
+R16). The top's part of the drop is within its share on it, so
+signoff/pending, which held that row, is gone.
 
 ## Targets and results
 
-| target | limit | measured (R15) |
+| target | limit | measured (R17) |
 |---|---|---|
 | sign-off, slice | SIGNOFF PASS under --release | SIGNOFF PASS, 29 checks |
 | sign-off, top | SIGNOFF PASS under --release | SIGNOFF PASS, 30 checks (record 19 of 19) |
@@ -57,7 +61,8 @@ row in place, still gave SIGNOFF PASS.
 | no SRAM enabled without an access | none | enables equal accesses on all 80 SRAMs in four workloads, check-sram-enables |
 | SLVT share of cells | 32% | 0%, check-cell-mix |
 | first beat after valid, idle slice | 5 cycles | edge 4 on the RTL and the routed netlists, check-wake |
-| static IR at 1.25 times full load | 3% per rail | VDD 2.826%, VSS 2.862% at the sustained run's activity, check-ir-125 (the top's part 2.325% and 2.367%, above its 2.25% share) |
+| static IR at 1.25 times full load | 3% per rail | VDD 1.425%, VSS 1.492%, the whole cluster with every slice's own grid at the sustained run's power, check-ir-cluster |
+| each level's part at 1.25 times full load | slice 0.75%, top 2.25% | slice 0.502% and 0.506%, top 1.221% and 1.039% (VDD, VSS), check-ir-cluster |
 | static IR at the workload, each level's share | slice 0.6%, top 1.8% | slice 0.39%, top 1.55% (sign-off) |
 | die area | slice 11,431.2 um2, top 121,109 um2 | 11,431.2 and 121,108.8 um2 |
 | scan shift through every chain | all 20 chains | passes on the routed netlists, check-scan |
@@ -78,8 +83,10 @@ benches; constraints for func and shift; synthesis, floorplans, scan, clock
 trees, routing, the hold pass on the routed top and GDS of both levels; the
 hand-off views of both levels and the hand-off package; the bump map; the
 project's own checks, with the top's floorplan check and the proof of the idle
-controller's surviving mutant; coverage in CI; and the sign-off of both levels
-by `make signoff` under the release bars.
+controller's surviving mutant; coverage in CI; the sign-off of both levels
+by `make signoff` under the release bars; and the static IR of the whole
+cluster with every slice's own grid, within the limit and both levels' shares
+(R16, R17).
 
 The top's hold closure was taken back to its causes (runs R11 to R13): LVT
 clock buffers and pads at both levels, port budgets counted from the register
@@ -89,13 +96,15 @@ from +4.5 and +2.4 ps to +38.2 and +10.3 ps.
 
 Open, with reasons:
 
-- The top's own part (signoff/pending, ir_125_top_share) of the drop at 1.25 times full load reads 2.325% on VDD and 2.367% on VSS in
-  check-ir-125, above the specification's top share of 2.25%, while the sum
-  with the slice's part stays within 3% and sign-off reads the top at
-  1.55% of its 1.8% at the workload. R14 traces the excess to the slice
-  abstract, whose M9 straps the top's analysis sees untied because the
-  slice's own M8 lies under an obstruction; the top's M8 and M9 offer no fix,
-  and an analysis that carries the slice's M8 into the top was not written.
+- check-ir-125, which solves the top with every slice as its abstract, still
+  reads the top's part at 2.294% on VDD and 2.335% on VSS, above its share.
+  The abstract leaves the slice's M8 under an obstruction, so its M9 straps
+  look untied (R14). The check stays beside check-ir-cluster as the figure
+  that an integrator gets from the abstract, and no longer judges the limit.
+- The bump pads and their V9 cuts exist only in the IR analyses, which draw
+  them as the specification derives them; the layouts end at M9. The
+  figure moves by 0.34 to 0.38 points across the derived range of pad widths,
+  and was taken at the narrow end (R16).
 - The merge hop's surviving mutant (rtl/gba_merge_hop.sv, the credit's
   `!own_turn` stuck at 1) changes only an order that the interface leaves
   free (doc/interface.rst, section Row output); no test that keeps to the
@@ -114,11 +123,11 @@ Open, with reasons:
 `make handoff` collects into build/handoff/ the GDS, abstracts, timing
 models at SS, TT and FF, netlists, SPEF and SDC of both levels, the bump map,
 the power reports of the idle, partial and sustained runs and the IR reports
-at the workload and at 1.25 times full load with their activity files, and
-MANIFEST.txt with each file's SHA-256 and size and the commit that built it.
-It is built, not committed. doc/integration.rst is written for the engineer
-who places four clusters, and runs/r15_release.rst keeps excerpts of the
-package and of the sign-off reports.
+at the workload and at 1.25 times full load with their activity files and
+drop maps, and MANIFEST.txt with each file's SHA-256 and size and the commit
+that built it. It is built, not committed. doc/integration.rst is written for
+the engineer who places four clusters, and runs/r17_release.rst keeps
+excerpts of the package and of the sign-off reports.
 
 ## Building and testing
 
@@ -131,8 +140,8 @@ placed views. The whole flow, the sign-off runs and the project's own checks
 (`check-*` targets, each with a `-case` target that shows it failing) run
 outside CI. `make signoff` chains them: both levels to GDS, each level's whole
 sign-off run under the release bars, then the checks on the routed layouts;
-from a clean checkout it takes about 51 minutes (R15). `make handoff`
-then builds the hand-off package. `make help` lists the other targets. Results
+from a clean checkout it takes about 60 minutes (R17). `make handoff`
+then builds the hand-off package. `make help` lists every target. Results
 go to `build/`, and a stage is redone when the content of its inputs changes.
 
 The project needs the `signoff` command, which is its sign-off, and the tools
@@ -152,7 +161,7 @@ Only tools/ names them.
 | flow/ | the layout stages as OpenROAD scripts, and their make rules |
 | tools/ | what binds the steps to the installed tools |
 | scripts/ | the project's checks, the bump map generator, the hand-off manifest, the CI driver |
-| designs/, signoff/ | the sign-off command's design files, configurations, locked limits and pending rows |
+| designs/, signoff/ | the sign-off command's design files, configurations and locked limits (pending rows, when an item is open) |
 | doc/ | the specification, interface, review table and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/cases/ | inputs that the project's checks must fail on |
