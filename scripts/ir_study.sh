@@ -13,6 +13,7 @@ variants=(
   "signoff_points|IR_EXTRA=scripts/ir_variants/points.tcl"
   "no_parasitics|IR_POWER_TABLE=$study/power/sustained.instances.tsv IR_POWER_RESULT=$study/power/sustained.txt"
   "as_check_ir_125|IR_UPPER_OHMS=database IR_POWER_TABLE=$study/power/sustained.instances.tsv IR_POWER_RESULT=$study/power/sustained.txt"
+  "ideal_m9|IR_EXTRA=scripts/ir_variants/ideal_m9.tcl"
 )
 table="$study/table.txt"
 printf "%-16s %-10s %-10s %-10s %-10s %-10s %-10s %s\n" variant VDD top slice VSS top slice verdict > "$table"
@@ -28,4 +29,9 @@ for variant in "${variants[@]}"; do
     printf "%-16s %s\n" "$name" "no figures, see $study/$name.txt" >> "$table"
   fi
 done
+# with M9 held at the supply, every slice cell must drop as in its copy alone
+if [ -f "$study/ideal_m9/ir_cluster.setup" ]; then
+  echo "ideal_m9 against the copies alone:" >> "$table"
+  python3 scripts/ir_copy_diff.py "$study/ideal_m9" >> "$table" || echo "no comparison of ideal_m9" >> "$table"
+fi
 cat "$table"
