@@ -151,6 +151,32 @@ VSS, almost all of it from the pad's width. The pillar's contact moves it by
 0.03 points, and sign-off's points, which lie inside the pad, read 0.02
 points more than the pad.
 
+One more variant holds every M9 strap at the supply (sources every 1.2 um
+along every strap, no pad). Every slice copy is then fed as it is alone, and
+scripts/ir_copy_diff.py compared the two solves: all 429,536 slice cell pins
+of the eight copies drop as in their copy alone within 0.0002 points on both
+rails. The copies are thus drawn, mirrored, connected and powered as the
+slice's own solve has them. In that variant the top's worst cell still drops
+0.827% on VDD and 0.834% on VSS, at the east end of the spine, where the
+output stage draws 2.0 mW in the last 43 um, the densest part of the top
+(0.2 to 1.3 mW in each other 40 um of the spine). About two thirds of the
+top's part at its worst cell thus lies in the top's own grid below M9, fed
+by M7 straps every 10.8 um. It is within the share and was left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD whole
+     - VDD top
+     - VSS whole
+     - VSS top
+   * - every M9 strap held at the supply
+     - 0.827%
+     - 0.827%
+     - 0.834%
+     - 0.834%
+
 Reconciliation
 --------------
 

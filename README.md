@@ -26,7 +26,9 @@ empty home folder, which built both levels from the RTL to GDS, ran each
 level's whole sign-off run under the release bars (`--release`, nothing
 open), ran every one of the project's own checks on the routed layouts, and
 then built the hand-off package with `make handoff`. Commits after a87ade8
-up to the release change documents only. CI (`make ci` through `.ci/run`,
+up to the release change documents, and add one variant and a comparison
+script to the IR study (`make ir-study`), which neither `make signoff` nor
+CI runs. CI (`make ci` through `.ci/run`,
 with an empty home folder) passed on a clean checkout of a87ade8: 13 checks
 passed, none failed, in 18 minutes.
 
