@@ -107,6 +107,11 @@ Open, with reasons:
   them as the specification derives them; the layouts end at M9. The
   figure moves by 0.34 to 0.38 points across the derived range of pad widths,
   and was taken at the narrow end (R16).
+- The top's part of the drop is largest at the east end of the spine, where
+  the output stage is the densest logic of the top. With every M9 strap held
+  at the supply that corner still drops 0.83%, so about two thirds of the
+  top's 1.22% there lies in its own grid below M9 (R16). It is within the
+  share and was left as it is.
 - The merge hop's surviving mutant (rtl/gba_merge_hop.sv, the credit's
   `!own_turn` stuck at 1) changes only an order that the interface leaves
   free (doc/interface.rst, section Row output); no test that keeps to the
