@@ -29,8 +29,8 @@ then built the hand-off package with `make handoff`. Commits after a87ade8
 up to the release change documents, and add one variant and a comparison
 script to the IR study (`make ir-study`), which neither `make signoff` nor
 CI runs. CI (`make ci` through `.ci/run`,
-with an empty home folder) passed on a clean checkout of a87ade8: 13 checks
-passed, none failed, in 18 minutes.
+with an empty home folder) passed on clean checkouts of a87ade8 and of
+43d984e: 13 checks passed, none failed, in 18 minutes each.
 
 | level | die (um) | die area (um2) | result of R17 |
 |---|---|---|---|
