@@ -40,9 +40,9 @@ check-ir-cluster-case-scope (a power table without the slices: no slice copy
 has power), check-ir-cluster-case-feed (the west column of bumps alone: VDD
 83.6%, over the limit and the top's share), check-ir-125-case and
 check-ir-125-case-scope. Each failed the check as it should. CI (``.ci/run``
-with an empty home folder) on clean clones of a87ade8 and of 43d984e, the
-last commit before this record with anything but documents: 13 passed, none
-failed, in 18 minutes each.
+with an empty home folder) on clean clones of a87ade8 and of 43d984e, which
+adds the IR study's last variant and documents: 13 passed, none failed, in
+18 minutes each.
 
 Before and after
 ----------------
