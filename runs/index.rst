@@ -240,3 +240,14 @@ stage exists (n/m).
      - 0
      - 3,241.8 and 3,836.6
      - 19,256 and 30,871
+   * - R21
+     - both
+     - c877aac's layouts, no build; scripts/timing_agreement.py
+     - flow's routed timing against sign-off's: extraction, gates with joined inputs and output budgets differ; with all three changed every class agrees within 0.44 ps, SRAM pins 2.55 ps
+     - +37.7 and +43.9 in the flow, +44.0 and +48.3 at sign-off
+     - 0
+     - +12.5 and +15.0 in the flow, +11.2 and +12.8 at sign-off
+     - none
+     - 0
+     - 3,241.8 and 3,836.6
+     - 19,256 and 30,871

@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Sets the flow's timing of a routed level beside sign-off's, per endpoint.
+
+Reads the files of scripts/timing_agreement.tcl for the flow's session
+(--flow PREFIX, PREFIX.ends.tsv and PREFIX.clock.tsv) and sign-off's timing
+table of the same level, corner and mode (--signoff build/signoff/LEVEL/
+timing/func/CORNER/sta.tsv). Endpoints are matched by name and side; each is
+put in a class of path by the names of its start and end. Prints, for each
+side and class, the endpoints, the median difference (flow less sign-off),
+the 99th percentile and the largest of its size, and the endpoint that has
+it. Sign-off's table gives no arrival at a slice's clk pin, so the clock
+arrivals are set beside those of --session PREFIX, the same script on
+sign-off's parasitics. Exits 1 where the endpoints of the two differ, where a file lacks a
+part, or where --limit is given and a class differs by more.
+"""
+import argparse
+import csv
+import math
+import re
+import statistics
+import sys
+
+LINK = re.compile(r"^(in_valid|in_key|in_value|in_row_valid|in_eos)(\[|$)")
+SLICE_PIN = re.compile(r"^g_slice\[\d+\]\.u_slice/(.+)$")
+HOP = re.compile(r"^g_stream\[\d+\]\.u_hop\d+[./]")
+SRAM = re.compile(r"\.u_ram/")
+
+
+def path_class(level, start, end):
+    """The class of a path from its start and end names."""
+    if level == "gba_slice":
+        if "/" not in start:
+            return "link inputs" if LINK.match(start) else "other inputs"
+        if "/" not in end:
+            return "outputs"
+        if SRAM.search(start) or SRAM.search(end):
+            return "SRAM pins"
+        return "registers"
+    end_pin = SLICE_PIN.match(end)
+    if end_pin:
+        return "link inputs" if LINK.match(end_pin.group(1)) else "other slice inputs"
+    if SLICE_PIN.match(start):
+        return "slice outputs"
+    if HOP.match(start) and HOP.match(end):
+        return "hop to hop"
+    if "/" not in start or "/" not in end:
+        return "ports"
+    return "registers"
+
+
+def fail(message):
+    print("timing_agreement: " + message, file=sys.stderr)
+    sys.exit(1)
+
+
+def read_tsv(path):
+    try:
+        with open(path, newline="") as handle:
+            return list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def flow_ends(prefix):
+    ends = {}
+    for row in read_tsv(prefix + ".ends.tsv"):
+        ends[(row["side"], row["endpoint"])] = (row["startpoint"], float(row["slack_ps"]))
+    if not ends:
+        fail(f"{prefix}.ends.tsv holds no endpoint")
+    return ends
+
+
+def flow_clocks(prefix):
+    clocks = {}
+    for row in read_tsv(prefix + ".clock.tsv"):
+        clocks.setdefault(row["pin"], (row["group"], float(row["late_rise_ps"]), float(row["early_rise_ps"])))
+    if not clocks:
+        fail(f"{prefix}.clock.tsv holds no clock pin")
+    return clocks
+
+
+def signoff_table(path):
+    ends = {}
+    worst = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack":
+                if len(fields) != 7:
+                    fail(f"unparsed slack line in {path}: {line.strip()}")
+                side = fields[1]
+                ends[(side, fields[5])] = (fields[6], float(fields[4]) * 1000.0)
+            elif fields[0] == "worst":
+                worst[fields[1]] = float(fields[2]) * 1000.0
+    if not ends or set(worst) != {"max", "min"}:
+        fail(f"{path} lacks slacks or worst slacks")
+    return ends, worst
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    index = min(len(ordered) - 1, max(0, math.ceil(share * len(ordered)) - 1))
+    return ordered[index]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", required=True, choices=["gba_slice", "gba_cluster"])
+    parser.add_argument("--flow", required=True, help="prefix of the flow's session files")
+    parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the same corner and mode")
+    parser.add_argument("--session", help="prefix of the files timed on sign-off's parasitics")
+    parser.add_argument("--side", choices=["max", "min"], action="append",
+                        help="sides to print (default both)")
+    parser.add_argument("--limit", type=float, help="largest difference allowed in any class, ps")
+    args = parser.parse_args()
+
+    ours = flow_ends(args.flow)
+    theirs, worst = signoff_table(args.signoff)
+    only_ours = set(ours) - set(theirs)
+    only_theirs = set(theirs) - set(ours)
+    if only_ours or only_theirs:
+        sample = sorted(only_ours)[:3] + sorted(only_theirs)[:3]
+        fail(f"endpoints differ: {len(only_ours)} only in the flow's, {len(only_theirs)} only in sign-off's, "
+             f"such as {sample}")
+
+    flow_worst = {side: min(slack for (s, _), (_, slack) in ours.items() if s == side) for side in ("max", "min")}
+    print(f"worst setup: flow {flow_worst['max']:.2f} ps, sign-off {worst['max']:.2f} ps")
+    print(f"worst hold: flow {flow_worst['min']:.2f} ps, sign-off {worst['min']:.2f} ps")
+
+    largest = 0.0
+    for side in args.side or ["max", "min"]:
+        classes = {}
+        for key, (start, slack) in theirs.items():
+            if key[0] != side:
+                continue
+            kind = path_class(args.level, start, key[1])
+            classes.setdefault(kind, []).append((ours[key][1] - slack, key[1], ours[key][1], slack))
+        print(f"\n{'setup' if side == 'max' else 'hold'}: flow less sign-off, per endpoint (ps)")
+        print(f"{'class':<20} {'ends':>6} {'median':>8} {'p99 |d|':>8} {'worst':>8}  "
+              f"{'flow':>8} {'sign-off':>8}  endpoint")
+        for kind in sorted(classes):
+            rows = classes[kind]
+            sizes = [abs(row[0]) for row in rows]
+            worst_row = max(rows, key=lambda row: abs(row[0]))
+            largest = max(largest, abs(worst_row[0]))
+            print(f"{kind:<20} {len(rows):>6} {statistics.median(row[0] for row in rows):>8.2f} "
+                  f"{percentile(sizes, 0.99):>8.2f} {worst_row[0]:>8.2f}  {worst_row[2]:>8.2f} "
+                  f"{worst_row[3]:>8.2f}  {worst_row[1]}")
+
+    clocks = flow_clocks(args.flow)
+    if args.session:
+        session = flow_clocks(args.session)
+        missing = set(clocks) ^ set(session)
+        if missing:
+            fail(f"{len(missing)} clock pins differ between {args.flow} and {args.session}, such as {sorted(missing)[:3]}")
+        groups = {}
+        for pin, (group, late, early) in clocks.items():
+            groups.setdefault(group, []).append((late, session[pin][1], early, session[pin][2]))
+        print("\nclock arrival (ps): the flow's, and the flow's timer on sign-off's parasitics, late and early rise")
+        print(f"{'group':<12} {'pins':>6} {'late':>8} {'late so':>8} {'worst d':>8} {'early':>8} {'early so':>8} {'worst d':>8}")
+        for group in sorted(groups):
+            rows = groups[group]
+            late_worst = max((row[0] - row[1] for row in rows), key=abs)
+            early_worst = max((row[2] - row[3] for row in rows), key=abs)
+            if group == "slice_clk":
+                largest = max(largest, abs(late_worst), abs(early_worst))
+            print(f"{group:<12} {len(rows):>6} {statistics.mean(r[0] for r in rows):>8.2f} "
+                  f"{statistics.mean(r[1] for r in rows):>8.2f} {late_worst:>8.2f} "
+                  f"{statistics.mean(r[2] for r in rows):>8.2f} {statistics.mean(r[3] for r in rows):>8.2f} "
+                  f"{early_worst:>8.2f}")
+        slice_pins = sorted(pin for pin, (group, _, _) in clocks.items() if group == "slice_clk")
+        if slice_pins:
+            print("\nslice clk pins (ps): late rise, the flow's and on sign-off's parasitics")
+            for pin in slice_pins:
+                print(f"{pin:<28} {clocks[pin][1]:>8.2f} {session[pin][1]:>8.2f} {clocks[pin][1] - session[pin][1]:>7.2f}")
+    elif args.level == "gba_cluster":
+        fail("the top's clock pins need --session, since sign-off's table gives no arrival at a slice's clk pin")
+
+    if args.limit is not None:
+        verdict = "within" if largest <= args.limit else "over"
+        print(f"\nlargest difference {largest:.2f} ps, {verdict} the limit of {args.limit} ps")
+        if largest > args.limit:
+            sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
