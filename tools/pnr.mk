@@ -8,3 +8,14 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # 40 ps past its margin (R18). -hold_missed_only pads only those ends, at
 # both levels since R19.
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
+# timer settings that the routed stages take from the clock tree on
+export TIMER_SETTINGS = tools/timer.tcl
+
+# extraction of the routed layouts
+# laypnr's extractor spreads each wire's capacitance along resistors of about
+# 50 ohm, where sign-off's lumps it at the wire's ends, which made sign-off
+# read the top's long clock branches up to 11 ps slower at FF (R21). OpenROAD's
+# extractor, on the DEF with the kit's rules, writes sign-off's SPEF exactly.
+EXTRACTOR = openroad
+export EXTRACT_RUN = $(EXTRACTOR) -no_init -no_splash -threads $(THREADS) -exit
