@@ -40,7 +40,8 @@ help:
 	@echo "  picture-LEVEL picture-routed-LEVEL   pictures of the placed and routed layouts"
 	@echo ""
 	@echo "the project's own checks, each with the case that it must fail on"
-	@echo "  check-flat-timing(-case, -case-margin)   timing across both levels"
+	@echo "  check-flat-timing(-case, -case-margin, -case-unclocked)   timing across both levels"
+	@echo "  check-timing-agreement(-case)   the flow's routed timing against sign-off's, per endpoint"
 	@echo "  check-ir-cluster(-case, -case-scope, -case-feed)   static IR of the cluster with every slice's own grid"
 	@echo "  check-ir-125(-case, -case-scope)     static IR of each level on the slice abstract"
 	@echo "  ir-study                 the cluster's IR with one input changed at a time"
@@ -104,11 +105,12 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include flow/netlist_checks.mk
 -include flow/signoff_checks.mk
 -include flow/formal.mk
+-include flow/agreement.mk
 -include flow/handoff.mk
 
 # Every level from the RTL to GDS, each level's whole sign-off run, then the
 # project's own checks, in that order. Outside CI: it takes hours.
-OWN_CHECKS = check-flat-timing check-ir-cluster check-ir-125 check-idle-power check-partial-power check-clock-gating \
+OWN_CHECKS = check-flat-timing check-timing-agreement check-ir-cluster check-ir-125 check-idle-power check-partial-power check-clock-gating \
   check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
   check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster
 

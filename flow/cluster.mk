@@ -85,7 +85,7 @@ CLUSTER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LEF))
 CLUSTER_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CLUSTER_CLOCK_INPUTS = tools/pnr.mk flow/common/kit.tcl flow/common/liberty.tcl flow/cluster/clock.tcl flow/cluster/corners.tcl flow/cluster/channels.tcl flow/cluster/timing_reports.tcl \
-  flow/cluster.mk
+  flow/cluster.mk flow/common/port_budgets.tcl tools/timer.tcl
 
 cluster_routed_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
   REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
@@ -126,7 +126,7 @@ $(CLUSTER_PNR)/5_1_global_route.odb: $(CLUSTER_PNR)/4_cts.odb $(call digest,gba_
 	$(call cluster_routed_stage,flow/cluster/global_route.tcl,$<,5_1_global_route)
 
 # fillers and detailed route
-$(CLUSTER_PNR)/5_route.odb: $(CLUSTER_PNR)/5_1_global_route.odb $(call digest,gba_cluster-route,flow/cluster/route.tcl)
+$(CLUSTER_PNR)/5_route.odb: $(CLUSTER_PNR)/5_1_global_route.odb $(call digest,gba_cluster-route,flow/cluster/route.tcl flow/common/extract.tcl)
 	$(call cluster_routed_stage,flow/cluster/route.tcl,$<,5_route)
 
 # hold at FF on the routed wires, the fast corner alone as sign-off reads it
@@ -134,13 +134,13 @@ cluster_eco_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=
   REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_FF.lib \
   CORNER=FF STAGE_SPEF=$(CLUSTER_PNR)/5_route.spef
 
-$(CLUSTER_PNR)/5_2_eco.odb: $(CLUSTER_PNR)/5_route.odb $(call digest,gba_cluster-eco,flow/cluster/eco.tcl tools/pnr.mk)
+$(CLUSTER_PNR)/5_2_eco.odb: $(CLUSTER_PNR)/5_route.odb $(call digest,gba_cluster-eco,flow/cluster/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl)
 	@mkdir -p $(CLUSTER_PNR)/logs
 	$(cluster_eco_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/eco.tcl > $(CLUSTER_PNR)/logs/5_2_eco.log 2>&1 \
 	  || { tail -30 $(CLUSTER_PNR)/logs/5_2_eco.log; exit 1; }
 
 # DEF, netlist, SPEF and the routed timing
-$(CLUSTER_PNR)/6_final.odb: $(CLUSTER_PNR)/5_2_eco.odb $(call digest,gba_cluster-final,flow/cluster/final.tcl)
+$(CLUSTER_PNR)/6_final.odb: $(CLUSTER_PNR)/5_2_eco.odb $(call digest,gba_cluster-final,flow/cluster/final.tcl flow/common/extract.tcl)
 	$(call cluster_routed_stage,flow/cluster/final.tcl,$<,6_final)
 
 # The slices' own layout is merged from the slice's GDS, in which the kit's

@@ -101,19 +101,19 @@ $(SLICE_SRAM_LIB): flow/common/sram_lib.py
 	python3 flow/common/sram_lib.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
 
 $(SLICE_PNR)/4_cts.odb: $(SLICE_PNR)/3_place.odb \
-  $(call digest,gba_slice-cts,flow/slice/cts.tcl flow/common/scan_stitch.tcl flow/slice/timing_reports.tcl flow/common/kit.tcl flow/common/liberty.tcl $(SLICE_SETTINGS) tools/pnr.mk)
+  $(call digest,gba_slice-cts,flow/slice/cts.tcl flow/common/scan_stitch.tcl flow/slice/timing_reports.tcl flow/common/kit.tcl flow/common/liberty.tcl $(SLICE_SETTINGS) tools/pnr.mk flow/common/port_budgets.tcl tools/timer.tcl)
 	$(call slice_stage,flow/slice/cts.tcl,$<,$(SLICE_PNR),4_cts,CORNERS="$(SLICE_CORNERS)")
 
 # global route, repair, fillers and detailed route
-$(SLICE_PNR)/5_route.odb: $(SLICE_PNR)/4_cts.odb $(call digest,gba_slice-route,flow/slice/route.tcl tools/pnr.mk)
+$(SLICE_PNR)/5_route.odb: $(SLICE_PNR)/4_cts.odb $(call digest,gba_slice-route,flow/slice/route.tcl tools/pnr.mk flow/common/extract.tcl)
 	$(call slice_stage,flow/slice/route.tcl,$<,$(SLICE_PNR),5_route,CORNERS="$(SLICE_CORNERS)")
 
 # hold at FF on the routed wires, the fast corner alone as sign-off reads it
-$(SLICE_PNR)/5_2_eco.odb: $(SLICE_PNR)/5_route.odb $(call digest,gba_slice-eco,flow/slice/eco.tcl tools/pnr.mk)
+$(SLICE_PNR)/5_2_eco.odb: $(SLICE_PNR)/5_route.odb $(call digest,gba_slice-eco,flow/slice/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl)
 	$(call slice_stage,flow/slice/eco.tcl,$<,$(SLICE_PNR),5_2_eco,CORNER=FF STAGE_SPEF=$(SLICE_PNR)/5_route.spef)
 
 # DEF, netlist, SPEF and the routed timing
-$(SLICE_PNR)/6_final.odb: $(SLICE_PNR)/5_2_eco.odb $(call digest,gba_slice-final,flow/slice/final.tcl)
+$(SLICE_PNR)/6_final.odb: $(SLICE_PNR)/5_2_eco.odb $(call digest,gba_slice-final,flow/slice/final.tcl flow/common/extract.tcl)
 	$(call slice_stage,flow/slice/final.tcl,$<,$(SLICE_PNR),6_final,CORNERS="$(SLICE_CORNERS)")
 
 $(SLICE_PNR)/gba_slice.gds: $(SLICE_PNR)/6_final.odb flow/common/gds.py

@@ -116,6 +116,11 @@ def main():
     parser.add_argument("--side", choices=["max", "min"], action="append",
                         help="sides to print (default both)")
     parser.add_argument("--limit", type=float, help="largest difference allowed in any class, ps")
+    parser.add_argument("--allow", action="append", default=[],
+                        help="CLASS=PS, a listed gap that stands in place of --limit for that class")
+    parser.add_argument("--port-allow", type=float,
+                        help="a listed gap that stands in place of --limit on paths from or to a port, ps")
+    parser.add_argument("--repaired", help="a routed hold pass's ends, with their slack as it left them")
     args = parser.parse_args()
 
     ours = flow_ends(args.flow)
@@ -127,18 +132,37 @@ def main():
         fail(f"endpoints differ: {len(only_ours)} only in the flow's, {len(only_theirs)} only in sign-off's, "
              f"such as {sample}")
 
+    ties = {}
+    try:
+        with open(args.flow + ".worst.txt") as handle:
+            for line in handle:
+                key, value = line.split()
+                ties[key] = value
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {args.flow}.worst.txt: {error}")
+    if "reference_ties" not in ties:
+        fail(f"{args.flow}.worst.txt gives no reference ties")
+    print(f"registers within 0.05 ps of the mean clock arrival: {ties['reference_ties']}, "
+          f"early arrivals over {ties['tie_early_spread']} ps, late over {ties['tie_late_spread']} ps")
     flow_worst = {side: min(slack for (s, _), (_, slack) in ours.items() if s == side) for side in ("max", "min")}
     print(f"worst setup: flow {flow_worst['max']:.2f} ps, sign-off {worst['max']:.2f} ps")
     print(f"worst hold: flow {flow_worst['min']:.2f} ps, sign-off {worst['min']:.2f} ps")
 
+    allowed = {}
+    for entry in args.allow:
+        kind, _, size = entry.rpartition("=")
+        allowed[kind] = float(size)
+    over = []
     largest = 0.0
+    largest_port = 0.0
     for side in args.side or ["max", "min"]:
         classes = {}
         for key, (start, slack) in theirs.items():
             if key[0] != side:
                 continue
             kind = path_class(args.level, start, key[1])
-            classes.setdefault(kind, []).append((ours[key][1] - slack, key[1], ours[key][1], slack))
+            port = "/" not in start or "/" not in ours[key][0] or "/" not in key[1]
+            classes.setdefault(kind, []).append((ours[key][1] - slack, key[1], ours[key][1], slack, port))
         print(f"\n{'setup' if side == 'max' else 'hold'}: flow less sign-off, per endpoint (ps)")
         print(f"{'class':<20} {'ends':>6} {'median':>8} {'p99 |d|':>8} {'worst':>8}  "
               f"{'flow':>8} {'sign-off':>8}  endpoint")
@@ -146,10 +170,22 @@ def main():
             rows = classes[kind]
             sizes = [abs(row[0]) for row in rows]
             worst_row = max(rows, key=lambda row: abs(row[0]))
-            largest = max(largest, abs(worst_row[0]))
             print(f"{kind:<20} {len(rows):>6} {statistics.median(row[0] for row in rows):>8.2f} "
                   f"{percentile(sizes, 0.99):>8.2f} {worst_row[0]:>8.2f}  {worst_row[2]:>8.2f} "
                   f"{worst_row[3]:>8.2f}  {worst_row[1]}")
+            if kind in allowed:
+                if abs(worst_row[0]) > allowed[kind]:
+                    over.append(f"{kind} {abs(worst_row[0]):.2f} ps over its listed {allowed[kind]} ps")
+                continue
+            inner = [abs(row[0]) for row in rows if not (row[4] and args.port_allow is not None)]
+            largest = max([largest] + inner)
+            port_rows = [abs(row[0]) for row in rows if row[4]]
+            if args.port_allow is not None and port_rows:
+                port_largest = max(port_rows)
+                largest_port = max(largest_port, port_largest)
+                if port_largest > args.port_allow:
+                    over.append(f"{kind}, paths from or to a port, {port_largest:.2f} ps over the listed "
+                                f"{args.port_allow} ps")
 
     clocks = flow_clocks(args.flow)
     if args.session:
@@ -180,10 +216,31 @@ def main():
     elif args.level == "gba_cluster":
         fail("the top's clock pins need --session, since sign-off's table gives no arrival at a slice's clk pin")
 
+    if args.repaired:
+        losses = []
+        for row in read_tsv(args.repaired):
+            key = ("min", row["endpoint"])
+            if key not in theirs:
+                fail(f"repaired end {row['endpoint']} is not in sign-off's hold table")
+            losses.append((float(row["after_ps"]) - theirs[key][1], row["endpoint"], float(row["after_ps"]),
+                           theirs[key][1]))
+        if not losses:
+            print("\nthe routed hold pass repaired no end")
+        else:
+            loss = max(losses)
+            print(f"\nrouted hold pass: {len(losses)} ends repaired, largest loss to sign-off {loss[0]:.2f} ps "
+                  f"({loss[2]:.2f} in the pass, {loss[3]:.2f} at sign-off, {loss[1]}), "
+                  f"least slack at sign-off {min(l[3] for l in losses):.2f} ps")
+
     if args.limit is not None:
         verdict = "within" if largest <= args.limit else "over"
-        print(f"\nlargest difference {largest:.2f} ps, {verdict} the limit of {args.limit} ps")
-        if largest > args.limit:
+        print(f"\nlargest difference {largest:.2f} ps, {verdict} the limit of {args.limit} ps"
+              + (f"; paths from or to a port {largest_port:.2f} ps, allowed {args.port_allow} ps"
+                 if args.port_allow is not None else "")
+              + "".join(f"; {kind} allowed {size} ps" for kind, size in allowed.items()))
+        if largest > args.limit or over:
+            for line in over:
+                print("over: " + line)
             sys.exit(1)
 
 

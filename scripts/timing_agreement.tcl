@@ -10,8 +10,11 @@
 #                blocks' abstracts beside the kit's)
 # AGREE_SPEF     the parasitics to time on
 # AGREE_SLICE_LIB  the slice's timing view, @CORNER@ for the corner (top only)
+# AGREE_AS_FLOW  if set, the timer settings and output budgets of the
+#                routed stages
 # AGREE_TIMER    commands that set the timer up, if any
 # AGREE_BUDGETS  if set, output budgets as the routed stages set them
+# AGREE_CASE     a script sourced once the constraints are read, if any
 # AGREE_OUT, AGREE_TAG  folder and name of the files written
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
@@ -43,19 +46,28 @@ if {[file extension $::env(AGREE_DB)] eq ".def"} {
   read_db $::env(AGREE_DB)
 }
 read_spef $::env(AGREE_SPEF)
-# settings of the timer under study, if any
+# the routed stages' timer settings, or others under study
+if {[info exists ::env(AGREE_AS_FLOW)]} {
+  if {![info exists ::env(TIMER_SETTINGS)]} {
+    error "AGREE_AS_FLOW needs TIMER_SETTINGS, the routed stages' timer settings"
+  }
+  source $::env(TIMER_SETTINGS)
+}
 if {[info exists ::env(AGREE_TIMER)]} {
   eval $::env(AGREE_TIMER)
 }
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-if {[info exists ::env(AGREE_BUDGETS)]} {
+if {[info exists ::env(AGREE_AS_FLOW)] || [info exists ::env(AGREE_BUDGETS)]} {
   source flow/common/port_budgets.tcl
 }
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(AGREE_BUDGETS)]} {
+if {[info exists ::env(AGREE_AS_FLOW)] || [info exists ::env(AGREE_BUDGETS)]} {
   puts "[outputs_at_reference_arrival] output budgets set against their reference pin's arrival"
+}
+if {[info exists ::env(AGREE_CASE)]} {
+  source $::env(AGREE_CASE)
 }
 
 set block [ord::get_db_block]
@@ -133,8 +145,40 @@ if {$level eq "gba_cluster"} {
 }
 close $clocks
 
+# registers that tie for the port budgets' reference: clk's rising-edge
+# registers, gates and macros aside, whose arrival midway between early and
+# late lies within 0.05 ps of the mean
+set midway {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e9} {
+    dict set midway [get_full_name $pin] [list [expr {($late + $early) / 2.0}] $early $late]
+  }
+}
+if {![dict size $midway]} {
+  error "no register of clk is clocked"
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $midway] {lindex $entry 0}]] / [dict size $midway]}]
+set tie_early {}
+set tie_late {}
+foreach entry [dict values $midway] {
+  lassign $entry middle early late
+  if {abs($middle - $mean) <= 0.05} {
+    lappend tie_early $early
+    lappend tie_late $late
+  }
+}
+
 set channel [open $out/$tag.worst.txt w]
 puts $channel [format "setup %.6f\nhold %.6f\nendpoints_setup %d\nendpoints_hold %d\nclock_pins %d" \
   [worst_slack -max] [worst_slack -min] [dict get $counted max] [dict get $counted min] $clock_pins]
+puts $channel [format "reference_ties %d\ntie_early_spread %.3f\ntie_late_spread %.3f" [llength $tie_early] \
+  [expr {[tcl::mathfunc::max {*}$tie_early] - [tcl::mathfunc::min {*}$tie_early]}] \
+  [expr {[tcl::mathfunc::max {*}$tie_late] - [tcl::mathfunc::min {*}$tie_late]}]]
 close $channel
 puts "agreement $tag: [dict get $counted max] setup and [dict get $counted min] hold endpoints, $clock_pins clock pins"

@@ -464,10 +464,12 @@ foreach slice $slices gate $gates index {0 1 2 3 4 5 6 7} {
   puts [format "slice %d: gate at depth %d, registers at %.1f ps" $index [clock_depth $gate] [slice_latency $slice]]
 }
 
-# port budgets follow the tree
+# port budgets follow the tree, timed as sign-off times them
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+time_as_signoff
+outputs_at_reference_arrival
 estimate_parasitics -placement
 puts [format "tree built: setup %.1f ps at %s, hold %.1f ps at %s" \
   [worst_slack -max -corner [lindex $corners 0]] [lindex $corners 0] \
@@ -479,7 +481,7 @@ repair_timing -setup -setup_margin $setup_margin
 # options of the router's own, from the tool binding
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent \
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent \
   {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement

@@ -2,16 +2,18 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/cluster/query.tcl
 source flow/cluster/channels.tcl
+source flow/common/hold_ends.tcl
 set_propagated_clock [all_clocks]
 
 # Hold at FF on the routed wires, read as sign-off reads it: the fast corner
-# alone, with the port budgets counted from the register nearest the mean on
-# these parasitics. The repairs before routing see all corners at once, and
-# the register that they count port budgets from can lie some ps away.
-# link inputs early by the gap on the slices' clock branches (settings)
-set_input_delay {*}$clk_outside -min [expr {-$eco_link_lead}] $link_inputs
+# alone, sign-off's parasitics, and the port budgets counted from the register
+# nearest the mean on them. The repairs before routing see all corners at
+# once, and the register that they count port budgets from can lie some ps
+# away.
+outputs_at_reference_arrival $port_hold_allowance
 set hold_before [worst_slack -min]
 puts [format "routed: hold %.1f ps at %s" $hold_before $corner]
+set repaired [hold_ends_under $eco_hold_margin]
 
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -26,6 +28,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
+write_hold_ends $repaired $reports/5_2_eco_repaired.tsv
 
 # nets of the new cells lose their old wires
 set added 0

@@ -13,10 +13,10 @@ write_verilog -remove_cells $physical_cells $results/${design}_final.v
 
 # The kit's extraction rules hold one corner, so a single SPEF serves the
 # slow, typical and fast timing.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/${design}.spef
+extract_routed $results/6_final.def $results/${design}.spef
 read_spef $results/${design}.spef
 read_sdc $::env(SDC_FILE)
+outputs_at_reference_arrival
 
 # markers left by the router
 set drc_report $reports/5_2_eco_drc.rpt

@@ -17,6 +17,7 @@ estimate_parasitics -global_routing
 
 # port budgets from the register nearest the mean on the routes' parasitics
 read_sdc $::env(SDC_FILE)
+outputs_at_reference_arrival
 puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s" \
   [worst_slack -max -corner [lindex $corners 0]] [lindex $corners 0] \
   [worst_slack -min -corner [lindex $corners end]] [lindex $corners end]]
@@ -28,7 +29,7 @@ repair_timing -setup -setup_margin $setup_margin
 # options of the router's own, from the tool binding
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent \
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent \
   {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement

@@ -78,5 +78,4 @@ write_db $results/5_route.odb
 write_def $results/5_route.def
 
 # parasitics of the routed wires, for the hold pass that follows
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
+extract_routed $results/5_route.def $results/5_route.spef

@@ -136,18 +136,26 @@ set gate_enable_lead 180.0
 # register that port budgets count from is a compromise between them, and on
 # wires that are still estimates. At a margin of 15 ps there, most pads on the
 # slice outputs and merge hops met the sign-off margin without them once
-# routed (R18), so they pad only the clear misses, and the pass on the routed
-# wires, which times FF alone as sign-off does, keeps 15 ps for the flow's
-# extraction.
+# routed (R18), so they pad only the clear misses. The pass on the routed
+# wires times FF alone on sign-off's parasitics, as sign-off does, and keeps
+# sign-off's 10 ps plus the most that an end it repaired lost between the
+# pass and sign-off (specification, Hold margins).
 set setup_margin 10
 set hold_margin 5
+# Hold repair keeps this much setup on the paths that it pads. At 10 ps, the
+# global route's pads for one end of an input port went on the branch that it
+# shares with another end, which took the top's setup at SS from +48.3 to
+# +18.0 ps (R22).
+set hold_setup_margin 50
 set hold_buffer_percent 40
-set eco_hold_margin 15
-# Sign-off read slice 3's clock branch 10.4 ps longer at FF than the flow's
-# extraction (R19), and the link inputs, which the top's tree launches and
-# each slice's branch captures, see that gap in full. The routed pass counts
-# them this much earlier.
-set eco_link_lead 10
+set eco_hold_margin 12
+
+# Port budgets count from the register whose clock arrives nearest the mean,
+# and the router's timer and sign-off's can pick different ones among those
+# that tie within a few hundredths of a ps. At FF the top's ties differ by up
+# to 1.32 ps in their early arrival (R22), so the routed hold pass counts
+# every minimum port budget 1.5 ps earlier.
+set port_hold_allowance 1.5
 
 # The kit's hold buffers (HB*xp67) give two to three times a BUFx2's delay
 # at FF for the same area. The platform bars every xp cell, so they are

@@ -135,9 +135,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 detailed_placement
 
-# port budgets follow the tree
+# port budgets follow the tree, timed as sign-off times them
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+time_as_signoff
+outputs_at_reference_arrival
 estimate_parasitics -placement
 
 # The SRAM inputs must meet hold by skew alone, before any repair.

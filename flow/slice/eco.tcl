@@ -1,11 +1,25 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
+source flow/common/hold_ends.tcl
 set_propagated_clock [all_clocks]
 
 # Hold at FF on the routed wires, read as sign-off reads it: the fast corner
-# alone, with the port budgets counted from the register nearest the mean on
-# these parasitics.
+# alone, sign-off's parasitics, and the port budgets counted from the register
+# nearest the mean on them.
+outputs_at_reference_arrival $port_hold_allowance
+
+# The router's timer reads the 50 fF clock pin of each SRAM as a smaller
+# load on its clock buffer, so the SRAM clock comes early and hold into the
+# SRAM reads better than at sign-off (R21). Hold there keeps that much more.
+set sram_clock_pins {}
+foreach sram [get_cells *.u_ram] {
+  foreach pin_name $sram_clock_pin_names {
+    lappend sram_clock_pins [get_pins [get_full_name $sram]/$pin_name]
+  }
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 puts [format "routed: hold %.1f ps at %s" [worst_slack -min] $corner]
+set repaired [hold_ends_under $eco_hold_margin]
 
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -19,6 +33,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
+write_hold_ends $repaired $reports/5_2_eco_repaired.tsv
 
 # nets of the new cells lose their old wires
 set added 0

@@ -98,14 +98,25 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_R
 
 # repair after the tree, setup at SS and hold at FF
 # The repairs before routing time SS and FF in one session on estimated
-# wires, and the pass on the routed wires then times FF alone, as sign-off
-# does. Its 2 ps over the 10 ps that sign-off must keep cover the gap
-# between the flow's extraction and sign-off's, 1.3 ps at FF on the slice
-# (R19). Every hold path of the slice starts and ends under its own tree, so
-# the top's larger gap on long clock branches does not reach it.
+# wires, and the pass on the routed wires then times FF alone on sign-off's
+# parasitics, as sign-off does. Its margin is sign-off's 10 ps plus the most
+# that an end it repaired lost between the pass and sign-off, when the nets
+# of its new buffers were routed (specification, Hold margins).
 set setup_margin 10
 set hold_margin 10
-set eco_hold_margin 12
+set eco_hold_margin 10.5
+
+# The SDC's hold uncertainty is 8 ps. The SRAM clock pins take 3 ps more in
+# the routed pass, since the flow reads hold into the SRAMs up to 2.55 ps
+# better than sign-off (R21).
+set sram_hold_uncertainty 11
+
+# Port budgets count from the register whose clock arrives nearest the mean,
+# and the router's timer and sign-off's can pick different ones among those
+# that tie within a few hundredths of a ps. At FF the slice's ties differ by
+# up to 0.19 ps in their early arrival (R22), so the routed hold pass counts
+# every minimum port budget 0.5 ps earlier.
+set port_hold_allowance 0.5
 
 # The kit's hold buffers (HB*xp67) give two to three times a BUFx2's delay
 # at FF for the same area. The platform bars every xp cell, so they are
