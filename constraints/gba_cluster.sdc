@@ -36,9 +36,12 @@ if {[llength $sram_cells]} {
 }
 
 # scan_en is static within a mode. It is 0 in func and 1 in shift, where it opens every
-# clock gate through its test enable and selects the scan input of every flop. OpenSTA
-# passes no clock through a gate whose SE is held at 1, so in shift a session of one's own
-# shows the gated registers as unclocked. The sign-off timer times them.
+# clock gate through its test enable and selects the scan input of every flop. With SE at
+# 1, OpenSTA takes the condition (ENA) + (!ENA * SE) on the falling arc from CLK to GCLK
+# of the kit's ICGx*_ASAP7_75t_R as true and disables the gate's arc without a condition,
+# which carries the rising edge, so no register behind a gate is clocked. To time shift,
+# remove that condition in a run-time copy of the kit's SEQ Liberty, as the flat timing
+# check does. The sign-off timer needs no such copy.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # drivers and loads, clock ports included

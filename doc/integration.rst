@@ -487,6 +487,17 @@ the routed netlists (check-scan, R20). Inside each slice the chain runs
 through the flops of one clock net after another, in the order that the
 slice's clock tree stage gave it.
 
+The kit's clock gate (ICGx*_ASAP7_75t_R) has a falling arc from CLK to GCLK
+under the condition (ENA) + (!ENA * SE). With scan_en, and so SE, held at 1,
+OpenSTA takes that condition as true and disables the gate's arc without a
+condition, which carries the rising edge, so no register behind a gate is
+clocked in shift. To time the shift SDC in OpenSTA, remove the condition (the
+arc's ``when`` line) in a run-time copy of the kit's SEQ Liberty, as the
+project's flat timing check does. The read-back of the hand-off views reads
+the kit's libraries through such a copy and holds the SDC of both modes to
+``check_setup``. The sign-off timer times the gates from the kit's Liberty as
+it stands.
+
 
 Power and IR drop
 -----------------
@@ -606,9 +617,6 @@ What was not checked
   landing on the M9 straps.
 - The models against the routed top at input transitions other than a sharp
   edge and at loads other than 10 fF.
-- The shift SDC for endpoints without a clock, since OpenSTA passes no clock
-  through a gate whose test enable is held at 1. It was read on the netlist
-  without an error or a warning.
 - Crosstalk, electromigration, which the kit gives no current limits for,
   and antennas, for which the kit has no rules and the abstract no values.
 - IR drop above the bumps, and dynamic drop. The bump pads and their V9

@@ -5,7 +5,8 @@
 CHECKS = $(BUILD)/checks
 CHECKS_PLACED = $(CHECKS)/placed
 
-.PHONY: hold-census check-flat-timing check-flat-timing-case check-flat-timing-case-margin check-ir-125 check-ir-125-case check-ir-125-case-scope
+.PHONY: hold-census check-flat-timing check-flat-timing-case check-flat-timing-case-margin check-flat-timing-case-unclocked \
+  check-ir-125 check-ir-125-case check-ir-125-case-scope
 
 # placed stand-ins
 # Until the levels are routed, each level's netlist and parasitics come from
@@ -84,6 +85,13 @@ check-flat-timing-case-margin: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/fl
 	@{ $(call flat_timing,$(CHECKS)/flat_timing/case_margin,tests/cases/flat_hold_under_margin.tcl); } \
 	  > $(CHECKS)/flat_timing_case_margin.txt 2>&1; status=$$?; cat $(CHECKS)/flat_timing_case_margin.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL flat_timing:.*hold [a-z]* [A-Z]* [0-9.]* ps, under the' $(CHECKS)/flat_timing_case_margin.txt
+
+# the check must fail when the registers behind the clock gates get no clock in shift
+check-flat-timing-case-unclocked: $(FLAT_INPUTS) flow/common/liberty.tcl scripts/flat_timing.tcl scripts/flat_timing_verdict.py
+	@{ $(call flat_timing,$(CHECKS)/flat_timing/case_unclocked,tests/cases/flat_gate_clock_off.tcl); } \
+	  > $(CHECKS)/flat_timing_case_unclocked.txt 2>&1; status=$$?; cat $(CHECKS)/flat_timing_case_unclocked.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL flat_timing:.*shift [A-Z]*: [0-9]* registers with an unclocked clock pin' \
+	    $(CHECKS)/flat_timing_case_unclocked.txt
 
 # static IR at 1.25 times full load
 # The slice is fed over its M9 pins, the top at the points under each bump of

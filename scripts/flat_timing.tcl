@@ -9,26 +9,12 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 set name ${mode}_$corner
 
-# libraries of the corner
-# The kit's clock gates pass the clock only through a falling arc whose
-# condition OpenSTA drops when SE is held at 1, which leaves every register
-# behind a gate unclocked in shift. The condition is removed in a copy of the
-# sequential libraries, as sign-off times them.
-file mkdir $out/liberty
+# libraries of the corner, clock gates as sign-off times them
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [kit_library $group $vt $corner]
   }
-  set kit_file [kit_library SEQ $vt $corner]
-  set channel [open $kit_file]
-  set text [read $channel]
-  close $channel
-  regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-  set copy $out/liberty/[file tail $kit_file]
-  set channel [open $copy w]
-  puts -nonewline $channel $text
-  close $channel
-  read_liberty $copy
+  read_sequential_library $vt $corner $out/liberty
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
@@ -100,6 +86,66 @@ foreach line [split $listing "\n"] {
   }
 }
 
+# clocked registers
+# A clock pin counts as clocked only when both edges of a clock arrive at it,
+# since a clock gate can pass one edge and lose the other (OpenSTA on the kit's
+# Liberty in shift).
+proc clocked {pin} {
+  if {![llength [get_property $pin clocks]]} {
+    return 0
+  }
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      return 0
+    }
+  }
+  return 1
+}
+set clock_pins {}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set clocked_pin [clocked $pin]
+  dict set clock_pins [get_full_name $pin] $clocked_pin
+  if {!$clocked_pin} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
+# registers behind a clock gate
+# Each gate's output is followed through the buffers, inverters and further
+# gates of its tree, across the slice boundary.
+set gated 0
+set gated_clocked 0
+set pending [get_pins -of_objects [get_cells -hierarchical -filter "is_clock_gate == 1" *] -filter "direction == output"]
+set seen_nets {}
+while {[llength $pending]} {
+  set pending [lassign $pending driver]
+  set net [get_nets -of_objects $driver]
+  if {[dict exists $seen_nets [get_full_name $net]]} {
+    continue
+  }
+  dict set seen_nets [get_full_name $net] 1
+  set loads [$net connected_pin_iterator]
+  while {[$loads has_next]} {
+    set pin [$loads next]
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    if {[dict exists $clock_pins $pin_name]} {
+      incr gated
+      incr gated_clocked [dict get $clock_pins $pin_name]
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+      lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  $loads finish
+}
+
 # worst slack by part of the hierarchy
 # A path lies in the top, inside one slice, or crosses a slice boundary. The
 # worst of each part is taken from the worst path to every endpoint.
@@ -146,6 +192,10 @@ puts $report "drivers without parasitics: $unannotated"
 foreach pin_name [lrange $missing 0 19] {
   puts $report "  $pin_name"
 }
+puts $report "registers: [dict size $clock_pins], unclocked [llength $unclocked], behind a clock gate $gated, of which clocked $gated_clocked"
+foreach pin_name [lrange $unclocked 0 19] {
+  puts $report "  $pin_name"
+}
 puts $report ""
 puts $report [format "%-6s %-9s %12s  %s" check part "slack (ps)" endpoint]
 foreach check {setup hold} {
@@ -172,6 +222,6 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap fano
 set data_missing [expr {[dict exists $unannotated data] ? [dict get $unannotated data] : 0}]
 incr data_missing [expr {[dict exists $unannotated unknown] ? [dict get $unannotated unknown] : 0}]
 set result [open $out/$name.result w]
-puts $result [format "mode %s corner %s stage %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f unannotated %d" \
-  $mode $corner $stage $setup_wns $setup_tns $hold_wns $hold_tns $data_missing]
+puts $result [format "mode %s corner %s stage %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f unannotated %d registers %d unclocked %d gated %d gated_clocked %d" \
+  $mode $corner $stage $setup_wns $setup_tns $hold_wns $hold_tns $data_missing [dict size $clock_pins] [llength $unclocked] $gated $gated_clocked]
 close $result

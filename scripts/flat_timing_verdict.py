@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Verdict of the flat timing sessions: every mode and corner met, setup and hold."""
+"""Verdict of the flat timing sessions: setup, hold and clocked registers in every mode and corner."""
 
 import argparse
 import math
@@ -8,6 +8,15 @@ from pathlib import Path
 
 # a slack this large means that the session timed no path
 NO_PATH_PS = 1e20
+
+
+def count(figures, key):
+    """A whole count from a session's result, or None where it is missing or unreadable."""
+    try:
+        value = int(figures[key])
+    except (KeyError, ValueError):
+        return None
+    return value if value >= 0 else None
 
 
 def main():
@@ -40,12 +49,26 @@ def main():
                     faults.append(f"{check} {mode} {corner} {slack:.1f} ps, under the {args.hold_margin:.0f} ps margin")
             if int(figures["unannotated"]):
                 faults.append(f"{mode} {corner}: {figures['unannotated']} loaded nets without parasitics")
+            counts = {key: count(figures, key) for key in ("registers", "unclocked", "gated", "gated_clocked")}
+            unread = [key for key, value in counts.items() if value is None]
+            if unread:
+                faults.append(f"{mode} {corner}: no count of {', '.join(unread)}")
+                continue
+            if not counts["registers"]:
+                faults.append(f"{mode} {corner}: no register found")
+            if counts["unclocked"]:
+                faults.append(f"{mode} {corner}: {counts['unclocked']} registers with an unclocked clock pin")
+            if not counts["gated"]:
+                faults.append(f"{mode} {corner}: no register found behind a clock gate")
 
-    print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
+    print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  (ps)"
+          f"  {'registers':>9} {'unclocked':>9} {'gated':>7} {'clocked':>7}")
     for figures in rows:
         print(f"{figures['mode']:6} {figures['corner']:6} {float(figures['setup_wns_ps']):10.1f} "
               f"{float(figures['setup_tns_ps']):10.1f} {float(figures['hold_wns_ps']):10.1f} "
-              f"{float(figures['hold_tns_ps']):10.1f}")
+              f"{float(figures['hold_tns_ps']):10.1f}        "
+              f"{figures.get('registers', '-'):>9} {figures.get('unclocked', '-'):>9} "
+              f"{figures.get('gated', '-'):>7} {figures.get('gated_clocked', '-'):>7}")
 
     setup = min((float(f["setup_wns_ps"]) for f in rows), default=float("nan"))
     hold = min((float(f["hold_wns_ps"]) for f in rows), default=float("nan"))

@@ -11,22 +11,12 @@ set out $::env(CENSUS_OUT)
 file mkdir $out
 set name ${level}_${mode}_$corner
 
-# libraries, with the clock gate's falling arc freed as in flat timing
-file mkdir $out/liberty
+# libraries, clock gates as in flat timing
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [kit_library $group $vt $corner]
   }
-  set kit_file [kit_library SEQ $vt $corner]
-  set channel [open $kit_file]
-  set text [read $channel]
-  close $channel
-  regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-  set copy $out/liberty/${corner}_[file tail $kit_file]
-  set channel [open $copy w]
-  puts -nonewline $channel $text
-  close $channel
-  read_liberty $copy
+  read_sequential_library $vt $corner $out/liberty
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 if {$level eq "gba_cluster"} {

@@ -33,16 +33,17 @@ proc box_rect {box} {
 
 # the kit's cells and the slice's views, for the netlist and its SDC
 proc read_netlist {} {
-  global platform design
+  global platform design out
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   quiet "read_lef $::env(SLICE_LEF)"
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach group {AO INVBUF OA SIMPLE} {
       read_liberty [kit_library $group $vt SS]
     }
+    read_sequential_library $vt SS $out/liberty
   }
   quiet "read_liberty $::env(SLICE_LIB)"
   quiet "read_verilog $::env(VIEW_FILE)"
@@ -198,9 +199,7 @@ switch $view {
   sdc {
     read_netlist
     quiet "read_sdc $::env(SDC_FILE)"
-    # In shift, OpenSTA passes no clock through a gate whose test enable is
-    # held at 1, so only func is held to a complete check.
-    if {$::env(SDC_MODE) eq "func" && ![check_setup -verbose]} {
+    if {![check_setup -verbose]} {
       error "$::env(SDC_FILE) leaves endpoints unconstrained or registers unclocked"
     }
     puts "[file tail $::env(SDC_FILE)] read on $::env(VIEW_FILE)"
