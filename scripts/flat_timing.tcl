@@ -42,9 +42,21 @@ foreach slice $slices {
 set routed [expr {$stage ne "placed"}]
 set ::clock_tree_built $routed
 set ::env(SIGNOFF_MODE) $mode
+
+# Once routed, the timer takes a gate's joined inputs one by one and output
+# budgets count from their reference pin's arrival, as sign-off reads them
+# and the routed stages time them.
+if {$routed} {
+  if {![info exists ::env(TIMER_SETTINGS)]} {
+    error "TIMER_SETTINGS names no timer settings"
+  }
+  source $::env(TIMER_SETTINGS)
+  source flow/common/port_budgets.tcl
+}
 read_sdc constraints/gba_cluster.sdc
 if {$routed} {
   set_propagated_clock [all_clocks]
+  outputs_at_reference_arrival
 }
 if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
   source $::env(FLAT_EXTRA)

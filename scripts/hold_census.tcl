@@ -27,8 +27,17 @@ read_db $::env(CENSUS_DB)
 read_spef [string map [list @CORNER@ $corner] $::env(CENSUS_SPEF)]
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
+
+# joined gate inputs one by one and output budgets from their reference pin's
+# arrival, as sign-off reads them
+if {![info exists ::env(TIMER_SETTINGS)]} {
+  error "TIMER_SETTINGS names no timer settings"
+}
+source $::env(TIMER_SETTINGS)
+source flow/common/port_budgets.tcl
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
+outputs_at_reference_arrival
 
 # kinds of path
 set link_ports {in_valid in_key* in_value* in_row_valid* in_eos}

@@ -153,7 +153,7 @@ set eco_hold_margin 12
 # Port budgets count from the register whose clock arrives nearest the mean,
 # and the router's timer and sign-off's can pick different ones among those
 # that tie within a few hundredths of a ps. At FF the top's ties differ by up
-# to 1.32 ps in their early arrival (R22), so the routed hold pass counts
+# to 1.34 ps in their early arrival (R22), so the routed hold pass counts
 # every minimum port budget 1.5 ps earlier.
 set port_hold_allowance 1.5
 

@@ -114,7 +114,7 @@ set sram_hold_uncertainty 11
 # Port budgets count from the register whose clock arrives nearest the mean,
 # and the router's timer and sign-off's can pick different ones among those
 # that tie within a few hundredths of a ps. At FF the slice's ties differ by
-# up to 0.19 ps in their early arrival (R22), so the routed hold pass counts
+# up to 0.18 ps in their early arrival (R22), so the routed hold pass counts
 # every minimum port budget 0.5 ps earlier.
 set port_hold_allowance 0.5
 
