@@ -6,7 +6,9 @@ work began, by working concrete cases through its function, its limits and
 mode changes, and its budgets. Each finding below shows a failing case, and
 the plan was changed to fix it. A second review of the changed plan gave
 DR-12 to DR-14, and a review of the plan to recover the hold buffers of
-release 1.1 gave DR-15 to DR-18. A finding is serious when its case loses or
+release 1.1 gave DR-15 to DR-18. A review of the plan to make the flow's
+routed timing agree with sign-off's gave DR-19 to DR-21, and that work found
+DR-22 to DR-27. A finding is serious when its case loses or
 corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
@@ -211,3 +213,90 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
        fails below it in every mode and corner.
      - check-flat-timing-case-margin, which leaves 5 ps of hold and fails in
        all four sessions (on R17's netlists); check-flat-timing (R19, R20)
+   * - DR-19
+     - A percentile hides the ends that fail. The top has over 6,500 hold
+       ends, so agreement at the 99th percentile leaves some 65 unbounded,
+       and R19's miss was 49 link ends. On R20 the link ends read +17 ps
+       because of the lead, so a comparison there never sees one near the
+       margin. The routed pass also routes its new buffers' nets after it
+       last timed them, and R20's worst hop end lost 2.2 ps on the way.
+     - serious
+     - The comparison bounds the worst end of every class, and the routed
+       pass's margin is 10 ps plus the largest loss of an end that it
+       repaired, measured on the rebuilt layouts (specification, Hold
+       margins).
+     - check-timing-agreement, with its failing case (R22, R23)
+   * - DR-20
+     - Flat timing in shift rests on an edit of the clock gate's Liberty. The
+       flat check counted no unclocked register, so had the edit stopped
+       matching it would have passed on the ungated flops alone, and the SDC
+       comments and integration notes gave no cause or remedy.
+     - serious
+     - The edit fails when its condition is not found, the check counts
+       registers without a clock or one of its edges in every mode and
+       corner and fails on any, the read-back of the hand-off views holds
+       the shift SDC to check_setup, and the SDC comments and integration
+       notes give the cell, the arc, its condition and the remedy.
+     - check-flat-timing and check-flat-timing-case-unclocked (R22, R23)
+   * - DR-21
+     - check-ir-125 reads the top's part on the slice abstract at 2.264% and
+       2.299%, above its share of 2.25%.
+     - minor
+     - None. check-ir-cluster, with every slice copy's own grid, judges the
+       limit and the shares (R16, R17), and check-ir-125 stays as the figure
+       that an integrator gets from the abstract.
+     - check-ir-cluster (R23)
+   * - DR-22
+     - The router's extraction spreads a wire's capacitance along resistors
+       of about 50 ohm, where sign-off's lumps it at the wire's ends. On the
+       top's long clock branches sign-off read slices 2, 3, 6 and 7 up to
+       11.1 ps later at FF, which the routed pass did not see.
+     - serious
+     - The routed stages extract from the DEF with sign-off's extractor and
+       the kit's rules, which writes sign-off's SPEF exactly; eco_link_lead,
+       which stood in for the gap, is gone.
+     - runs R21, R22; check-timing-agreement (R23)
+   * - DR-23
+     - The router's timer takes a gate's inputs that share a net as switching
+       together and reads some paths up to 24 ps slower (setup) or 14 ps
+       faster (hold) than sign-off.
+     - serious
+     - From the clock tree on, the flow times them one by one.
+     - runs R21, R22; check-timing-agreement (R23)
+   * - DR-24
+     - For an output budget against a reference pin, the router's timer takes
+       the pin's early arrival for setup and its late one for hold, with
+       reconvergence credit, where sign-off takes the late one for setup and
+       the early one for hold. Outputs read up to 39 ps worse in the flow.
+     - minor
+     - The routed stages set each such budget against the ideal clock, moved
+       by the reference pin's arrival.
+     - runs R21, R22; check-timing-agreement (R23)
+   * - DR-25
+     - Budgets count from the register nearest the mean clock arrival, and
+       registers that tie within a few hundredths of a ps differ in their
+       early and late arrivals by up to 4.7 ps (slice, SS), so the two timers
+       can count a port from different registers.
+     - minor
+     - Listed as a gap. The routed pass counts every minimum port budget
+       0.5 ps (slice) and 1.5 ps (top) earlier, the spread of the ties at FF,
+       and the comparison allows 5 ps on paths from or to a port.
+     - check-timing-agreement (R22, R23)
+   * - DR-26
+     - The router's timer reads an SRAM's 50 fF clock pin as 47 fF on its
+       clock buffer, so hold into the SRAMs reads up to 2.55 ps better than
+       at sign-off.
+     - minor
+     - Listed as a gap. The slice's routed pass gives the SRAM clock pins 3 ps
+       more hold uncertainty, and the comparison allows 3 ps on SRAM pins.
+     - check-timing-agreement (R22, R23)
+   * - DR-27
+     - With the gaps closed, the top's hold repair at global route padded the
+       input branch that m0_axis_tready shares with two registers, since it
+       kept only 10 ps of setup on the paths that it padded. Setup at SS fell
+       from +48.3 to +18.0 ps.
+     - serious
+     - Hold repair before routing keeps 50 ps of setup on the paths that it
+       pads at the top, so the pads go on the branch of the end that needs
+       them.
+     - R22 (top setup at SS +55.8 ps at sign-off), R23

@@ -10,9 +10,10 @@ Cilacapa-GBA specification.
 
 Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
-from a later layout. The figures of this edition come from run R20, in which
-``make signoff`` and ``make handoff`` ran from a clean checkout of commit
-c877aac and both levels passed sign-off under the release bars (release 1.2).
+from a later layout. The figures of this edition come from run R22, the
+sign-off record run (``make signoff`` with ``--record``) on the layouts that
+the flow of commit e8bd7c5 builds, in which both levels passed sign-off.
+Release 1.3 (run R23, from a clean checkout) is built from these layouts.
 The outline, the pins and the bump sites have not moved since R15.
 
 
@@ -149,14 +150,14 @@ outside the die. M9 carries only the supply pins.
      - M6
      - M7
      - M8
-   * - share of the outline obstructed (R20)
+   * - share of the outline obstructed (R22)
      - 96.2%
      - 96.3%
-     - 87.0%
-     - 91.6%
-     - 85.7%
+     - 86.9%
+     - 91.7%
+     - 85.9%
      - 92.0%
-     - 43.6%
+     - 43.7%
      - 75.5%
 
 The shares are those that scripts/lef_obstruction.py reads from the
@@ -182,7 +183,7 @@ slices M8 belongs to the slices' own grid.
 Fifty bumps sit on a 50 um pitch with 16 um pads, at x = 16.4 + 50i um
 (i = 0 to 9) and y = 25.415 + 50j um (j = 0 to 4), VDD where i + j is even
 and VSS where it is odd, as bumps.csv lists. Every pad crosses at least 13 M9
-straps of its own net (the abstract's read-back, R20). The integrating
+straps of its own net (the abstract's read-back, R22). The integrating
 level's bump grid must fall on these points, so the origins of two clusters
 must lie whole multiples of 50 um apart in x and in y, with an even number of
 bumps between them in x and y together, to keep VDD on VDD. A pitch of 500 um
@@ -197,7 +198,7 @@ pclk on M4 at y = 130.7 um. They are asynchronous to each other. In shift
 both are driven at 100 MHz. No clock leaves the cluster. Each model gives the
 insertion delay of its clock as min_clock_tree_path and max_clock_tree_path,
 over the transition at the port. With a sharp edge the rising edge reaches
-the earliest and the latest register as follows (R20, the models):
+the earliest and the latest register as follows (R22, the models):
 
 .. list-table::
    :header-rows: 1
@@ -209,33 +210,33 @@ the earliest and the latest register as follows (R20, the models):
      - mean arrival (ps)
    * - clk
      - SS
-     - 297.5
-     - 504.6
-     - 457.7
+     - 296.6
+     - 499.9
+     - 459.1
    * - clk
      - TT
-     - 217.4
-     - 367.3
-     - 336.5
+     - 216.9
+     - 366.5
+     - 337.6
    * - clk
      - FF
-     - 170.3
-     - 296.5
-     - 266.8
+     - 170.0
+     - 304.1
+     - 267.8
    * - pclk
      - SS
-     - 89.2
-     - 107.7
-     - 112.0
+     - 89.3
+     - 106.1
+     - 111.8
    * - pclk
      - TT
      - 62.5
-     - 78.4
-     - 79.4
+     - 77.5
+     - 79.3
    * - pclk
      - FF
      - 47.8
-     - 61.9
+     - 61.3
      - 61.3
 
 The earliest clk registers are the gate-enable registers at the west entry,
@@ -243,9 +244,9 @@ which are clocked ahead on purpose. The latest are the slices' registers,
 behind each slice's own tree, and the top's registers that the tree balances
 against them. The routed top's clock report gives late arrivals of the rising
 edge, which are longer than the models' delays. At SS it reaches the slices'
-registers at 483.2 to 520.5 ps and the top's own at 339.0 to 540.9 ps
-(gba_cluster/pnr/reports/6_final_clock.txt, R20). The mean arrival over the
-top's registers is sign-off's figure (signoff/gba_cluster/report.json, R20),
+registers at 490.0 to 518.6 ps and the top's own at 338.0 to 535.9 ps
+(gba_cluster/pnr/reports/6_final_clock.txt, R22). The mean arrival over the
+top's registers is sign-off's figure (signoff/gba_cluster/report.json, R22),
 taken with BUFx4_ASAP7_75t_R driving the clock port, and is the point from
 which the port budgets count.
 
@@ -272,23 +273,23 @@ pclk, lie inside the cluster.
      - stream clock to output, latest (ps)
      - stream clock to output, earliest (ps)
    * - SS
-     - -88.5
-     - 356.7
-     - 728.2
-     - 563.0
+     - -103.2
+     - 377.6
+     - 729.1
+     - 580.0
    * - TT
-     - -91.0
-     - 263.8
-     - 519.5
-     - 409.7
+     - -116.0
+     - 278.4
+     - 521.5
+     - 424.1
    * - FF
-     - -91.1
-     - 209.7
-     - 401.1
-     - 322.4
+     - -111.1
+     - 224.2
+     - 403.3
+     - 334.5
 
 The figures are at a sharp edge on every input and 10 fF on every output
-(model_vs_routed.txt, R20). A negative setup time means that a link input may
+(model_vs_routed.txt, R22). A negative setup time means that a link input may
 arrive that long after the capturing edge at the clk pin, because the tree
 delays the edge at the slices' registers by about 0.5 ns at SS, as given
 under Clocks. The 98 constant outputs (m{s}_axis_tdata[255:208] and
@@ -296,9 +297,9 @@ m{s}_axis_tid[2]) have no arc.
 ``make check-model-gba_cluster`` times the routed top at each corner in the
 models' terms and fails where a model is off by more than 2 ps on a check or
 an insertion delay, or by more than 10 ps on a clock to output, whose model is
-the driver's table over its load without the wire to the pin. In R20 the
+the driver's table over its load without the wire to the pin. In R22 the
 checks and insertion delays agree to within 0.05 ps, and the clock to output
-to 6.4 ps (SS, m1_axis_tdata[2]).
+to 6.6 ps (SS, m0_axis_tdata[163]).
 
 
 Port budgets
@@ -357,7 +358,7 @@ The hand-off SDC of each mode holds these budgets with the reference register
 resolved on the routed tree, times in ps and capacitances in fF. With them the
 worst margins of either mode are as follows, in sign-off of the top and in
 flat timing of the top with its eight slices on sign-off's netlists and
-parasitics (signoff/gba_cluster/report.json and check-flat-timing, R20).
+parasitics (signoff/gba_cluster/report.json and check-flat-timing, R22).
 
 .. list-table::
    :header-rows: 1
@@ -368,26 +369,27 @@ parasitics (signoff/gba_cluster/report.json and check-flat-timing, R20).
      - hold at FF (ps)
    * - sign-off
      - the top
-     - +48.3
-     - +12.8
+     - +55.8
+     - +12.1
    * - flat timing
      - within the top
-     - +64.5
-     - +12.8
+     - +58.6
+     - +12.1
    * - flat timing
      - between the top and a slice
-     - +45.4
-     - +13.8
+     - +55.3
+     - +14.5
    * - flat timing
      - within a slice
-     - +43.8
-     - +11.2
+     - +58.9
+     - +10.6
 
-Sign-off's worst setup path runs from link4_valid into slice 4, and its worst
-hold path is a scan hop in the merge hop g_stream[0].u_hop1. The thinnest
-hold of flat timing lies inside a slice, on a scan hop. Both levels and flat
-timing keep the specification's 10 ps of hold in both modes. A link input
-must not change before its minimum delay of 0 after the mean clock arrival.
+Sign-off's worst setup path runs from link7_value[100] into slice 7, and its
+worst hold path is a scan hop in stream 0's output skid register
+g_stream[0].u_axis_out. The thinnest hold of flat timing lies inside a slice,
+on a scan hop. Both levels and flat timing keep the specification's 10 ps of
+hold in both modes. A link input must not change before its minimum delay of
+0 after the mean clock arrival.
 
 Slice pins
 ~~~~~~~~~~
@@ -404,24 +406,25 @@ register, the register nearest the mean arrival of the slice's own tree
 
    * - slice inputs
      - minimum delay
-     - the routed top delivers (hold census of R19, on R20's layouts)
+     - the routed top delivers (hold census of R22's layouts)
    * - in_valid, in_key, in_value, in_row_valid, in_eos
      - 0
-     - 11.4 ps or later
+     - 0.8 ps or later
    * - out_ready, sleep_req, rst_n
      - 65 ps
-     - 82.2 ps or later
+     - 80.3 ps or later
    * - scan_in
      - 25 ps
-     - 48.5 ps or later
+     - 51.9 ps or later
    * - scan_en
      - constant in each mode
      - constant
 
 The slice holds its outputs for its minimum output delay of 0 only. Where the
-placing level needs them longer, as the merge hops do by up to 53 ps at FF,
-that level pads each position against the slice's timing model, whose hold
-checks and clock-to-output arcs carry the slice's paths inside.
+placing level needs them longer, as the merge hops do by up to 52.3 ps at FF
+(hold census of R22's layouts), that level pads each position against the
+slice's timing model, whose hold checks and clock-to-output arcs carry the
+slice's paths inside.
 
 
 Resets
@@ -468,7 +471,7 @@ output, so a chain of odd length returns its data inverted.
    * - scan_in and scan_out bits
      - chains
      - clock
-     - flops a chain (R20)
+     - flops a chain (R22)
    * - 2i, 2i + 1
      - slice i
      - clk, through slice i's gate
@@ -483,7 +486,7 @@ output, so a chain of odd length returns its data inverted.
      - 86
 
 The 20 chains hold all 43,729 flops, as the scan shift check traced them on
-the routed netlists (check-scan, R20). Inside each slice the chain runs
+the routed netlists (check-scan, R22). Inside each slice the chain runs
 through the flops of one clock net after another, in the order that the
 slice's clock tree stage gave it.
 
@@ -513,26 +516,26 @@ beat per cycle with 16-row groups.
      - standard cells (mW)
      - share of full load
      - limit
-     - source (R20)
+     - source (R22)
    * - idle
-     - 1.517
-     - 2.07%
+     - 1.560
+     - 2.17%
      - 12%
      - power/idle.txt
    * - partial, slices 0 and 5 streaming
-     - 19.470
-     - 26.61%
+     - 19.220
+     - 26.68%
      - 35%
      - power/partial.txt
    * - sustained
-     - 73.170
+     - 72.050
      - 100%
      -
      - power/sustained.txt
 
-At the sustained run sign-off gives the cluster 172.7 mW, of which 163.6 mW
-are the slices at 20.44 mW each and 9.2 mW the top's own cells
-(signoff/LEVEL/report.json, R20). These totals include the SRAMs at the
+At the sustained run sign-off gives the cluster 172.7 mW, of which 163.7 mW
+are the slices at 20.46 mW each and 9.0 mW the top's own cells
+(signoff/LEVEL/report.json, R22). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
 figure of the design.
@@ -556,24 +559,24 @@ draws pads and cuts of its own should keep them at least this large.
      - whole cluster
      - gba_slice part
      - gba_cluster part
-     - source (R20)
+     - source (R22)
    * - 1.25 times
      - VDD
-     - 1.413%
+     - 1.408%
      - 0.501%
-     - 1.324%
+     - 1.289%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VSS
-     - 1.417%
-     - 0.456%
-     - 1.017%
+     - 1.409%
+     - 0.455%
+     - 1.010%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VDD, VSS
      - 
      - 0.500%, 0.448%
-     - 2.264%, 2.299%
+     - 2.262%, 2.300%
      - ir_125, check-ir-125 (slice abstract)
    * - sustained run
      - worse rail
@@ -590,7 +593,7 @@ voltages at every instance pin, the sources and a drop map of each rail
 worst drops lie on the north edges of slices 1 and 2, which are farthest from
 a pad of their net. check-ir-125 solves the top on the slice abstract, which
 leaves the slice's M8 under an obstruction, and reads the top's part about
-0.9 to 1.3 points higher than the whole solve. An integrating level that
+1.0 to 1.3 points higher than the whole solve. An integrating level that
 analyses its own grid on the cluster's abstract will see the same: the
 abstract's M9 straps are tied inside each slice every 1.2 um by M8, which the
 abstract does not show. Every IR figure rests on the SRAM power above and is

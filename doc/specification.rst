@@ -45,11 +45,11 @@ Levels
 
 The estimate is the size as placed, with scan, hold repair and the clock tree.
 By it the cluster holds 8 x 24,000 + 14,000 = 206,000 cells and 80 SRAMs.
-Release 1.2 places 19,256 cells in each slice and 30,871 in the top, 184,919
-in the cluster, 10% under the estimate (runs R19 and R20). Release 1.1 placed
-204,793. The difference is hold buffers and tie cells, which the slice's hold
-repair and shared ties no longer need. LANES stays at 4, and no logic was
-added to make up the count.
+Release 1.3 places 19,211 cells in each slice and 28,325 in the top, 182,013
+in the cluster, 12% under the estimate (run R22). Release 1.2 placed 184,919
+and release 1.1 204,793. The difference is hold buffers and tie cells, which
+hold repair on timing that agrees with sign-off's and shared ties no longer
+need. LANES stays at 4, and no logic was added to make up the count.
 The size check at sign-off counts synthesized cells against the planned cells
 of the specification's limits, and passes up to 1.5 times that figure (72,000
 for the slice and 42,000 for the top). The floorplan is sized from the
@@ -483,9 +483,8 @@ it. LVT pads before the taps and on the near slices' branches bring every
 region's registers and every slice's registers to the latest of them, about
 516 ps at SS. A slice and the top's registers share only the port and the
 root buffer, so the 5% derates act on nearly all of both latencies. Hold is
-repaired before routing on all corners with a margin of 15 ps, and once more
-on the routed top at FF alone, the corner and the port reference that
-sign-off reads.
+repaired before routing on all corners, and once more on each routed level
+at FF alone, as section Hold margins gives.
 
 
 Idle control and wake-up
@@ -688,6 +687,59 @@ at its ports.
 
 Flat timing across both levels must keep 10 ps of hold in every mode and
 corner, the margin that each level keeps at its own sign-off.
+
+
+Hold margins
+------------
+
+Each level's sign-off and flat timing keep 10 ps of hold at FF and SS in both
+modes. Before routing, hold is repaired on estimated wires with every corner
+in one session, at a margin of 10 ps in the slice and 5 ps at the top, where
+most pads placed on estimated wires met the sign-off margin without them once
+routed. The margin that decides is that of the routed pass, which times the
+routed level at FF alone as sign-off does: sign-off's extraction of the DEF,
+the router's timer taking a gate's joined inputs one by one, and output
+budgets against their reference pin's late arrival for setup and early
+arrival for hold. Its report then agrees with sign-off's within 0.45 ps in
+every class of path (runs R21, R22).
+
+The pass adds hold buffers and routes their nets after it last timed them,
+which moves the slack of the ends that it repaired. Its margin is therefore
+10 ps plus the largest loss, from the pass's own report to sign-off, over
+those ends, rounded up to half a ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ends repaired
+     - largest loss (R22)
+     - margin of the routed pass
+   * - gba_slice
+     - 5
+     - 0.21 ps (0.49 ps at a 12 ps margin)
+     - 10.5 ps
+   * - gba_cluster
+     - 2,392
+     - 1.54 ps (1.35 ps at 12 ps, 1.54 ps at 11.5 ps)
+     - 12 ps
+
+Two gaps between the router's timer and sign-off's cannot be removed in the
+flow, and each keeps an allowance on the paths that it acts on. The router's
+timer reads the 50 fF clock pin of an SRAM as an effective load of 47 fF on its
+clock buffer, so hold into the SRAMs reads up to 2.55 ps better than at
+sign-off; the slice's routed pass gives the SRAM clock pins 3 ps more hold
+uncertainty. Port budgets count from the register whose clock arrives
+nearest the mean, and the two timers can pick different registers among
+those that tie within a few hundredths of a ps. At FF the tied registers'
+early arrivals span 0.18 ps in the slice and 1.34 ps at the top, so the routed
+pass counts every minimum port budget 0.5 ps and 1.5 ps earlier. At SS the
+slice's ties span 4.7 ps, which setup at the ports (more than 100 ps of
+slack) absorbs.
+
+Hold repair before routing keeps 50 ps of setup on the paths that it pads at
+the top. At 10 ps it padded the input branch of m0_axis_tready that two
+registers share, and setup at SS fell to +18 ps.
 
 
 Floorplan

@@ -251,3 +251,14 @@ stage exists (n/m).
      - 0
      - 3,241.8 and 3,836.6
      - 19,256 and 30,871
+   * - R22
+     - both
+     - d432c62 and ba6f5f1 (layouts), e8bd7c5 (own checks); make signoff with --record
+     - flow's routed timing agrees with sign-off's within 0.45 ps a class; routed hold margins 10.5 and 12 ps from the measured loss; SIGNOFF PASS at both levels, record renewed (fd90d5b); 8,403 hold buffers in the cluster
+     - +58.9 and +55.8 (SS)
+     - 0
+     - +10.6 and +12.1 (FF)
+     - none
+     - 0
+     - 3,236.5 and 3,671.3
+     - 19,211 and 28,325

@@ -1,5 +1,5 @@
 R21 where the flow's routed timing and sign-off's differ
-=====================================================
+========================================================
 
 The flow steers closure by its own timing of the routed layouts, and sign-off
 judges them. This run sets the two side by side on release 1.2's layouts (R20,
