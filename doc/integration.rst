@@ -13,7 +13,8 @@ the run that made it and the file that holds it, so that it can be read again
 from a later layout. The figures of this edition come from run R22, the
 sign-off record run (``make signoff`` with ``--record``) on the layouts that
 the flow of commit e8bd7c5 builds, in which both levels passed sign-off.
-Release 1.3 (run R23, from a clean checkout) is built from these layouts.
+Release 1.3 (run R23) rebuilt the same layouts from a clean checkout of
+commit a5eed7d and passed sign-off under the release bars.
 The outline, the pins and the bump sites have not moved since R15.
 
 

@@ -262,3 +262,14 @@ stage exists (n/m).
      - 0
      - 3,236.5 and 3,671.3
      - 19,211 and 28,325
+   * - R23
+     - both
+     - a5eed7d, make signoff and make handoff from a clean clone, release bars
+     - routed, GDS, whole sign-off under --release: SIGNOFF PASS at both levels, 16 own checks pass, hand-off package built; DEFs as R22's
+     - +58.9 and +55.8 (SS)
+     - 0
+     - +10.6 and +12.1 (FF)
+     - none
+     - 0
+     - 3,236.5 and 3,671.3
+     - 19,211 and 28,325

@@ -40,13 +40,17 @@ layouts that the flow of commit ba6f5f1 builds, which passed sign-off at both
 levels and renewed runs/signoff.csv (fd90d5b). Its flat timing check failed
 at first, since it timed joined gate inputs as the router does by default;
 e8bd7c5 made it time them as sign-off does, without changing a layout, and it
-then passed on R22's layouts. The release run of this section, R23,
-builds both levels again from a clean checkout under the release bars.
+then passed on R22's layouts. Release 1.3 is run R23: `make signoff` from a
+clean checkout of commit a5eed7d with an empty home folder, under the release
+bars (`--release`, nothing open), which built the same layouts (DEF for DEF)
+in 50 minutes, passed sign-off at both levels and every own check, and then
+built the hand-off package with `make handoff` (runs/r23_release.rst). Later
+commits change documents only.
 
-| level | die (um) | die area (um2) | result of R22 |
+| level | die (um) | die area (um2) | result of R23 |
 |---|---|---|---|
-| gba_slice | 114.426 x 99.900 | 11,431 | SIGNOFF PASS, 28 checks (record written) |
-| gba_cluster | 482.832 x 250.830 | 121,109 | SIGNOFF PASS, 29 checks (record written) |
+| gba_slice | 114.426 x 99.900 | 11,431 | SIGNOFF PASS, 29 checks |
+| gba_cluster | 482.832 x 250.830 | 121,109 | SIGNOFF PASS, 30 checks |
 
 The outlines are those frozen with the RTL (the specification, section
 Floorplan), and the RTL is that of commit f0224fd: rtl/ has not changed since.
@@ -56,10 +60,10 @@ FF stays above the 10 ps margin everywhere.
 
 ## Targets and results
 
-| target | limit | measured (R22) |
+| target | limit | measured (R22, the same in R23) |
 |---|---|---|
-| sign-off, slice | SIGNOFF PASS under --release | SIGNOFF PASS, 28 checks and the record written |
-| sign-off, top | SIGNOFF PASS under --release | SIGNOFF PASS, 29 checks and the record written |
+| sign-off, slice | SIGNOFF PASS under --release | SIGNOFF PASS, 29 checks (record 17 of 17), R23 |
+| sign-off, top | SIGNOFF PASS under --release | SIGNOFF PASS, 30 checks (record 19 of 19), R23 |
 | setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +58.9 ps, top +55.8 ps; flat across the levels +55.3 ps (top +58.6, slice +58.9, crossings +55.3) |
 | hold at FF, each level's sign-off and flat | +10 ps (the specification's margin) | slice +10.6 ps, top +12.1 ps; flat +10.6 ps (slice +10.6, top +12.1, crossings +14.5), check-flat-timing; the same in shift, and at SS +29.2, +30.5 and +25.4 ps |
 | the flow's routed timing against sign-off's, per endpoint | 2 ps in every class (SRAM pins 3 ps, paths from or to a port 5 ps, listed gaps) | 0.45 ps at SS and 0.21 ps at FF; SRAM pins 2.54 ps, ports 4.18 ps at SS and 0.65 ps at FF; slice clk pins equal, check-timing-agreement |
@@ -160,7 +164,7 @@ the power reports of the idle, partial and sustained runs and the IR reports
 at the workload and at 1.25 times full load with their activity files and
 drop maps, and MANIFEST.txt with each file's SHA-256 and size and the commit
 that built it. It is built, not committed. doc/integration.rst is written for
-the engineer who places four clusters, and runs/r20_release.rst keeps
+the engineer who places four clusters, and runs/r23_release.rst keeps
 excerpts of the package and of the sign-off reports.
 
 ## Building and testing
@@ -174,7 +178,7 @@ placed views. The whole flow, the sign-off runs and the project's own checks
 (`check-*` targets, each with a `-case` target that shows it failing) run
 outside CI. `make signoff` chains them: both levels to GDS, each level's whole
 sign-off run under the release bars, then the checks on the routed layouts;
-from a clean checkout it takes about 50 minutes (R20). `make handoff`
+from a clean checkout it takes about 50 minutes (R23). `make handoff`
 then builds the hand-off package. `make help` lists every target. Results
 go to `build/`, and a stage is redone when the content of its inputs changes.
 
