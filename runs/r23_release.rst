@@ -104,3 +104,10 @@ Sign-off excerpts
 
 Hold in shift equals hold in func at both corners and both levels. CI is
 recorded at the end.
+
+CI
+--
+
+``.ci/run`` (``make ci``) on a clean clone of a5eed7d with an empty home
+folder: 13 checks passed, none failed, in 16 minutes. Commits after a5eed7d
+change documents only.
