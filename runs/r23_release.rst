@@ -109,5 +109,5 @@ CI
 --
 
 ``.ci/run`` (``make ci``) on a clean clone of a5eed7d with an empty home
-folder: 13 checks passed, none failed, in 16 minutes. Commits after a5eed7d
-change documents only.
+folder: 13 checks passed, none failed, in 16 minutes, and the same on a clean
+clone of 2f8caf8 in 17 minutes. Commits after a5eed7d change documents only.

@@ -46,8 +46,9 @@ bars (`--release`, nothing open), which built the same layouts (DEF for DEF)
 in 50 minutes, passed sign-off at both levels and every own check, and then
 built the hand-off package with `make handoff` (runs/r23_release.rst). Later
 commits change documents only. CI (`make ci` through `.ci/run`, with an empty
-home folder) passed on a clean checkout of a5eed7d: 13 checks passed, none
-failed, in 16 minutes.
+home folder) passed on clean checkouts of a5eed7d and of 2f8caf8, which adds
+this release's last documents: 13 checks passed, none failed, in 16 to 17
+minutes.
 
 | level | die (um) | die area (um2) | result of R23 |
 |---|---|---|---|
