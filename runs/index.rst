@@ -273,3 +273,14 @@ stage exists (n/m).
      - 0
      - 3,236.5 and 3,671.3
      - 19,211 and 28,325
+   * - R24
+     - both
+     - R22's layouts (f412c6e); power and slack census, no layout change
+     - standard-cell power by group, unit and threshold for the sustained, idle and partial runs; setup slack through every LVT cell; sets of RVT and smaller-drive swaps timed together and priced (runs/r24_power_census.rst)
+     - +58.9 and +55.8 (SS)
+     - 0
+     - +10.6 and +12.1 (FF)
+     - none
+     - 0
+     - 3,236.5 and 3,671.3
+     - 19,211 and 28,325
