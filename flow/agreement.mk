@@ -34,7 +34,7 @@ check-timing-agreement: scripts/timing_agreement.tcl scripts/timing_agreement.py
 	@status=0; for level in gba_slice gba_cluster; do \
 	  echo "== $$level, setup at SS"; $(call agreement_verdict,$${level},SS,max,) || status=1; \
 	  echo "== $$level, hold at FF"; \
-	  $(call agreement_verdict,$${level},FF,min,--repaired $(BUILD)/$$level/pnr/reports/5_2_eco_repaired.tsv) || status=1; \
+	  $(call agreement_verdict,$${level},FF,min,--repaired $(BUILD)/$$level/pnr/reports/5_3_eco_repaired.tsv) || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS timing_agreement"; else echo "FAIL timing_agreement"; fi; exit $$status
 

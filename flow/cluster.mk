@@ -129,18 +129,30 @@ $(CLUSTER_PNR)/5_1_global_route.odb: $(CLUSTER_PNR)/4_cts.odb $(call digest,gba_
 $(CLUSTER_PNR)/5_route.odb: $(CLUSTER_PNR)/5_1_global_route.odb $(call digest,gba_cluster-route,flow/cluster/route.tcl flow/common/extract.tcl)
 	$(call cluster_routed_stage,flow/cluster/route.tcl,$<,5_route)
 
-# hold at FF on the routed wires, the fast corner alone as sign-off reads it
-cluster_eco_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
-  REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_FF.lib \
-  CORNER=FF STAGE_SPEF=$(CLUSTER_PNR)/5_route.spef
+# power recovery at SS on the routed wires and sign-off's parasitics
+cluster_recover_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
+  REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
+  CORNER=SS STAGE_SPEF=$(CLUSTER_PNR)/5_route.spef
 
-$(CLUSTER_PNR)/5_2_eco.odb: $(CLUSTER_PNR)/5_route.odb $(call digest,gba_cluster-eco,flow/cluster/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl)
+$(CLUSTER_PNR)/5_2_recover.odb: $(CLUSTER_PNR)/5_route.odb \
+  $(call digest,gba_cluster-recover,flow/cluster/recover.tcl flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl tools/pnr.mk flow/common/extract.tcl)
 	@mkdir -p $(CLUSTER_PNR)/logs
-	$(cluster_eco_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/eco.tcl > $(CLUSTER_PNR)/logs/5_2_eco.log 2>&1 \
-	  || { tail -30 $(CLUSTER_PNR)/logs/5_2_eco.log; exit 1; }
+	$(cluster_recover_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/recover.tcl > $(CLUSTER_PNR)/logs/5_2_recover.log 2>&1 \
+	  || { tail -30 $(CLUSTER_PNR)/logs/5_2_recover.log; exit 1; }
+
+# setup at SS and hold at FF on the recovered wires
+cluster_eco_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
+  REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
+  CORNERS="SS FF" STAGE_SPEF=$(CLUSTER_PNR)/5_2_recover.spef
+
+$(CLUSTER_PNR)/5_3_eco.odb: $(CLUSTER_PNR)/5_2_recover.odb \
+  $(call digest,gba_cluster-eco,flow/cluster/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl)
+	@mkdir -p $(CLUSTER_PNR)/logs
+	$(cluster_eco_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/eco.tcl > $(CLUSTER_PNR)/logs/5_3_eco.log 2>&1 \
+	  || { tail -30 $(CLUSTER_PNR)/logs/5_3_eco.log; exit 1; }
 
 # DEF, netlist, SPEF and the routed timing
-$(CLUSTER_PNR)/6_final.odb: $(CLUSTER_PNR)/5_2_eco.odb $(call digest,gba_cluster-final,flow/cluster/final.tcl flow/common/extract.tcl)
+$(CLUSTER_PNR)/6_final.odb: $(CLUSTER_PNR)/5_3_eco.odb $(call digest,gba_cluster-final,flow/cluster/final.tcl flow/common/extract.tcl)
 	$(call cluster_routed_stage,flow/cluster/final.tcl,$<,6_final)
 
 # The slices' own layout is merged from the slice's GDS, in which the kit's

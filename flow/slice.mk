@@ -108,12 +108,17 @@ $(SLICE_PNR)/4_cts.odb: $(SLICE_PNR)/3_place.odb \
 $(SLICE_PNR)/5_route.odb: $(SLICE_PNR)/4_cts.odb $(call digest,gba_slice-route,flow/slice/route.tcl tools/pnr.mk flow/common/extract.tcl)
 	$(call slice_stage,flow/slice/route.tcl,$<,$(SLICE_PNR),5_route,CORNERS="$(SLICE_CORNERS)")
 
-# hold at FF on the routed wires, the fast corner alone as sign-off reads it
-$(SLICE_PNR)/5_2_eco.odb: $(SLICE_PNR)/5_route.odb $(call digest,gba_slice-eco,flow/slice/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl)
-	$(call slice_stage,flow/slice/eco.tcl,$<,$(SLICE_PNR),5_2_eco,CORNER=FF STAGE_SPEF=$(SLICE_PNR)/5_route.spef)
+# power recovery at SS on the routed wires and sign-off's parasitics
+$(SLICE_PNR)/5_2_recover.odb: $(SLICE_PNR)/5_route.odb \
+  $(call digest,gba_slice-recover,flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl tools/pnr.mk flow/common/extract.tcl)
+	$(call slice_stage,flow/common/recover.tcl,$<,$(SLICE_PNR),5_2_recover,CORNER=SS STAGE_SPEF=$(SLICE_PNR)/5_route.spef)
+
+# setup at SS and hold at FF on the recovered wires
+$(SLICE_PNR)/5_3_eco.odb: $(SLICE_PNR)/5_2_recover.odb $(call digest,gba_slice-eco,flow/slice/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl)
+	$(call slice_stage,flow/slice/eco.tcl,$<,$(SLICE_PNR),5_3_eco,CORNERS="$(SLICE_CORNERS)" STAGE_SPEF=$(SLICE_PNR)/5_2_recover.spef)
 
 # DEF, netlist, SPEF and the routed timing
-$(SLICE_PNR)/6_final.odb: $(SLICE_PNR)/5_2_eco.odb $(call digest,gba_slice-final,flow/slice/final.tcl flow/common/extract.tcl)
+$(SLICE_PNR)/6_final.odb: $(SLICE_PNR)/5_3_eco.odb $(call digest,gba_slice-final,flow/slice/final.tcl flow/common/extract.tcl)
 	$(call slice_stage,flow/slice/final.tcl,$<,$(SLICE_PNR),6_final,CORNERS="$(SLICE_CORNERS)")
 
 $(SLICE_PNR)/gba_slice.gds: $(SLICE_PNR)/6_final.odb flow/common/gds.py

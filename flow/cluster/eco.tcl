@@ -1,18 +1,21 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
+source flow/cluster/corners.tcl
 source flow/cluster/query.tcl
 source flow/cluster/channels.tcl
 source flow/common/hold_ends.tcl
 set_propagated_clock [all_clocks]
 
-# Hold at FF on the routed wires, read as sign-off reads it: the fast corner
-# alone, sign-off's parasitics, and the port budgets counted from the register
-# nearest the mean on them. The repairs before routing see all corners at
-# once, and the register that they count port budgets from can lie some ps
-# away.
+# Setup at SS and hold at FF on the routed wires, on sign-off's parasitics,
+# with the port budgets counted from the register nearest the mean on them.
+# The repairs before routing see all corners at once, and the register that
+# they count port budgets from can lie some ps away. Hold repair keeps the
+# power recovery's setup margin.
 outputs_at_reference_arrival $port_hold_allowance
-set hold_before [worst_slack -min]
-puts [format "routed: hold %.1f ps at %s" $hold_before $corner]
+lassign $corners slow fast
+set hold_before [worst_slack -min -corner $fast]
+puts [format "routed: setup %.1f ps at %s, hold %.1f ps at %s" \
+  [worst_slack -max -corner $slow] $slow $hold_before $fast]
 set repaired [hold_ends_under $eco_hold_margin]
 
 set cells_before {}
@@ -25,10 +28,11 @@ close_channels
 global_route -start_incremental
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $recovery_setup_margin \
+  -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
-write_hold_ends $repaired $reports/5_2_eco_repaired.tsv
+write_hold_ends $repaired $reports/5_3_eco_repaired.tsv
 
 # nets of the new cells lose their old wires
 set added 0
@@ -57,7 +61,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer \
-  -output_drc $reports/5_2_eco_drc.rpt \
+  -output_drc $reports/5_3_eco_drc.rpt \
   -droute_end_iter $route_iterations
 
-write_db $results/5_2_eco.odb
+write_db $results/5_3_eco.odb
+puts [format "hold pass: setup %.1f ps at %s, hold %.1f ps at %s, before the new wires are extracted" \
+  [worst_slack -max -corner $slow] $slow [worst_slack -min -corner $fast] $fast]

@@ -19,7 +19,7 @@ read_sdc $::env(SDC_FILE)
 outputs_at_reference_arrival
 
 # markers left by the router
-set drc_report $reports/5_2_eco_drc.rpt
+set drc_report $reports/5_3_eco_drc.rpt
 if {![file exists $drc_report]} {
   error "no router report $drc_report"
 }

@@ -137,9 +137,9 @@ set gate_enable_lead 180.0
 # wires that are still estimates. At a margin of 15 ps there, most pads on the
 # slice outputs and merge hops met the sign-off margin without them once
 # routed (R18), so they pad only the clear misses. The pass on the routed
-# wires times FF alone on sign-off's parasitics, as sign-off does, and keeps
-# sign-off's 10 ps plus the most that an end it repaired lost between the
-# pass and sign-off (specification, Hold margins).
+# wires times SS and FF on sign-off's parasitics, and keeps sign-off's 10 ps
+# plus the most that an end it repaired lost between the pass and sign-off
+# (specification, Hold margins).
 set setup_margin 10
 set hold_margin 5
 # Hold repair keeps this much setup on the paths that it pads. At 10 ps, the
@@ -156,6 +156,17 @@ set eco_hold_margin 12
 # to 1.34 ps in their early arrival (R22), so the routed hold pass counts
 # every minimum port budget 1.5 ps earlier.
 set port_hold_allowance 1.5
+
+# power recovery on the routed wires
+# Cells go to RVT only where every path through them keeps 10 ps of setup at
+# SS plus the most that a path lost from the flow's routed timing to
+# sign-off and to flat timing, and to a smaller drive only where they keep
+# the larger margin that rerouting their nets takes. Most of the top's paths
+# run from or to a port or a slice pin, so all keep the 5 ps allowance of
+# port paths (specification, Setup margin of the power recovery).
+set recovery_setup_margin 15
+set recovery_resize_margin 25
+set recovery_keep_port_paths 0
 
 # The kit's hold buffers (HB*xp67) give two to three times a BUFx2's delay
 # at FF for the same area. The platform bars every xp cell, so they are

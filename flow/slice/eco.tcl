@@ -3,14 +3,15 @@ source flow/common/open.tcl
 source flow/common/hold_ends.tcl
 set_propagated_clock [all_clocks]
 
-# Hold at FF on the routed wires, read as sign-off reads it: the fast corner
-# alone, sign-off's parasitics, and the port budgets counted from the register
-# nearest the mean on them.
+# Setup at SS and hold at FF on the routed wires, on sign-off's parasitics,
+# with the port budgets counted from the register nearest the mean on them.
+# Hold repair keeps the power recovery's setup margin.
 outputs_at_reference_arrival $port_hold_allowance
 
 # The router's timer reads the 50 fF clock pin of each SRAM as a smaller
 # load on its clock buffer, so the SRAM clock comes early and hold into the
-# SRAM reads better than at sign-off (R21). Hold there keeps that much more.
+# SRAM reads better than at sign-off (R21). Hold there keeps that much more,
+# and setup the same allowance as in the power recovery.
 set sram_clock_pins {}
 foreach sram [get_cells *.u_ram] {
   foreach pin_name $sram_clock_pin_names {
@@ -18,7 +19,10 @@ foreach sram [get_cells *.u_ram] {
   }
 }
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
-puts [format "routed: hold %.1f ps at %s" [worst_slack -min] $corner]
+set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clock_pins
+lassign $corners slow fast
+puts [format "routed: setup %.1f ps at %s, hold %.1f ps at %s" \
+  [worst_slack -max -corner $slow] $slow [worst_slack -min -corner $fast] $fast]
 set repaired [hold_ends_under $eco_hold_margin]
 
 set cells_before {}
@@ -30,10 +34,10 @@ remove_fillers
 global_route -start_incremental
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $recovery_setup_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
-write_hold_ends $repaired $reports/5_2_eco_repaired.tsv
+write_hold_ends $repaired $reports/5_3_eco_repaired.tsv
 
 # nets of the new cells lose their old wires
 set added 0
@@ -61,7 +65,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer \
-  -output_drc $reports/5_2_eco_drc.rpt \
+  -output_drc $reports/5_3_eco_drc.rpt \
   -droute_end_iter $route_iterations
 
-write_db $results/5_2_eco.odb
+write_db $results/5_3_eco.odb
+puts [format "hold pass: setup %.1f ps at %s, hold %.1f ps at %s, before the new wires are extracted" \
+  [worst_slack -max -corner $slow] $slow [worst_slack -min -corner $fast] $fast]

@@ -16,7 +16,7 @@ outputs_at_reference_arrival
 
 # routing markers left by the router
 set markers 0
-set drc_report $reports/5_2_eco_drc.rpt
+set drc_report $reports/5_3_eco_drc.rpt
 if {![file exists $drc_report]} {
   error "no router report $drc_report"
 }

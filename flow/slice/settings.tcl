@@ -98,10 +98,10 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_R
 
 # repair after the tree, setup at SS and hold at FF
 # The repairs before routing time SS and FF in one session on estimated
-# wires, and the pass on the routed wires then times FF alone on sign-off's
-# parasitics, as sign-off does. Its margin is sign-off's 10 ps plus the most
-# that an end it repaired lost between the pass and sign-off, when the nets
-# of its new buffers were routed (specification, Hold margins).
+# wires, and so does the hold pass on the routed wires, on sign-off's
+# parasitics. Its margin is sign-off's 10 ps plus the most that an end it
+# repaired lost between the pass and sign-off, when the nets of its new
+# buffers were routed (specification, Hold margins).
 set setup_margin 10
 set hold_margin 10
 set eco_hold_margin 10.5
@@ -117,6 +117,18 @@ set sram_hold_uncertainty 11
 # up to 0.18 ps in their early arrival (R22), so the routed hold pass counts
 # every minimum port budget 0.5 ps earlier.
 set port_hold_allowance 0.5
+
+# power recovery on the routed wires
+# Cells go to RVT only where every path through them keeps 10 ps of setup at
+# SS plus the most that a path lost from the flow's routed timing to
+# sign-off, and to a smaller drive only where they keep the larger margin
+# that rerouting their nets takes (specification, Setup margin of the power
+# recovery). The SRAM clock pins keep the listed 3 ps more, and paths from or
+# to a port are left as they are.
+set recovery_setup_margin 10.5
+set recovery_resize_margin 20
+set recovery_keep_port_paths 1
+set sram_setup_uncertainty 31
 
 # The kit's hold buffers (HB*xp67) give two to three times a BUFx2's delay
 # at FF for the same area. The platform bars every xp cell, so they are

@@ -1,0 +1,3 @@
+source flow/cluster/query.tcl
+source flow/cluster/channels.tcl
+source flow/common/recover.tcl
