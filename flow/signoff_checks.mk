@@ -6,6 +6,7 @@ CHECKS = $(BUILD)/checks
 CHECKS_PLACED = $(CHECKS)/placed
 
 .PHONY: hold-census check-flat-timing check-flat-timing-case check-flat-timing-case-margin check-flat-timing-case-unclocked \
+  check-flat-timing-case-setup-margin \
   check-ir-125 check-ir-125-case check-ir-125-case-scope
 
 # placed stand-ins
@@ -33,6 +34,7 @@ FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 # the specification's hold margin across the levels
 FLAT_HOLD_MARGIN = 10
+FLAT_SETUP_MARGIN = 10
 FLAT_OUT = $(CHECKS)/flat_timing/$(FLAT_STAGE)
 FLAT_INPUTS =
 
@@ -68,7 +70,7 @@ for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
     > $(1)/$${mode}_$$corner.log 2>&1 || tail -5 $(1)/$${mode}_$$corner.log; \
 done; done; \
 python3 scripts/flat_timing_verdict.py $(1) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --stage $(FLAT_STAGE) \
-  --hold-margin $(FLAT_HOLD_MARGIN)
+  --hold-margin $(FLAT_HOLD_MARGIN) --setup-margin $(FLAT_SETUP_MARGIN)
 endef
 
 check-flat-timing: $(FLAT_INPUTS) flow/common/liberty.tcl scripts/flat_timing.tcl scripts/flat_timing_verdict.py
@@ -85,6 +87,12 @@ check-flat-timing-case-margin: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/fl
 	@{ $(call flat_timing,$(CHECKS)/flat_timing/case_margin,tests/cases/flat_hold_under_margin.tcl); } \
 	  > $(CHECKS)/flat_timing_case_margin.txt 2>&1; status=$$?; cat $(CHECKS)/flat_timing_case_margin.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL flat_timing:.*hold [a-z]* [A-Z]* [0-9.]* ps, under the' $(CHECKS)/flat_timing_case_margin.txt
+
+# the check must fail when setup is met but under the margin
+check-flat-timing-case-setup-margin: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing_verdict.py
+	@{ $(call flat_timing,$(CHECKS)/flat_timing/case_setup_margin,tests/cases/flat_setup_under_margin.tcl); } \
+	  > $(CHECKS)/flat_timing_case_setup_margin.txt 2>&1; status=$$?; cat $(CHECKS)/flat_timing_case_setup_margin.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL flat_timing:.*setup [a-z]* SS [0-9.]* ps, under the' $(CHECKS)/flat_timing_case_setup_margin.txt
 
 # the check must fail when the registers behind the clock gates get no clock in shift
 check-flat-timing-case-unclocked: $(FLAT_INPUTS) flow/common/liberty.tcl scripts/flat_timing.tcl scripts/flat_timing_verdict.py

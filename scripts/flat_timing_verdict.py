@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--hold-margin", type=float, required=True, help="least hold slack in ps")
+    parser.add_argument("--setup-margin", type=float, required=True, help="least setup slack in ps")
     args = parser.parse_args()
 
     faults = []
@@ -47,6 +48,8 @@ def main():
                     faults.append(f"{check} {mode} {corner} {slack:.1f} ps")
                 elif check == "hold" and slack < args.hold_margin:
                     faults.append(f"{check} {mode} {corner} {slack:.1f} ps, under the {args.hold_margin:.0f} ps margin")
+                elif check == "setup" and slack < args.setup_margin:
+                    faults.append(f"{check} {mode} {corner} {slack:.1f} ps, under the {args.setup_margin:.0f} ps margin")
             if int(figures["unannotated"]):
                 faults.append(f"{mode} {corner}: {figures['unannotated']} loaded nets without parasitics")
             counts = {key: count(figures, key) for key in ("registers", "unclocked", "gated", "gated_clocked")}
@@ -72,7 +75,8 @@ def main():
 
     setup = min((float(f["setup_wns_ps"]) for f in rows), default=float("nan"))
     hold = min((float(f["hold_wns_ps"]) for f in rows), default=float("nan"))
-    figure = (f"worst setup {setup:.1f} ps, worst hold {hold:.1f} ps (margin {args.hold_margin:.0f} ps), "
+    figure = (f"worst setup {setup:.1f} ps (margin {args.setup_margin:.0f} ps), "
+              f"worst hold {hold:.1f} ps (margin {args.hold_margin:.0f} ps), "
               f"{args.stage} netlists")
     if faults:
         print(f"FAIL flat_timing: {figure}; " + "; ".join(faults))
