@@ -148,14 +148,17 @@ set hold_margin 5
 # +18.0 ps (R22).
 set hold_setup_margin 50
 set hold_buffer_percent 40
-set eco_hold_margin 12
+set eco_hold_margin 11.5
 
 # Port budgets count from the register whose clock arrives nearest the mean,
 # and the router's timer and sign-off's can pick different ones among those
 # that tie within a few hundredths of a ps. At FF the top's ties differ by up
-# to 1.34 ps in their early arrival (R22), so the routed hold pass counts
-# every minimum port budget 1.5 ps earlier.
-set port_hold_allowance 1.5
+# to 1.34 ps in their early arrival (R22). With SS and FF in one session the
+# register is the one nearest both means, which read hold from the pclk ports
+# up to 4.27 ps better than sign-off, and from the clk ports 0.76 ps better
+# (R25). The routed hold pass counts each clock's minimum port budgets that
+# much earlier.
+set port_hold_allowance {clk 1.5 pclk 4.5}
 
 # power recovery on the routed wires
 # Cells go to RVT only where every path through them keeps 10 ps of setup at

@@ -61,7 +61,18 @@ if {[info commands ::port_budgets::constraint] eq ""} {
 }
 
 # With an allowance, every minimum budget against a reference pin is counted
-# that much earlier, inputs and outputs.
+# that much earlier, inputs and outputs. The allowance is a number, or a list
+# of clocks and the number for each.
+proc budget_allowance {allowance clock} {
+  if {[llength $allowance] == 1} {
+    return $allowance
+  }
+  if {![dict exists $allowance $clock]} {
+    error "no port budget allowance for the clock $clock"
+  }
+  return [dict get $allowance $clock]
+}
+
 proc outputs_at_reference_arrival {{allowance 0}} {
   set budgets {}
   foreach call [dict values $::port_budgets::outputs] {
@@ -70,7 +81,7 @@ proc outputs_at_reference_arrival {{allowance 0}} {
     set arrival [get_property [lindex [get_pins $reference] 0] $property]
     set delay [expr {$value - $arrival}]
     if {$side eq "-min"} {
-      set delay [expr {$delay - $allowance}]
+      set delay [expr {$delay - [budget_allowance $allowance $clock]}]
     }
     lappend budgets [list $clock $side $delay $ports]
   }
@@ -83,12 +94,12 @@ proc outputs_at_reference_arrival {{allowance 0}} {
     ::port_budgets::constraint -clock $clock $side -add_delay $delay $ports
   }
   set ::port_budgets::outputs {}
-  if {$allowance != 0} {
+  if {$allowance ne "0"} {
     foreach call [dict values $::port_budgets::held_inputs] {
       lassign [::port_budgets::parse $call] clock reference side value ports
       unset_input_delay -min -clock $clock $ports
       ::port_budgets::input_constraint -clock $clock -reference_pin $reference -min -add_delay \
-        [expr {$value - $allowance}] $ports
+        [expr {$value - [budget_allowance $allowance $clock]}] $ports
     }
   }
   set ::port_budgets::held_inputs {}
