@@ -696,12 +696,14 @@ Each level's sign-off and flat timing keep 10 ps of hold at FF and SS in both
 modes. Before routing, hold is repaired on estimated wires with every corner
 in one session, at a margin of 10 ps in the slice and 5 ps at the top, where
 most pads placed on estimated wires met the sign-off margin without them once
-routed. The margin that decides is that of the routed pass, which times the
-routed level at FF alone as sign-off does: sign-off's extraction of the DEF,
-the router's timer taking a gate's joined inputs one by one, and output
-budgets against their reference pin's late arrival for setup and early
-arrival for hold. Its report then agrees with sign-off's within 0.45 ps in
-every class of path (runs R21, R22).
+routed. The margin that decides is that of the routed pass, the last stage
+before the final reports. It times the routed level at SS and FF in one
+session as sign-off times each corner: sign-off's extraction of the DEF, the
+router's timer taking a gate's joined inputs one by one, and output budgets
+against their reference pin's late arrival for setup and early arrival for
+hold. Its report then agrees with sign-off's within 0.45 ps in every class of
+path (runs R21, R22), but for the port budgets below. It keeps the power
+recovery's setup margin on the paths that it pads.
 
 The pass adds hold buffers and routes their nets after it last timed them,
 which moves the slack of the ends that it repaired. Its margin is therefore
@@ -712,17 +714,17 @@ those ends, rounded up to half a ps:
    :header-rows: 1
 
    * - level
-     - ends repaired
-     - largest loss (R22)
+     - ends repaired (R25)
+     - largest loss
      - margin of the routed pass
    * - gba_slice
-     - 5
-     - 0.21 ps (0.49 ps at a 12 ps margin)
+     - 3
+     - 0.16 ps (R25), 0.21 ps (R22)
      - 10.5 ps
    * - gba_cluster
-     - 2,392
-     - 1.54 ps (1.35 ps at 12 ps, 1.54 ps at 11.5 ps)
-     - 12 ps
+     - 2,240
+     - 1.42 ps at 11.5 ps and at 12 ps (R25), 1.54 ps (R22)
+     - 11.5 ps
 
 Two gaps between the router's timer and sign-off's cannot be removed in the
 flow, and each keeps an allowance on the paths that it acts on. The router's
@@ -732,14 +734,72 @@ sign-off; the slice's routed pass gives the SRAM clock pins 3 ps more hold
 uncertainty. Port budgets count from the register whose clock arrives
 nearest the mean, and the two timers can pick different registers among
 those that tie within a few hundredths of a ps. At FF the tied registers'
-early arrivals span 0.18 ps in the slice and 1.34 ps at the top, so the routed
-pass counts every minimum port budget 0.5 ps and 1.5 ps earlier. At SS the
-slice's ties span 4.7 ps, which setup at the ports (more than 100 ps of
-slack) absorbs.
+early arrivals span 0.18 ps in the slice and 1.34 ps at the top. With SS and
+FF in one session the register is the one nearest both corners' means, which
+made the pass read hold from the top's pclk ports up to 4.27 ps better than
+sign-off, from its clk ports 0.76 ps better and from the slice's ports
+0.05 ps better (R25). The routed pass therefore counts every minimum port
+budget 0.5 ps earlier in the slice, and 1.5 ps (clk) and 4.5 ps (pclk)
+earlier at the top. At SS the slice's ties span 4.7 ps, which setup at the
+ports (more than 100 ps of slack) absorbs.
 
 Hold repair before routing keeps 50 ps of setup on the paths that it pads at
 the top. At 10 ps it padded the input branch of m0_axis_tready that two
 registers share, and setup at SS fell to +18 ps.
+
+Setup margin of the power recovery
+----------------------------------
+
+Each level's sign-off and flat timing keep 10 ps of setup at SS in both
+modes. The setup slack above that is traded for power on the routed layout
+of each level, once detailed routing is done and before the last hold pass.
+The recovery times the level at SS alone on sign-off's extraction of the DEF,
+with the routed stages' timer settings and output budgets, and changes one
+cell at a time: an LVT cell to its RVT twin, which has the same footprint and
+wires, then a cell to a smaller drive of its function, whose nets are routed
+again. A change stands only if every path through the cell, through the
+drivers of its inputs and through the cells that it drives keeps the margin,
+and no slew, capacitance or fanout limit is newly broken. The clock network,
+the scan enable's nets and, in the slice, every path from or to a port keep
+their cells.
+
+The margin is 10 ps plus the largest loss of its class of path from the
+flow's routed report to sign-off and to flat timing, never less than the
+listed gaps' allowances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, class of path
+     - loss measured
+     - margin of the recovery
+   * - gba_slice, registers
+     - 0.45 ps to sign-off (R22), none to flat timing
+     - 10.5 ps
+   * - gba_slice, SRAM pins
+     - 2.48 ps to sign-off (R22), allowance 3 ps
+     - 13.5 ps (3 ps more setup uncertainty on the SRAM clock pins)
+   * - gba_slice, from or to a port
+     - allowance 5 ps
+     - left as routed
+   * - gba_cluster, every path
+     - 0.41 ps to sign-off on ports, 0.35 ps elsewhere (R22), allowance 5 ps on ports and slice pins
+     - 15 ps
+
+The top takes the port allowance on every path, since most of its paths
+start or end at a port or a slice pin, where flat timing reads the slice's
+netlist in place of its timing view. The slice's maximum port budgets were
+derived before any recovery, so its paths from or to a port stay as routed,
+and the top's paths into and out of the slices see the same budgets.
+
+A smaller drive changes the cell's pin shapes, and the router moves
+neighbouring wires when it routes the cell's nets again. Those cells are
+therefore changed only where their paths keep 20 ps in the slice and 25 ps at
+the top, and once the nets are routed the level is extracted and timed
+again. Where a path has fallen under the margin on the new wires, the RVT
+cells on it and on its side inputs go back to LVT, which moves no wire. The
+last hold pass then times setup at SS and hold at FF in one session on the
+recovered wires and keeps the recovery's margin on the paths that it pads.
 
 
 Floorplan
