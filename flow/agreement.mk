@@ -5,13 +5,15 @@
 # of the runs in AGREE_SIGNOFF. Every class of path, and every slice clk pin,
 # must agree within AGREE_LIMIT ps but the SRAM pins, whose gap comes from the
 # timer's effective load (R21), and paths from or to a port, whose budgets the
-# two timers may count from different registers (R22); both are listed. The
+# two timers may count from different registers (R22), and the slice's
+# registers where the flow reads less slack than sign-off, whose gap comes
+# from the SN slew of a loaded RVT full adder (R25); all are listed. The
 # FF run also gives the largest loss of an end that the routed hold pass
 # repaired.
 AGREE_OUT = $(CHECKS)/agreement
 AGREE_SIGNOFF ?= $(BUILD)/signoff
 AGREE_LIMIT = 2
-AGREE_ALLOW = --allow "SRAM pins=3" --port-allow 5
+AGREE_ALLOW = --allow "SRAM pins=3" --port-allow 5 --pessimistic-allow "registers=14"
 
 .PHONY: check-timing-agreement check-timing-agreement-case
 

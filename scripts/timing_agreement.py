@@ -118,6 +118,9 @@ def main():
     parser.add_argument("--limit", type=float, help="largest difference allowed in any class, ps")
     parser.add_argument("--allow", action="append", default=[],
                         help="CLASS=PS, a listed gap that stands in place of --limit for that class")
+    parser.add_argument("--pessimistic-allow", action="append", default=[],
+                        help="CLASS=PS, a listed gap where the flow reads less slack than sign-off, "
+                             "which stands in place of --limit for such ends of that class")
     parser.add_argument("--port-allow", type=float,
                         help="a listed gap that stands in place of --limit on paths from or to a port, ps")
     parser.add_argument("--repaired", help="a routed hold pass's ends, with their slack as it left them")
@@ -152,6 +155,10 @@ def main():
     for entry in args.allow:
         kind, _, size = entry.rpartition("=")
         allowed[kind] = float(size)
+    pessimistic = {}
+    for entry in args.pessimistic_allow:
+        kind, _, size = entry.rpartition("=")
+        pessimistic[kind] = float(size)
     over = []
     largest = 0.0
     largest_port = 0.0
@@ -177,8 +184,14 @@ def main():
                 if abs(worst_row[0]) > allowed[kind]:
                     over.append(f"{kind} {abs(worst_row[0]):.2f} ps over its listed {allowed[kind]} ps")
                 continue
-            inner = [abs(row[0]) for row in rows if not (row[4] and args.port_allow is not None)]
-            largest = max([largest] + inner)
+            inner = [row for row in rows if not (row[4] and args.port_allow is not None)]
+            if kind in pessimistic:
+                behind = [-row[0] for row in inner if row[0] < 0]
+                if behind and max(behind) > pessimistic[kind]:
+                    over.append(f"{kind}, the flow {max(behind):.2f} ps behind sign-off, over its listed "
+                                f"{pessimistic[kind]} ps")
+                inner = [row for row in inner if row[0] >= 0]
+            largest = max([largest] + [abs(row[0]) for row in inner])
             port_rows = [abs(row[0]) for row in rows if row[4]]
             if args.port_allow is not None and port_rows:
                 port_largest = max(port_rows)
@@ -237,7 +250,9 @@ def main():
         print(f"\nlargest difference {largest:.2f} ps, {verdict} the limit of {args.limit} ps"
               + (f"; paths from or to a port {largest_port:.2f} ps, allowed {args.port_allow} ps"
                  if args.port_allow is not None else "")
-              + "".join(f"; {kind} allowed {size} ps" for kind, size in allowed.items()))
+              + "".join(f"; {kind} allowed {size} ps" for kind, size in allowed.items())
+              + "".join(f"; {kind} with the flow behind sign-off allowed {size} ps"
+                        for kind, size in pessimistic.items()))
         if largest > args.limit or over:
             for line in over:
                 print("over: " + line)
