@@ -8,7 +8,8 @@ the plan was changed to fix it. A second review of the changed plan gave
 DR-12 to DR-14, and a review of the plan to recover the hold buffers of
 release 1.1 gave DR-15 to DR-18. A review of the plan to make the flow's
 routed timing agree with sign-off's gave DR-19 to DR-21, and that work found
-DR-22 to DR-27. A finding is serious when its case loses or
+DR-22 to DR-27. A review of the plan to recover standard-cell power on the
+routed layouts gave DR-28 to DR-32, and that work found DR-33 to DR-36. A finding is serious when its case loses or
 corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
@@ -300,3 +301,98 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
        pads at the top, so the pads go on the branch of the end that needs
        them.
      - R22 (top setup at SS +55.8 ps at sign-off), R23
+   * - DR-28
+     - The slice's maximum port budgets are still the first ones. A recovery
+       that spent the slack of a slice port path down to the margin would
+       leave the top's path through that pin some 50 ps short of what the
+       top was built with, and it would show only at the top or in flat
+       timing.
+     - serious
+     - The slice's recovery leaves every path from or to a port as routed,
+       so the budgets need no new derivation, and check-flat-timing now
+       fails on setup under 10 ps as well as on hold.
+     - R25; check-flat-timing (R25, R26)
+   * - DR-29
+     - A stage that leaves paths at +10.0 ps in its own view loses up to
+       4.18 ps on port paths, 2.5 ps on SRAM pins and 0.45 ps elsewhere by
+       sign-off, and routing a resized cell's nets again moved neighbouring
+       wires by up to 5.7 ps on an untouched path (R25 trial B).
+     - serious
+     - Margins by class in the specification (Setup margin of the power
+       recovery): 10.5 ps in the slice, 3 ps more on SRAM pins, 15 ps at the
+       top. Smaller drives need 20 and 25 ps, the level is extracted and
+       timed again after the new routes, and RVT cells go back to LVT where a
+       path fell under the margin.
+     - R25, R26 (setup at SS +10.6 ps in the slice, +15.1 ps at the top,
+       at sign-off)
+   * - DR-30
+     - Hold had 0.6 ps of room in the slice and in flat timing. Downsizing
+       after the last hold pass would speed paths at FF after they were last
+       timed, and a hold pass that times FF alone can spend the setup that
+       the recovery left.
+     - serious
+     - The recovery runs before the last hold pass, which times setup at SS
+       and hold at FF in one session, keeps the recovery's setup margin and
+       has its hold margin derived again (10.5 ps, 11.5 ps).
+     - R25, R26; check-flat-timing, check-timing-agreement (R26)
+   * - DR-31
+     - The clock cells' threshold is settled (R11, R12): a threshold changed
+       at one level left the top's regions 20 to 30 ps early at FF against
+       the slices.
+     - minor
+     - The recovery leaves every cell whose output carries a clock, and the
+       slice's insertion is unchanged (within 0.1 ps). The FF arrivals of
+       the slices' registers and the top's regions were measured again:
+       298.3 to 319.3 ps against 261.1 to 294.9 ps (R22: 298.5 to 318.4
+       against 264.9 to 298.6), the regions earlier from the rebuilt top's
+       routing, with the tree built to the same goal.
+     - R26 (the flow's clock report)
+   * - DR-32
+     - A synthesis mapped RVT first would get its LVT from the repairs after
+       the tree on estimated wires, the step that added 630 LVT cells, so a
+       run of it would measure that repair and not the mapping.
+     - minor
+     - Not run. The recovery acts on the routed layout, where the slack is
+       known, whatever the mapping gave.
+     - none
+   * - DR-33
+     - A change judged on the paths through the cell and its drivers alone
+       can slow paths that do not pass through it: a gate's output slew is
+       the worst over all its inputs, so a slower side input slows the
+       gate's other paths (R24, R25).
+     - minor
+     - The recovery also reads the outputs of the cells that the changed
+       cell drives, and takes back changes, worst path first, until every
+       path keeps the margin.
+     - R24, R25
+   * - DR-34
+     - A session in func holds scan_en at 0 by case analysis and times no
+       slew behind it, while sign-off checks those slews in every mode. A
+       recovery that resized the scan enable's buffers left 1,891 scan
+       enable pins at up to 584 ps against the 320 ps limit (R25 trial D).
+     - serious
+     - The recovery leaves every cell between a port under case analysis
+       and the registers.
+     - R25, R26 (electrical passes at both levels)
+   * - DR-35
+     - With SS and FF in one session, the flow's port budget procedure
+       counts budgets from the register nearest both corners' means, not the
+       register that sign-off picks at FF alone. The top's hold pass read
+       hold from the pclk ports up to 4.27 ps better than sign-off.
+     - serious
+     - The routed hold pass counts each clock's minimum port budgets earlier
+       by its measured gap: 4.5 ps on pclk, 1.5 ps on clk, 0.5 ps in the
+       slice.
+     - R25 trial E, R26
+   * - DR-36
+     - On the rebuilt slice the flow's routed timer reads the SN fall slew
+       of one RVT full adder (FAx1, 4.07 fF of load) as 194 ps where
+       sign-off reads 137 ps, so six register ends read up to 13.43 ps less
+       slack in the flow than at sign-off.
+     - minor
+     - Listed as a one-sided gap of check-timing-agreement (14 ps where the
+       flow reads less slack, 2 ps still where it reads more). The gap makes
+       the flow pessimistic, and the six ends keep 74 ps or more. Not
+       mended: the cause lies in the two timers' reading of the cell's
+       tables.
+     - R25, R26
