@@ -10,11 +10,11 @@ Cilacapa-GBA specification.
 
 Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
-from a later layout. The figures of this edition come from run R22, the
-sign-off record run (``make signoff`` with ``--record``) on the layouts that
-the flow of commit e8bd7c5 builds, in which both levels passed sign-off.
-Release 1.3 (run R23) rebuilt the same layouts from a clean checkout of
-commit a5eed7d and passed sign-off under the release bars.
+from a later layout. The figures of this edition come from run R26, release
+1.4: ``make signoff`` from a clean checkout of commit 1cbe83b under the
+release bars, in which both levels passed sign-off, and ``make handoff``.
+Its layouts are those of the sign-off record run R25, in which the flow
+recovers standard-cell power on the routed layout of each level.
 The outline, the pins and the bump sites have not moved since R15.
 
 
@@ -151,14 +151,14 @@ outside the die. M9 carries only the supply pins.
      - M6
      - M7
      - M8
-   * - share of the outline obstructed (R22)
+   * - share of the outline obstructed (R26)
      - 96.2%
      - 96.3%
-     - 86.9%
-     - 91.7%
-     - 85.9%
-     - 92.0%
-     - 43.7%
+     - 87.2%
+     - 91.6%
+     - 85.5%
+     - 91.8%
+     - 43.6%
      - 75.5%
 
 The shares are those that scripts/lef_obstruction.py reads from the
@@ -184,7 +184,7 @@ slices M8 belongs to the slices' own grid.
 Fifty bumps sit on a 50 um pitch with 16 um pads, at x = 16.4 + 50i um
 (i = 0 to 9) and y = 25.415 + 50j um (j = 0 to 4), VDD where i + j is even
 and VSS where it is odd, as bumps.csv lists. Every pad crosses at least 13 M9
-straps of its own net (the abstract's read-back, R22). The integrating
+straps of its own net (the abstract's read-back, R22; the grid has not changed since). The integrating
 level's bump grid must fall on these points, so the origins of two clusters
 must lie whole multiples of 50 um apart in x and in y, with an even number of
 bumps between them in x and y together, to keep VDD on VDD. A pitch of 500 um
@@ -199,7 +199,7 @@ pclk on M4 at y = 130.7 um. They are asynchronous to each other. In shift
 both are driven at 100 MHz. No clock leaves the cluster. Each model gives the
 insertion delay of its clock as min_clock_tree_path and max_clock_tree_path,
 over the transition at the port. With a sharp edge the rising edge reaches
-the earliest and the latest register as follows (R22, the models):
+the earliest and the latest register as follows (R26, the models):
 
 .. list-table::
    :header-rows: 1
@@ -211,43 +211,43 @@ the earliest and the latest register as follows (R22, the models):
      - mean arrival (ps)
    * - clk
      - SS
-     - 296.6
-     - 499.9
-     - 459.1
+     - 296.0
+     - 499.7
+     - 454.8
    * - clk
      - TT
-     - 216.9
-     - 366.5
-     - 337.6
+     - 216.5
+     - 367.1
+     - 334.4
    * - clk
      - FF
-     - 170.0
-     - 304.1
-     - 267.8
+     - 169.7
+     - 304.9
+     - 265.2
    * - pclk
      - SS
-     - 89.3
-     - 106.1
-     - 111.8
+     - 89.2
+     - 106.7
+     - 112.3
    * - pclk
      - TT
-     - 62.5
-     - 77.5
-     - 79.3
+     - 62.4
+     - 77.9
+     - 79.6
    * - pclk
      - FF
      - 47.8
-     - 61.3
-     - 61.3
+     - 61.6
+     - 61.5
 
 The earliest clk registers are the gate-enable registers at the west entry,
 which are clocked ahead on purpose. The latest are the slices' registers,
 behind each slice's own tree, and the top's registers that the tree balances
 against them. The routed top's clock report gives late arrivals of the rising
 edge, which are longer than the models' delays. At SS it reaches the slices'
-registers at 490.0 to 518.6 ps and the top's own at 338.0 to 535.9 ps
-(gba_cluster/pnr/reports/6_final_clock.txt, R22). The mean arrival over the
-top's registers is sign-off's figure (signoff/gba_cluster/report.json, R22),
+registers at 489.4 to 519.2 ps and the top's own at 337.3 to 535.7 ps
+(gba_cluster/pnr/reports/6_final_clock.txt, R26). The mean arrival over the
+top's registers is sign-off's figure (signoff/gba_cluster/report.json, R26),
 taken with BUFx4_ASAP7_75t_R driving the clock port, and is the point from
 which the port budgets count.
 
@@ -274,23 +274,23 @@ pclk, lie inside the cluster.
      - stream clock to output, latest (ps)
      - stream clock to output, earliest (ps)
    * - SS
-     - -103.2
-     - 377.6
-     - 729.1
-     - 580.0
+     - -98.2
+     - 362.1
+     - 742.0
+     - 585.3
    * - TT
-     - -116.0
-     - 278.4
-     - 521.5
-     - 424.1
+     - -105.5
+     - 273.9
+     - 528.4
+     - 425.3
    * - FF
-     - -111.1
-     - 224.2
-     - 403.3
-     - 334.5
+     - -102.7
+     - 223.3
+     - 407.9
+     - 333.7
 
 The figures are at a sharp edge on every input and 10 fF on every output
-(model_vs_routed.txt, R22). A negative setup time means that a link input may
+(model_vs_routed.txt, R26). A negative setup time means that a link input may
 arrive that long after the capturing edge at the clk pin, because the tree
 delays the edge at the slices' registers by about 0.5 ns at SS, as given
 under Clocks. The 98 constant outputs (m{s}_axis_tdata[255:208] and
@@ -298,9 +298,9 @@ m{s}_axis_tid[2]) have no arc.
 ``make check-model-gba_cluster`` times the routed top at each corner in the
 models' terms and fails where a model is off by more than 2 ps on a check or
 an insertion delay, or by more than 10 ps on a clock to output, whose model is
-the driver's table over its load without the wire to the pin. In R22 the
+the driver's table over its load without the wire to the pin. In R26 the
 checks and insertion delays agree to within 0.05 ps, and the clock to output
-to 6.6 ps (SS, m0_axis_tdata[163]).
+to 8.3 ps (SS, m0_axis_tdata[44]).
 
 
 Port budgets
@@ -359,7 +359,7 @@ The hand-off SDC of each mode holds these budgets with the reference register
 resolved on the routed tree, times in ps and capacitances in fF. With them the
 worst margins of either mode are as follows, in sign-off of the top and in
 flat timing of the top with its eight slices on sign-off's netlists and
-parasitics (signoff/gba_cluster/report.json and check-flat-timing, R22).
+parasitics (signoff/gba_cluster/report.json and check-flat-timing, R26).
 
 .. list-table::
    :header-rows: 1
@@ -370,24 +370,27 @@ parasitics (signoff/gba_cluster/report.json and check-flat-timing, R22).
      - hold at FF (ps)
    * - sign-off
      - the top
-     - +55.8
-     - +12.1
+     - +15.1
+     - +11.5
    * - flat timing
      - within the top
-     - +58.6
-     - +12.1
+     - +15.2
+     - +11.6
    * - flat timing
      - between the top and a slice
-     - +55.3
-     - +14.5
+     - +36.9
+     - +12.7
    * - flat timing
      - within a slice
-     - +58.9
+     - +10.5
      - +10.6
 
-Sign-off's worst setup path runs from link7_value[100] into slice 7, and its
-worst hold path is a scan hop in stream 0's output skid register
-g_stream[0].u_axis_out. The thinnest hold of flat timing lies inside a slice,
+Since release 1.4 the flow trades setup slack above its margin for power on
+the routed layout of each level (specification, Setup margin of the power
+recovery), so setup at SS sits near that margin throughout. Sign-off's worst
+setup path runs from the register u_regs.idle_delay[2] to slice 3's sleep
+request register, and its worst hold path is a scan hop in stream 1's merge
+hop g_stream[1].u_hop3. The thinnest hold of flat timing lies inside a slice,
 on a scan hop. Both levels and flat timing keep the specification's 10 ps of
 hold in both modes. A link input must not change before its minimum delay of
 0 after the mean clock arrival.
@@ -407,23 +410,23 @@ register, the register nearest the mean arrival of the slice's own tree
 
    * - slice inputs
      - minimum delay
-     - the routed top delivers (hold census of R22's layouts)
+     - the routed top delivers (hold census of R26's layouts)
    * - in_valid, in_key, in_value, in_row_valid, in_eos
      - 0
-     - 0.8 ps or later
+     - 6.3 ps or later
    * - out_ready, sleep_req, rst_n
      - 65 ps
-     - 80.3 ps or later
+     - 84.8 ps or later
    * - scan_in
      - 25 ps
-     - 51.9 ps or later
+     - 45.5 ps or later
    * - scan_en
      - constant in each mode
      - constant
 
 The slice holds its outputs for its minimum output delay of 0 only. Where the
-placing level needs them longer, as the merge hops do by up to 52.3 ps at FF
-(hold census of R22's layouts), that level pads each position against the
+placing level needs them longer, as the merge hops do by up to 52.1 ps at FF
+(hold census of R26's layouts), that level pads each position against the
 slice's timing model, whose hold checks and clock-to-output arcs carry the
 slice's paths inside.
 
@@ -472,7 +475,7 @@ output, so a chain of odd length returns its data inverted.
    * - scan_in and scan_out bits
      - chains
      - clock
-     - flops a chain (R22)
+     - flops a chain (R26)
    * - 2i, 2i + 1
      - slice i
      - clk, through slice i's gate
@@ -487,7 +490,7 @@ output, so a chain of odd length returns its data inverted.
      - 86
 
 The 20 chains hold all 43,729 flops, as the scan shift check traced them on
-the routed netlists (check-scan, R22). Inside each slice the chain runs
+the routed netlists (check-scan, R26). Inside each slice the chain runs
 through the flops of one clock net after another, in the order that the
 slice's clock tree stage gave it.
 
@@ -517,26 +520,31 @@ beat per cycle with 16-row groups.
      - standard cells (mW)
      - share of full load
      - limit
-     - source (R22)
+     - source (R26)
    * - idle
-     - 1.560
-     - 2.17%
+     - 1.433
+     - 2.02%
      - 12%
      - power/idle.txt
    * - partial, slices 0 and 5 streaming
-     - 19.220
-     - 26.68%
+     - 18.900
+     - 26.59%
      - 35%
      - power/partial.txt
    * - sustained
-     - 72.050
+     - 71.070
      - 100%
      -
      - power/sustained.txt
 
-At the sustained run sign-off gives the cluster 172.7 mW, of which 163.7 mW
-are the slices at 20.46 mW each and 9.0 mW the top's own cells
-(signoff/LEVEL/report.json, R22). These totals include the SRAMs at the
+At the sustained run sign-off gives the cluster 171.7 mW, of which 163.1 mW
+are the slices at 20.39 mW each and 8.6 mW the top's own cells
+(signoff/LEVEL/report.json, R26). Sign-off's leakage at SS is 0.052 mW a
+slice and 0.059 mW in the top's own cells, 0.474 mW for the cluster. The
+standard cells are 172,731 RVT and 8,940 LVT cells (2,617 of these the clock
+trees' buffers, which stay LVT) and no SLVT; the LVT cells draw 0.163 of the
+0.469 mW of standard-cell leakage at full load (power census of R26,
+runs/r26_release.rst). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
 figure of the design.
@@ -560,30 +568,30 @@ draws pads and cuts of its own should keep them at least this large.
      - whole cluster
      - gba_slice part
      - gba_cluster part
-     - source (R22)
+     - source (R26)
    * - 1.25 times
      - VDD
-     - 1.408%
+     - 1.407%
      - 0.501%
-     - 1.289%
+     - 1.206%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VSS
-     - 1.409%
+     - 1.406%
      - 0.455%
-     - 1.010%
+     - 1.007%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VDD, VSS
      - 
      - 0.500%, 0.448%
-     - 2.262%, 2.300%
+     - 2.254%, 2.290%
      - ir_125, check-ir-125 (slice abstract)
    * - sustained run
      - worse rail
      - 
      - 0.38%
-     - 1.53%
+     - 1.52%
      - ir_workload, sign-off
 
 The slice's part is each copy alone, fed over its M9 pins, and the top's part

@@ -774,17 +774,26 @@ listed gaps' allowances:
      - loss measured
      - margin of the recovery
    * - gba_slice, registers
-     - 0.45 ps to sign-off (R22), none to flat timing
+     - 0.45 ps to sign-off (R22); 0.22 ps on the recovered layout (R26),
+       where six ends read up to 13.43 ps less slack in the flow than at
+       sign-off (a listed gap that costs no margin); none to flat timing
      - 10.5 ps
    * - gba_slice, SRAM pins
-     - 2.48 ps to sign-off (R22), allowance 3 ps
+     - 2.48 ps to sign-off (R22, and again in R26), allowance 3 ps
      - 13.5 ps (3 ps more setup uncertainty on the SRAM clock pins)
    * - gba_slice, from or to a port
-     - allowance 5 ps
+     - allowance 5 ps; 4.36 ps measured (R26)
      - left as routed
    * - gba_cluster, every path
-     - 0.41 ps to sign-off on ports, 0.35 ps elsewhere (R22), allowance 5 ps on ports and slice pins
+     - 0.41 ps to sign-off on ports, 0.35 ps elsewhere (R22); 0.22 ps on
+       ports and 0.57 ps on the slice outputs (R26); allowance 5 ps on ports
+       and slice pins
      - 15 ps
+
+On the recovered layouts (R25, rebuilt in R26) the slice's worst setup path
+read 10.5 ps in the flow's last report, 10.58 ps at sign-off and 10.5 ps in
+flat timing, and the top's 15.2, 15.07 and 15.2 ps: no class lost more than
+its margin allows.
 
 The top takes the port allowance on every path, since most of its paths
 start or end at a port or a slice pin, where flat timing reads the slice's
@@ -952,6 +961,44 @@ leakage at SS dominates, so the cell mix matters. At SS the kit's DFFHQNx1
 leaks about 3 nW in RVT, 21 nW in LVT and 137 nW in SLVT, averaged over the
 states that its Liberty lists. Synthesis maps to RVT and LVT, and SLVT is used
 only to repair named paths.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT, and the repairs before routing choose the
+threshold and the drive on estimated wires. Once each level is routed, the
+flow takes LVT cells to RVT and cells to smaller drives where the setup
+slack at SS allows (section Setup margin of the power recovery). The clock
+trees' buffers stay LVT at both levels, as run R11 chose them, and the
+clock network keeps its cells. In release 1.4 (runs R25, R26), against
+release 1.3 (R22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R22
+     - R26
+   * - standard-cell power, sustained / idle / partial (mW)
+     - 72.050 / 1.560 / 19.220
+     - 71.070 / 1.433 / 18.900
+   * - standard-cell leakage at SS, sustained run (mW)
+     - 0.575
+     - 0.469
+   * - cluster leakage at SS, sign-off (mW)
+     - 0.582
+     - 0.474
+   * - LVT cells of the cluster (clock trees' buffers among them)
+     - 20,930 (2,616)
+     - 8,940 (2,617)
+   * - setup at SS, slice / top / flat (ps)
+     - +58.9 / +55.8 / +55.3
+     - +10.6 / +15.1 / +10.5
+
+Of the 0.980 mW saved at full load, 0.833 mW is the internal and switching
+power of combinational cells and 0.106 mW leakage; at idle, 0.123 of the
+0.127 mW saved is leakage. The registers' internal power (45% of full load)
+and the clock trees (23%) are unchanged, and are the largest parts left.
 
 Grid and bumps
 ~~~~~~~~~~~~~~

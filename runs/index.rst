@@ -284,3 +284,25 @@ stage exists (n/m).
      - 0
      - 3,236.5 and 3,671.3
      - 19,211 and 28,325
+   * - R25
+     - both
+     - dadbde6 to 4351fe4 (trials A to F), 4351fe4 make signoff with --record
+     - power recovery stage on the routed layout of each level and a last hold pass that times SS and FF; SIGNOFF PASS at both levels, record renewed (1cbe83b); check-timing-agreement failed on a one-sided 13.43 ps gap on six slice ends, then listed (fd96bc8); build folder lost (runs/r25_power_recovery.rst)
+     - +10.6 and +15.1 (SS)
+     - 0
+     - +10.7 and +11.5 (FF)
+     - none
+     - 0
+     - 3,225.8 and 3,565.4
+     - 19,209 and 27,999
+   * - R26
+     - both
+     - 1cbe83b, make signoff and make handoff from a clean clone, release bars
+     - release 1.4: routed with the power recovery, GDS, whole sign-off under --release: SIGNOFF PASS at both levels, 16 own checks pass, hand-off package built; layouts as R25's; standard-cell power 71.070 / 1.433 / 18.900 mW, cluster leakage 0.474 mW (runs/r26_release.rst)
+     - +10.6 and +15.1 (SS)
+     - 0
+     - +10.7 and +11.5 (FF)
+     - none
+     - 0
+     - 3,225.8 and 3,565.4
+     - 19,209 and 27,999

@@ -8,81 +8,81 @@ sum, count, minimum and maximum. The top merges the slices' rows onto two
 every idle slice. It is built in the ASAP7 PDK for 1.06 GHz (0.943 ns) at the
 SS corner, with the slice hardened once and placed eight times.
 
-![The top routed with its eight slices (R22)](doc/images/gba_cluster_routed.png)
+![The top routed with its eight slices (R26)](doc/images/gba_cluster_routed.png)
 
-The top routed on the slices' abstracts (run R22); the lower row of slices is
+The top routed on the slices' abstracts (run R26); the lower row of slices is
 mirrored and the spine between the rows holds the top's logic. The routed
-slice is in doc/images/gba_slice_routed.png (R22), and both placed levels
+slice is in doc/images/gba_slice_routed.png (R26), and both placed levels
 beside it (R15). The pictures are written by the flow's picture targets. The
 drop maps of both rails at 1.25 times full load, which check-ir-cluster
-draws, are doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png (R22).
+draws, are doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png (R26).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 makes the flow's routed timing agree with sign-off's and takes
-back the margin that agreement makes unnecessary. Run R21 set every endpoint
-of release 1.2's layouts beside sign-off's and found three causes: the
-router's extraction, which spread each wire's capacitance where sign-off's
-lumps it at the wire's ends and so read the top's long clock branches up to
-11 ps early; the router's timer, which took a gate's joined inputs as
-switching together; and output budgets against a reference pin, which the
-router's timer read as a capture clock path. The routed stages now extract
-the DEF with sign-off's extractor, time joined inputs one by one and move
-output budgets by the reference pin's arrival, and every class of path then
-agrees with sign-off within 0.45 ps. The routed hold passes keep 10 ps plus
-their measured loss (10.5 ps in the slice, 12 ps at the top), and the 10 ps
-lead on the top's link inputs is gone (run R22). Two gaps that the flow
-cannot remove keep an allowance on the paths they act on (specification,
-Hold margins).
+Release 1.4 recovers standard-cell power on the routed layouts. Run R24
+measured where release 1.3's power went (runs/r24_power_census.rst): every
+LVT cell had 50 ps or more of setup slack at SS that no stage traded back.
+The flow now has a recovery stage on the routed layout of each level: it
+takes LVT cells to RVT and cells to smaller drives, one at a time, where
+every path through the cell, its drivers and its loads keeps the margin that
+the specification derives from measured losses (section Setup margin of the
+power recovery: 10.5 ps in the slice, 3 ps more on SRAM pins, 15 ps at the
+top), routes the resized cells' nets again, extracts and times again, and
+gives LVT back where a path fell under the margin. The clock network, the
+scan enable's nets and the slice's paths from or to a port keep their cells.
+The last hold pass of each level then times setup at SS and hold at FF in
+one session and keeps the recovery's margin (runs/r25_power_recovery.rst).
 
-The figures below come from run R22, `make signoff` with `--record` on the
-layouts that the flow of commit ba6f5f1 builds, which passed sign-off at both
-levels and renewed runs/signoff.csv (fd90d5b). Its flat timing check failed
-at first, since it timed joined gate inputs as the router does by default;
-e8bd7c5 made it time them as sign-off does, without changing a layout, and it
-then passed on R22's layouts. Release 1.3 is run R23: `make signoff` from a
-clean checkout of commit a5eed7d with an empty home folder, under the release
-bars (`--release`, nothing open), which built the same layouts (DEF for DEF)
-in 50 minutes, passed sign-off at both levels and every own check, and then
-built the hand-off package with `make handoff` (runs/r23_release.rst). Later
-commits change documents only. CI (`make ci` through `.ci/run`, with an empty
-home folder) passed on clean checkouts of a5eed7d and of 2f8caf8, which adds
-this release's last documents: 13 checks passed, none failed, in 16 to 17
-minutes.
+The figures below come from run R26: `make signoff` from a clean checkout of
+commit 1cbe83b with an empty home folder, under the release bars
+(`--release`, nothing open), which built both levels in 56 minutes, passed
+sign-off at both levels and every own check, and then built the hand-off
+package with `make handoff` (runs/r26_release.rst). Its layouts are those of
+the record run R25, which renewed runs/signoff.csv (1cbe83b). The RTL is that
+of commit f0224fd and the outlines are those frozen with it. Later commits
+change documents only. CI: see the end of this section.
 
-| level | die (um) | die area (um2) | result of R23 |
+| level | die (um) | die area (um2) | result of R26 |
 |---|---|---|---|
-| gba_slice | 114.426 x 99.900 | 11,431 | SIGNOFF PASS, 29 checks |
-| gba_cluster | 482.832 x 250.830 | 121,109 | SIGNOFF PASS, 30 checks |
+| gba_slice | 114.426 x 99.900 | 11,431 | SIGNOFF PASS, 28 checks |
+| gba_cluster | 482.832 x 250.830 | 121,109 | SIGNOFF PASS, 29 checks |
 
-The outlines are those frozen with the RTL (the specification, section
-Floorplan), and the RTL is that of commit f0224fd: rtl/ has not changed since.
-Against release 1.2 (R20) the cluster holds 8,403 hold buffers against 11,058
-(the top 1,971 against 4,546), setup at SS rose at both levels, and hold at
-FF stays above the 10 ps margin everywhere.
+The sign-off command's lock check is not applicable in a clone without the
+locked limits beside it; `make lock` passes in the working checkout of the
+same commit (8 of 8 files).
+
+Against release 1.3 (R22) the cluster's standard-cell power fell from 72.050
+to 71.070 mW at full load, from 1.560 to 1.433 mW idle and from 19.220 to
+18.900 mW at partial load; its leakage at SS in sign-off fell from 0.582 to
+0.474 mW, and its LVT cells from 20,930 to 8,940. Cells fell from 182,013 to
+181,671 and hold buffers from 8,403 to 8,321. Setup at SS is now near the
+margin at each level (+10.6 ps in the slice, +15.1 ps at the top, +10.5 ps
+flat), as the recovery intends.
 
 ## Targets and results
 
-| target | limit | measured (R22, the same in R23) |
+| target | limit | measured (R26) |
 |---|---|---|
-| sign-off, slice | SIGNOFF PASS under --release | SIGNOFF PASS, 29 checks (record 17 of 17), R23 |
-| sign-off, top | SIGNOFF PASS under --release | SIGNOFF PASS, 30 checks (record 19 of 19), R23 |
-| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +58.9 ps, top +55.8 ps; flat across the levels +55.3 ps (top +58.6, slice +58.9, crossings +55.3) |
-| hold at FF, each level's sign-off and flat | +10 ps (the specification's margin) | slice +10.6 ps, top +12.1 ps; flat +10.6 ps (slice +10.6, top +12.1, crossings +14.5), check-flat-timing; the same in shift, and at SS +29.2, +30.5 and +25.4 ps |
-| the flow's routed timing against sign-off's, per endpoint | 2 ps in every class (SRAM pins 3 ps, paths from or to a port 5 ps, listed gaps) | 0.45 ps at SS and 0.21 ps at FF; SRAM pins 2.54 ps, ports 4.18 ps at SS and 0.65 ps at FF; slice clk pins equal, check-timing-agreement |
-| hold buffers in the cluster | below release 1.2's 11,058, the top's below 4,546 | 8,403 (804 in each slice, 1,971 in the top) |
+| sign-off, slice | SIGNOFF PASS under --release | SIGNOFF PASS, 28 checks (record 17 of 17) |
+| sign-off, top | SIGNOFF PASS under --release | SIGNOFF PASS, 29 checks (record 19 of 19) |
+| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, and 10 ps of margin (the specification's) | slice +10.6 ps, top +15.1 ps; flat across the levels +10.5 ps (top +15.2, slice +10.5, crossings +36.9), check-flat-timing |
+| hold at FF, each level's sign-off and flat | +10 ps (the specification's margin) | slice +10.7 ps, top +11.5 ps; flat +10.6 ps (slice +10.6, top +11.6, crossings +12.7), check-flat-timing; the same in shift, and at SS +29.1, +29.9 and +28.7 ps |
+| the flow's routed timing against sign-off's, per endpoint | 2 ps in every class (SRAM pins 3 ps, paths from or to a port 5 ps, slice registers where the flow reads less slack 14 ps: listed gaps) | slice 0.22 ps at SS and 0.20 ps at FF, top 0.57 and 0.22 ps; SRAM pins 2.58 ps, ports 4.36 ps; slice registers 13.43 ps behind; slice clk pins equal, check-timing-agreement |
+| standard-cell power, sustained / idle / partial | below release 1.3's 72.050 / 1.560 / 19.220 mW | 71.070 / 1.433 / 18.900 mW, the power checks |
+| cluster leakage at SS (sign-off) | below release 1.2's 0.540 mW | 0.474 mW (8 x 0.052 + 0.059) |
+| cells and hold buffers in the cluster | not above release 1.3's 182,013 and 8,403 | 181,671 and 8,321 (802 in each slice, 1,905 in the top) |
 | slice throughput, 16-row groups and 1,31 | 0.99 beats per cycle | 1.0000 (slice bench) |
 | cluster throughput | 31.68 rows per cycle | 32.0 (cluster bench) |
-| idle standard-cell power | 12% of full load | 2.17% (1.560 of 72.050 mW), check-idle-power |
-| two slices streaming, six idle | 35% of full load | 26.68% (19.220 mW), check-partial-power |
+| idle standard-cell power | 12% of full load | 2.02% (1.433 of 71.070 mW), check-idle-power |
+| two slices streaming, six idle | 35% of full load | 26.59% (18.900 mW), check-partial-power |
 | flops behind clock gates | 95% at each level | slice 98.6%, top 96.5%, check-clock-gating |
 | slice clock gated within two levels of the root | 2 | 2 (a buffer, then the gate) for all eight |
 | no SRAM enabled without an access | none | enables equal accesses on all 80 SRAMs in four workloads, check-sram-enables |
 | SLVT share of cells | 32% | 0%, check-cell-mix |
 | first beat after valid, idle slice | 5 cycles | edge 4 on the RTL and the routed netlists, check-wake |
-| static IR at 1.25 times full load | 3% per rail | VDD 1.408%, VSS 1.409%, the whole cluster with every slice's own grid at the sustained run's power, check-ir-cluster |
-| each level's part at 1.25 times full load | slice 0.75%, top 2.25% | slice 0.501% and 0.455%, top 1.289% and 1.010% (VDD, VSS), check-ir-cluster |
-| static IR at the workload, each level's share | slice 0.6%, top 1.8% | slice 0.38%, top 1.53% (sign-off) |
+| static IR at 1.25 times full load | 3% per rail | VDD 1.407%, VSS 1.406%, the whole cluster with every slice's own grid at the sustained run's power, check-ir-cluster |
+| each level's part at 1.25 times full load | slice 0.75%, top 2.25% | slice 0.501% and 0.455%, top 1.206% and 1.007% (VDD, VSS), check-ir-cluster |
+| static IR at the workload, each level's share | slice 0.6%, top 1.8% | slice 0.38%, top 1.52% (sign-off) |
 | die area | slice 11,431.2 um2, top 121,109 um2 | 11,431.2 and 121,108.8 um2 |
 | scan shift through every chain | all 20 chains | passes on the routed netlists, check-scan |
 | no control output unknown after reset | none | passes on the RTL and the routed netlists, check-reset-x |
@@ -91,11 +91,13 @@ FF stays above the 10 ps margin everywhere.
 | top timing models against the routed top | within 2 ps (checks), 10 ps (clock to output) | 24 figures within, check-model-gba_cluster |
 
 Figures that include the SRAMs rest on the kit's abstract SRAM (one typical
-Liberty view, a fixed power for IR) and are estimates. Against R20 the
-cluster's cells fell from 184,919 to 182,013 and the top's cell area from
-3,836.6 to 3,671.3 um2, while the slice's stayed at 3,236.5 um2 (3,241.8);
-the cluster's power at the workload is 172.73 mW (172.71) and its leakage at
-SS rose from 0.540 to 0.582 mW (runs/r22_agreement_rebuild.rst).
+Liberty view, a fixed power for IR) and are estimates. The cluster's power at
+the workload in sign-off is 171.73 mW (R22: 172.74). The slice's cell area is
+3,225.8 um2 (3,236.5) and the top's 3,565.4 um2 (3,671.3). Where the power
+goes, by group, unit and threshold, is in runs/r24_power_census.rst for
+release 1.3 and runs/r26_release.rst for this release: the registers'
+internal power (45% of full load) and the clock trees (23%) are the largest
+parts, and neither was changed.
 
 ## Closed and open
 
@@ -113,13 +115,20 @@ and flat timing at least 10 ps of hold (R18 to R20); the agreement of the
 flow's routed timing with sign-off's, and the routed hold margins from their
 measured loss (R21, R22); the shift mode in the project's own sessions, where
 check-flat-timing fails on any register without a clock and the hand-off
-views' shift SDC is held to check_setup.
+views' shift SDC is held to check_setup; the census of release 1.3's power
+(R24); the recovery of standard-cell power on the routed layout of each
+level, with its margin derived from measured losses, a last hold pass that
+times setup and hold together, and every goal of the power work met: the
+cluster's leakage at SS below 0.540 mW, standard-cell power of the
+sustained, idle and partial runs below release 1.3's, cells and hold buffers
+not above release 1.3's, setup at SS at least +10 ps at each level and flat
+(R25, R26).
 
-Where the hold buffers sit is counted by `make hold-census` (on R22's
-layouts). The slice's 804 lie on the link inputs (741), whose budget of 0 is
-real, and on 63 scan hops between clock nets. The top's 1,971 pad the link
-inputs once a position (948), the merge hops (565), the slice outputs (245)
-and its own registers and scan hops (213).
+Where the hold buffers sit is counted by `make hold-census` (on R26's
+layouts). The slice's 802 lie on the link inputs (741), whose budget of 0 is
+real, and on 61 scan hops between clock nets. The top's 1,905 pad the link
+inputs once a position (1,014), the merge hops (465), the slice outputs (270)
+and its own registers and scan hops (156).
 
 Open, with reasons:
 
@@ -131,15 +140,34 @@ Open, with reasons:
   the mean clock arrival, and the two timers can pick different registers
   among near ties, whose arrivals span 4.7 ps at SS in the slice and 1.34 ps
   at FF at the top (minimum port budgets counted 0.5 and 1.5 ps earlier in the
-  routed pass). Both are listed in check-timing-agreement's limits.
+  routed pass; 0.5, 1.5 ps on clk and 4.5 ps on pclk in the pass that times
+  SS and FF together, where the register is the one nearest both corners'
+  means). Both are listed in check-timing-agreement's limits.
+- A third listed gap: on the recovered slice the router's timer reads the SN
+  fall slew of one loaded RVT full adder (FAx1, 4.07 fF) as 194 ps where
+  sign-off reads 137 ps, so six register ends read up to 13.43 ps less slack
+  in the flow than at sign-off (all keep 74 ps or more). The flow is
+  pessimistic there; check-timing-agreement allows 14 ps on that side only.
 - The agreement was measured in func at SS and FF; shift and TT were not
   compared.
-- The slice's leakage at SS rose from 0.056 to 0.061 mW. The repairs after the
-  tree, which resize every cell together, took LVT for 630 more slice cells
-  on the changed timing (AO32x1 from 103 to 251). The flow has no step that
-  trades unneeded setup slack back for leakage.
+- The slice's 2,465 cells on paths from or to a port keep the threshold and
+  drive that routing gave them, since the slice's maximum port budgets were
+  not derived again from the routed top (specification, Setup margin of the
+  power recovery). The scan enable's nets and the clock network are left as
+  well: the clock trees draw 16.2 mW at full load and 0.71 mW idle (23% and
+  50%), and the registers' internal power 32.4 mW, which the kit's RVT scan
+  flop sets; neither was changed.
+- Synthesis still maps to LVT and RVT and the repairs before routing choose
+  LVT on estimated wires; a synthesis mapped RVT first was not run (review
+  table, DR-32).
+- Setup at SS now sits near its 10 ps margin at each level by design. The
+  top's regions come out 0.8 to 4.5 ps earlier at FF than in release 1.3
+  against the slices' registers, whose arrivals are unchanged, from the
+  routing of the rebuilt top (runs/r26_release.rst); hold at FF keeps
+  +10.6 ps or more everywhere.
 - check-ir-125, which solves the top with every slice as its abstract, still
-  reads the top's part at 2.262% on VDD and 2.300% on VSS, above its share.
+  reads the top's part at 2.254% on VDD and 2.290% on VSS (R26), above its
+  share.
   The abstract leaves the slice's M8 under an obstruction, so its M9 straps
   look untied (R14). The check stays beside check-ir-cluster as the figure
   that an integrator gets from the abstract, and no longer judges the limit.
@@ -148,8 +176,8 @@ Open, with reasons:
   figure moves by 0.34 to 0.38 points across the derived range of pad widths,
   and was taken at the narrow end (R16).
 - The top's part of the drop is largest at the east end of the spine, where
-  the output stage is the densest logic of the top: 1.289% there in R22
-  against 1.221% in R17. About two thirds of it lay in the top's own grid
+  the output stage is the densest logic of the top: 1.206% there in R26,
+  1.289% in R22 and 1.221% in R17. About two thirds of it lay in the top's own grid
   below M9 in R16. It is within the share and was left as it is.
 - The merge hop's surviving mutant (rtl/gba_merge_hop.sv, the credit's
   `!own_turn` stuck at 1) changes only an order that the interface leaves
@@ -167,7 +195,7 @@ the power reports of the idle, partial and sustained runs and the IR reports
 at the workload and at 1.25 times full load with their activity files and
 drop maps, and MANIFEST.txt with each file's SHA-256 and size and the commit
 that built it. It is built, not committed. doc/integration.rst is written for
-the engineer who places four clusters, and runs/r23_release.rst keeps
+the engineer who places four clusters, and runs/r26_release.rst keeps
 excerpts of the package and of the sign-off reports.
 
 ## Building and testing
@@ -181,7 +209,7 @@ placed views. The whole flow, the sign-off runs and the project's own checks
 (`check-*` targets, each with a `-case` target that shows it failing) run
 outside CI. `make signoff` chains them: both levels to GDS, each level's whole
 sign-off run under the release bars, then the checks on the routed layouts;
-from a clean checkout it takes about 50 minutes (R23). `make handoff`
+from a clean checkout it takes about 56 minutes (R26). `make handoff`
 then builds the hand-off package. `make help` lists every target. Results
 go to `build/`, and a stage is redone when the content of its inputs changes.
 
