@@ -960,7 +960,9 @@ limit of 35% holds only while idle stays near its own limit (planned). Idle
 leakage at SS dominates, so the cell mix matters. At SS the kit's DFFHQNx1
 leaks about 3 nW in RVT, 21 nW in LVT and 137 nW in SLVT, averaged over the
 states that its Liberty lists. Synthesis maps to RVT and LVT, and SLVT is used
-only to repair named paths.
+only to repair named paths. As built, idle is far below its limit (2.02% of
+full load, run R26), and at idle the clock network draws 49.5% of the
+standard-cell power and leakage 38.6% (power census of R26).
 
 Power recovery
 ~~~~~~~~~~~~~~

@@ -11,7 +11,10 @@ the routed layouts. It took 56 minutes and ended with exit status 0. The
 layouts are those of R25: the same cells, hold buffers, slacks and sign-off
 figures (R25's own files were lost with its machine, so no DEF digest of R25
 is left to compare). ``make handoff`` then built build/handoff/ with 69 files
-and MANIFEST.txt.
+and MANIFEST.txt. Since the documents of this release were committed after
+the run (56de610), ``make handoff`` was run again in the same clone and build
+folder at 56de610: it rebuilt no stage (3 s) and wrote the package with 69
+files and a MANIFEST.txt that names 56de610 with a clean tree.
 
 .. code-block:: text
 
