@@ -255,5 +255,6 @@ Not run, or not compared
 CI
 --
 
-Recorded in the README once run on a clean checkout of the commit that adds
-this record.
+``.ci/run`` (``make ci``) on a clean clone of fa01c6b with an empty home
+folder: 13 checks passed, none failed, in 17 minutes. fa01c6b adds only the
+tools folder's notes to 1cbe83b, and later commits change documents only.

@@ -40,7 +40,9 @@ sign-off at both levels and every own check, and then built the hand-off
 package with `make handoff` (runs/r26_release.rst). Its layouts are those of
 the record run R25, which renewed runs/signoff.csv (1cbe83b). The RTL is that
 of commit f0224fd and the outlines are those frozen with it. Later commits
-change documents only. CI: see the end of this section.
+change documents only. CI (`make ci` through `.ci/run`, with an empty home
+folder) passed on a clean checkout of fa01c6b, whose layout inputs are
+1cbe83b's: 13 checks passed, none failed, in 17 minutes.
 
 | level | die (um) | die area (um2) | result of R26 |
 |---|---|---|---|
