@@ -256,5 +256,6 @@ CI
 --
 
 ``.ci/run`` (``make ci``) on a clean clone of fa01c6b with an empty home
-folder: 13 checks passed, none failed, in 17 minutes. fa01c6b adds only the
-tools folder's notes to 1cbe83b, and later commits change documents only.
+folder: 13 checks passed, none failed, in 17 minutes, and the same on a
+clean clone of 5ac3700 in 18 minutes. fa01c6b adds only the tools folder's
+notes to 1cbe83b, and later commits change documents only.

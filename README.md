@@ -35,14 +35,15 @@ one session and keeps the recovery's margin (runs/r25_power_recovery.rst).
 
 The figures below come from run R26: `make signoff` from a clean checkout of
 commit 1cbe83b with an empty home folder, under the release bars
-(`--release`, nothing open), which built both levels in 56 minutes, passed
+(`--release`, nothing open), which took 56 minutes, passed
 sign-off at both levels and every own check, and then built the hand-off
 package with `make handoff` (runs/r26_release.rst). Its layouts are those of
 the record run R25, which renewed runs/signoff.csv (1cbe83b). The RTL is that
 of commit f0224fd and the outlines are those frozen with it. Later commits
 change documents only. CI (`make ci` through `.ci/run`, with an empty home
 folder) passed on a clean checkout of fa01c6b, whose layout inputs are
-1cbe83b's: 13 checks passed, none failed, in 17 minutes.
+1cbe83b's, and of 5ac3700, which adds this release's last documents: 13
+checks passed, none failed, in 17 to 18 minutes.
 
 | level | die (um) | die area (um2) | result of R26 |
 |---|---|---|---|
