@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Sets the flow's timing of a routed level beside sign-off's, per endpoint.
-
-Reads the files of scripts/timing_agreement.tcl for the flow's session
-(--flow PREFIX, PREFIX.ends.tsv and PREFIX.clock.tsv) and sign-off's timing
-table of the same level, corner and mode (--signoff build/signoff/LEVEL/
-timing/func/CORNER/sta.tsv). Endpoints are matched by name and side; each is
-put in a class of path by the names of its start and end. Prints, for each
-side and class, the endpoints, the median difference (flow less sign-off),
-the 99th percentile and the largest of its size, and the endpoint that has
-it. Sign-off's table gives no arrival at a slice's clk pin, so the clock
-arrivals are set beside those of --session PREFIX, the same script on
-sign-off's parasitics. Exits 1 where the endpoints of the two differ, where a file lacks a
-part, or where --limit is given and a class differs by more.
-"""
 import argparse
 import csv
 import math
@@ -61,10 +47,16 @@ def read_tsv(path):
         fail(f"cannot read {path}: {error}")
 
 
+def keep_worst(ends, key, start, slack):
+    # an end timed in two path groups (a max delay and its clock's) is listed once for each
+    if key not in ends or slack < ends[key][1]:
+        ends[key] = (start, slack)
+
+
 def flow_ends(prefix):
     ends = {}
     for row in read_tsv(prefix + ".ends.tsv"):
-        ends[(row["side"], row["endpoint"])] = (row["startpoint"], float(row["slack_ps"]))
+        keep_worst(ends, (row["side"], row["endpoint"]), row["startpoint"], float(row["slack_ps"]))
     if not ends:
         fail(f"{prefix}.ends.tsv holds no endpoint")
     return ends
@@ -92,8 +84,7 @@ def signoff_table(path):
             if fields[0] == "slack":
                 if len(fields) != 7:
                     fail(f"unparsed slack line in {path}: {line.strip()}")
-                side = fields[1]
-                ends[(side, fields[5])] = (fields[6], float(fields[4]) * 1000.0)
+                keep_worst(ends, (fields[1], fields[5]), fields[6], float(fields[4]) * 1000.0)
             elif fields[0] == "worst":
                 worst[fields[1]] = float(fields[2]) * 1000.0
     if not ends or set(worst) != {"max", "min"}:
@@ -108,7 +99,7 @@ def percentile(values, share):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="the flow's routed timing against sign-off's, per endpoint")
     parser.add_argument("--level", required=True, choices=["gba_slice", "gba_cluster"])
     parser.add_argument("--flow", required=True, help="prefix of the flow's session files")
     parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the same corner and mode")

@@ -1,21 +1,3 @@
-# Timing of one routed level at one corner in func, on a given SPEF, written
-# per endpoint and per clock pin, so that the flow's timing of a layout can be
-# set beside sign-off's (scripts/timing_agreement.py). The session is built as
-# a sign-off session is: one corner loaded, the parasitics read before the
-# constraints, the level's own SDC in func, the tree propagated.
-#
-# AGREE_LEVEL    gba_slice or gba_cluster
-# AGREE_CORNER   SS, TT or FF
-# AGREE_DB       the routed database, or its DEF (with AGREE_LEFS, the
-#                blocks' abstracts beside the kit's)
-# AGREE_SPEF     the parasitics to time on
-# AGREE_SLICE_LIB  the slice's timing view, @CORNER@ for the corner (top only)
-# AGREE_AS_FLOW  if set, the timer settings and output budgets of the
-#                routed stages
-# AGREE_TIMER    commands that set the timer up, if any
-# AGREE_BUDGETS  if set, output budgets as the routed stages set them
-# AGREE_CASE     a script sourced once the constraints are read, if any
-# AGREE_OUT, AGREE_TAG  folder and name of the files written
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
 set level $::env(AGREE_LEVEL)
@@ -33,45 +15,20 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 if {$level eq "gba_cluster"} {
   read_liberty [string map [list @CORNER@ $corner] $::env(AGREE_SLICE_LIB)]
 }
-if {[file extension $::env(AGREE_DB)] eq ".def"} {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach lef $::env(AGREE_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(AGREE_DB)
-} else {
-  read_db $::env(AGREE_DB)
-}
+read_db $::env(AGREE_DB)
 read_spef $::env(AGREE_SPEF)
-# the routed stages' timer settings, or others under study
-if {[info exists ::env(AGREE_AS_FLOW)]} {
-  if {![info exists ::env(TIMER_SETTINGS)]} {
-    error "AGREE_AS_FLOW needs TIMER_SETTINGS, the routed stages' timer settings"
-  }
-  source $::env(TIMER_SETTINGS)
-}
-if {[info exists ::env(AGREE_TIMER)]} {
-  eval $::env(AGREE_TIMER)
-}
+
+# the routed stages' timer settings and output budgets
+source $::env(TIMER_SETTINGS)
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-if {[info exists ::env(AGREE_AS_FLOW)] || [info exists ::env(AGREE_BUDGETS)]} {
-  source flow/common/port_budgets.tcl
-}
+set ::env(SIGNOFF_MODE) $::env(AGREE_MODE)
+source flow/common/port_budgets.tcl
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(AGREE_AS_FLOW)] || [info exists ::env(AGREE_BUDGETS)]} {
-  puts "[outputs_at_reference_arrival] output budgets set against their reference pin's arrival"
-}
+puts "[outputs_at_reference_arrival] output budgets set against their reference pin's arrival"
 if {[info exists ::env(AGREE_CASE)]} {
   source $::env(AGREE_CASE)
 }
-
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # worst path to every endpoint, setup and hold
 set ends [open $out/$tag.ends.tsv w]
@@ -94,26 +51,11 @@ if {![dict get $counted max] || ![dict get $counted min]} {
   error "no timed endpoint: $counted"
 }
 
-# nets on the worst 50 setup and 50 hold paths
-set listed {}
-foreach side {max min} {
-  foreach path [find_timing_paths -path_delay $side -group_path_count 50 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set listed [get_full_name $net] $side
-      }
-    }
-  }
-}
-set channel [open $out/$tag.path_nets.txt w]
-puts $channel [join [dict keys $listed] "\n"]
-close $channel
-
 # clock arrivals: every register's and SRAM's clock pin, and at the top each
 # slice's clk pin; the tap that feeds a top register beside it
 if {$level eq "gba_cluster"} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   source flow/cluster/query.tcl
   source flow/cluster/clock.tcl
   set slice_master gba_slice
