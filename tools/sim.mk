@@ -1,5 +1,3 @@
-# simulator runs of the benches (Poppy), outside the sign-off command
-
 SIM = poppy
 SIM_SEED ?= 1
 SIM_MODELS = sim/fakeregfile_128x64.sv sim/ICGx2_ASAP7_75t_R.sv

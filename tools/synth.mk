@@ -1,5 +1,3 @@
-# synthesis (gatesyn) and equivalence of its netlists with the RTL (eqcheck)
-
 SYNTH = gatesyn
 ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# tools/eqcheck/run.sh BUILD LEVEL NETLIST SOURCES..   (SYNTH_LIBS, THREADS, EQUIV_BUDGET_S from make)
 set -euo pipefail
 
 build=$1
