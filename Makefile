@@ -1,6 +1,3 @@
-# Cilacapa-GBA build. Results go to $(BUILD); each stage is redone when the
-# content of its inputs changes, not their dates (see the digest rule).
-
 BUILD ?= build
 THREADS ?= 4
 LEVELS := gba_slice gba_cluster
@@ -106,6 +103,7 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include flow/signoff_checks.mk
 -include flow/formal.mk
 -include flow/agreement.mk
+# reads the other includes' variables, so it comes last
 -include flow/handoff.mk
 
 # Every level from the RTL to GDS, each level's whole sign-off run, then the

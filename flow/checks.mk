@@ -1,15 +1,9 @@
-# The specification's power, clock-gating, SRAM enable and cell-mix targets,
-# which the sign-off command does not measure. They are measured on the
-# routed netlists once both levels have a netlist and SPEF from routing, and
-# on the placed netlists before that, whose figures are estimates.
-# MEASURE_STAGE=placed or MEASURE_STAGE=routed chooses.
-
 CHECKS ?= $(BUILD)/checks
 CHECKS_PLACED ?= $(CHECKS)/placed
-SLICE_ROUTED_VIEWS ?= $(BUILD)/gba_slice/routed_views
 
 routed_outputs = $(SLICE_PNR)/gba_slice_final.v $(SLICE_PNR)/gba_slice.spef \
   $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_PNR)/gba_cluster.spef
+# routed once both levels have a netlist and SPEF from routing
 MEASURE_STAGE ?= $(if $(filter 4,$(words $(wildcard $(routed_outputs)))),routed,placed)
 MEASURE_OUT = $(CHECKS)/targets/$(MEASURE_STAGE)
 MEASURE_CASES = $(MEASURE_OUT)/cases

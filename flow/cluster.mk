@@ -1,15 +1,9 @@
-# The cluster top from its synthesized netlist to placement with scan, the
-# slices as hardened blocks, and its bump map. Each stage reads the previous
-# stage's database. The slices' views come from views-gba_slice, unless
-# SLICE_LEF and SLICE_LIB name others.
-
 CLUSTER_NETLIST ?= $(BUILD)/gba_cluster/synth/gba_cluster.v
 CLUSTER_SDC = constraints/gba_cluster.sdc
 CLUSTER_SETTINGS = flow/cluster/settings.tcl
 CLUSTER_PNR = $(BUILD)/gba_cluster/pnr
 SLICE_LEF ?= $(BUILD)/gba_slice/views/gba_slice.lef
 SLICE_LIB ?= $(BUILD)/gba_slice/views/gba_slice_SS.lib
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CLUSTER_BUMPS = flow/cluster/bumps.csv
 
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_SDC) $(CLUSTER_SETTINGS) $(SLICE_LIB) tools/pnr.mk \
@@ -76,7 +70,6 @@ check-bumps-gba_cluster: $(CLUSTER_PNR)/1_floorplan.odb scripts/bump_map.py
 # the slice's own insertion delay, and every corner is loaded for repair. The
 # placement keeps the placed views, since its clocks are ideal, so the two
 # abstracts must be the same.
-SLICE_ROUTED_VIEWS ?= $(BUILD)/gba_slice/routed_views
 SLICE_GDS ?= $(BUILD)/gba_slice/pnr/gba_slice.gds
 CLUSTER_CORNERS = SS TT FF
 # The DEF reader looks for a relative LEF beside the DEF, and a block whose
@@ -140,7 +133,7 @@ $(CLUSTER_PNR)/5_2_recover.odb: $(CLUSTER_PNR)/5_route.odb \
 	$(cluster_recover_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/recover.tcl > $(CLUSTER_PNR)/logs/5_2_recover.log 2>&1 \
 	  || { tail -30 $(CLUSTER_PNR)/logs/5_2_recover.log; exit 1; }
 
-# setup at SS and hold at FF on the recovered wires
+# hold repair at FF on the recovered wires, keeping setup at SS
 cluster_eco_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
   REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
   CORNERS="SS FF" STAGE_SPEF=$(CLUSTER_PNR)/5_2_recover.spef

@@ -1,6 +1,3 @@
-# Proofs of the top's logic under the interface's input rules, in SBY. Each
-# task runs in its own folder under $(BUILD)/formal, on copies of its sources.
-
 SBY ?= sby
 IDLE_PROOF = $(BUILD)/formal/idle_ctrl
 IDLE_PROOF_SOURCES = rtl/gba_pkg.sv rtl/gba_reset_pipe.sv rtl/gba_idle_ctrl.sv \

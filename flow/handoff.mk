@@ -1,11 +1,3 @@
-# Hand-off views of the routed top, written like the slice's: the abstract, a
-# timing model at each corner, each from a session of its own, the netlist,
-# the parasitics under each corner's name and an SDC for each mode. Every view
-# is then read back in a session of its own, and the models' port timing is
-# compared with the routed top's. make handoff collects both levels' views,
-# the bump map and the power and IR reports into one folder with a manifest.
-# This file reads the other includes' variables, so it is included last.
-
 CLUSTER_VIEWS = $(BUILD)/gba_cluster/routed_views
 CLUSTER_READ = $(CLUSTER_VIEWS)/read
 CLUSTER_COMPARE = $(CLUSTER_VIEWS)/compare
@@ -68,8 +60,8 @@ $(CLUSTER_VIEWS)/gba_cluster.lef: $(CLUSTER_PNR)/6_final.odb $(CLUSTER_PNR)/gba_
 	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_TT.lib,liberty_tt)
 	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_FF.lib,liberty_ff)
 	$(call read_view,netlist,$(CLUSTER_VIEWS)/gba_cluster.v,netlist,$(read_netlist_env))
-	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_func,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_func.sdc SDC_MODE=func)
-	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_shift,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_shift.sdc SDC_MODE=shift)
+	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_func,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_func.sdc)
+	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_shift,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_shift.sdc)
 	@for view in lef gba_cluster_SS gba_cluster_TT gba_cluster_FF; do \
 	  cmp -s $(CLUSTER_READ)/ports_netlist.txt $(CLUSTER_READ)/ports_$$view.txt \
 	    || { echo "FAIL the ports of $$view differ from the netlist's ($(CLUSTER_READ))"; rm -f $@; exit 1; }; \

@@ -1,7 +1,3 @@
-# Simulation checks on the netlists with scan. The placed netlists are checked
-# until routed ones exist, and SIM_SLICE_NETLIST and SIM_CLUSTER_NETLIST can
-# name others.
-
 SIM_SLICE_NETLIST ?= $(SLICE_PNR)/gba_slice_placed.v
 SIM_CLUSTER_NETLIST ?= $(CLUSTER_PNR)/gba_cluster_placed.v
 NETLIST_CHECKS ?= $(BUILD)/checks

@@ -1,7 +1,3 @@
-# Checks of the project's own beside sign-off: timing of the cluster flat, with
-# every slice read as its netlist, and static IR drop at 1.25 times full load.
-# Each prints PASS or FAIL with its figure, and a FAIL fails the target.
-
 CHECKS = $(BUILD)/checks
 CHECKS_PLACED = $(CHECKS)/placed
 
@@ -186,7 +182,8 @@ IR_PAD_UM ?= 16
 IR_CONTACT_UM ?= 8
 IR_CLUSTER_SCRIPTS = scripts/ir_slice_grid.tcl scripts/ir_slice_copies.tcl scripts/ir_cluster.tcl scripts/ir_common.tcl \
   scripts/bump_feed.tcl scripts/ir_cluster_verdict.py scripts/ir_map.py
-ir_cluster_env = $(ir_env) IR_BUMPS=$(CLUSTER_BUMPS) IR_SLICE_GRID=$(IR_CLUSTER_OUT)/slice_grid.tsv
+ir_cluster_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_PAD_UM=$(IR_PAD_UM) IR_CONTACT_UM=$(IR_CONTACT_UM) \
+  IR_BUMPS=$(CLUSTER_BUMPS) IR_SLICE_GRID=$(IR_CLUSTER_OUT)/slice_grid.tsv
 
 # $(1) a command run on the slice grid before the solves, $(2) power table
 define ir_cluster

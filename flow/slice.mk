@@ -1,6 +1,3 @@
-# A stage depends on the digest of its own scripts and on the previous
-# stage's database, whose date moves only when that stage ran again.
-
 SLICE_NETLIST ?= $(BUILD)/gba_slice/synth/gba_slice.v
 SLICE_SDC = constraints/gba_slice.sdc
 SLICE_SETTINGS = flow/slice/settings.tcl
@@ -14,7 +11,7 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETTINGS) tools/p
 
 slice_env = DESIGN=gba_slice FLOW_SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) REPORTS=$(SLICE_PNR)/reports
 
-# $(1) stage script, $(2) input, $(3) results folder, $(4) log
+# $(1) stage script, $(2) input, $(3) results folder, $(4) log, $(5) more settings
 define slice_stage
 @mkdir -p $(SLICE_PNR)/logs
 $(slice_env) $(5) STAGE_INPUT=$(2) RESULTS=$(3) $(PNR_RUN) $(1) > $(SLICE_PNR)/logs/$(4).log 2>&1 \
@@ -113,7 +110,7 @@ $(SLICE_PNR)/5_2_recover.odb: $(SLICE_PNR)/5_route.odb \
   $(call digest,gba_slice-recover,flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl tools/pnr.mk flow/common/extract.tcl)
 	$(call slice_stage,flow/common/recover.tcl,$<,$(SLICE_PNR),5_2_recover,CORNER=SS STAGE_SPEF=$(SLICE_PNR)/5_route.spef)
 
-# setup at SS and hold at FF on the recovered wires
+# hold repair at FF on the recovered wires, keeping setup at SS
 $(SLICE_PNR)/5_3_eco.odb: $(SLICE_PNR)/5_2_recover.odb $(call digest,gba_slice-eco,flow/slice/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl)
 	$(call slice_stage,flow/slice/eco.tcl,$<,$(SLICE_PNR),5_3_eco,CORNERS="$(SLICE_CORNERS)" STAGE_SPEF=$(SLICE_PNR)/5_2_recover.spef)
 

@@ -1,6 +1,3 @@
-# Power of the cluster at SS with the activity of one simulated workload. The
-# slices are read as their netlists, so that each copy gets its own activity,
-# and standard-cell power is everything but the SRAM macros.
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
 set workload $::env(POWER_WORKLOAD)

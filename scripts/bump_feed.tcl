@@ -1,8 +1,3 @@
-# Bump pads for the drop analyses: each bump of the bump map is a square pad
-# on the kit's Pad layer, joined by V9 cut arrays to every M9 strap of its net
-# that it covers, and fed over the contact of its pillar. The cut arrays stand
-# one strap width apart along each strap, so that the current enters the
-# strap over the whole pad and not at one point.
 proc bump_pads {bumps_csv pad_um contact_um volts_by_net} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -100,6 +95,8 @@ proc bump_pads {bumps_csv pad_um contact_um volts_by_net} {
       if {$x1 < $x - $pad_half || $x2 > $x + $pad_half} {
         continue
       }
+      # Cut arrays stand one strap width apart along the strap, so that the
+      # current enters it over the whole pad and not at one point.
       set low [expr {max($y1, $y - $pad_half) + $half}]
       set high [expr {min($y2, $y + $pad_half) - $half}]
       for {set at $low} {$at <= $high} {incr at $width} {

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Bump map and sign-off feed points of the cluster top, from its floorplan DEF."""
-
 import argparse
 import re
 import sys
@@ -107,7 +105,8 @@ def feed_points(bumps, straps):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Bump map and sign-off feed points of the cluster top, from its floorplan DEF.")
     parser.add_argument("--def", dest="def_file", required=True, help="floorplan DEF, grid included")
     parser.add_argument("--lef", required=True, help="slice abstract")
     parser.add_argument("--master", default="gba_slice")

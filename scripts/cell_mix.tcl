@@ -1,6 +1,4 @@
-# Threshold mix and utilization of one level's layout. SLVT is held to the
-# specification's share of cells. Utilization is reported against the
-# starting target of the slice floorplan, which sets no limit later on.
+# specification's figures
 set spec_slvt_share 0.32
 set spec_start_utilization 0.53
 

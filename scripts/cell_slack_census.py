@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Tables of the cell slack census: LVT slack, oversized cells, and what swaps would save."""
-
 import argparse
 import csv
 import sys
@@ -13,7 +11,7 @@ SETS = ["rvt_alone_10", "rvt_10", "rvt_15", "downsize_10", "both_10"]
 SLICES = 8
 BIN_PS = 10
 TOP_BIN_PS = 200
-# the session against sign-off's worst setup slack, as the timing agreement check allows
+# largest gap between the session's worst setup slack and sign-off's
 SIGNOFF_TOLERANCE_PS = 0.5
 CELL_COLUMNS = ["instance", "master", "threshold", "group", "slack_ps"]
 SWAP_COLUMNS = ["instance", "master", "candidate", "kind", "slack_ps", "through_ps", "beside_ps",
@@ -109,7 +107,8 @@ def bin_name(value):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Tables of the cell slack census: LVT slack, oversized cells, and what swaps would save.")
     parser.add_argument("folder", type=Path, help="folder of LEVEL.cells.tsv, .swaps.tsv, .together.tsv, .summary.txt")
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off's folder, LEVEL/timing/func/SS/sta.tsv")
     parser.add_argument("--power", type=Path, required=True, help="the power census of the layouts, WORKLOAD.txt")

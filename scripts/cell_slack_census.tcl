@@ -1,8 +1,3 @@
-# Setup slack of every cell of one routed level at SS, timed as the level's
-# sign-off times it, and the slack that each cell would keep at a smaller
-# drive or, for an LVT cell, at RVT. Each swap is made alone, timed and
-# undone. Sets of swaps are then built and timed, and written as lists for
-# the power census.
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
 set level $::env(SLACK_LEVEL)

@@ -1,5 +1,4 @@
-# the specification's floorplan limits; the routing limits come from the
-# sign-off limits file, the tap reach from the kit
+# floorplan limits of the specification, tap reach of the kit
 set spec_utilization 0.53
 set spec_max_aspect 1.3
 set spec_srams 10
@@ -8,8 +7,6 @@ set kit_tap_reach 30.0
 source [file join [file dirname [info script]] floorplan_procs.tcl]
 
 set macro_masters {}
-set block_lefs {}
-set block_libs {}
 source $::env(CHECK_SETTINGS)
 
 set platform $::env(PLATFORM_DIR)

@@ -1,13 +1,10 @@
-# the specification's floorplan limits of the top, with the routing limits and
-# the frozen die area from the sign-off limits file and the tap reach from the kit
+# floorplan limits of the specification, tap reach of the kit
 set spec_slices 8
 set spec_channel_max 12.0
 set kit_tap_reach 30.0
 
 source [file join [file dirname [info script]] floorplan_procs.tcl]
 
-set block_lefs {}
-set block_libs {}
 source $::env(CHECK_SETTINGS)
 source $::env(CHECK_TARGETS)
 

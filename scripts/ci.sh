@@ -1,12 +1,11 @@
 #!/bin/bash
-# Runs the CI steps in order, each as a make target, and keeps going after a
-# failure so that one run shows every broken step. Exit status is the count.
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
 failures=()
 
+# every step runs, failed or not
 for step in "$@"; do
   start=$(date +%s)
   if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then

@@ -1,7 +1,8 @@
-# One mode and one corner a session, since a session with several corners
-# mixes their clock latencies.
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
+
+# one mode and one corner a session, since several corners in one session mix
+# their clock latencies
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set stage $::env(FLAT_STAGE)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Verdict of the flat timing sessions: setup, hold and clocked registers in every mode and corner."""
-
 import argparse
 import math
 import sys
@@ -20,7 +18,8 @@ def count(figures, key):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Verdict of the flat timing sessions: setup, hold and clocked registers in every mode and corner.")
     parser.add_argument("folder", type=Path)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)

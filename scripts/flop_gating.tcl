@@ -1,6 +1,4 @@
-# The specification's clock-gating targets on one level's netlist: the share
-# of its own flops behind a clock gate of that level and, at the top, the
-# level of each slice's gate counted in cells from the clk port.
+# specification's targets
 set spec_gated_share 0.95
 set spec_gate_level 2
 

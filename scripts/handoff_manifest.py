@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: the commit that built it, each sign-off
-run's verdict, and every file's SHA-256 and size. Each sign-off run must have
-judged the layout files that the package holds."""
-
 import argparse
 import hashlib
 import json
@@ -24,7 +20,8 @@ def git(*args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Manifest of the hand-off folder: commit, sign-off verdicts, and every file's SHA-256 and size.")
     parser.add_argument("folder", type=Path)
     parser.add_argument("--layout", action="append", nargs="+", metavar=("REPORT", "FILE"), required=True,
                         help="a sign-off run's report.json and the layout files that it must have read")

@@ -1,11 +1,3 @@
-# Hold at the slice boundary in flat timing, against the slice's port
-# budgets. The slice counts its minimum input and output delays from the
-# clock at its reference register, so each slice pin is compared with the
-# early clock arrival at that register in its own copy. An input's figure is
-# the earliest data arrival at the port buffer less that clock. An output's is
-# the earliest time at which the top still needs the old value (arrival less
-# hold slack) less that clock. Sourced by the flat timing session, with the
-# slices' orientations read from the top's DEF.
 set boundary_out $::env(BOUNDARY_OUT)
 set reference $::env(BOUNDARY_REFERENCE)
 file mkdir [file dirname $boundary_out]
@@ -38,6 +30,8 @@ set skipped {}
 foreach slice $slices {
   set slice_name [get_full_name $slice]
   set orient [dict get $orients $slice_name]
+  # The slice's budgets count from the clock at its reference register, so
+  # each pin is set against that register's early clock in its own copy.
   set reference_pin [get_pins [escaped $slice_name/$reference]]
   set clock_early [get_property $reference_pin arrival_min_rise]
   foreach pin [get_pins [escaped $slice_name]/*] {
@@ -100,6 +94,7 @@ foreach slice $slices {
         lappend skipped "$slice_name/$port"
         continue
       }
+      # the time up to which the top still needs the old value
       set required [expr {$arrival - $slack}]
       puts $rows [format "%s\t%s\t%s\toutput\tslice_output\t%.1f\t%.1f\t%.1f\t%.1f" $slice_name $orient $port \
         $clock_early $arrival $required [expr {$required - $clock_early}]]

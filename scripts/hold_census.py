@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Tables of the hold census: hold buffers and ends by kind of path, with hold histograms."""
-
 import argparse
 import csv
 import math
@@ -25,7 +23,8 @@ def read_rows(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Tables of the hold census: hold buffers and ends by kind of path, with hold histograms.")
     parser.add_argument("folder", type=Path)
     parser.add_argument("--levels", nargs="+", default=["gba_slice", "gba_cluster"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])

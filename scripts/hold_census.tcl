@@ -1,7 +1,3 @@
-# Hold buffers of one routed level by the kind of path that they sit on, at
-# one corner and mode, timed as the level's sign-off times it: the worst hold
-# path to every endpoint, which hold buffers it passes, and the slack that it
-# would have without their delay.
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
 set level $::env(CENSUS_LEVEL)

@@ -64,7 +64,7 @@ if {[info exists ::env(IR_SAIF)] && $::env(IR_SAIF) ne ""} {
   }
 
   # A net that the SAIF misses would take the timer's default activity, so
-  # the check stops where the SAIF leaves out more than a few nets.
+  # the check stops where the SAIF reaches under 95% of the nets.
   set design_nets [llength [get_nets *]]
   set matched_pct [expr {100.0 * $matched / max(1, $design_nets)}]
   append source [format " (%d of %d nets)" $matched $design_nets]

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Verdict of static IR at 1.25 times full load: the slice's and the top's drops
-add on each rail, and the sum must stay within the limit."""
-
 import argparse
 import sys
 from pathlib import Path
@@ -19,7 +16,8 @@ def read(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Verdict of static IR at 1.25 times full load, the slice's and the top's drops added on each rail.")
     parser.add_argument("slice_result", type=Path)
     parser.add_argument("top_result", type=Path)
     parser.add_argument("--scale", type=float, required=True)

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Static IR of the whole cluster at 1.25 times full load, from one solve over
-the top with every slice copy's own grid, split into the slice's part (each
-copy alone, fed over its M9 pins) and the top's part (the rest), and judged
-against the specification's limit and shares."""
-
 import argparse
 import csv
 import re
@@ -50,7 +45,8 @@ def read_setup(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Static IR of the whole cluster, split into the slice's and the top's parts, against the limit and shares.")
     parser.add_argument("folder", type=Path, help="the analysis's output folder")
     parser.add_argument("--power-result", type=Path, required=True, help="the power run's result")
     parser.add_argument("--power-table", type=Path, required=True, help="the power run's table of cells")

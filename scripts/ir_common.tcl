@@ -1,6 +1,4 @@
-# Power of every cell of the cluster, from the power run's table. An SRAM
-# draws the specification's figure for IR in place of its Liberty's, weighted
-# by its selected share.
+# cell power from the power run's table
 proc read_cell_power {path} {
   set sram_selected_mw 1.5
   set sram_deselected_mw 0.05
@@ -11,6 +9,7 @@ proc read_cell_power {path} {
   }
   while {[gets $channel line] >= 0} {
     lassign [split $line \t] name master power selected
+    # an SRAM draws the specification's IR figure, weighted by its selected share
     if {$selected ne ""} {
       set power [expr {($sram_selected_mw * $selected + $sram_deselected_mw * (1.0 - $selected)) / 1000.0}]
     }

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Drop of every slice cell in the cluster's solve against its drop in its
-copy's solve alone, in points of the supply: the largest and the mean
-difference on each rail."""
-
 import csv
 import sys
 from pathlib import Path

@@ -1,8 +1,3 @@
-# Drop map of one rail of the cluster: the worst drop of the cells in each
-# square of the die, in ten bands from no drop to the worst, with the slices'
-# outlines and the rail's bump pads. The legend gives each band's drop in
-# percent of the supply.
-# usage: python ir_map.py VOLTAGES SETUP BUMPS NET PNG WIDTH
 import csv
 import sys
 

@@ -1,8 +1,6 @@
 source flow/common/open.tcl
 source scripts/ir_common.tcl
 
-# The slice's own part of the drop: the slice alone, fed over its M9 pins,
-# once for each copy at the top with that copy's power.
 set scale $::env(IR_SCALE)
 set supply $::env(IR_SUPPLY)
 set out $::env(IR_OUT)
@@ -21,6 +19,7 @@ if {[llength $copies] != 8} {
   error "the power run gives [llength $copies] slice copies, expected 8"
 }
 
+# each copy alone with its own power, fed over its M9 pins
 foreach copy $copies {
   set drawn_mw 0.0
   set unknown {}

@@ -1,7 +1,5 @@
 source flow/common/open.tcl
 
-# The slice's supply nets, vias and placed cells, in the slice's own
-# coordinates, for the cluster's drop analysis to draw into every slice copy.
 set out [open $::env(IR_SLICE_GRID) w]
 set die [$block getDieArea]
 puts $out "die\t[$die xMin]\t[$die yMin]\t[$die xMax]\t[$die yMax]\t$dbu"

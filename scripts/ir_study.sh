@@ -1,7 +1,4 @@
 #!/bin/bash
-# Runs the cluster's drop analysis once for each variant below, each in a
-# folder of its own under $1, and tabulates the figures. A variant may fail
-# the check's limits; its figures are listed all the same.
 study=$1
 shift
 mkdir -p "$study"

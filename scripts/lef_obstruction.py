@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Share of an abstract's outline that its obstructions cover, by layer."""
-
 import argparse
 import re
 import sys
@@ -29,7 +27,8 @@ def covered_area(rects):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Share of an abstract's outline that its obstructions cover, by layer.")
     parser.add_argument("lef")
     parser.add_argument("--layers", nargs="+", default=["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"])
     args = parser.parse_args()

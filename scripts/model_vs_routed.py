@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""The top's timing models against the routed top's own port timing, corner by
-corner: setup and hold of the link inputs, clock to output of the stream
-outputs, and the clock tree insertion of clk and pclk."""
-
 import argparse
 import math
 import re
@@ -169,7 +165,8 @@ def routed_figures(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="The top's timing models against the routed top's own port timing, corner by corner.")
     parser.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "MODEL", "ROUTED"), required=True)
     parser.add_argument("--load-ff", type=float, required=True, help="the SDC's load on every output")
     args = parser.parse_args()

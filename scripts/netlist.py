@@ -79,10 +79,6 @@ class Parser:
         self.position += 1
         return token
 
-    def skip_to(self, end):
-        while self.take() != end:
-            pass
-
     def select(self):
         self.take("[")
         msb = int(self.take())

@@ -1,11 +1,9 @@
-# The routed top's own port timing at one corner, in the terms of its timing
-# model: every time counts from the edge at the clock port, and no uncertainty
-# applies. The model holds the derates in its setup and hold checks, where a
-# user's derates do not reach, and leaves them out of its clock to output and
-# insertion delays, which a user's derates scale. The same is done here.
 source flow/common/open.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
+
+# times as the timing model gives them, from the clock port's edge and
+# without uncertainty
 set_clock_uncertainty 0 [all_clocks]
 
 set links [get_ports -filter "direction == input" link*]
@@ -22,6 +20,9 @@ foreach port $links {
   lappend lines "$name hold [expr {-[get_property $port slack_min_rise]}] [expr {-[get_property $port slack_min_fall]}]"
 }
 
+# The model holds the derates in its setup and hold checks, where a user's
+# derates do not reach, and leaves them out of its clock to output and
+# insertion delays, which a user's derates scale.
 unset_timing_derate
 foreach port $streams {
   set name [get_full_name $port]

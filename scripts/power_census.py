@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Tables of the power census: standard-cell power of each run by group, unit and threshold."""
-
 import argparse
 import csv
 import re
@@ -91,7 +89,8 @@ def mw(watts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Tables of the power census: standard-cell power of each run by group, unit and threshold.")
     parser.add_argument("folder", type=Path, help="folder of WORKLOAD.tsv and WORKLOAD.txt")
     parser.add_argument("--project", type=Path, required=True,
                         help="folder of the power check's results, WORKLOAD.txt, to agree with")

@@ -1,6 +1,3 @@
-# Power of every leaf cell of the cluster at SS with the activity of one
-# simulated workload, read as scripts/activity_power.tcl reads it, with each
-# cell's threshold, group and unit.
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
 set workload $::env(POWER_WORKLOAD)

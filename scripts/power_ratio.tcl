@@ -1,6 +1,4 @@
-# usage: tclsh scripts/power_ratio.tcl WORKLOAD_RESULT FULL_LOAD_RESULT
-# The specification's limits on standard-cell power, as a share of full load
-# (every slice streaming, the bench's sustained run).
+# specification's limits, as shares of full load
 set limits {idle 0.12 partial 0.35}
 set min_annotated 95.0
 

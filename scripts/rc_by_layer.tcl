@@ -1,11 +1,3 @@
-# Resistance and grounded capacitance of a set of nets by metal and via layer,
-# as the open extractor that sign-off runs builds them on the routed DEF with
-# the kit's rules and via resistances. Each resistor is put on the layer of
-# the wire or via shape that it models.
-#
-# RC_DEF, RC_LEFS  the routed DEF and the blocks' abstracts
-# RC_NETS          files of net names, one a line, as label=file pairs
-# RC_OUT           the table written
 set platform $::env(PLATFORM_DIR)
 source flow/common/liberty.tcl
 read_liberty [kit_library INVBUF RVT SS]

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Totals of resistance, grounded and coupling capacitance over a set of nets
-in each of several SPEF files, and the largest difference of a net's total
-capacitance between the first file and each other."""
 import argparse
 import sys
 
@@ -51,7 +48,8 @@ def read_spef(path, wanted):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Resistance and capacitance totals over a set of nets in several SPEF files.")
     parser.add_argument("--nets", required=True, help="file of net names, one a line")
     parser.add_argument("spef", nargs="+", help="label=file")
     args = parser.parse_args()

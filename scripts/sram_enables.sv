@@ -1,7 +1,3 @@
-// Enable and access counters for the SRAM enable check, bound into every
-// SRAM model and every slice, in RTL and in netlists alike. Each prints its
-// counts when the run ends.
-
 module gba_sram_enable_count (
   input logic rclk,
   input logic ren_in,

@@ -1,9 +1,3 @@
-# usage: tclsh scripts/sram_enables.tcl NAME=LOG ...
-# Every access needs an enable, so an SRAM whose enables outnumber its
-# accesses was enabled in a cycle without one. A slice's beats taken at the
-# link are the writes of its input FIFO, and its rows given out at out_* are
-# the writes of its output FIFO. Since every run drains, each FIFO is read
-# exactly as often as it is written.
 set srams_per_slice {u_in_fifo 6 u_out_fifo 4}
 
 set failures 0
@@ -56,6 +50,9 @@ foreach argument $argv {
     if {$empty ne "1"} {
       lappend faults "$slice is not empty at the end, so its reads cannot be counted"
     }
+    # The input FIFO is written once for each beat taken at the link, the
+    # output FIFO once for each row given out. Every run drains, so each FIFO
+    # is read as often as it is written.
     dict for {fifo count} $srams_per_slice {
       set expected [expr {$fifo eq "u_in_fifo" ? $beats : $rows}]
       set prefix $slice.$fifo.

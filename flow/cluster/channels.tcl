@@ -1,12 +1,3 @@
-# Side channels
-# The placer spills the stream outputs' inverters and port buffers out of
-# the crowded east end of the spine, and repair buffers out of the west end,
-# into the channels beside the end slices. Those are only a few um wide, and
-# global routing overflowed there. The stages that move cells after the
-# placement close every channel beside a slice row to cells while they do,
-# and open them again for the placement check, since the channels' taps lie
-# under the blockages.
-
 # boxes of the channels beside the two slice rows, in dbu
 proc channel_boxes {} {
   set core [$::block getCoreArea]
@@ -30,7 +21,13 @@ proc channel_boxes {} {
   return $boxes
 }
 
-# Blockages over the channels; the cells in them are moved into the spine at
+# The placer spills the stream outputs' inverters and port buffers out of
+# the crowded east end of the spine, and repair buffers out of the west end,
+# into the channels beside the end slices. Those are only a few um wide, and
+# global routing overflowed there. The stages that move cells after the
+# placement close every channel beside a slice row to cells while they do,
+# and open them again for the placement check, since the channels' taps lie
+# under the blockages. The cells in a channel are moved into the spine at
 # their own x, and the legalizer then takes them to the nearest free rows.
 proc close_channels {} {
   set ::channel_blockages {}

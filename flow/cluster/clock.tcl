@@ -65,10 +65,6 @@ proc late_arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
 }
 
-proc early_arrival {inst pin} {
-  return [get_property [get_pins "[$inst getName]/$pin"] arrival_min_rise]
-}
-
 # the slice gates, each found back from its slice's clock pin through the
 # trunk's buffers
 proc slice_gates {} {

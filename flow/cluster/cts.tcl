@@ -283,7 +283,6 @@ foreach slice $slices gate $gates index {0 1 2 3 4 5 6 7} {
 # that the two sides can be evened out.
 set tree_nets {}
 set region_flops {}
-set region_gates {}
 set tap_buffers {}
 set free_buffers {}
 proc sinks_center {members} {
@@ -297,7 +296,7 @@ proc sinks_center {members} {
   return [list [mean $xs] [mean $ys]]
 }
 proc make_tap {region from_net members point} {
-  global tree_nets region_flops region_gates tap_buffers free_buffers trunk_buffer
+  global tree_nets region_flops tap_buffers free_buffers trunk_buffer
   set tap_net [draw_chain $from_net ${region}_clock_tap $trunk_buffer [list $point]]
   dict set tap_buffers $region [[net_driver $tap_net] getInst]
   if {"flops" in $members} {
@@ -308,7 +307,6 @@ proc make_tap {region from_net members point} {
   foreach {kind iterm} $members {
     if {$kind eq "gates"} {
       $iterm connect $tap_net
-      dict lappend region_gates $region [$iterm getInst]
       set gated [output_net [$iterm getInst]]
       lappend tree_nets [$gated getName]
       foreach load [$gated getITerms] {

@@ -1,6 +1,3 @@
-# What the floorplan check holds the placed top to, beside the flow settings
-# (channel_max, slice_halo, tap_reach, max_chain, signal_layers, grid_pin_layer).
-
 # outline near 2:1 with the long edge north
 set outline_aspect {1.8 2.2}
 

@@ -1,10 +1,3 @@
-# Draws a placed or routed layout from its DEF: slices, standard cells, the
-# clock trunk, taps, regions and signal pins. Cells are drawn as their
-# outlines, since their own shapes are far below a pixel at this size, and
-# fillers and decaps are left out.
-# usage: python picture.py DEF PNG WIDTH LEF...
-# The DEF reader looks for relative LEF paths beside the DEF, so they are made
-# absolute.
 import os
 import re
 import sys
@@ -14,6 +7,9 @@ import klayout.lay as lay
 
 def_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
+# The DEF reader looks for relative LEF paths beside the DEF, so they are made
+# absolute. Cells are drawn as their outlines, since their own shapes are far
+# below a pixel at this size.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(lef) for lef in sys.argv[4:]]

@@ -1,7 +1,3 @@
-# spine regions
-# Each unit is held in its part of the spine by an inclusive region, so other
-# cells, buffers among them, may still share the area. The database keeps the
-# backslashes of escaped netlist names, which are dropped before matching.
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
@@ -12,6 +8,9 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set west_end [expr {$core_left + $west_width}]
 set east_end [expr {$core_right - $east_width}]
 
+# Each unit is held in its part of the spine by an inclusive region, so other
+# cells, buffers among them, may still share the area. The database keeps the
+# backslashes of escaped netlist names, which are dropped before matching.
 proc make_region {name area patterns} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE

@@ -1,5 +1,4 @@
-# Paths, limits, clock figures and a summary of the stage, on the parasitics
-# that the stage script has set.
+# paths and limits
 set report_file $reports/${report_stage}.rpt
 set summary_file $reports/${report_stage}_summary.txt
 set clock_file $reports/${report_stage}_clock.txt

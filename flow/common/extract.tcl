@@ -1,5 +1,3 @@
-# parasitics of a routed DEF, by the extractor and rules that sign-off uses
-# EXTRACT_DEF, EXTRACT_LEFS (the blocks' abstracts), EXTRACT_SPEF
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] liberty.tcl]
 read_liberty [kit_library INVBUF RVT SS]

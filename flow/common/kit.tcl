@@ -15,11 +15,10 @@ if {[[ord::get_db] getTech] eq "NULL"} {
   }
 }
 
-# one corner a session: SS (0.63 V, 100 C) unless CORNER names TT or FF,
-# since a session with several gives every view the slow clock-to-output
-# The clock tree and repair stages set CORNERS (SS FF) instead, so that
-# setup is repaired at SS and hold at FF in one session. Their views are
-# never written from such a session.
+# One corner a session, SS (0.63 V, 100 C) unless CORNER names TT or FF,
+# since a session with several gives every view the slow clock-to-output.
+# The routed stages set CORNERS instead, so that setup and hold are repaired
+# in one session, and no view is written from such a session.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set corners [list $corner]
 set corner_option {}

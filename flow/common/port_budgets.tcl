@@ -1,12 +1,3 @@
-# output budgets against a reference pin
-# The router's timer takes a reference pin's clock as a capture path, early
-# for setup and late for hold, with reconvergence credit. Sign-off takes the
-# pin's late arrival for setup and its early arrival for hold, so the routed
-# stages record each such budget as the constraints set it, and once the tree
-# is propagated set it again against the ideal clock, moved by that arrival.
-# A later budget for the same clock, side and ports replaces an earlier one.
-# Minimum input budgets against a reference pin are recorded too, for the
-# allowance of the routed hold pass.
 namespace eval port_budgets {
   variable outputs {}
   variable held_inputs {}
@@ -39,6 +30,14 @@ proc ::port_budgets::parse {call} {
   return [list $clock $reference $side $value $ports]
 }
 
+# The router's timer takes a reference pin's clock as a capture path, early
+# for setup and late for hold, with reconvergence credit. Sign-off takes the
+# pin's late arrival for setup and its early arrival for hold, so the routed
+# stages record each such budget as the constraints set it, and once the tree
+# is propagated set it again against the ideal clock, moved by that arrival.
+# A later budget for the same clock, side and ports replaces an earlier one.
+# Minimum input budgets against a reference pin are recorded too, for the
+# allowance of the routed hold pass.
 if {[info commands ::port_budgets::constraint] eq ""} {
   rename ::set_output_delay ::port_budgets::constraint
   proc ::set_output_delay {args} {

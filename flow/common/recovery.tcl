@@ -1,7 +1,3 @@
-# Power recovery on a routed layout
-# Cells trade setup slack for power one at a time, each change kept only if
-# every path through the cell and through the drivers of its inputs keeps
-# the stage's margin at SS and no slew or load limit is newly broken.
 
 proc register_inst {inst} {
   if {[[$inst getMaster] isBlock]} {

@@ -169,9 +169,9 @@ puts [format "tree built: setup %.1f ps at %s, hold %.1f ps at %s" \
   [worst_slack -min -corner [lindex $corners end]] [lindex $corners end]]
 
 # repair, setup at SS and hold at FF with a margin
-# options of the router's own, from the tool binding
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# options of the router's own, from the tool binding
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

@@ -59,5 +59,5 @@ detailed_route \
 write_db $results/5_route.odb
 write_def $results/5_route.def
 
-# parasitics of the routed wires, for the hold pass that follows
+# parasitics of the routed wires, for the power recovery that follows
 extract_routed $results/5_route.def $results/5_route.spef

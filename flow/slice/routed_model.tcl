@@ -1,5 +1,3 @@
-# The SDC is the views' copy without input drivers, and the clock is the
-# routed tree's.
 set ::clock_tree_built 1
 source flow/common/open.tcl
 read_spef $::env(SPEF_FILE)

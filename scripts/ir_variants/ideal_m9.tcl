@@ -1,7 +1,6 @@
-# Every M9 strap held at the supply: sources of the strap's width every
-# 1.2 um along each strap, with no pad drawn. Each slice copy is then fed as
-# it is alone, so that its cells must show the drops of its solve alone.
 source scripts/ir_variants/points.tcl
+
+# every M9 strap held at the supply, a source of its width every 1.2 um
 set pads {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {

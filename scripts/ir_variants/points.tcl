@@ -1,5 +1,4 @@
-# Feed of the sign-off configuration: squares of the strap width on M9 at the
-# points that the bump map script lists for sign-off, with no pad drawn.
+# no bump pads
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -10,6 +9,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# sign-off's feed points, squares of the strap width on M9
 set channel [open $::env(IR_OUT)/power_sources.toml]
 set text [read $channel]
 close $channel
