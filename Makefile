@@ -38,7 +38,7 @@ help:
 	@echo ""
 	@echo "the project's own checks, each with the case that it must fail on"
 	@echo "  check-flat-timing(-case, -case-margin, -case-unclocked)   timing across both levels"
-	@echo "  check-timing-agreement(-case)   the flow's routed timing against sign-off's, per endpoint"
+	@echo "  check-timing-agreement(-case, -case-duplicate)   the flow's routed timing against sign-off's, per endpoint"
 	@echo "  check-ir-cluster(-case, -case-scope, -case-feed)   static IR of the cluster with every slice's own grid"
 	@echo "  check-ir-125(-case, -case-scope)     static IR of each level on the slice abstract"
 	@echo "  ir-study                 the cluster's IR with one input changed at a time"
