@@ -14,9 +14,9 @@ corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
 cluster bench, by plusargs) or flow runs. A bench run marked *passes* passed
-in the sign-off command's bench check at commit 51dc600. The netlist and IR
-checks named in a row passed on the routed layouts of the release runs R15
-and R17, which built the same layouts, and R20, which built release 1.2's.
+in the sign-off command's bench check at both levels in the release run R26
+(commit 1cbe83b). A row names the runs in which its netlist, timing and IR
+checks passed, R26 among them where the check ran on the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
        slice from any state with priority, and the bound is written as
        acceptance at edge 4.
      - cluster +test=wake and +test=sleep_race on the RTL (passes);
-       check-wake on the routed netlists (R15)
+       check-wake on the routed netlists (R15, R26)
    * - DR-09
      - rst_n alone after an odd number of accesses replayed the last access.
        A write whose toggle fell during rst_n completed with neither effect
@@ -121,7 +121,7 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - serious
      - Every gba_clock_gate drives the ICG test enable from scan_en.
      - check-scan, the scan shift simulation on the routed netlists, started
-       with every slice asleep and random gate-enable contents (R15)
+       with every slice asleep and random gate-enable contents (R15, R26)
    * - DR-11
      - About 21 mW per slice over two VDD bumps, 16.7 mA each, into M8 and M9
        at 40% per rail fed at one point per bump, dropped 1.8 to 1.95% inside
@@ -130,9 +130,10 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - The slice is fed over its M9 pins and holds 0.6%. The top draws its M9
        on the slices' pin tracks, is fed at every bump, and holds 1.8%. The
        sum is 2.4% at full load and 3.0% at 1.25 times.
-     - sign-off IR at both levels (R05, R07, R15, R17), and check-ir-cluster
-       at 1.25 times full load on VDD and VSS, the whole cluster with every
-       slice's own grid, each level's part within its share (R16, R17)
+     - sign-off IR at both levels (R05, R07, R15, R17, R26), and
+       check-ir-cluster at 1.25 times full load on VDD and VSS, the whole
+       cluster with every slice's own grid, each level's part within its
+       share (R16, R17, R26)
    * - DR-12
      - presetn alone in mid-access set the request toggle from the
        acknowledge, so the clk side performed the access again, and the next
@@ -178,12 +179,14 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - serious
      - The slice keeps a minimum of 0 on the link inputs. Counted from the
        slice's reference register, from which its budget counts, the top
-       delivers them 2.8 ps after the budget at worst (FF, upright copies).
+       delivers them 2.8 ps after the budget at worst (FF, upright copies,
+       R18).
        The 30 to 50 ps of the finding lie between that point and the link
        registers' clock, which the slice pads against its own budget. The
        top pads each position against the slice's timing model.
-     - make hold-census on R17's layouts (R18); top sign-off hold at FF and
-       check-flat-timing on the rebuilt layouts (R19, R20)
+     - make hold-census on R17's layouts (R18) and on the released layouts
+       (R26); top sign-off hold at FF and check-flat-timing on the rebuilt
+       layouts (R19, R20, R26)
    * - DR-16
      - One SDC figure serves both corners and both modes. The shift branch
        of the slice's SDC and the shift entry of its sign-off configuration
@@ -195,8 +198,8 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
        and takes the lowest arrival over all four and the eight copies,
        scan_in on its own. The same minimum serves both SDC branches and
        both modes of the sign-off configuration. FF in func sets every one.
-     - make hold-census (R18); the slice's sign-off timing in shift and func
-       at FF and SS (R19, R20)
+     - make hold-census (R18, R26); the slice's sign-off timing in shift and
+       func at FF and SS (R19, R20, R26)
    * - DR-17
      - The release bars compare runs/signoff.csv. Removing some 1,600 hold
        buffers a slice moves cell area by about 3%, past the record's 2% band,
@@ -204,8 +207,8 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - serious
      - The record is renewed with --record on the rebuilt layouts of both
        levels and committed before the release run.
-     - sign-off with --record (R19), then make signoff under the release bars
-       from a clean checkout (R20)
+     - sign-off with --record (R19, R22, R25), then make signoff under the
+       release bars from a clean checkout (R20, R23, R26)
    * - DR-18
      - check-flat-timing failed only below 0 ps, so nothing held the flat
        hold margin of +10 ps that the release keeps.
@@ -213,7 +216,8 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - The specification states the margin (Port budgets), and the check
        fails below it in every mode and corner.
      - check-flat-timing-case-margin, which leaves 5 ps of hold and fails in
-       all four sessions (on R17's netlists); check-flat-timing (R19, R20)
+       all four sessions (on R20's netlists); check-flat-timing (R19, R20,
+       R26)
    * - DR-19
      - A percentile hides the ends that fail. The top has over 6,500 hold
        ends, so agreement at the 99th percentile leaves some 65 unbounded,
@@ -226,7 +230,7 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
        pass's margin is 10 ps plus the largest loss of an end that it
        repaired, measured on the rebuilt layouts (specification, Hold
        margins).
-     - check-timing-agreement, with its failing case (R22, R23)
+     - check-timing-agreement, with its failing case (R22, R23, R26)
    * - DR-20
      - Flat timing in shift rests on an edit of the clock gate's Liberty. The
        flat check counted no unclocked register, so had the edit stopped
@@ -238,15 +242,16 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
        corner and fails on any, the read-back of the hand-off views holds
        the shift SDC to check_setup, and the SDC comments and integration
        notes give the cell, the arc, its condition and the remedy.
-     - check-flat-timing and check-flat-timing-case-unclocked (R22, R23)
+     - check-flat-timing (R22, R23, R26) and
+       check-flat-timing-case-unclocked (R22, R23)
    * - DR-21
      - check-ir-125 reads the top's part on the slice abstract at 2.264% and
-       2.299%, above its share of 2.25%.
+       2.299% (R20), above its share of 2.25%.
      - minor
      - None. check-ir-cluster, with every slice copy's own grid, judges the
        limit and the shares (R16, R17), and check-ir-125 stays as the figure
        that an integrator gets from the abstract.
-     - check-ir-cluster (R23)
+     - check-ir-cluster (R23, R26)
    * - DR-22
      - The router's extraction spreads a wire's capacitance along resistors
        of about 50 ohm, where sign-off's lumps it at the wire's ends. On the
@@ -256,14 +261,14 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - The routed stages extract from the DEF with sign-off's extractor and
        the kit's rules, which writes sign-off's SPEF exactly; eco_link_lead,
        which stood in for the gap, is gone.
-     - runs R21, R22; check-timing-agreement (R23)
+     - runs R21, R22; check-timing-agreement (R23, R26)
    * - DR-23
      - The router's timer takes a gate's inputs that share a net as switching
        together and reads some paths up to 24 ps slower (setup) or 14 ps
        faster (hold) than sign-off.
      - serious
      - From the clock tree on, the flow times them one by one.
-     - runs R21, R22; check-timing-agreement (R23)
+     - runs R21, R22; check-timing-agreement (R23, R26)
    * - DR-24
      - For an output budget against a reference pin, the router's timer takes
        the pin's early arrival for setup and its late one for hold, with
@@ -272,7 +277,7 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - minor
      - The routed stages set each such budget against the ideal clock, moved
        by the reference pin's arrival.
-     - runs R21, R22; check-timing-agreement (R23)
+     - runs R21, R22; check-timing-agreement (R23, R26)
    * - DR-25
      - Budgets count from the register nearest the mean clock arrival, and
        registers that tie within a few hundredths of a ps differ in their
@@ -282,7 +287,7 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - Listed as a gap. The routed pass counts every minimum port budget
        0.5 ps (slice) and 1.5 ps (top) earlier, the spread of the ties at FF,
        and the comparison allows 5 ps on paths from or to a port.
-     - check-timing-agreement (R22, R23)
+     - check-timing-agreement (R22, R23, R26)
    * - DR-26
      - The router's timer reads an SRAM's 50 fF clock pin as 47 fF on its
        clock buffer, so hold into the SRAMs reads up to 2.55 ps better than
@@ -290,7 +295,7 @@ and R17, which built the same layouts, and R20, which built release 1.2's.
      - minor
      - Listed as a gap. The slice's routed pass gives the SRAM clock pins 3 ps
        more hold uncertainty, and the comparison allows 3 ps on SRAM pins.
-     - check-timing-agreement (R22, R23)
+     - check-timing-agreement (R22, R23, R26)
    * - DR-27
      - With the gaps closed, the top's hold repair at global route padded the
        input branch that m0_axis_tready shares with two registers, since it

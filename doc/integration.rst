@@ -10,12 +10,9 @@ Cilacapa-GBA specification.
 
 Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
-from a later layout. The figures of this edition come from run R26, release
-1.4: ``make signoff`` from a clean checkout of commit 1cbe83b under the
-release bars, in which both levels passed sign-off, and ``make handoff``.
-Its layouts are those of the sign-off record run R25, in which the flow
-recovers standard-cell power on the routed layout of each level.
-The outline, the pins and the bump sites have not moved since R15.
+from a later layout. The figures come from run R26: ``make signoff`` from a
+clean checkout of commit 1cbe83b under the release bars, in which both levels
+passed sign-off, and ``make handoff``.
 
 
 Hand-off package
@@ -122,7 +119,7 @@ layer's minimum area.
      - y = 105.3 to 145.5
 
 Pin shapes are 0.024 x 0.096 um on M5, 0.084 x 0.024 um on M4 and
-0.069 x 0.032 um on M6, where clk's is 0.070 um wide (abstract, R15). The
+0.069 x 0.032 um on M6, where clk's is 0.070 um wide (abstract, R26). The
 cluster is placed R0 or MX. MX swaps the north and south edges and keeps the
 bump sites and the M9 straps in place, since both are symmetric about the
 middle bump row. Mirrored about the vertical axis, the cluster would move its
@@ -184,7 +181,7 @@ slices M8 belongs to the slices' own grid.
 Fifty bumps sit on a 50 um pitch with 16 um pads, at x = 16.4 + 50i um
 (i = 0 to 9) and y = 25.415 + 50j um (j = 0 to 4), VDD where i + j is even
 and VSS where it is odd, as bumps.csv lists. Every pad crosses at least 13 M9
-straps of its own net (the abstract's read-back, R22; the grid has not changed since). The integrating
+straps of its own net (the abstract's read-back, R26). The integrating
 level's bump grid must fall on these points, so the origins of two clusters
 must lie whole multiples of 50 um apart in x and in y, with an even number of
 bumps between them in x and y together, to keep VDD on VDD. A pitch of 500 um
@@ -195,11 +192,12 @@ Clocks
 ------
 
 clk enters on the west edge on M6 at y = 125.4 um, beside the gate bank, and
-pclk on M4 at y = 130.7 um. They are asynchronous to each other. In shift
-both are driven at 100 MHz. No clock leaves the cluster. Each model gives the
-insertion delay of its clock as min_clock_tree_path and max_clock_tree_path,
-over the transition at the port. With a sharp edge the rising edge reaches
-the earliest and the latest register as follows (R26, the models):
+pclk on M4 at y = 131.7 um (abstract, R26). They are asynchronous to each
+other. In shift both are driven at 100 MHz. No clock leaves the cluster. Each
+model gives the insertion delay of its clock as min_clock_tree_path and
+max_clock_tree_path, over the transition at the port. With a sharp edge the
+rising edge reaches the earliest and the latest register as follows (R26,
+the models):
 
 .. list-table::
    :header-rows: 1
@@ -385,15 +383,15 @@ parasitics (signoff/gba_cluster/report.json and check-flat-timing, R26).
      - +10.5
      - +10.6
 
-Since release 1.4 the flow trades setup slack above its margin for power on
-the routed layout of each level (specification, Setup margin of the power
-recovery), so setup at SS sits near that margin throughout. Sign-off's worst
-setup path runs from the register u_regs.idle_delay[2] to slice 3's sleep
-request register, and its worst hold path is a scan hop in stream 1's merge
-hop g_stream[1].u_hop3. The thinnest hold of flat timing lies inside a slice,
-on a scan hop. Both levels and flat timing keep the specification's 10 ps of
-hold in both modes. A link input must not change before its minimum delay of
-0 after the mean clock arrival.
+The flow trades setup slack above its margin for power on the routed layout
+of each level (specification, Setup margin of the power recovery), so setup
+at SS sits near that margin throughout. Sign-off's worst setup path runs from
+the register u_regs.idle_delay[2] to slice 3's sleep request register, and
+its worst hold path is a scan hop in stream 1's merge hop g_stream[1].u_hop3.
+The thinnest hold of flat timing lies inside a slice, on a scan hop. Both
+levels and flat timing keep the specification's 10 ps of hold in both modes.
+A link input must not change before its minimum delay of 0 after the mean
+clock arrival.
 
 Slice pins
 ~~~~~~~~~~
@@ -466,8 +464,9 @@ Scan
 ----
 
 scan_en is 1 in shift and 0 in functional operation, and opens every clock
-gate. Both clocks shift at 100 MHz. The kit's scan flop has only an inverted
-output, so a chain of odd length returns its data inverted.
+gate. Both clocks shift at the rate given under Clocks. The kit's scan flop
+has only an inverted output, so a chain of odd length returns its data
+inverted.
 
 .. list-table::
    :header-rows: 1
@@ -539,15 +538,14 @@ beat per cycle with 16-row groups.
 
 At the sustained run sign-off gives the cluster 171.7 mW, of which 163.1 mW
 are the slices at 20.39 mW each and 8.6 mW the top's own cells
-(signoff/LEVEL/report.json, R26). Sign-off's leakage at SS is 0.052 mW a
-slice and 0.059 mW in the top's own cells, 0.474 mW for the cluster. The
-standard cells are 172,731 RVT and 8,940 LVT cells (2,617 of these the clock
-trees' buffers, which stay LVT) and no SLVT; the LVT cells draw 0.163 of the
-0.469 mW of standard-cell leakage at full load (power census of R26,
-runs/r26_release.rst). These totals include the SRAMs at the
+(signoff/LEVEL/report.json, R26). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
-figure of the design.
+figure of the design. Sign-off's leakage at SS is 0.052 mW a slice and
+0.059 mW in the top's own cells, 0.474 mW for the cluster. The standard cells
+are 172,731 RVT and 8,940 LVT cells, of which 2,617 are the clock trees'
+buffers, which stay LVT. No cell is SLVT. The LVT cells draw 0.163 of the
+0.469 mW of standard-cell leakage at full load (R26, power census).
 
 The static IR limit of 3% per rail at 1.25 times full load is shared between
 the levels, whose drops add: 0.6% for the slice and 1.8% for the top at full
@@ -555,10 +553,11 @@ load, 0.75% and 2.25% at 1.25 times. The figure that the limit is judged on
 comes from one solve of the whole cluster, the routed top with every slice
 copy's own grid and cells drawn in place of its abstract, each cell at its
 power in the sustained run, fed at the bump pads (check-ir-cluster). The
-specification (sections Grid and bumps, IR budget) derives the pads: 16 um on
-the Pad layer over each bump, joined by V9 cut arrays to the 13 M9 straps of
-its net beneath it, fed over its central 8 um. An integrating level that
-draws pads and cuts of its own should keep them at least this large.
+specification (sections Grid and bumps, IR budget) derives the pads: each
+bump's pad (see Supply straps and bumps) is drawn on the Pad layer, joined by
+V9 cut arrays to the M9 straps of its net beneath it, and fed over its
+central 8 um. An integrating level that draws pads and cuts of its own should
+keep them at least this large.
 
 .. list-table::
    :header-rows: 1

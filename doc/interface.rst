@@ -166,7 +166,7 @@ In the link rows, i runs from 0 to 7. In the stream rows, s is 0 or 1.
      - in
      - 1
      -
-     - core clock, 1.06 GHz
+     - core clock
      - n/a
    * - rst_n
      - in
@@ -178,7 +178,7 @@ In the link rows, i runs from 0 to 7. In the stream rows, s is 0 or 1.
      - in
      - 1
      -
-     - APB clock, 200 MHz, asynchronous to clk
+     - APB clock, asynchronous to clk
      - n/a
    * - presetn
      - in
@@ -591,11 +591,12 @@ after each edge, for a slice that was asleep.
      - 1
      - 1
 
-sleep_ack falls at edge 3. The requirement is a transfer no later than
-edge 5. From draining the timing is the same, except that the gate is already
-open and the slice keeps running. From awake, with in_ready already 1, the
-beat transfers at edge 1. In every state, a beat whose valid rises after edge
-V transfers no later than edge V + 4, provided the input FIFO has room.
+sleep_ack falls at edge 3, and the transfer at edge 4 meets the bound of the
+Cilacapa-GBA specification, section Idle control and wake-up. From draining the
+timing is the same, except that the gate is already open and the slice keeps
+running. From awake, with in_ready already 1, the beat transfers at edge 1. In
+every state, a beat whose valid rises after edge V transfers no later than edge
+V + 4, provided the input FIFO has room.
 
 
 Registers
@@ -805,24 +806,11 @@ completes on an earlier acknowledge.
 Resets
 ------
 
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - derivation
-   * - rst_n at the cluster
-     - sampled low at 32 consecutive clk edges
-     - Cilacapa-GBA specification, section Resets
-   * - presetn
-     - sampled low at 4 consecutive pclk edges
-     - Cilacapa-GBA specification, section Resets
-   * - rst_n at a slice
-     - sampled low at 1 clk edge
-     - the slice has no reset pipeline
-
-Both resets are asserted at power-up. Either may later be asserted alone, and
-no port accepts a transfer while the logic behind it is in reset.
+The minimum length of each reset, rst_n and presetn at the cluster and rst_n at
+a slice, is given with its derivation in the Cilacapa-GBA specification,
+section Resets. Both resets are asserted at power-up. Either may later be
+asserted alone, and no port accepts a transfer while the logic behind it is in
+reset.
 
 rst_n timing
 ~~~~~~~~~~~~
@@ -1014,8 +1002,9 @@ Collisions
 Scan
 ----
 
-In shift, scan_en is 1, both clocks run at 100 MHz, every clock gate is open,
-and every flop shifts from its scan input. Functional outputs are not defined
-in shift. Bits 2i and 2i + 1 of scan_in and scan_out are slice i's chains,
-bits 16 to 18 the top's clk chains and bit 19 its pclk chain. A chain of odd
-length returns its data inverted. In func, scan_en is held at 0.
+In shift, scan_en is 1, every clock gate is open, and every flop shifts from
+its scan input. Both clocks then run at the shift period of the Cilacapa-GBA
+specification, section Clocks and modes. Functional outputs are not defined in
+shift. Bits 2i and 2i + 1 of scan_in and scan_out are slice i's chains, bits 16
+to 18 the top's clk chains and bit 19 its pclk chain. A chain of odd length
+returns its data inverted. In func, scan_en is held at 0.

@@ -45,11 +45,9 @@ Levels
 
 The estimate is the size as placed, with scan, hold repair and the clock tree.
 By it the cluster holds 8 x 24,000 + 14,000 = 206,000 cells and 80 SRAMs.
-Release 1.3 places 19,211 cells in each slice and 28,325 in the top, 182,013
-in the cluster, 12% under the estimate (run R22). Release 1.2 placed 184,919
-and release 1.1 204,793. The difference is hold buffers and tie cells, which
-hold repair on timing that agrees with sign-off's and shared ties no longer
-need. LANES stays at 4, and no logic was added to make up the count.
+As built, 19,209 cells are placed in each slice and 27,999 in the top,
+181,671 in the cluster, 12% under the estimate (run R26). LANES stays at 4,
+and no logic was added to make up the count.
 The size check at sign-off counts synthesized cells against the planned cells
 of the specification's limits, and passes up to 1.5 times that figure (72,000
 for the slice and 42,000 for the top). The floorplan is sized from the
@@ -463,28 +461,29 @@ synchronizers and the acknowledge register from their power-up values.
 Clock gating
 ------------
 
-The gate bank sits at the west clock entry. Each slice's clock passes at most
-two cell levels between the clk port and the slice's clk pin, a buffer and its
-gate (planned). Within each level, register groups with an enable sit behind
-gba_clock_gate, so that at least 95% of each level's flops are gated. Every
-gba_clock_gate drives the kit ICG's test enable from scan_en, so in shift every
-gate is open whatever its enable register holds.
+The gate bank sits at the west clock entry. Each slice's gate sits behind the
+root buffer, the second cell from the clk port in all eight slices (run R26),
+and the branch to the slice's clk pin follows the gate. Within each level,
+register groups with an enable sit behind gba_clock_gate, so that each level
+meets the gated-flop target of section Workloads. Every gba_clock_gate drives
+the kit ICG's test enable from scan_en, so in shift every gate is open
+whatever its enable register holds.
 
 Clock trees
 ~~~~~~~~~~~
 
-Every clock buffer at both levels is LVT. A slice's tree reaches its
-registers about 215 ps after its clk pin at SS, and its SRAM clock pins hang
-on an early buffer of that tree. At the top, one root buffer at the clk port
-drives the eight slice gates and a trunk along the middle of the spine. Each
-gate drives a branch of repeaters to its slice's clk pin, and each spine
-region takes a tap from the trunk, with the tree builder's leaf trees behind
-it. LVT pads before the taps and on the near slices' branches bring every
-region's registers and every slice's registers to the latest of them, about
-516 ps at SS. A slice and the top's registers share only the port and the
-root buffer, so the 5% derates act on nearly all of both latencies. Hold is
-repaired before routing on all corners, and once more on each routed level
-at FF alone, as section Hold margins gives.
+Every clock buffer at both levels is LVT. A slice's tree reaches its registers
+214 ps after its clk pin at SS on average (sign-off, run R26), and its SRAM
+clock pins hang on an early buffer of that tree. At the top, one root buffer at
+the clk port drives the eight slice gates and a trunk along the middle of the
+spine. Each gate drives a branch of repeaters to its slice's clk pin, and each
+spine region takes a tap from the trunk, with the tree builder's leaf trees
+behind it. LVT pads before the taps and on the near slices' branches bring
+every region's registers and every slice's registers to the latest of them,
+516.6 ps at SS at the clock tree stage (run R26). A slice and the top's
+registers share only the port and the root buffer, so the 5% derates act on
+nearly all of both latencies. Hold is repaired before routing on all corners,
+and once more on each routed level at FF alone, as section Hold margins gives.
 
 
 Idle control and wake-up
@@ -493,14 +492,14 @@ Idle control and wake-up
 Each slice has its own idle controller. It counts the consecutive edges at
 which the slice reports empty and its registered link valid is low. When the
 slice's sleep_enable bit is set, the controller enters draining and raises
-sleep_req at the (IDLE_DELAY + 1)th such edge, the 17th with the reset value
-of 16. The slice drops in_ready, lets its rows drain, and asserts sleep_ack
-once it is empty with in_ready low. The controller then clears the gate enable
-and the slice is asleep. The carry may keep an open group while the slice
-sleeps, and the next beat continues it. A registered link valid, or the slice
-becoming non-empty, returns the controller to awake from draining with
-priority over sleep_ack, and a registered link valid wakes it from asleep.
-Clearing sleep_enable returns it to awake from either state.
+sleep_req at the (IDLE_DELAY + 1)th such edge. The slice drops in_ready, lets
+its rows drain, and asserts sleep_ack once it is empty with in_ready low. The
+controller then clears the gate enable and the slice is asleep. The carry may
+keep an open group while the slice sleeps, and the next beat continues it. A
+registered link valid, or the slice becoming non-empty, returns the controller
+to awake from draining with priority over sleep_ack, and a registered link
+valid wakes it from asleep. Clearing sleep_enable returns it to awake from
+either state.
 
 The wake-up takes four edges. link{i}_valid is registered near the slice at
 edge 1. At edge 2 the controller clears sleep_req and sets the gate-enable
@@ -508,8 +507,8 @@ register at the gate bank. The slice's first clock edge is edge 3, where
 in_ready takes sleep_req = 0, and the first beat is accepted at edge 4. The
 requirement is acceptance within 5 cycles, because the upstream skid buffer
 has five entries, so the margin is one cycle. The path from the register near
-slice 3 or 7 to its gate-enable register crosses about 440 um of spine
-(planned) in one cycle and is the top's critical wake path. The exact
+slice 3 or 7 to its gate-enable register crosses about 360 um of spine
+(run R26) in one cycle and is the top's critical wake path. The exact
 transitions and an edge-by-edge table are in the interface document, sections
 Idle controller and Wake-up timing.
 
@@ -528,19 +527,19 @@ then.
    * - scan_in and scan_out bit
      - chain
      - clock
-     - flops (planned)
+     - flops (run R26)
    * - 2i and 2i + 1
      - slice i
      - clk, through slice i's gate
-     - about 2,000 each
+     - 2,433 and 2,434
    * - 16, 17, 18
      - top
      - clk
-     - at most about 2,000 each
+     - 1,569 each
    * - 19
      - top
      - pclk
-     - about 100
+     - 86
 
 The kit's scan flop has only an inverted output, so a chain inverts its data at
 every stage and a chain of odd length returns its input inverted.
@@ -651,10 +650,10 @@ north pins to the die edge. out_ready also has 0.415 ns, which its pop of the
 output skid must fit. The APB ports leave 5.0 - 0.028 - 2.25 = 2.72 ns each
 way. These slice budgets are first values, to be revised from the placed top.
 
-The slice's minimum delays come from the routed top of release 1.1 (run R18).
-Each slice input pin was timed flat in all eight copies, upright and mirrored,
-in both modes at FF and SS, against the early clock at the slice's reference
-register, from which the slice counts its budgets. The earliest arrivals were:
+The slice's minimum delays come from the routed top of run R18. Each slice
+input pin was timed flat in all eight copies, upright and mirrored, in both
+modes at FF and SS, against the early clock at the slice's reference register,
+from which the slice counts its budgets. The earliest arrivals were:
 
 .. list-table::
    :header-rows: 1
@@ -679,14 +678,15 @@ register, from which the slice counts its budgets. The earliest arrivals were:
 Each minimum is the earliest arrival less 10 ps, rounded down to 5 ps, and
 the same figure serves both modes and both corners, since SS and shift
 arrive later. The link inputs keep 0, as does scan_en, which is constant in
-each mode. Where the top needs more than the slice's budgets give, as on the
-slice outputs (some held up to 48 ps past the budget at FF), the top pads each
-position against the slice's timing model, and the slice does not pad for
-the worst position eight times. The top's own link inputs keep a minimum of 0
-at its ports.
+each mode. On the routed top of run R26 the three groups arrive at least 6.3,
+84.8 and 45.5 ps past the budget at FF, so every minimum holds. Where the top
+needs more than the slice's budgets give, as on the slice outputs (some held
+up to 48 ps past the budget at FF in R18), the top pads each position against
+the slice's timing model, and the slice does not pad for the worst position
+eight times. The top's own link inputs keep a minimum of 0 at its ports.
 
-Flat timing across both levels must keep 10 ps of hold in every mode and
-corner, the margin that each level keeps at its own sign-off.
+Flat timing across both levels keeps the hold margin of section Hold margins
+in every mode and corner.
 
 
 Hold margins
@@ -696,14 +696,15 @@ Each level's sign-off and flat timing keep 10 ps of hold at FF and SS in both
 modes. Before routing, hold is repaired on estimated wires with every corner
 in one session, at a margin of 10 ps in the slice and 5 ps at the top, where
 most pads placed on estimated wires met the sign-off margin without them once
-routed. The margin that decides is that of the routed pass, the last stage
-before the final reports. It times the routed level at SS and FF in one
+routed (run R19). The margin that decides is that of the routed pass, the last
+stage before the final reports. It times the routed level at SS and FF in one
 session as sign-off times each corner: sign-off's extraction of the DEF, the
 router's timer taking a gate's joined inputs one by one, and output budgets
 against their reference pin's late arrival for setup and early arrival for
-hold. Its report then agrees with sign-off's within 0.45 ps in every class of
-path (runs R21, R22), but for the port budgets below. It keeps the power
-recovery's setup margin on the paths that it pads.
+hold. Its report then agrees with sign-off's hold at FF within 0.22 ps in
+every class of path (run R26), but for the listed gaps below. Its agreement on
+setup is given in section Setup margin of the power recovery, whose margin it
+keeps on the paths that it pads.
 
 The pass adds hold buffers and routes their nets after it last timed them,
 which moves the slack of the ends that it repaired. Its margin is therefore
@@ -714,38 +715,39 @@ those ends, rounded up to half a ps:
    :header-rows: 1
 
    * - level
-     - ends repaired (R25)
-     - largest loss
+     - ends repaired (R26)
+     - largest loss (R26)
      - margin of the routed pass
    * - gba_slice
      - 3
-     - 0.16 ps (R25), 0.21 ps (R22)
+     - 0.16 ps
      - 10.5 ps
    * - gba_cluster
      - 2,240
-     - 1.42 ps at 11.5 ps and at 12 ps (R25), 1.54 ps (R22)
+     - 1.42 ps, as at margins of 12 and 11.5 ps in R25
      - 11.5 ps
 
 Two gaps between the router's timer and sign-off's cannot be removed in the
 flow, and each keeps an allowance on the paths that it acts on. The router's
 timer reads the 50 fF clock pin of an SRAM as an effective load of 47 fF on its
-clock buffer, so hold into the SRAMs reads up to 2.55 ps better than at
-sign-off; the slice's routed pass gives the SRAM clock pins 3 ps more hold
-uncertainty. Port budgets count from the register whose clock arrives
-nearest the mean, and the two timers can pick different registers among
-those that tie within a few hundredths of a ps. At FF the tied registers'
-early arrivals span 0.18 ps in the slice and 1.34 ps at the top. With SS and
-FF in one session the register is the one nearest both corners' means, which
-made the pass read hold from the top's pclk ports up to 4.27 ps better than
-sign-off, from its clk ports 0.76 ps better and from the slice's ports
-0.05 ps better (R25). The routed pass therefore counts every minimum port
-budget 0.5 ps earlier in the slice, and 1.5 ps (clk) and 4.5 ps (pclk)
-earlier at the top. At SS the slice's ties span 4.7 ps, which setup at the
-ports (more than 100 ps of slack) absorbs.
+clock buffer, so hold into the SRAMs reads up to 2.58 ps better than at
+sign-off (R26). The slice's routed pass gives the SRAM clock pins 3 ps more
+hold uncertainty. Port budgets count from the register whose clock arrives
+nearest the mean, and the two timers can pick different registers among those
+that tie within a few hundredths of a ps. At FF the tied registers' early
+arrivals span 0.18 ps in the slice and 1.34 ps at the top (R22), which set the
+routed pass's offsets below. With SS and FF in one session the register is the
+one nearest both corners' means, which made the pass read hold from the top's
+pclk ports up to 4.27 ps better than sign-off, from its clk ports 0.76 ps
+better and from the slice's ports 0.05 ps better (R25). The routed pass
+therefore counts every minimum port budget 0.5 ps earlier in the slice, and
+1.5 ps (clk) and 4.5 ps (pclk) earlier at the top. At SS the slice's ties span
+4.8 ps (R26), which setup at the ports (95 ps of slack or more at sign-off,
+R26) absorbs.
 
 Hold repair before routing keeps 50 ps of setup on the paths that it pads at
 the top. At 10 ps it padded the input branch of m0_axis_tready that two
-registers share, and setup at SS fell to +18 ps.
+registers share, and setup at SS fell to +18 ps (run R22).
 
 Setup margin of the power recovery
 ----------------------------------
@@ -790,7 +792,7 @@ listed gaps' allowances:
        and slice pins
      - 15 ps
 
-On the recovered layouts (R25, rebuilt in R26) the slice's worst setup path
+On the recovered layouts (R26) the slice's worst setup path
 read 10.5 ps in the flow's last report, 10.58 ps at sign-off and 10.5 ps in
 flat timing, and the top's 15.2, 15.07 and 15.2 ps: no class lost more than
 its margin allows.
@@ -817,7 +819,7 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice's 24,000 placed cells (the estimate, not the size check's 48,000),
+The slice's 24,000 placed cells (the estimate, not the size check's figure),
 about 4,000 of them scan flops, take about 3,500 um2 (planned). Its ten SRAMs
 take 10 x 8.36 x 33.6 = 2,809 um2. At 53% starting utilization the core needs
 (3,500 + 2,809) / 0.53 = 11,904 um2, for example 116 x 102 um (11,832 um2,
@@ -829,10 +831,10 @@ edge. The six input FIFO SRAMs stand upright in a row under the link band, in
 pairs whose pin edges face a shared logic channel. The four output FIFO SRAMs
 stand the same way above the south band. Boundary, prefix and carry logic fill
 the middle, with the carry loop kept compact. The SRAM clock pins are taken
-from early in the clock tree, so that their 50 ps hold requirement is met by
-skew rather than by thousands of hold buffers. The slice routes on M1 to M6,
-and its abstract obstructs M7 only where it has metal, so top wires can cross
-a slice on M7 between its power vias.
+from early in the clock tree, so that their hold requirement (section Memories)
+is met by skew rather than by thousands of hold buffers. The slice routes on M1
+to M6, and its abstract obstructs M7 only where it has metal, so top wires can
+cross a slice on M7 between its power vias.
 
 Cluster outline
 ~~~~~~~~~~~~~~~
@@ -972,44 +974,35 @@ threshold and the drive on estimated wires. Once each level is routed, the
 flow takes LVT cells to RVT and cells to smaller drives where the setup
 slack at SS allows (section Setup margin of the power recovery). The clock
 trees' buffers stay LVT at both levels, as run R11 chose them, and the
-clock network keeps its cells. In release 1.4 (runs R25, R26), against
-release 1.3 (R22):
+clock network keeps its cells. The recovered layouts give these figures
+(run R26):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - R22
      - R26
    * - standard-cell power, sustained / idle / partial (mW)
-     - 72.050 / 1.560 / 19.220
      - 71.070 / 1.433 / 18.900
    * - standard-cell leakage at SS, sustained run (mW)
-     - 0.575
      - 0.469
    * - cluster leakage at SS, sign-off (mW)
-     - 0.582
      - 0.474
    * - LVT cells of the cluster (clock trees' buffers among them)
-     - 20,930 (2,616)
      - 8,940 (2,617)
-   * - setup at SS, slice / top / flat (ps)
-     - +58.9 / +55.8 / +55.3
-     - +10.6 / +15.1 / +10.5
 
-Of the 0.980 mW saved at full load, 0.833 mW is the internal and switching
-power of combinational cells and 0.106 mW leakage; at idle, 0.123 of the
-0.127 mW saved is leakage. The registers' internal power (45% of full load)
-and the clock trees (23%) are unchanged, and are the largest parts left.
+The registers' internal power (45% of full load) and the clock trees (23%)
+are the largest parts of the standard-cell power at full load (run R26).
 
 Grid and bumps
 ~~~~~~~~~~~~~~
 
 Bumps sit at 50 um pitch over the whole die, alternating VDD and VSS, and land
-on M9 straps. Over 510 x 260 um that is about 10 x 5 = 50 bumps (planned). The
-bump map is a committed file generated by a script from the outline. Its
-offset evens out the bumps over the slice copies as far as the slice pitches of
-126 um and 142 um allow. Each level's grid runs M1 rails up to M8 and M9
+on M9 straps. Over the die of section Outline at RTL freeze that is 10 x 5 =
+50 bumps, 25 of each net, with two of each net over every slice (run R26).
+The bump map is a committed file generated by a script from the outline. Its
+offset evens out the bumps over the slice copies as far as the slice pitches
+of that outline allow. Each level's grid runs M1 rails up to M8 and M9
 straps, with about 40% of M8 and M9 for each rail. The slice's power pins are
 its M9 straps, and the top draws its M9 straps on the slices' M9 pin tracks, so
 that the bumps over a slice feed it directly.
@@ -1068,9 +1061,10 @@ from the bumps to the slice pins and its own cells.
      - 3.0%
      - 18.9 mV
 
-A slice draws about 21 mW at full load (planned), 33 mA from about two VDD
-bumps. For IR, each SRAM draws 1.5 mW while selected and 0.05 mW while
-deselected, weighted by that instance's own enable duty in the workload.
+A slice draws 20.39 mW at full load in sign-off (run R26, an estimate with its
+SRAMs), 32 mA from its two VDD bumps. For IR, each SRAM draws 1.5 mW while
+selected and 0.05 mW while deselected, weighted by that instance's own enable
+duty in the workload.
 
 The exit criterion reads the worst drop of one static solve of the whole
 cluster at 1.25 times full load (check-ir-cluster). The solve takes the routed
@@ -1096,12 +1090,12 @@ Verification
 The specification and a transaction-level SystemVerilog reference model
 (model/gba_model_pkg.sv) come before the RTL. Each level has a self-checking
 bench that checks every row, flag and status count against the model. The
-sustained runs print the goal figures: FIGURE beats_per_cycle from the slice
-bench, at least 0.99, and FIGURE rows_per_cycle from the cluster bench, at
-least 31.68, counted as valid rows accepted on all eight links per clk cycle.
-The cluster's sustained run also gives the activity for full-load power.
-Every run below passes in the sign-off command's bench check, on the RTL and
-on the netlists; runs/ names the sign-off runs.
+sustained runs print the goal figures of section Throughput: FIGURE
+beats_per_cycle from the slice bench, and FIGURE rows_per_cycle from the
+cluster bench, counted as valid rows accepted on all eight links per clk cycle.
+The cluster's sustained run also gives the activity for full-load power. Every
+run below passes in the sign-off command's bench check, on the RTL and on the
+netlists; runs/ names the sign-off runs.
 
 .. list-table:: slice bench (gba_slice_tb)
    :header-rows: 1
@@ -1113,7 +1107,8 @@ on the netlists; runs/ names the sign-off runs.
      - one beat per cycle, every row valid, 16-row groups, out_ready high.
        Prints beats_per_cycle.
    * - +test=mixed
-     - group lengths 1, 31, 1, 31. Prints beats_per_cycle, at least 0.99.
+     - group lengths 1, 31, 1, 31. Prints beats_per_cycle, held to the
+       slice's goal.
    * - +test=random +seed=3
      - random group lengths, row-valid holes, empty beats, back-to-back and
        empty streams.
@@ -1199,7 +1194,8 @@ Estimates
 ---------
 
 The SRAM's layout view is an abstract and its Liberty a single typical view.
-Timing through the SRAMs therefore carries a 10% derate, and every power and IR
-figure that includes SRAMs is an estimate. The SRAM power used for IR is the
-fixed figure given above, not a characterized one. Cell counts, areas and power
-figures in this document stay planned until a run record replaces them.
+Timing through the SRAMs therefore carries the derate of section Clocks and
+modes, and every power and IR figure that includes SRAMs is an estimate. The
+SRAM power used for IR is the fixed figure of section IR budget, not a
+characterized one. Cell counts, areas and power figures in this document stay
+planned until a run record replaces them.
