@@ -9,14 +9,16 @@ DR-12 to DR-14, and a review of the plan to recover the hold buffers of
 release 1.1 gave DR-15 to DR-18. A review of the plan to make the flow's
 routed timing agree with sign-off's gave DR-19 to DR-21, and that work found
 DR-22 to DR-27. A review of the plan to recover standard-cell power on the
-routed layouts gave DR-28 to DR-32, and that work found DR-33 to DR-36. A finding is serious when its case loses or
-corrupts rows, breaks a handshake or misses a target, and minor when only
+routed layouts gave DR-28 to DR-32, and that work found DR-33 to DR-36.
+The comparison of the flow's timing in shift and at TT found DR-37 and DR-38.
+A finding is serious when its case loses or corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
 cluster bench, by plusargs) or flow runs. A bench run marked *passes* passed
-in the sign-off command's bench check at both levels in the release run R26
-(commit 1cbe83b). A row names the runs in which its netlist, timing and IR
-checks passed, R26 among them where the check ran on the released layouts.
+in the sign-off command's bench check at both levels in the release runs R26
+(commit 1cbe83b) and R27 (commit 274828b), which built the same layouts. A
+row names the runs in which its netlist, timing and IR checks passed, R26
+among them where the check ran on the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +403,24 @@ checks passed, R26 among them where the check ran on the released layouts.
        mended: the cause lies in the two timers' reading of the cell's
        tables.
      - R25, R26
+   * - DR-37
+     - Sign-off lists an end twice on the setup side where a max delay and
+       its clock's path both reach it (379 ends at the top, each on a path
+       through the APB bridge's clock crossing). The agreement check kept
+       the last row of each end, so on the 93 ends whose worse row comes
+       first it compared the better path and never the worse one.
+     - minor
+     - The check keeps each end's worst row in both tables.
+     - check-timing-agreement-case-duplicate, which lowers the first and
+       worse row of such an end by 5 ps and fails, and passes with the last
+       row kept (R27); check-timing-agreement (R27)
+   * - DR-38
+     - The one-sided allowance of DR-36 was given to the class named
+       registers at both levels, so the top's registers could read up to
+       14 ps less slack in the flow unseen, though the cause lies only in
+       the slice.
+     - minor
+     - The allowance applies to the slice alone. The top's registers keep
+       the 2 ps limit on both sides.
+     - check-timing-agreement-case-duplicate (R27), whose 5 ps on a top
+       register passed under the old allowance

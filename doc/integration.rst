@@ -12,7 +12,9 @@ Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
 from a later layout. The figures come from run R26: ``make signoff`` from a
 clean checkout of commit 1cbe83b under the release bars, in which both levels
-passed sign-off, and ``make handoff``.
+passed sign-off, and ``make handoff``. The release run R27 (commit 274828b)
+built the same views, DEF for DEF and model for model, and its package is the
+one this document describes.
 
 
 Hand-off package

@@ -4,7 +4,8 @@ Runs
 One row a run that decided something, failed ones too. Slack is setup at SS
 (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty; before the clock tree the
 clock is ideal, and hold, overflow and DRC are not measured until their
-stage exists (n/m).
+stage exists (n/m). The releases, each a run below, are listed with what
+each changed in Releases.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +300,17 @@ stage exists (n/m).
      - both
      - 1cbe83b, make signoff and make handoff from a clean clone, release bars
      - release 1.4: routed with the power recovery, GDS, whole sign-off under --release: SIGNOFF PASS at both levels, 16 own checks pass, hand-off package built; layouts as R25's; standard-cell power 71.070 / 1.433 / 18.900 mW, cluster leakage 0.474 mW (runs/r26_release.rst)
+     - +10.6 and +15.1 (SS)
+     - 0
+     - +10.7 and +11.5 (FF)
+     - none
+     - 0
+     - 3,225.8 and 3,565.4
+     - 19,209 and 27,999
+   * - R27
+     - both
+     - 274828b, make signoff and make handoff from a clean clone, release bars
+     - release 1.5: leftovers removed, layouts unchanged (DEF, netlist and GDS equal a clean rebuild of 0818d36 and R26's); SIGNOFF PASS at both levels, 16 own checks pass, check-timing-agreement in func and shift at SS, FF and TT within its bounds (largest 0.57 ps), hand-off package built (runs/r27_release.rst)
      - +10.6 and +15.1 (SS)
      - 0
      - +10.7 and +11.5 (FF)

@@ -1,0 +1,166 @@
+Releases
+========
+
+Each release is one ``make signoff`` from a clean checkout with an empty home
+folder, under the release bars (``--release``, nothing open), followed by
+``make handoff``, and its run record gives its figures and what went
+unchecked. Every release so far has the RTL of commit f0224fd and the
+outlines frozen with it. The scripts that place the outlines, pins, bump
+sites and grids (flow/slice and flow/cluster: floorplan, pins, grid, and the
+committed bump map) have not changed since R15's commit 43815b3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - run
+     - commit
+     - sign-off, slice and top
+     - cells, cluster
+     - hold buffers, cluster
+     - setup at SS, slice and top (ps)
+     - standard-cell power, sustained / idle / partial (mW)
+   * - 1.0
+     - R15
+     - 43815b3
+     - PASS, 29 and 30 checks
+     - 204,793
+     - 25,679
+     - +46.2 and +38.2
+     - 75.400 / 1.625 / 20.110
+   * - 1.1
+     - R17
+     - a87ade8
+     - PASS, 29 and 30 checks
+     - 204,793
+     - 25,679
+     - +46.2 and +38.2
+     - 75.400 / 1.625 / 20.110
+   * - 1.2
+     - R20
+     - c877aac
+     - PASS, 29 and 30 checks
+     - 184,919
+     - 11,058
+     - +44.0 and +48.3
+     - 73.170 / 1.517 / 19.470
+   * - 1.3
+     - R23
+     - a5eed7d
+     - PASS, 29 and 30 checks
+     - 182,013
+     - 8,403
+     - +58.9 and +55.8
+     - 72.050 / 1.560 / 19.220
+   * - 1.4
+     - R26
+     - 1cbe83b
+     - PASS, 28 and 29 checks
+     - 181,671
+     - 8,321
+     - +10.6 and +15.1
+     - 71.070 / 1.433 / 18.900
+   * - 1.5
+     - R27
+     - 274828b
+     - PASS, 28 and 29 checks
+     - 181,671
+     - 8,321
+     - +10.6 and +15.1
+     - 71.070 / 1.433 / 18.900
+
+Release 1.0
+-----------
+
+The first release built both levels from the RTL to GDS, ran each level's
+whole sign-off run and every own check on the routed layouts, and built the
+hand-off package. CI passed on a clean checkout of 43815b3 (13 checks, 16
+minutes).
+
+Release 1.1
+-----------
+
+The same layouts as release 1.0. The static IR at 1.25 times full load is
+judged on check-ir-cluster, which solves the whole cluster with every slice
+copy's own grid in place of its abstract, fed at bump pads that the
+specification derives (R16). The top's part of the drop is within its share
+on it, so the pending row that held it is gone. CI passed on a clean checkout
+of a87ade8 (13 checks, 18 minutes).
+
+Release 1.2
+-----------
+
+Release 1.2 takes back the hold buffers that release 1.1 carried, by their
+causes (R18, R19). The slice's scan chains are ordered by clock net once its
+tree is built, its hold repair pads only the ends that miss the margin and
+ends with a pass on the routed slice at FF, both levels pad with the kit's
+hold buffers, ties are shared, and three slice inputs take minimum delays
+that the routed top guarantees. The cluster holds 11,058 hold buffers against
+25,679 and 184,919 cells against 204,793. Against R17 the cluster's power at
+the workload fell from 175.3 to 172.7 mW and its leakage at SS from 0.620 to
+0.540 mW. The slice's cell area fell from 3,443.5 to 3,241.8 um2 and the
+top's rose from 3,777.4 to 3,836.6 um2. R20 built the same layouts, DEF for
+DEF, as the record run R19.
+
+Release 1.3
+-----------
+
+Release 1.3 makes the flow's routed timing agree with sign-off's and takes
+back the margin that the agreement makes unnecessary. R21 set every endpoint
+of release 1.2's layouts beside sign-off's and found three causes: the
+router's extraction, which spread each wire's capacitance where sign-off's
+lumps it at the wire's ends and so read the top's long clock branches up to
+11 ps early, the router's timer, which took a gate's joined inputs as
+switching together, and output budgets against a reference pin, which the
+router's timer read as a capture clock path. The routed stages now extract
+with sign-off's extractor, time joined inputs one by one and move output
+budgets by the reference pin's arrival, and every class of path then agrees
+within 0.45 ps. The routed hold passes keep 10 ps plus their measured loss
+(10.5 ps in the slice, 12 ps at the top) and the top's 10 ps lead on the link
+inputs is gone (R22). Against R20 the cluster holds 8,403 hold buffers against
+11,058 (the top 1,971 against 4,546) and 182,013 cells against 184,919. The
+top's cell area fell from 3,836.6 to 3,671.3 um2 while the slice's stayed at
+3,236.5 um2 (3,241.8). The cluster's power at the workload is 172.73 mW
+(172.71) and its leakage at SS rose from 0.540 to 0.582 mW. R23 built R22's
+layouts, DEF for DEF, in 50 minutes.
+
+Release 1.4
+-----------
+
+Release 1.4 recovers standard-cell power on the routed layouts. R24 measured
+where release 1.3's power went: every LVT cell had 50 ps or more of setup
+slack at SS that no stage traded back. A recovery stage on the routed layout
+of each level takes LVT cells to RVT and cells to smaller drives, one at a
+time, where every path through the cell, its drivers and its loads keeps the
+margin that the specification derives from measured losses, routes the
+resized cells' nets again, extracts and times again, and gives LVT back where
+a path fell under the margin. The clock network, the scan enable's nets and
+the slice's paths from or to a port keep their cells. The last hold pass of
+each level times setup at SS and hold at FF in one session and keeps the
+recovery's margin (R25).
+
+Against release 1.3 (R22) the cluster's standard-cell power fell from 72.050
+to 71.070 mW at full load, from 1.560 to 1.433 mW idle and from 19.220 to
+18.900 mW at partial load. Its leakage at SS in sign-off fell from 0.582 to
+0.474 mW, its power at the workload from 172.74 to 171.73 mW, and its LVT
+cells from 20,930 to 8,940. Cells fell from 182,013 to 181,671 and hold
+buffers from 8,403 to 8,321. The slice's cell area fell from 3,236.5 to
+3,225.8 um2 and the top's from 3,671.3 to 3,565.4 um2. Setup at SS sits near
+the margin at each level (+10.6 ps in the slice, +15.1 ps at the top,
++10.5 ps flat), as the recovery intends. CI passed on clean checkouts of
+fa01c6b and 5ac3700 (13 checks, 17 and 18 minutes). The release run took 56
+minutes.
+
+Release 1.5
+-----------
+
+The layouts of release 1.4, file for file: release 1.5 removes leftovers from
+the flow and scripts, brings the documents up to date with the released
+layouts and moves their histories here and to the run records. The
+agreement of the flow's routed timing with sign-off's is now checked in func
+and shift at SS, FF and TT, within the bounds it had (largest 0.57 ps). The
+release run's DEFs, netlists and GDS equal those of a clean rebuild of the
+release 1.4 commit 0818d36. The README shrank from 15,967 to 7448
+characters; the release history it carried is the sections above. The
+release run took 58 minutes, and CI passed on a clean checkout of 274828b
+(13 checks, 18 minutes).
