@@ -252,4 +252,9 @@ CI
 --
 
 ``.ci/run`` (``make ci``) on a clean clone of 274828b with an empty home
-folder: 13 checks passed, none failed, in 18 minutes.
+folder: 13 checks passed, none failed, in 18 minutes, and the same on a clean
+clone of a417318, which adds this release's last documents, in 17 minutes.
+``make handoff`` was run again in the release clone and build folder at
+a417318, so that the package carries those documents: it rebuilt no stage
+(3.5 s) and wrote 69 files and a MANIFEST.txt that names a417318 with a
+clean tree.

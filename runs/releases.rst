@@ -160,7 +160,7 @@ layouts and moves their histories here and to the run records. The
 agreement of the flow's routed timing with sign-off's is now checked in func
 and shift at SS, FF and TT, within the bounds it had (largest 0.57 ps). The
 release run's DEFs, netlists and GDS equal those of a clean rebuild of the
-release 1.4 commit 0818d36. The README shrank from 15,967 to 7,448
+release 1.4 commit 0818d36. The README shrank from 15,967 to 7,577
 characters; the release history it carried is the sections above. The
-release run took 58 minutes, and CI passed on a clean checkout of 274828b
-(13 checks, 18 minutes).
+release run took 58 minutes, and CI passed on clean checkouts of 274828b
+and a417318 (13 checks, 18 and 17 minutes).

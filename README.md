@@ -56,7 +56,9 @@ all 16 of the project's own checks pass. The layouts are those of release 1.4
 (R26), DEF and netlist for DEF and netlist, and equal to a clean rebuild of
 the release 1.4 commit 0818d36. The RTL is that of commit f0224fd
 and the outlines are those frozen with it. The releases and what each changed
-are listed in runs/releases.rst. Commits after 274828b change documents only.
+are listed in runs/releases.rst. Commits after 274828b change documents only. CI (`.ci/run`, empty home
+folder) passed on clean checkouts of 274828b and a417318: 13 checks, none
+failed, in 17 to 18 minutes.
 
 ## Closed and open
 
