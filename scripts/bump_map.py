@@ -8,6 +8,7 @@ PITCH = 50.0
 PAD = 16.0
 STEP = 0.1
 POINT_OFFSETS = (-6.0, 0.0, 6.0)
+SLICE = "gba_slice"
 
 
 def read_def(path):
@@ -109,17 +110,16 @@ def main():
         description="Bump map and sign-off feed points of the cluster top, from its floorplan DEF.")
     parser.add_argument("--def", dest="def_file", required=True, help="floorplan DEF, grid included")
     parser.add_argument("--lef", required=True, help="slice abstract")
-    parser.add_argument("--master", default="gba_slice")
     parser.add_argument("--csv", required=True, help="bump map to write")
     parser.add_argument("--sources", required=True, help="power.sources for sign-off, as TOML, to write")
     args = parser.parse_args()
 
     die, placed, straps = read_def(args.def_file)
-    width, height = macro_size(args.lef, args.master)
+    width, height = macro_size(args.lef, SLICE)
     upper = sorted((x, y, x + width, y + height) for master, x, y, orient in placed
-                   if master == args.master and orient == "N")
+                   if master == SLICE and orient == "N")
     lower = sorted((x, y, x + width, y + height) for master, x, y, orient in placed
-                   if master == args.master and orient == "FS")
+                   if master == SLICE and orient == "FS")
     if len(upper) != 4 or len(lower) != 4:
         sys.exit(f"bump_map: expected four slices in N and four in FS, found {len(upper)} and {len(lower)}")
     slices = [(f"slice{index}", box) for index, box in enumerate(upper + lower)]

@@ -6,6 +6,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+LEVELS = ["gba_slice", "gba_cluster"]
 KINDS = ["link", "top_input", "scan_in", "slice_output", "hop_to_hop", "register", "register_scan", "sram"]
 BIN_PS = 10
 
@@ -26,14 +27,13 @@ def main():
     parser = argparse.ArgumentParser(
         description="Tables of the hold census: hold buffers and ends by kind of path, with hold histograms.")
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--levels", nargs="+", default=["gba_slice", "gba_cluster"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["FF", "SS"])
     parser.add_argument("--boundary", type=Path, help="folder of the flat sessions' boundary tables")
     args = parser.parse_args()
 
     faults = []
-    for level in args.levels:
+    for level in LEVELS:
         for mode in args.modes:
             for corner in args.corners:
                 name = f"{level}_{mode}_{corner}"

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
+
 
 def covered_area(rects):
     # sweep the x intervals between rectangle edges, merging y spans in each
@@ -30,7 +32,6 @@ def main():
     parser = argparse.ArgumentParser(
         description="Share of an abstract's outline that its obstructions cover, by layer.")
     parser.add_argument("lef")
-    parser.add_argument("--layers", nargs="+", default=["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"])
     args = parser.parse_args()
 
     text = open(args.lef).read()
@@ -56,7 +57,7 @@ def main():
             sys.exit(1)
         rects[layer].append(tuple(float(value) for value in match.groups()))
 
-    for name in args.layers:
+    for name in LAYERS:
         share = 100.0 * covered_area(rects[name]) / outline if rects[name] else 0.0
         print(f"{name} {share:.1f}% of {outline:.0f} um2, {len(rects[name])} rectangles")
 

@@ -12,6 +12,8 @@ COLUMNS = ["instance", "master", "threshold", "group", "unit", "internal_w", "sw
 GROUPS = {"clock", "register", "combinational", "macro", "physical"}
 THRESHOLDS = ["RVT", "LVT", "SLVT", "MACRO"]
 SLICES = 8
+# largest units and masters listed
+LISTED = 10
 # the report's totals carry four or five figures, the census sums all of them
 CENSUS_TOLERANCE_MW = 0.001
 PROJECT_TOLERANCE_MW = {"standard_cell_mw": 0.011, "standard_cell_leakage_mw": 0.001}
@@ -94,7 +96,6 @@ def main():
     parser.add_argument("folder", type=Path, help="folder of WORKLOAD.tsv and WORKLOAD.txt")
     parser.add_argument("--project", type=Path, required=True,
                         help="folder of the power check's results, WORKLOAD.txt, to agree with")
-    parser.add_argument("--top", type=int, default=10, help="largest units and masters listed")
     args = parser.parse_args()
 
     try:
@@ -240,15 +241,15 @@ def main():
              for part in sorted(copies, key=lambda part: (part == "top", part))]
     print(table(header, lines))
 
-    print(f"\nThe {args.top} largest units, sustained run\n")
-    ranked = sorted(units, key=lambda key: -units[key]["sustained"]["total"])[:args.top]
+    print(f"\nThe {LISTED} largest units, sustained run\n")
+    ranked = sorted(units, key=lambda key: -units[key]["sustained"]["total"])[:LISTED]
     header = ["level", "unit", "mW", "share"]
     total = sum(units[key]["sustained"]["total"] for key in units)
     lines = [[key[0], key[1], mw(units[key]["sustained"]["total"]),
               f"{100 * units[key]['sustained']['total'] / total:.1f}%"] for key in ranked]
     print(table(header, lines, ["<", "<", ">", ">"]))
 
-    print(f"\nThe {args.top} masters of most power, sustained run\n")
+    print(f"\nThe {LISTED} masters of most power, sustained run\n")
     masters = defaultdict(lambda: [0, 0.0, 0.0])
     for row in base_rows:
         if row["group"] == "macro":
@@ -258,7 +259,7 @@ def main():
         masters[row["master"]][2] += row["leakage_w"]
     header = ["master", "cells", "mW", "leakage mW"]
     lines = [[master, str(count), mw(power), mw(leakage)] for master, (count, power, leakage)
-             in sorted(masters.items(), key=lambda item: -item[1][1])[:args.top]]
+             in sorted(masters.items(), key=lambda item: -item[1][1])[:LISTED]]
     print(table(header, lines))
 
     print("\nClock network cells\n")
