@@ -59,7 +59,7 @@ $(CHECKS)/targets/models/asap7_%.v: $(SIM_KIT_MODELS) tools/sim.mk
 
 # A whole run of the bench on the netlists, with the SRAM enable counters.
 # Its log is kept only when the bench passed. The simulator's cache of a
-# netlist run takes up to 1 GB, so it is removed after each run.
+# netlist run is large, so it is removed after each run.
 $(MEASURE_OUT)/sim/%/run.log: $(measure_sources) scripts/sram_enables.sv \
   $(call digest,measure-sim-$(MEASURE_STAGE),$(measure_sources) scripts/sram_enables.sv)
 	@mkdir -p $(@D)
@@ -119,7 +119,7 @@ check-idle-power-case: $(MEASURE_OUT)/activity/idle.saif $(MEASURE_OUT)/power/su
 
 # flops behind clock gates at each level, and each slice's gate level
 # $(1) level, $(2) netlist, $(3) output, $(4) case script
-measure_gating = GATING_LEVEL=$(1) GATING_NETLIST=$(2) GATING_SLICE_LIB=$(MEASURE_SLICE_LIB) GATING_CASE=$(4) \
+measure_gating = GATING_LEVEL=$(1) GATING_NETLIST=$(2) $(if $(filter gba_cluster,$(1)),GATING_SLICE_LIB=$(MEASURE_SLICE_LIB)) GATING_CASE=$(4) \
   $(PNR_RUN) scripts/flop_gating.tcl > $(3) 2>&1
 
 check-clock-gating: $(MEASURE_SLICE_NETLIST) $(MEASURE_CLUSTER_NETLIST) $(MEASURE_SLICE_LIB) scripts/flop_gating.tcl flow/common/liberty.tcl
@@ -166,8 +166,8 @@ check-sram-enables-case: $(sram_case_sources) scripts/sram_enables.tcl
 
 # SLVT share of cells, and utilization of each level
 # $(1) level, $(2) layout, $(3) output, $(4) case script
-measure_cell_mix = CELL_MIX_LEVEL=$(1) CELL_MIX_DEF=$(2) CELL_MIX_RESULT=$(basename $(3)).counts \
-  CELL_MIX_SLICE_RESULT=$(dir $(3))gba_slice.counts CELL_MIX_SLICE_LEF=$(SLICE_LEF) CELL_MIX_CASE=$(4) \
+measure_cell_mix = CELL_MIX_LEVEL=$(1) CELL_MIX_DEF=$(2) CELL_MIX_RESULT=$(basename $(3)).counts CELL_MIX_CASE=$(4) \
+  $(if $(filter gba_cluster,$(1)),CELL_MIX_SLICE_RESULT=$(dir $(3))gba_slice.counts CELL_MIX_SLICE_LEF=$(SLICE_LEF)) \
   $(PNR_RUN) scripts/cell_mix.tcl > $(3) 2>&1
 
 check-cell-mix: $(MEASURE_SLICE_DEF) $(MEASURE_CLUSTER_DEF) $(SLICE_LEF) scripts/cell_mix.tcl

@@ -46,8 +46,10 @@ CLUSTER_VIEW_INPUTS = flow/cluster/abstract.tcl flow/cluster/views_sdc.tcl flow/
 $(CLUSTER_VIEWS)/gba_cluster.lef: $(CLUSTER_PNR)/6_final.odb $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_PNR)/gba_cluster.spef \
   $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib) \
   $(call digest,gba_cluster-routed-views,$(CLUSTER_VIEW_INPUTS))
-	@rm -rf $(CLUSTER_READ) && mkdir -p $(CLUSTER_VIEWS)
-	$(call cluster_view,flow/cluster/abstract.tcl,9_abstract,SS)
+	@rm -rf $(CLUSTER_READ) && mkdir -p $(CLUSTER_VIEWS) $(CLUSTER_PNR)/logs
+	DESIGN=gba_cluster STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb RESULTS=$(CLUSTER_VIEWS) \
+	  $(PNR_RUN) flow/cluster/abstract.tcl > $(CLUSTER_PNR)/logs/9_abstract.log 2>&1 \
+	  || { tail -30 $(CLUSTER_PNR)/logs/9_abstract.log; rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
 	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_func,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=func)
 	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_shift,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=shift)
 	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_ss,SS,SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef)

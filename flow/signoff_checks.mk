@@ -108,7 +108,8 @@ IR_SCALE = 1.25
 IR_SUPPLY = 0.63
 IR_OUT = $(CHECKS)/ir_125
 # The top reads the slice's model of the same stage: the placed model, whose
-# clock tree is not built, puts every slice register on its clk pin (825 fF).
+# clock tree is not built, puts every slice register on its clk pin (825 fF
+# in R26).
 ifeq ($(MEASURE_STAGE),routed)
 IR_SLICE_DB ?= $(SLICE_PNR)/6_final.odb
 IR_CLUSTER_DB ?= $(CLUSTER_PNR)/6_final.odb
@@ -122,7 +123,7 @@ IR_SAIF ?= $(MEASURE_OUT)/activity/sustained.saif
 IR_CLUSTER_SCOPE = gba_cluster_tb dut
 IR_SLICE_SCOPE = $(IR_CLUSTER_SCOPE) g_slice\[0\]\.u_slice
 
-ir_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_SAIF=$(IR_SAIF) IR_PAD_UM=$(IR_PAD_UM) IR_CONTACT_UM=$(IR_CONTACT_UM)
+ir_env = IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_SAIF=$(IR_SAIF)
 
 # $(1) level, $(2) database, $(3) feed, $(4) more settings
 define ir_level
@@ -141,7 +142,7 @@ diff -q $(CLUSTER_BUMPS) $(IR_OUT)/bumps.csv > /dev/null \
   || { echo "FAIL ir_125: the floorplan gives another bump map than $(CLUSTER_BUMPS)"; exit 1; }; \
 $(call ir_level,gba_slice,$(IR_SLICE_DB),pins,$(slice_env) IR_SAIF_SCOPE='$(IR_SLICE_SCOPE)'); \
 $(call ir_level,gba_cluster,$(IR_CLUSTER_DB),$(CLUSTER_BUMPS),$(cluster_env) SLICE_LIB=$(IR_SLICE_MODEL) IR_SAIF_SCOPE='$(IR_CLUSTER_SCOPE)' IR_EXTRA=$(1) \
-  IR_SLICE_MW=$$(sed -n 's/.* full_load_mw \([0-9.]*\) .*/\1/p' $(IR_OUT)/gba_slice/ir_125.result)); \
+  IR_PAD_UM=$(IR_PAD_UM) IR_CONTACT_UM=$(IR_CONTACT_UM) IR_SLICE_MW=$$(sed -n 's/.* full_load_mw \([0-9.]*\) .*/\1/p' $(IR_OUT)/gba_slice/ir_125.result)); \
 python3 scripts/ir_125_verdict.py $(IR_OUT)/gba_slice/ir_125.result $(IR_OUT)/gba_cluster/ir_125.result --scale $(IR_SCALE)
 endef
 
@@ -194,12 +195,12 @@ python3 scripts/bump_map.py --def $(CLUSTER_PNR)/1_floorplan.def --lef $(SLICE_L
 diff -q $(CLUSTER_BUMPS) $(IR_CLUSTER_OUT)/bumps.csv > /dev/null \
   || { echo "FAIL ir_cluster: the floorplan gives another bump map than $(CLUSTER_BUMPS)"; exit 1; }; \
 test -s $(2) || { echo "FAIL ir_cluster: no power table $(2); run the power of the sustained run again"; exit 1; }; \
-$(slice_env) $(ir_cluster_env) STAGE_INPUT=$(IR_SLICE_DB) RESULTS=$(IR_CLUSTER_OUT) IR_OUT=$(IR_CLUSTER_OUT) \
+$(slice_env) STAGE_INPUT=$(IR_SLICE_DB) RESULTS=$(IR_CLUSTER_OUT) IR_SLICE_GRID=$(IR_CLUSTER_OUT)/slice_grid.tsv \
   $(PNR_RUN) scripts/ir_slice_grid.tcl > $(IR_CLUSTER_OUT)/slice_grid.log 2>&1 \
   || { tail -5 $(IR_CLUSTER_OUT)/slice_grid.log; echo "FAIL ir_cluster: no slice grid from $(IR_SLICE_DB)"; exit 1; }; \
 $(1) \
-$(slice_env) $(ir_cluster_env) STAGE_INPUT=$(IR_SLICE_DB) RESULTS=$(IR_CLUSTER_OUT) IR_OUT=$(IR_CLUSTER_OUT) IR_POWER=$(2) \
-  $(PNR_RUN) scripts/ir_slice_copies.tcl > $(IR_CLUSTER_OUT)/ir_slices.log 2>&1 \
+$(slice_env) IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) STAGE_INPUT=$(IR_SLICE_DB) RESULTS=$(IR_CLUSTER_OUT) \
+  IR_OUT=$(IR_CLUSTER_OUT) IR_POWER=$(2) $(PNR_RUN) scripts/ir_slice_copies.tcl > $(IR_CLUSTER_OUT)/ir_slices.log 2>&1 \
   || { grep -m5 -E '^(Error|\[ERROR)' $(IR_CLUSTER_OUT)/ir_slices.log; echo "FAIL ir_cluster: the slice copies' solves stopped, log in $(IR_CLUSTER_OUT)/ir_slices.log"; exit 1; }; \
 $(cluster_env) $(ir_cluster_env) STAGE_INPUT=$(IR_CLUSTER_DB) RESULTS=$(IR_CLUSTER_OUT) IR_OUT=$(IR_CLUSTER_OUT) IR_POWER=$(2) \
   $(PNR_RUN) scripts/ir_cluster.tcl > $(IR_CLUSTER_OUT)/ir_cluster.log 2>&1 \
@@ -266,7 +267,7 @@ CENSUS_CLUSTER_RUN ?= $(BUILD)/signoff/gba_cluster
 
 census_level = CENSUS_LEVEL=$(1) CENSUS_MODE=$$mode CENSUS_CORNER=$$corner CENSUS_OUT=$(CENSUS) \
   CENSUS_DB=$(BUILD)/$(1)/pnr/6_final.odb CENSUS_SPEF=$(2)/parasitics/@CORNER@.spef \
-  CENSUS_SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_@CORNER@.lib \
+  $(if $(filter gba_cluster,$(1)),CENSUS_SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_@CORNER@.lib) \
   $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/$(1)_$${mode}_$$corner.log 2>&1 || tail -5 $(CENSUS)/$(1)_$${mode}_$$corner.log
 
 hold-census: scripts/hold_census.tcl scripts/hold_boundary.tcl scripts/hold_census.py

@@ -104,9 +104,9 @@ set clock_max_slew 50
 # Every buffer of the clock, from the root to the leaves and the pads too, is
 # LVT. The slices' branches and the top's regions are clocked across no
 # common path but the root, so the 5% derates act on nearly all of their
-# insertion delay; the faster cells take the latency goal from 650 to 516 ps
-# at SS. The pads are balanced at SS, and RVT pads, which slow more at SS
-# than the LVT trunk, left the regions early at FF against the slices.
+# insertion delay; the faster cells take the latency goal from 651 to 516 ps
+# at SS (R11). The pads are balanced at SS, and RVT pads, which slow more at
+# SS than the LVT trunk, left the regions early at FF against the slices.
 # Branches run in lanes of their own near the middle of the spine, with a
 # repeater every trunk_spacing um. Pads of trunk_pad_buffer then bring every
 # tap's registers and every slice's registers (its pin and its own insertion
@@ -124,11 +124,10 @@ set trunk_pad_step 18.0
 set trunk_pad_passes 6
 set trunk_tolerance 10.0
 
-# The slice gates are clocked about 60 ps after the port and check their
-# enable with 78 ps of setup at SS, while the enable registers beside them
-# take the wake and keep_closed wires from the far end of the spine. Clocked
-# this far ahead of the other registers, they leave both paths about the same
-# margin.
+# The slice gates are clocked about 30 to 40 ps after the port at SS (R26),
+# while the enable registers beside them take the wake and keep_closed wires
+# from the far end of the spine. The enable registers are clocked this far
+# ahead of the other registers to give those wires time.
 set gate_enable_lead 180.0
 
 # repair after the tree, setup at SS and hold at every corner

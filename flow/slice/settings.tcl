@@ -84,8 +84,8 @@ set tie_reach 10.0
 set port_buffer BUFx4_ASAP7_75t_R
 
 # clock tree
-# LVT buffers take the insertion delay from 276 to 221 ps at SS, which the top
-# adds to every slice register's latency.
+# LVT buffers take the insertion delay from 276 to 221 ps at SS (R11), which
+# the top adds to every slice register's latency.
 set clock_wire_layer M5
 set sram_clock_pin_names {rclk wclk}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
