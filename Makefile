@@ -43,6 +43,9 @@ help:
 	@echo "  check-ir-125(-case, -case-scope)     static IR of each level on the slice abstract"
 	@echo "  ir-study                 the cluster's IR with one input changed at a time"
 	@echo "  hold-census              hold buffers by kind of path at each level, and the slice pins against their budgets"
+	@echo "  budget-census            what the top delivers at every slice pin, in the slice's frame (BUDGET_STAGE=routed before sign-off)"
+	@echo "  check-port-budgets(-case)   every slice pin group's top-side figure within its budget"
+	@echo "  check-signoff-margins(-case)   each level's sign-off slack against the setup and hold margins"
 	@echo "  check-idle-power(-case) check-partial-power check-clock-gating(-case) check-sram-enables(-case)"
 	@echo "  check-cell-mix(-case) check-scan check-scan-case-cut check-scan-case-test-enable"
 	@echo "  check-reset-x(-case) check-wake(-case) check-sram-clock-case-gba_slice"
@@ -110,7 +113,7 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 # project's own checks, in that order. Outside CI: it takes hours.
 OWN_CHECKS = check-flat-timing check-timing-agreement check-ir-cluster check-ir-125 check-idle-power check-partial-power check-clock-gating \
   check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
-  check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster
+  check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster check-port-budgets check-signoff-margins
 
 .PHONY: signoff signoff-gba_slice signoff-gba_cluster
 

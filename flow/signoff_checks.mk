@@ -1,7 +1,7 @@
 CHECKS = $(BUILD)/checks
 CHECKS_PLACED = $(CHECKS)/placed
 
-.PHONY: hold-census check-flat-timing check-flat-timing-case check-flat-timing-case-margin check-flat-timing-case-unclocked \
+.PHONY: hold-census budget-census check-port-budgets check-port-budgets-case check-signoff-margins check-signoff-margins-case check-flat-timing check-flat-timing-case check-flat-timing-case-margin check-flat-timing-case-unclocked \
   check-flat-timing-case-setup-margin \
   check-ir-125 check-ir-125-case check-ir-125-case-scope
 
@@ -286,3 +286,78 @@ hold-census: scripts/hold_census.tcl scripts/hold_boundary.tcl scripts/hold_cens
 	done; done; \
 	python3 scripts/hold_census.py $(CENSUS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --boundary $(CENSUS)/boundary \
 	  > $(CENSUS)/census.txt; status=$$?; cat $(CENSUS)/census.txt; exit $$status
+
+# port budget census
+# What the top delivers at each slice pin, in the slice's frame: the pin's
+# budget plus the slice's own slack through the pin less the flat slack
+# through it, for every pin of every copy. BUDGET_STAGE=signoff reads the
+# sign-off runs' netlists and parasitics and counts the slice's budgets from
+# the register that its sign-off chose; BUDGET_STAGE=routed reads the
+# layouts' own, before any sign-off run. The modes and corners run side by
+# side.
+BUDGET_STAGE ?= signoff
+BUDGET_CENSUS = $(CHECKS)/budget_census/$(BUDGET_STAGE)
+BUDGET_CORNERS = SS FF
+ifeq ($(BUDGET_STAGE),routed)
+budget_slice_spef = $(SLICE_PNR)/gba_slice.spef
+budget_flat = FLAT_STAGE=routed FLAT_SLICE_NETLIST=$(SLICE_PNR)/gba_slice_final.v FLAT_SLICE_SPEF=$(SLICE_PNR)/gba_slice.spef \
+  FLAT_CLUSTER_NETLIST=$(CLUSTER_PNR)/gba_cluster_final.v FLAT_CLUSTER_SPEF=$(CLUSTER_PNR)/gba_cluster.spef
+budget_reference =
+else
+budget_slice_spef = $(CENSUS_SLICE_RUN)/parasitics/@CORNER@.spef
+budget_flat = FLAT_STAGE=signoff FLAT_SLICE_NETLIST=$(CENSUS_SLICE_RUN)/layout/final.v \
+  FLAT_SLICE_SPEF=$(CENSUS_SLICE_RUN)/parasitics/@CORNER@.spef \
+  FLAT_CLUSTER_NETLIST=$(CENSUS_CLUSTER_RUN)/layout/final.v FLAT_CLUSTER_SPEF=$(CENSUS_CLUSTER_RUN)/parasitics/@CORNER@.spef
+budget_reference = $$(grep -m1 -o 'reference_pin \[get_pins {[^}]*}' $(CENSUS_SLICE_RUN)/timing/$$mode/$$corner/effective.sdc \
+  | sed 's/.*{//; s/}$$//')
+endif
+
+budget-census: scripts/budget_census_flat.tcl scripts/budget_census_slice.tcl scripts/budget_groups.tcl scripts/budget_census.py
+	@mkdir -p $(BUDGET_CENSUS); rm -f $(BUDGET_CENSUS)/*.tsv; \
+	for mode in $(FLAT_MODES); do for corner in $(BUDGET_CORNERS); do { \
+	  BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_OUT=$(BUDGET_CENSUS)/slice_$${mode}_$$corner.tsv \
+	    BUDGET_DB=$(SLICE_PNR)/6_final.odb BUDGET_SPEF=$(budget_slice_spef) BUDGET_REFERENCE="$(budget_reference)" \
+	    $(PNR_RUN) scripts/budget_census_slice.tcl > $(BUDGET_CENSUS)/slice_$${mode}_$$corner.log 2>&1 \
+	    || tail -5 $(BUDGET_CENSUS)/slice_$${mode}_$$corner.log; \
+	  BUDGET_OUT=$(BUDGET_CENSUS)/flat_$${mode}_$$corner.tsv BUDGET_DEF=$(CLUSTER_PNR)/6_final.def \
+	    $(budget_flat) FLAT_OUT=$(BUDGET_CENSUS)/flat_$$mode FLAT_EXTRA=scripts/budget_census_flat.tcl \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(BUDGET_CENSUS)/flat_$${mode}_$$corner.log 2>&1 \
+	    || tail -5 $(BUDGET_CENSUS)/flat_$${mode}_$$corner.log; } & \
+	done; done; wait; \
+	python3 scripts/budget_census.py $(BUDGET_CENSUS) --modes $(FLAT_MODES) --corners $(BUDGET_CORNERS) \
+	  > $(BUDGET_CENSUS)/census.txt; status=$$?; cat $(BUDGET_CENSUS)/census.txt; exit $$status
+
+# the census judged: every group's top-side figure within its maximum budget
+# in both modes, and within its minimum but where the top pads each position
+BUDGET_TOP_PADS = link_inputs out_stream status
+budget_verdict = python3 scripts/budget_census.py $(1) --modes $(FLAT_MODES) --corners $(BUDGET_CORNERS) \
+  --judge --top-pads $(BUDGET_TOP_PADS)
+
+check-port-budgets: budget-census
+	@$(call budget_verdict,$(BUDGET_CENSUS)) > $(BUDGET_CENSUS)/verdict.txt; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/verdict.txt; exit $$status
+
+# the check must fail when the top delivers one link input 1 ps past its budget
+check-port-budgets-case: scripts/budget_census.py tests/cases/budget_top_late.py
+	@python3 tests/cases/budget_top_late.py $(BUDGET_CENSUS) $(BUDGET_CENSUS)/case
+	@$(call budget_verdict,$(BUDGET_CENSUS)/case) > $(BUDGET_CENSUS)/case.txt 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/case.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS link_inputs' $(BUDGET_CENSUS)/case.txt
+
+# each level's sign-off slack against the specification's margins
+SIGNOFF_MARGIN_REPORTS = $(BUILD)/signoff/gba_slice/report.json $(BUILD)/signoff/gba_cluster/report.json
+signoff_margins = python3 scripts/signoff_margins.py $(1) --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN)
+
+check-signoff-margins: scripts/signoff_margins.py
+	@$(call signoff_margins,$(SIGNOFF_MARGIN_REPORTS))
+
+# the check must fail on a slice report with func setup at SS 0.1 ps under the margin
+check-signoff-margins-case: scripts/signoff_margins.py tests/cases/signoff_setup_under_margin.py
+	@mkdir -p $(CHECKS)/signoff_margins
+	@python3 tests/cases/signoff_setup_under_margin.py $(BUILD)/signoff/gba_slice/report.json \
+	  $(CHECKS)/signoff_margins/gba_slice_case.json
+	@$(call signoff_margins,$(CHECKS)/signoff_margins/gba_slice_case.json $(BUILD)/signoff/gba_cluster/report.json) \
+	  > $(CHECKS)/signoff_margins/case.txt 2>&1; status=$$?; tail -2 $(CHECKS)/signoff_margins/case.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL signoff_margins: gba_slice: setup func SS 9.90 ps, under the margin' \
+	    $(CHECKS)/signoff_margins/case.txt
