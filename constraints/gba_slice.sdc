@@ -49,32 +49,41 @@ if {![info exists ::clock_tree_built]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set top_inputs [get_ports {rst_n sleep_req out_ready scan_en scan_in*}]
-set link_inputs [get_ports {in_valid in_key* in_value* in_row_valid* in_eos}]
-
-# Minimum input delays are the earliest arrival that the routed top delivers
-# at any slice position, mode and corner, less 10 ps (specification, Port
-# budgets). The link inputs arrive 2.8 ps after the budget at worst and keep
-# 0, and so does scan_en, which is constant in each mode.
-set held_inputs [get_ports {rst_n sleep_req out_ready}]
-set scan_in_ports [get_ports scan_in*]
-set held_input_min 65
-set scan_input_min 25
+# Each maximum budget is the latest that the routed top delivers at any copy
+# of the slice, plus a guard, and each minimum the earliest less 10 ps, but
+# where the top pads each position (specification, Port budgets). scan_en is
+# constant in each mode and keeps the first values.
+set slice_port_groups [dict create \
+  link_inputs [get_ports {in_valid in_key* in_value* in_row_valid* in_eos}] \
+  held_inputs [get_ports {rst_n sleep_req out_ready}] \
+  scan_in [get_ports scan_in*] \
+  scan_en [get_ports scan_en] \
+  in_ready [get_ports in_ready] \
+  out_stream [get_ports {out_valid out_data* out_last}] \
+  status [get_ports {sleep_ack empty ooo_count*}] \
+  scan_out [get_ports scan_out*]]
 
 if {$mode eq "func"} {
-  # inputs from the top, link inputs (the top's 470 ps plus its wire), outputs
-  set_input_delay {*}$outside -max 500 $top_inputs
-  set_input_delay {*}$outside -min 0 $top_inputs
-  set_input_delay {*}$outside -max 530 $link_inputs
-  set_input_delay {*}$outside -min 0 $link_inputs
-  set_output_delay {*}$outside -max 500 [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+  set slice_max_budgets {
+    link_inputs 645 held_inputs 530 scan_in 760 scan_en 500
+    in_ready 450 out_stream 705 status 730 scan_out 705
+  }
 } else {
-  # every port, scan_in and scan_out included, on the 10 ns shift clock
-  set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
-  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max 3000 [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+  set slice_max_budgets {
+    link_inputs 3175 held_inputs 3000 scan_in 3660 scan_en 3000
+    in_ready 3070 out_stream 3000 status 3000 scan_out 3605
+  }
 }
-set_input_delay {*}$outside -min $held_input_min $held_inputs
-set_input_delay {*}$outside -min $scan_input_min $scan_in_ports
+set slice_min_budgets {
+  link_inputs 0 held_inputs 55 scan_in 20 scan_en 0
+  in_ready -5 out_stream 0 status 0 scan_out 15
+}
+dict for {port_group ports} $slice_port_groups {
+  if {$port_group in {link_inputs held_inputs scan_in scan_en}} {
+    set_input_delay {*}$outside -max [dict get $slice_max_budgets $port_group] $ports
+    set_input_delay {*}$outside -min [dict get $slice_min_budgets $port_group] $ports
+  } else {
+    set_output_delay {*}$outside -max [dict get $slice_max_budgets $port_group] $ports
+    set_output_delay {*}$outside -min [dict get $slice_min_budgets $port_group] $ports
+  }
+}

@@ -128,7 +128,7 @@ cluster_recover_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_F
   CORNER=SS STAGE_SPEF=$(CLUSTER_PNR)/5_route.spef
 
 $(CLUSTER_PNR)/5_2_recover.odb: $(CLUSTER_PNR)/5_route.odb \
-  $(call digest,gba_cluster-recover,flow/cluster/recover.tcl flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl tools/pnr.mk flow/common/extract.tcl)
+  $(call digest,gba_cluster-recover,flow/cluster/recover.tcl flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl flow/common/port_budgets.tcl $(CLUSTER_SETTINGS) tools/pnr.mk flow/common/extract.tcl)
 	@mkdir -p $(CLUSTER_PNR)/logs
 	$(cluster_recover_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/recover.tcl > $(CLUSTER_PNR)/logs/5_2_recover.log 2>&1 \
 	  || { tail -30 $(CLUSTER_PNR)/logs/5_2_recover.log; exit 1; }

@@ -107,11 +107,11 @@ $(SLICE_PNR)/5_route.odb: $(SLICE_PNR)/4_cts.odb $(call digest,gba_slice-route,f
 
 # power recovery at SS on the routed wires and sign-off's parasitics
 $(SLICE_PNR)/5_2_recover.odb: $(SLICE_PNR)/5_route.odb \
-  $(call digest,gba_slice-recover,flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl tools/pnr.mk flow/common/extract.tcl)
+  $(call digest,gba_slice-recover,flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl flow/common/port_budgets.tcl $(SLICE_SETTINGS) tools/pnr.mk flow/common/extract.tcl)
 	$(call slice_stage,flow/common/recover.tcl,$<,$(SLICE_PNR),5_2_recover,CORNER=SS STAGE_SPEF=$(SLICE_PNR)/5_route.spef)
 
 # hold repair at FF on the recovered wires, keeping setup at SS
-$(SLICE_PNR)/5_3_eco.odb: $(SLICE_PNR)/5_2_recover.odb $(call digest,gba_slice-eco,flow/slice/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl)
+$(SLICE_PNR)/5_3_eco.odb: $(SLICE_PNR)/5_2_recover.odb $(call digest,gba_slice-eco,flow/slice/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl flow/common/port_budgets.tcl $(SLICE_SETTINGS))
 	$(call slice_stage,flow/slice/eco.tcl,$<,$(SLICE_PNR),5_3_eco,CORNERS="$(SLICE_CORNERS)" STAGE_SPEF=$(SLICE_PNR)/5_2_recover.spef)
 
 # DEF, netlist, SPEF and the routed timing

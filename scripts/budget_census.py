@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""What the top delivers at each slice pin, in the slice's frame, from the
-budget census sessions: the slice alone and flat timing of both levels."""
 import argparse
 import csv
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Each level's sign-off slack against the specification's margins: setup
-at SS, hold at FF and SS, in both modes."""
 import argparse
 import json
 import sys

@@ -165,19 +165,22 @@ set port_hold_allowance {clk 1.5 pclk 4.5}
 # sign-off and to flat timing, and to a smaller drive only where they keep
 # the larger margin that rerouting their nets takes. Most of the top's paths
 # run from or to a port or a slice pin, so all keep the 5 ps allowance of
-# port paths (specification, Setup margin of the power recovery).
+# port paths (specification, Setup margin of the power recovery). The paths
+# from and to the slice pins keep their cells, since the slice's budgets were
+# derived from them as routed.
 set recovery_setup_margin 15
 set recovery_resize_margin 25
-set recovery_keep_port_paths 0
+set recovery_keep_block_paths 1
+set port_setup_allowance 0
 
-# The kit's hold buffers (HB*xp67) give two to three times a BUFx2's delay
-# at FF for the same area. The platform bars every xp cell, so they are
+# The kit's hold buffers (HB*xp67) give about twice the delay of a BUFx4 of
+# the same area at FF (R19). The platform bars every xp cell, so they are
 # freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Sign-off's extraction read the scan enable's slew at the gate bank 3% over
-# the library's limit where the router's own had met it. The scan enable is
-# under case analysis, so its nets are repaired only when asked for.
+# The scan enable is under case analysis, so its nets are repaired only when
+# asked for. They hold the top's worst slew at sign-off, 311 ps against the
+# 320 ps limit at SS (R26).
 set slew_margin 10
 set cap_margin 10
 

@@ -1,6 +1,7 @@
 namespace eval port_budgets {
   variable outputs {}
   variable held_inputs {}
+  variable late_inputs {}
 }
 
 proc ::port_budgets::parse {call} {
@@ -16,7 +17,7 @@ proc ::port_budgets::parse {call} {
       -max - -min { set side $word }
       -add_delay {}
       default {
-        if {[string match -* $word]} {
+        if {[string match -* $word] && ![string is double -strict $word]} {
           error "output budget with $word is not converted: $call"
         }
         lappend words $word
@@ -50,10 +51,11 @@ if {[info commands ::port_budgets::constraint] eq ""} {
   }
   rename ::set_input_delay ::port_budgets::input_constraint
   proc ::set_input_delay {args} {
-    if {"-reference_pin" in $args && "-min" in $args} {
+    if {"-reference_pin" in $args} {
       lassign [::port_budgets::parse $args] clock - side - ports
       set names [lsort [lmap port [get_ports $ports] {get_full_name $port}]]
-      dict set ::port_budgets::held_inputs [list [get_name [get_clocks $clock]] $side $names] $args
+      set kind [expr {$side eq "-min" ? "held_inputs" : "late_inputs"}]
+      dict set ::port_budgets::$kind [list [get_name [get_clocks $clock]] $side $names] $args
     }
     ::port_budgets::input_constraint {*}$args
   }
@@ -61,7 +63,9 @@ if {[info commands ::port_budgets::constraint] eq ""} {
 
 # With an allowance, every minimum budget against a reference pin is counted
 # that much earlier, inputs and outputs. The allowance is a number, or a list
-# of clocks and the number for each.
+# of clocks and the number for each. With a setup allowance, every maximum
+# budget against a reference pin is that much larger, so that the paths from
+# and to the ports keep that much more setup than the stage's margin.
 proc budget_allowance {allowance clock} {
   if {[llength $allowance] == 1} {
     return $allowance
@@ -72,7 +76,7 @@ proc budget_allowance {allowance clock} {
   return [dict get $allowance $clock]
 }
 
-proc outputs_at_reference_arrival {{allowance 0}} {
+proc outputs_at_reference_arrival {{allowance 0} {setup_allowance 0}} {
   set budgets {}
   foreach call [dict values $::port_budgets::outputs] {
     lassign [::port_budgets::parse $call] clock reference side value ports
@@ -81,6 +85,8 @@ proc outputs_at_reference_arrival {{allowance 0}} {
     set delay [expr {$value - $arrival}]
     if {$side eq "-min"} {
       set delay [expr {$delay - [budget_allowance $allowance $clock]}]
+    } else {
+      set delay [expr {$delay + [budget_allowance $setup_allowance $clock]}]
     }
     lappend budgets [list $clock $side $delay $ports]
   }
@@ -102,5 +108,14 @@ proc outputs_at_reference_arrival {{allowance 0}} {
     }
   }
   set ::port_budgets::held_inputs {}
+  if {$setup_allowance ne "0"} {
+    foreach call [dict values $::port_budgets::late_inputs] {
+      lassign [::port_budgets::parse $call] clock reference side value ports
+      unset_input_delay -max -clock $clock $ports
+      ::port_budgets::input_constraint -clock $clock -reference_pin $reference -max -add_delay \
+        [expr {$value + [budget_allowance $setup_allowance $clock]}] $ports
+    }
+  }
+  set ::port_budgets::late_inputs {}
   return [llength $budgets]
 }

@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/common/recovery.tcl
 set_propagated_clock [all_clocks]
-outputs_at_reference_arrival
+outputs_at_reference_arrival 0 $port_setup_allowance
 
 # The router's timer reads an SRAM's clock pin as a smaller load on its
 # clock buffer, and its setup into the SRAM up to 2.5 ps away from sign-off's
@@ -21,11 +21,11 @@ set ends_before [setup_ends]
 
 # cells left as they are
 # The clock network keeps its cells, and so do the nets behind the scan
-# enable. In the slice, paths from or to a port keep theirs too, since the
-# top times them against the slice's port budgets.
+# enable. At the top, the paths from and to the slice pins keep theirs, since
+# the slice's port budgets were derived from them as routed.
 set port_cells [port_path_insts 1]
-if {$recovery_keep_port_paths} {
-  set port_cells [dict merge $port_cells [port_path_insts]]
+if {$recovery_keep_block_paths} {
+  set port_cells [dict merge $port_cells [block_path_insts]]
 }
 set threshold_candidates {}
 set drive_candidates {}

@@ -98,6 +98,31 @@ proc port_path_insts {{held 0}} {
   return [dict merge [cells_from_nets $forward forward $ends] [cells_from_nets $backward backward $ends]]
 }
 
+# Cells on a path from or to a pin of a hardened block, the registers at the
+# far end included.
+proc block_path_insts {} {
+  set forward {}
+  set backward {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}
+          || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend forward $net
+      } elseif {[$iterm isInputSignal]} {
+        lappend backward $net
+      }
+    }
+  }
+  return [dict merge [cells_from_nets $forward forward 1] [cells_from_nets $backward backward 1]]
+}
+
 # The cell's own pins, the outputs that drive its inputs, and the outputs of
 # the cells that it drives, whose output slew is the worst over all their
 # inputs and so reaches paths that do not pass through the cell.

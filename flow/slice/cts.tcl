@@ -139,7 +139,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 time_as_signoff
-outputs_at_reference_arrival
+outputs_at_reference_arrival 0 $port_setup_allowance
 estimate_parasitics -placement
 
 # The SRAM inputs must meet hold by skew alone, before any repair.

@@ -5,8 +5,9 @@ set_propagated_clock [all_clocks]
 
 # Setup at SS and hold at FF on the routed wires, on sign-off's parasitics,
 # with the port budgets counted from the register nearest the mean on them.
-# Hold repair keeps the power recovery's setup margin.
-outputs_at_reference_arrival $port_hold_allowance
+# Hold repair keeps the power recovery's setup margin, and the port allowance
+# more on the paths from and to the ports.
+outputs_at_reference_arrival $port_hold_allowance $port_setup_allowance
 
 # The router's timer reads the 50 fF clock pin of each SRAM as a smaller
 # load on its clock buffer, so the SRAM clock comes early and hold into the

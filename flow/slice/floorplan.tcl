@@ -1,6 +1,6 @@
 source flow/common/open.tcl
 
-# core from the starting utilization
+# starting utilization
 # Flops are counted at the size of their scan twins, which replace them in the
 # next stage.
 set cell_area 0.0
@@ -18,8 +18,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $row_site]
   if {$site ne "NULL"} {
@@ -28,13 +26,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {2 * $row_height * ceil($core_area / $core_width / (2 * $row_height))}]
+lassign $core_size core_width core_height
 if {$core_width / $core_height > $max_aspect || $core_width < $core_height} {
   error "core of $core_width x $core_height um breaks the aspect limit of $max_aspect"
 }
-puts [format "core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of SRAM" \
-  $core_width $core_height $cell_area $macro_area]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of SRAM, %.1f%% utilization" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+  error [format "the cells take %.1f%% of the core, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
 
 set core_lx $core_margin
 set core_ly $core_margin

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
-outputs_at_reference_arrival
+outputs_at_reference_arrival 0 $port_setup_allowance
 set_wire_rc -clock -layer $clock_wire_layer
 
 # global route

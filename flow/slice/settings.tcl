@@ -1,11 +1,14 @@
 set macro_masters {fakeregfile_128x64}
 
 # floorplan
-# The aspect gives a core height that holds both SRAM rows (2 x 33.6 um), the
-# link and output bands and about 20 um between the rows for the boundary,
-# prefix and carry logic.
-set core_utilization 0.53
-set core_aspect 1.15
+# The core is fixed at the size that a starting utilization of 53% and an
+# aspect of 1.15 gave the synthesized cells of run R27 (3,001 um2), since the
+# top's floorplan and the hand-off views are built around the outline. A
+# netlist that needs more than 54% stops the floorplan. The height holds both
+# SRAM rows (2 x 33.6 um), the link and output bands and about 18 um between
+# the rows for the boundary, prefix and carry logic (R26).
+set core_size {112.266 97.74}
+set max_utilization 0.54
 set max_aspect 1.3
 set core_margin 1.08
 set row_site asap7sc7p5t
@@ -123,15 +126,16 @@ set port_hold_allowance 0.5
 # SS plus the most that a path lost from the flow's routed timing to
 # sign-off, and to a smaller drive only where they keep the larger margin
 # that rerouting their nets takes (specification, Setup margin of the power
-# recovery). The SRAM clock pins keep the listed 3 ps more, and paths from or
-# to a port are left as they are.
+# recovery). The SRAM clock pins keep the listed 3 ps more, and the paths
+# from and to a port the port allowance more, in every setup repair too.
 set recovery_setup_margin 10.5
 set recovery_resize_margin 20
-set recovery_keep_port_paths 1
+set recovery_keep_block_paths 0
 set sram_setup_uncertainty 31
+set port_setup_allowance 5
 
-# The kit's hold buffers (HB*xp67) give two to three times a BUFx2's delay
-# at FF for the same area. The platform bars every xp cell, so they are
+# The kit's hold buffers (HB*xp67) give about twice the delay of a BUFx4 of
+# the same area at FF (R19). The platform bars every xp cell, so they are
 # freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
