@@ -42,7 +42,7 @@ help:
 	@echo "  check-ir-cluster(-case, -case-scope, -case-feed)   static IR of the cluster with every slice's own grid"
 	@echo "  check-ir-125(-case, -case-scope)     static IR of each level on the slice abstract"
 	@echo "  ir-study                 the cluster's IR with one input changed at a time"
-	@echo "  hold-census              hold buffers by kind of path at each level, and the slice pins against their budgets"
+	@echo "  hold-census              hold buffers by kind of path at each level"
 	@echo "  budget-census            what the top delivers at every slice pin, in the slice's frame (BUDGET_STAGE=routed before sign-off)"
 	@echo "  check-port-budgets(-case)   every slice pin group's top-side figure within its budget"
 	@echo "  check-signoff-margins(-case)   each level's sign-off slack against the setup and hold margins"

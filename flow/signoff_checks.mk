@@ -258,9 +258,9 @@ ir-study: $(IR_CLUSTER_INPUTS) $(IR_STUDY)/power/sustained.txt
 
 # hold census
 # Hold buffers of each routed level by the kind of path that they sit on,
-# timed as each level's sign-off times it, and the slice pins in flat timing
-# against the slice's budgets, counted from the reference register that the
-# slice's sign-off chose. Reads the sign-off runs' parasitics and reports.
+# timed as each level's sign-off times it. Reads the sign-off runs'
+# parasitics and reports. The slice pins against their budgets are the budget
+# census's.
 CENSUS = $(CHECKS)/hold_census
 CENSUS_SLICE_RUN ?= $(BUILD)/signoff/gba_slice
 CENSUS_CLUSTER_RUN ?= $(BUILD)/signoff/gba_cluster
@@ -270,21 +270,13 @@ census_level = CENSUS_LEVEL=$(1) CENSUS_MODE=$$mode CENSUS_CORNER=$$corner CENSU
   $(if $(filter gba_cluster,$(1)),CENSUS_SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_@CORNER@.lib) \
   $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/$(1)_$${mode}_$$corner.log 2>&1 || tail -5 $(CENSUS)/$(1)_$${mode}_$$corner.log
 
-hold-census: scripts/hold_census.tcl scripts/hold_boundary.tcl scripts/hold_census.py
-	@mkdir -p $(CENSUS); rm -f $(CENSUS)/*.tsv $(CENSUS)/boundary/*.tsv; \
+hold-census: scripts/hold_census.tcl scripts/hold_census.py
+	@mkdir -p $(CENSUS); rm -f $(CENSUS)/*.tsv; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  $(call census_level,gba_slice,$(CENSUS_SLICE_RUN)); \
 	  $(call census_level,gba_cluster,$(CENSUS_CLUSTER_RUN)); \
-	  BOUNDARY_OUT=$(CENSUS)/boundary/$${mode}_$$corner.tsv BOUNDARY_DEF=$(CLUSTER_PNR)/6_final.def \
-	    BOUNDARY_REFERENCE="$$(grep -m1 -o 'reference_pin \[get_pins {[^}]*}' $(CENSUS_SLICE_RUN)/timing/$$mode/$$corner/effective.sdc \
-	      | sed 's/.*{//; s/}$$//')" \
-	    FLAT_STAGE=signoff FLAT_OUT=$(CENSUS)/flat FLAT_EXTRA=scripts/hold_boundary.tcl FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_SLICE_NETLIST=$(CENSUS_SLICE_RUN)/layout/final.v FLAT_SLICE_SPEF=$(CENSUS_SLICE_RUN)/parasitics/@CORNER@.spef \
-	    FLAT_CLUSTER_NETLIST=$(CENSUS_CLUSTER_RUN)/layout/final.v FLAT_CLUSTER_SPEF=$(CENSUS_CLUSTER_RUN)/parasitics/@CORNER@.spef \
-	    $(PNR_RUN) scripts/flat_timing.tcl > $(CENSUS)/boundary_$${mode}_$$corner.log 2>&1 \
-	    || tail -5 $(CENSUS)/boundary_$${mode}_$$corner.log; \
 	done; done; \
-	python3 scripts/hold_census.py $(CENSUS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --boundary $(CENSUS)/boundary \
+	python3 scripts/hold_census.py $(CENSUS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  > $(CENSUS)/census.txt; status=$$?; cat $(CENSUS)/census.txt; exit $$status
 
 # port budget census

@@ -29,7 +29,6 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["FF", "SS"])
-    parser.add_argument("--boundary", type=Path, help="folder of the flat sessions' boundary tables")
     args = parser.parse_args()
 
     faults = []
@@ -75,32 +74,6 @@ def main():
                     print(f"  {kind}, the same ends without their buffers' delay: "
                           + histogram(float(row["without_ps"]) for row in padded))
                 print()
-
-    if args.boundary:
-        print("slice pins in flat timing against the slice's budgets (ps after the early clock at its reference register)")
-        print("inputs: earliest data arrival; outputs: latest time at which the top still needs the old value")
-        print(f"  {'mode':6} {'corner':6} {'class':13} {'orient':6} {'pins':>5} {'earliest':>9} {'latest':>8}")
-        for mode in args.modes:
-            for corner in args.corners:
-                path = args.boundary / f"{mode}_{corner}.tsv"
-                if not path.is_file():
-                    faults.append(f"boundary {mode} {corner} did not run")
-                    continue
-                lines = path.read_text().splitlines()
-                untimed = [line.split("\t")[1] for line in lines if line.startswith("# untimed")]
-                rows = list(csv.DictReader([line for line in lines if not line.startswith("#")], delimiter="\t"))
-                if not rows:
-                    faults.append(f"boundary {mode} {corner} holds no pin")
-                    continue
-                groups = defaultdict(list)
-                for row in rows:
-                    groups[(row["class"], row["orient"])].append(float(row["versus_budget_ps"]))
-                for (kind, orient), values in sorted(groups.items()):
-                    print(f"  {mode:6} {corner:6} {kind:13} {orient:6} {len(values):5d} {min(values):9.1f} {max(values):8.1f}")
-                if untimed:
-                    ports = sorted({name.split("/")[-1] for name in untimed})
-                    print(f"  {mode:6} {corner:6} untimed in every copy or some: {', '.join(ports)} ({len(untimed)} pins)")
-        print()
 
     if faults:
         print("FAIL hold_census: " + "; ".join(faults))
