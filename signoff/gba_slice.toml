@@ -9,41 +9,61 @@ sdc = ["constraints/gba_slice.sdc"]
 name = "shift"
 sdc = ["constraints/gba_slice.sdc"]
 
-# minimum delays from the routed top's earliest arrivals, less 10 ps; an entry
-# after "*" could only tighten it
+# The slice's budgets (specification, Port budgets): the raised minimums and
+# scan_out's first, since an entry after "*" can only tighten it, then the
+# larger maximums after it.
 [[timing.port]]
 name = ["rst_n", "sleep_req", "out_ready"]
 modes = ["func"]
-input_ns = [0.065, 0.5]
+input_ns = [0.055, 0.53]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.025, 0.5]
+input_ns = [0.02, 0.76]
 
 [[timing.port]]
-name = ["rst_n", "sleep_req", "out_ready"]
-modes = ["shift"]
-input_ns = [0.065, 3.0]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.015, 0.705]
 
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.025, 3.0]
-
-# the team's slice budgets: inputs from the top 500 ps, link inputs 530 ps, outputs 500 ps
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["in_*"]
+name = ["in_valid", "in_key*", "in_value*", "in_row_valid*", "in_eos"]
 modes = ["func"]
-input_ns = [0.0, 0.53]
+input_ns = [0.0, 0.645]
+
+[[timing.port]]
+name = ["out_valid", "out_data*", "out_last"]
+modes = ["func"]
+output_ns = [0.0, 0.705]
+
+[[timing.port]]
+name = ["sleep_ack", "empty", "ooo_count*"]
+modes = ["func"]
+output_ns = [0.0, 0.73]
+
+[[timing.port]]
+name = ["rst_n", "sleep_req", "out_ready"]
+modes = ["shift"]
+input_ns = [0.055, 3.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.02, 3.66]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.015, 3.605]
 
 [[timing.port]]
 name = ["*"]
@@ -52,6 +72,16 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = ["in_valid", "in_key*", "in_value*", "in_row_valid*", "in_eos"]
+modes = ["shift"]
+input_ns = [0.0, 3.175]
+
+[[timing.port]]
+name = ["in_ready"]
+modes = ["shift"]
+output_ns = [0.0, 3.07]
 
 # The kit's timing view with its placeholder power taken out (make
 # final-gba_slice), since [power] gives the specification's SRAM power.

@@ -123,3 +123,21 @@ foreach name [concat $input_srams $output_srams] {
   odb::dbObstruction_create $block [$tech findLayer $sram_pin_layer] \
     $x1 [$box yMin] [expr {$x1 + $strip}] [$box yMax]
 }
+
+# The via from an access wire up to the next layer takes the first track of
+# that layer outside the pin edge, which lies a few nm from the SRAM's own
+# obstruction there. Its landing can then grow only along the track, between
+# the landings of the neighbouring pins, and the router left one such landing
+# under the minimum area (run R29). That track is closed along every pin edge.
+set next_layer [$tech findRoutingLayer [expr {[[$tech findLayer $sram_pin_layer] getRoutingLevel] + 1}]]
+set keepout [expr {round($sram_edge_keepout * $dbu)}]
+foreach name [concat $input_srams $output_srams] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [$box xMax]
+  } else {
+    set x1 [expr {[$box xMin] - $keepout}]
+  }
+  odb::dbObstruction_create $block $next_layer $x1 [$box yMin] [expr {$x1 + $keepout}] [$box yMax]
+}

@@ -25,6 +25,7 @@ set output_fifo_count 4
 set sram_halo {1.08 0.54}
 set sram_pin_layer M4
 set sram_track_inset 0.015
+set sram_edge_keepout 0.025
 
 # pins, first matching pattern wins
 # The pins sit on the north and south edges, so they take the vertical layer
