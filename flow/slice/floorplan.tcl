@@ -31,8 +31,8 @@ if {$core_width / $core_height > $max_aspect || $core_width < $core_height} {
   error "core of $core_width x $core_height um breaks the aspect limit of $max_aspect"
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of SRAM, %.1f%% utilization" \
-  $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}]]
+puts [format "core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of SRAM, %.1f%% utilization (sized at %.0f%%)" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 if {$utilization > $max_utilization} {
   error [format "the cells take %.1f%% of the core, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 }

@@ -8,6 +8,7 @@ set macro_masters {fakeregfile_128x64}
 # SRAM rows (2 x 33.6 um), the link and output bands and about 18 um between
 # the rows for the boundary, prefix and carry logic (R26).
 set core_size {112.266 97.74}
+set core_utilization 0.53
 set max_utilization 0.54
 set max_aspect 1.3
 set core_margin 1.08
