@@ -321,21 +321,30 @@ budget-census: scripts/budget_census_flat.tcl scripts/budget_census_slice.tcl sc
 	  > $(BUDGET_CENSUS)/census.txt; status=$$?; cat $(BUDGET_CENSUS)/census.txt; exit $$status
 
 # the census judged: every group's top-side figure within its maximum budget
-# in both modes, and within its minimum but where the top pads each position
+# in both modes, and within its minimum but where the top pads each position.
+# The link inputs are a listed miss of up to 20 ps: the top's hold pads on
+# the link paths reach slice 7's pins later than the budget that the slice's
+# own hold-padded link paths can meet (specification, Slice budgets).
 BUDGET_TOP_PADS = link_inputs out_stream status
+BUDGET_LISTED = link_inputs:setup:20
 budget_verdict = python3 scripts/budget_census.py $(1) --modes $(FLAT_MODES) --corners $(BUDGET_CORNERS) \
-  --judge --top-pads $(BUDGET_TOP_PADS)
+  --judge --top-pads $(BUDGET_TOP_PADS) --listed $(BUDGET_LISTED)
 
 check-port-budgets: budget-census
 	@$(call budget_verdict,$(BUDGET_CENSUS)) > $(BUDGET_CENSUS)/verdict.txt; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/verdict.txt; exit $$status
 
-# the check must fail when the top delivers one link input 1 ps past its budget
+# the check must fail when the top needs one stream output 1 ps more than its
+# budget gives, and when it delivers one link input 21 ps past its budget
 check-port-budgets-case: scripts/budget_census.py tests/cases/budget_top_late.py
-	@python3 tests/cases/budget_top_late.py $(BUDGET_CENSUS) $(BUDGET_CENSUS)/case
+	@python3 tests/cases/budget_top_late.py $(BUDGET_CENSUS) $(BUDGET_CENSUS)/case out_stream 1
 	@$(call budget_verdict,$(BUDGET_CENSUS)/case) > $(BUDGET_CENSUS)/case.txt 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/case.txt; \
-	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS link_inputs' $(BUDGET_CENSUS)/case.txt
+	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS out_stream' $(BUDGET_CENSUS)/case.txt
+	@python3 tests/cases/budget_top_late.py $(BUDGET_CENSUS) $(BUDGET_CENSUS)/case_listed link_inputs 21
+	@$(call budget_verdict,$(BUDGET_CENSUS)/case_listed) > $(BUDGET_CENSUS)/case_listed.txt 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/case_listed.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS link_inputs' $(BUDGET_CENSUS)/case_listed.txt
 
 # each level's sign-off slack against the specification's margins
 SIGNOFF_MARGIN_REPORTS = $(BUILD)/signoff/gba_slice/report.json $(BUILD)/signoff/gba_cluster/report.json

@@ -51,7 +51,18 @@ def main():
                         help="fail when a group's top-side figure is outside its budget")
     parser.add_argument("--top-pads", nargs="*", default=[],
                         help="groups whose minimum the top pads at each position, reported and not judged for hold")
+    parser.add_argument("--listed", nargs="*", default=[], metavar="GROUP:CHECK:PS",
+                        help="a group whose figure may pass its budget by up to PS in that check, a listed miss")
     args = parser.parse_args()
+    listed = {}
+    for entry in args.listed:
+        try:
+            group, check, bound = entry.split(":")
+            listed[(group, check)] = float(bound)
+        except ValueError:
+            fail(f"listed entry '{entry}' is not GROUP:CHECK:PS")
+        if group not in GROUPS or check not in ("setup", "hold"):
+            fail(f"listed entry '{entry}' names no group or check")
 
     # top-side figure per pin and copy: setup at SS, hold at every corner
     figures = []
@@ -150,6 +161,8 @@ def main():
                         verdict = "top pads"
                     elif spare >= 0:
                         verdict = "within"
+                    elif -spare <= listed.get((group, side), -1.0):
+                        verdict = f"listed, up to {listed[(group, side)]:g} ps"
                     else:
                         verdict = "OUTSIDE"
                         outside.append(f"{mode} {side} {corner} {group}: {worst[4]}/{worst[6]} at {worst[10]:.2f} ps "

@@ -1,22 +1,24 @@
 #!/usr/bin/env python3
-# copies a budget census with the top delivering one link input of one copy
-# 1 ps past its budget in func at SS: the pin's flat slack is lowered by its
-# spare plus 1 ps, and its group's path search in that copy follows
+# copies a budget census with the top PAST ps (1 unless given) beyond the
+# budget of one pin of one copy in a group, func setup at SS: the pin's flat
+# slack is lowered by its spare plus PAST, and its group's path search in that
+# copy follows
 import csv
 import shutil
 import sys
 from pathlib import Path
 
-source, target = Path(sys.argv[1]), Path(sys.argv[2])
+source, target, group = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
+past = float(sys.argv[4]) if len(sys.argv) > 4 else 1.0
 target.mkdir(parents=True, exist_ok=True)
 for path in source.glob("*.tsv"):
     shutil.copy(path, target / path.name)
 
 with (source / "census.tsv").open() as handle:
     rows = [row for row in csv.DictReader(handle, delimiter="\t")
-            if row["mode"] == "func" and row["check"] == "setup" and row["group"] == "link_inputs"]
+            if row["mode"] == "func" and row["check"] == "setup" and row["group"] == group]
 pick = max(rows, key=lambda row: float(row["top_ps"]))
-lower = max(float(pick["budget_ps"]) - float(pick["top_ps"]), 0.0) + 1.0
+lower = float(pick["budget_ps"]) - float(pick["top_ps"]) + past
 
 
 def rewrite(name, match, column, change):
@@ -41,7 +43,7 @@ rewrite("flat_func_SS.tsv", lambda row: row["slice"] == pick["slice"] and row["p
         lambda value: value - lower)
 with (target / "flat_func_SS.tsv").open() as handle:
     worst = min(float(row["setup_ps"]) for row in csv.DictReader(handle, delimiter="\t")
-                if row["slice"] == pick["slice"] and row["group"] == "link_inputs")
-rewrite("flat_func_SS.paths.tsv", lambda row: row["slice"] == pick["slice"] and row["group"] == "link_inputs", "setup_ps",
+                if row["slice"] == pick["slice"] and row["group"] == group)
+rewrite("flat_func_SS.paths.tsv", lambda row: row["slice"] == pick["slice"] and row["group"] == group, "setup_ps",
         lambda value: worst)
 print(f"{pick['slice']}/{pick['port']}: flat setup slack {lower:.2f} ps lower")
