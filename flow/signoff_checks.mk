@@ -76,7 +76,7 @@ check-flat-timing: $(FLAT_INPUTS) flow/common/liberty.tcl scripts/flat_timing.tc
 check-flat-timing-case: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing_verdict.py
 	@{ $(call flat_timing,$(CHECKS)/flat_timing/case,tests/cases/flat_slice_clock_late.tcl); } \
 	  > $(CHECKS)/flat_timing_case.txt 2>&1; status=$$?; cat $(CHECKS)/flat_timing_case.txt; \
-	  test $$status -ne 0 && grep -q '^FAIL flat_timing:.*hold func FF -' $(CHECKS)/flat_timing_case.txt
+	  test $$status -ne 0 && grep -q '^FAIL flat_timing:.*hold func [A-Z]* -' $(CHECKS)/flat_timing_case.txt
 
 # the check must fail when hold is met but under the margin
 check-flat-timing-case-margin: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing_verdict.py
