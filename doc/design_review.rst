@@ -10,15 +10,19 @@ release 1.1 gave DR-15 to DR-18. A review of the plan to make the flow's
 routed timing agree with sign-off's gave DR-19 to DR-21, and that work found
 DR-22 to DR-27. A review of the plan to recover standard-cell power on the
 routed layouts gave DR-28 to DR-32, and that work found DR-33 to DR-36.
-The comparison of the flow's timing in shift and at TT found DR-37 and DR-38.
+The comparison of the flow's timing in shift and at TT found DR-37 and DR-38,
+and the derivation of the slice's port budgets from the routed top DR-39 to
+DR-44.
 A finding is serious when its case loses or corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
 cluster bench, by plusargs) or flow runs. A bench run marked *passes* passed
 in the sign-off command's bench check at both levels in the release runs R26
-(commit 1cbe83b) and R27 (commit 274828b), which built the same layouts. A
-row names the runs in which its netlist, timing and IR checks passed, R26
-among them where the check ran on the released layouts.
+(commit 1cbe83b) and R27 (commit 274828b), which built the same layouts, and
+again in R30 (commit b9f768c) on the layouts rebuilt under the derived slice
+budgets. A row names the runs in which its netlist, timing and IR checks
+passed, R26 among them where the check ran on release 1.4's layouts; every
+such check passed again in R30.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +321,9 @@ among them where the check ran on the released layouts.
      - serious
      - The slice's recovery leaves every path from or to a port as routed,
        so the budgets need no new derivation, and check-flat-timing now
-       fails on setup under 10 ps as well as on hold.
+       fails on setup under 10 ps as well as on hold. From release 1.6 the
+       budgets are derived from the routed top and the recovery takes the
+       port paths at 15.5 ps (DR-39, DR-41).
      - R25; check-flat-timing (R25, R26)
    * - DR-29
      - A stage that leaves paths at +10.0 ps in its own view loses up to
@@ -424,3 +430,72 @@ among them where the check ran on the released layouts.
        the 2 ps limit on both sides.
      - check-timing-agreement-case-duplicate (R27), whose 5 ps on a top
        register passed under the old allowance
+   * - DR-39
+     - The slice's maximum port budgets were the plan's first values. On
+       release 1.5's layouts the top delivered the link inputs up to
+       97.9 ps after their 530 ps and scan_in 245.5 ps after its 500 ps,
+       and needed the stream, status and scan outputs up to 213.1 ps before
+       the slice's 500 ps assumed, so the slice's own sign-off did not cover
+       the crossings that flat timing carried.
+     - serious
+     - Every slice budget is the top's worst figure in the slice's frame
+       over the eight copies plus a guard (specification, Slice budgets).
+       check-port-budgets fails when a group's figure leaves its budget.
+     - R28; check-port-budgets (R30) and check-port-budgets-case, which
+       needs one stream output 1 ps past its budget and fails (R30)
+   * - DR-40
+     - The top's figures depend on the top's own build: a trial top rebuilt
+       on new slice views moved the groups' worst figures from 7.3 ps later
+       to 180 ps earlier, single pins up to 177 ps later, since release
+       1.5's recovery had spent the slack of the top's slice-pin paths.
+     - minor
+     - The guard is the group's later shift in the trial, at least 7.1 ps,
+       plus the 5 ps port allowance. The top's recovery leaves its
+       slice-pin paths as routed.
+     - R28 trial
+   * - DR-41
+     - Each level's sign-off must keep 10 ps of setup at SS, but no check
+       held it: the slice's port paths were left as routed by the recovery
+       and a sign-off slack under 10 ps would have passed.
+     - minor
+     - check-signoff-margins fails when either level's sign-off setup at SS
+       or hold at FF or SS is under 10 ps in either mode. The slice's setup
+       repairs, recovery and last hold pass count its port budgets 5 ps
+       larger, so the port paths keep 15.5 ps in the flow.
+     - check-signoff-margins (R30) and check-signoff-margins-case, a slice
+       report with 9.9 ps of setup, which fails (R30)
+   * - DR-42
+     - The minimums were derived against the early clock at the copy's
+       reference register, which leaves out the variation of the top's
+       clock branch (8 to 43 ps at SS on the inputs). In the slice's frame
+       the link inputs arrive up to 34.5 ps before their minimum of 0.
+     - minor
+     - Minimums are taken in the census's frame. The link inputs and the
+       stream and status outputs keep 0, since the rule's -45 to -115 ps
+       would pad every pin of every copy, and the top pads each position.
+       Flat timing keeps 10 ps of hold across the crossings.
+     - R28; check-flat-timing (R30)
+   * - DR-43
+     - The slice's core followed the synthesized area. A netlist 5 um2
+       smaller made it one site narrower, which put the east SRAMs flush
+       with the core edge, and detailed routing left 1,178 violations at
+       their pins. Separately, the next layer's first track outside an SRAM
+       pin edge lies a few nm from the SRAM's obstruction, and the router
+       left one via landing there under M5's minimum area.
+     - serious
+     - The core is fixed at R27's size, and a netlist over 54% of it stops
+       the floorplan. That track is closed along every SRAM pin edge.
+     - R28 trial, R29, R30 (routing and sdc pass)
+   * - DR-44
+     - The first top built under the derived budgets delivered slice 7's
+       link inputs up to 660.7 ps, 15.7 ps past their 645 ps, as its hold
+       pads on the link paths grew. The guard's rule then asks for 670 ps,
+       at which the slice's link paths, which carry the hold pads of their
+       own minimum of 0, missed setup by 0.4 ps.
+     - serious
+     - Not mended. The link budget stays at 645 ps and check-port-budgets
+       lists the link inputs as a miss of up to 20 ps, so a larger excess
+       fails. Flat timing keeps 45.8 ps across those pins. A mend would
+       move the link paths' hold padding to one level.
+     - R29, R30; check-port-budgets-case, whose link input 21 ps past its
+       budget fails (R30)

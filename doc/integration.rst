@@ -10,11 +10,10 @@ Cilacapa-GBA specification.
 
 Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
-from a later layout. The figures come from run R26: ``make signoff`` from a
-clean checkout of commit 1cbe83b under the release bars, in which both levels
-passed sign-off, and ``make handoff``. The release run R27 (commit 274828b)
-built the same views, DEF for DEF and model for model, and its package is the
-one this document describes.
+from a later layout. The figures come from run R29, in which both levels
+were rebuilt under the derived slice budgets and ``make signoff`` at commit
+709d59d passed sign-off at both levels. The release run of release 1.6 builds
+these layouts again, and its package is the one this document describes.
 
 
 Hand-off package
@@ -121,7 +120,7 @@ layer's minimum area.
      - y = 105.3 to 145.5
 
 Pin shapes are 0.024 x 0.096 um on M5, 0.084 x 0.024 um on M4 and
-0.069 x 0.032 um on M6, where clk's is 0.070 um wide (abstract, R26). The
+0.069 x 0.032 um on M6, where clk's is 0.070 um wide (abstract, R29). The
 cluster is placed R0 or MX. MX swaps the north and south edges and keeps the
 bump sites and the M9 straps in place, since both are symmetric about the
 middle bump row. Mirrored about the vertical axis, the cluster would move its
@@ -150,14 +149,14 @@ outside the die. M9 carries only the supply pins.
      - M6
      - M7
      - M8
-   * - share of the outline obstructed (R26)
+   * - share of the outline obstructed (R29)
      - 96.2%
-     - 96.3%
-     - 87.2%
-     - 91.6%
+     - 96.7%
+     - 88.7%
+     - 91.7%
      - 85.5%
-     - 91.8%
-     - 43.6%
+     - 92.0%
+     - 42.9%
      - 75.5%
 
 The shares are those that scripts/lef_obstruction.py reads from the
@@ -183,7 +182,7 @@ slices M8 belongs to the slices' own grid.
 Fifty bumps sit on a 50 um pitch with 16 um pads, at x = 16.4 + 50i um
 (i = 0 to 9) and y = 25.415 + 50j um (j = 0 to 4), VDD where i + j is even
 and VSS where it is odd, as bumps.csv lists. Every pad crosses at least 13 M9
-straps of its own net (the abstract's read-back, R26). The integrating
+straps of its own net (the abstract's read-back, R29). The integrating
 level's bump grid must fall on these points, so the origins of two clusters
 must lie whole multiples of 50 um apart in x and in y, with an even number of
 bumps between them in x and y together, to keep VDD on VDD. A pitch of 500 um
@@ -194,11 +193,11 @@ Clocks
 ------
 
 clk enters on the west edge on M6 at y = 125.4 um, beside the gate bank, and
-pclk on M4 at y = 131.7 um (abstract, R26). They are asynchronous to each
+pclk on M4 at y = 129.2 um (abstract, R29). They are asynchronous to each
 other. In shift both are driven at 100 MHz. No clock leaves the cluster. Each
 model gives the insertion delay of its clock as min_clock_tree_path and
 max_clock_tree_path, over the transition at the port. With a sharp edge the
-rising edge reaches the earliest and the latest register as follows (R26,
+rising edge reaches the earliest and the latest register as follows (R29,
 the models):
 
 .. list-table::
@@ -211,43 +210,43 @@ the models):
      - mean arrival (ps)
    * - clk
      - SS
-     - 296.0
-     - 499.7
-     - 454.8
+     - 297.5
+     - 504.2
+     - 465.8
    * - clk
      - TT
-     - 216.5
-     - 367.1
-     - 334.4
+     - 217.7
+     - 371.8
+     - 342.0
    * - clk
      - FF
-     - 169.7
-     - 304.9
-     - 265.2
+     - 170.7
+     - 303.3
+     - 270.9
    * - pclk
      - SS
-     - 89.2
-     - 106.7
-     - 112.3
+     - 88.5
+     - 109.4
+     - 112.9
    * - pclk
      - TT
-     - 62.4
-     - 77.9
-     - 79.6
+     - 61.9
+     - 79.5
+     - 80.1
    * - pclk
      - FF
-     - 47.8
-     - 61.6
-     - 61.5
+     - 47.6
+     - 62.6
+     - 61.9
 
 The earliest clk registers are the gate-enable registers at the west entry,
 which are clocked ahead on purpose. The latest are the slices' registers,
 behind each slice's own tree, and the top's registers that the tree balances
 against them. The routed top's clock report gives late arrivals of the rising
 edge, which are longer than the models' delays. At SS it reaches the slices'
-registers at 489.4 to 519.2 ps and the top's own at 337.3 to 535.7 ps
-(gba_cluster/pnr/reports/6_final_clock.txt, R26). The mean arrival over the
-top's registers is sign-off's figure (signoff/gba_cluster/report.json, R26),
+registers at 495.9 to 525.1 ps and the top's own at 339.1 to 540.5 ps
+(gba_cluster/pnr/reports/6_final_clock.txt, R29). The mean arrival over the
+top's registers is sign-off's figure (signoff/gba_cluster/report.json, R29),
 taken with BUFx4_ASAP7_75t_R driving the clock port, and is the point from
 which the port budgets count.
 
@@ -274,23 +273,23 @@ pclk, lie inside the cluster.
      - stream clock to output, latest (ps)
      - stream clock to output, earliest (ps)
    * - SS
-     - -98.2
-     - 362.1
-     - 742.0
-     - 585.3
+     - -93.8
+     - 383.7
+     - 794.0
+     - 599.9
    * - TT
-     - -105.5
-     - 273.9
-     - 528.4
-     - 425.3
+     - -109.7
+     - 282.5
+     - 563.7
+     - 435.6
    * - FF
-     - -102.7
-     - 223.3
-     - 407.9
-     - 333.7
+     - -111.6
+     - 229.4
+     - 431.7
+     - 342.0
 
 The figures are at a sharp edge on every input and 10 fF on every output
-(model_vs_routed.txt, R26). A negative setup time means that a link input may
+(model_vs_routed.txt, R29). A negative setup time means that a link input may
 arrive that long after the capturing edge at the clk pin, because the tree
 delays the edge at the slices' registers by about 0.5 ns at SS, as given
 under Clocks. The 98 constant outputs (m{s}_axis_tdata[255:208] and
@@ -298,9 +297,9 @@ m{s}_axis_tid[2]) have no arc.
 ``make check-model-gba_cluster`` times the routed top at each corner in the
 models' terms and fails where a model is off by more than 2 ps on a check or
 an insertion delay, or by more than 10 ps on a clock to output, whose model is
-the driver's table over its load without the wire to the pin. In R26 the
+the driver's table over its load without the wire to the pin. In R29 the
 checks and insertion delays agree to within 0.05 ps, and the clock to output
-to 8.3 ps (SS, m0_axis_tdata[44]).
+to 9.0 ps (SS, m0_axis_tdata[1]).
 
 
 Port budgets
@@ -359,7 +358,7 @@ The hand-off SDC of each mode holds these budgets with the reference register
 resolved on the routed tree, times in ps and capacitances in fF. With them the
 worst margins of either mode are as follows, in sign-off of the top and in
 flat timing of the top with its eight slices on sign-off's netlists and
-parasitics (signoff/gba_cluster/report.json and check-flat-timing, R26).
+parasitics (signoff/gba_cluster/report.json and check-flat-timing, R29).
 
 .. list-table::
    :header-rows: 1
@@ -370,66 +369,123 @@ parasitics (signoff/gba_cluster/report.json and check-flat-timing, R26).
      - hold at FF (ps)
    * - sign-off
      - the top
-     - +15.1
-     - +11.5
+     - +15.9
+     - +10.8
    * - flat timing
      - within the top
-     - +15.2
-     - +11.6
+     - +15.8
+     - +10.9
    * - flat timing
      - between the top and a slice
-     - +36.9
-     - +12.7
+     - +45.8
+     - +12.2
    * - flat timing
      - within a slice
-     - +10.5
+     - +10.6
      - +10.6
 
 The flow trades setup slack above its margin for power on the routed layout
 of each level (specification, Setup margin of the power recovery), so setup
 at SS sits near that margin throughout. Sign-off's worst setup path runs from
-the register u_regs.idle_delay[2] to slice 3's sleep request register, and
-its worst hold path is a scan hop in stream 1's merge hop g_stream[1].u_hop3.
-The thinnest hold of flat timing lies inside a slice, on a scan hop. Both
-levels and flat timing keep the specification's 10 ps of hold in both modes.
-A link input must not change before its minimum delay of 0 after the mean
-clock arrival.
+the tap register u_regs.ooo_tap[5][0] to bit 30 of slice 5's out-of-order
+total (u_regs.g_ooo[5].total[30]), and its worst hold path runs from the APB
+input paddr[2] to the bridge's register u_bridge.access_addr[0]. The thinnest
+hold of flat timing lies inside a slice, on a scan hop. Both levels and flat
+timing keep the specification's 10 ps of hold in both modes. A link input must
+not change before its minimum delay of 0 after the mean clock arrival.
 
 Slice pins
 ~~~~~~~~~~
 
 Inside the cluster each slice is a hardened block with its own budgets, and
-the top's sign-off times the eight copies on the slice's timing model. A level
-that places the slice, this top or another, must deliver each input no
-earlier than its minimum delay after the early clock at the slice's reference
-register, the register nearest the mean arrival of the slice's own tree
-(specification, Port budgets):
+the top's sign-off times the eight copies on the slice's timing model. The
+budgets count from the slice's reference register, the register nearest the
+mean arrival of the slice's own tree. A level that places the slice, this top
+or another, must deliver each input no later than its budget and no earlier
+than its minimum delay, and take each output no later than its budget, in the
+slice's frame: the figure that flat timing gives at the pin, with the
+variation of the placing level's clock branch counted (specification, Slice
+budgets). ``make budget-census`` gives these figures for every pin of every
+copy.
 
 .. list-table::
    :header-rows: 1
 
-   * - slice inputs
+   * - slice pins
+     - direction
+     - budget, func
+     - budget, shift
      - minimum delay
-     - the routed top delivers (hold census of R26's layouts)
+     - this top, latest
+     - this top, earliest
    * - in_valid, in_key, in_value, in_row_valid, in_eos
+     - in
+     - 645 ps
+     - 3175 ps
      - 0
-     - 6.3 ps or later
+     - 660.7 ps
+     - -28.2 ps
    * - out_ready, sleep_req, rst_n
-     - 65 ps
-     - 84.8 ps or later
+     - in
+     - 530 ps
+     - 3.0 ns
+     - 55 ps
+     - 459.9 ps
+     - 66.5 ps
    * - scan_in
-     - 25 ps
-     - 45.5 ps or later
+     - in
+     - 760 ps
+     - 3660 ps
+     - 20 ps
+     - 638.3 ps
+     - 25.2 ps
    * - scan_en
-     - constant in each mode
+     - in
+     - 500 ps
+     - 3.0 ns
+     - 0
      - constant
+     - constant
+   * - in_ready
+     - out
+     - 450 ps
+     - 3070 ps
+     - -5 ps
+     - 419.4 ps
+     - 0.6 ps
+   * - out_valid, out_data, out_last
+     - out
+     - 705 ps
+     - 3.0 ns
+     - 0
+     - 612.0 ps
+     - -89.5 ps
+   * - sleep_ack, empty, ooo_count
+     - out
+     - 730 ps
+     - 3.0 ns
+     - 0
+     - 590.4 ps
+     - -76.4 ps
+   * - scan_out
+     - out
+     - 705 ps
+     - 3605 ps
+     - 15 ps
+     - 618.0 ps
+     - 81.3 ps
 
-The slice holds its outputs for its minimum output delay of 0 only. Where the
-placing level needs them longer, as the merge hops do by up to 52.1 ps at FF
-(hold census of R26's layouts), that level pads each position against the
-slice's timing model, whose hold checks and clock-to-output arcs carry the
-slice's paths inside.
+The last two columns are this top's figures in func on the layouts of run
+R29, as input or output delays in the slice's frame: the latest at SS over the
+eight copies, the earliest over FF and SS.
 
+This top delivers slice 7's link inputs up to 15.7 ps past their budget, since
+its hold pads on those paths are slow at SS, and flat timing keeps 45.8 ps
+of setup there. Where a placing level delivers an input earlier, or needs an
+output held longer, than the minimum delays allow, as this top does for the
+link inputs and the stream and status outputs, that level pads each position
+against the slice's timing model, whose hold checks and clock-to-output arcs
+carry the slice's paths inside.
 
 Resets
 ------
@@ -476,7 +532,7 @@ inverted.
    * - scan_in and scan_out bits
      - chains
      - clock
-     - flops a chain (R26)
+     - flops a chain (R29)
    * - 2i, 2i + 1
      - slice i
      - clk, through slice i's gate
@@ -491,7 +547,7 @@ inverted.
      - 86
 
 The 20 chains hold all 43,729 flops, as the scan shift check traced them on
-the routed netlists (check-scan, R26). Inside each slice the chain runs
+the routed netlists (check-scan, R29). Inside each slice the chain runs
 through the flops of one clock net after another, in the order that the
 slice's clock tree stage gave it.
 
@@ -521,33 +577,35 @@ beat per cycle with 16-row groups.
      - standard cells (mW)
      - share of full load
      - limit
-     - source (R26)
+     - source (R29)
    * - idle
-     - 1.433
-     - 2.02%
+     - 1.394
+     - 1.94%
      - 12%
      - power/idle.txt
    * - partial, slices 0 and 5 streaming
-     - 18.900
-     - 26.59%
+     - 19.010
+     - 26.50%
      - 35%
      - power/partial.txt
    * - sustained
-     - 71.070
+     - 71.730
      - 100%
      -
      - power/sustained.txt
 
-At the sustained run sign-off gives the cluster 171.7 mW, of which 163.1 mW
-are the slices at 20.39 mW each and 8.6 mW the top's own cells
-(signoff/LEVEL/report.json, R26). These totals include the SRAMs at the
+At the sustained run sign-off gives the cluster 172.5 mW, of which 163.5 mW
+are the slices at 20.43 mW each and 9.0 mW the top's own cells
+(signoff/LEVEL/report.json, R29). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
-figure of the design. Sign-off's leakage at SS is 0.052 mW a slice and
-0.059 mW in the top's own cells, 0.474 mW for the cluster. The standard cells
-are 172,731 RVT and 8,940 LVT cells, of which 2,617 are the clock trees'
-buffers, which stay LVT. No cell is SLVT. The LVT cells draw 0.163 of the
-0.469 mW of standard-cell leakage at full load (R26, power census).
+figure of the design. Sign-off's leakage at SS is 0.048 mW a slice and
+0.076 mW in the top's own cells, 0.462 mW for the cluster. The standard cells
+are 177,708 RVT and 8,521 LVT cells, and no cell is SLVT (the routed power
+check's sustained.instances.tsv, R29). The clock trees' buffers are LVT but
+for the SRAMs' own clock buffers. The standard cells leak 0.455 mW at full
+load (power/sustained.txt, R29), 0.140 mW of it in LVT cells, of which 2,411
+are in the clock network (power census of R29's layouts).
 
 The static IR limit of 3% per rail at 1.25 times full load is shared between
 the levels, whose drops add: 0.6% for the slice and 1.8% for the top at full
@@ -569,29 +627,29 @@ keep them at least this large.
      - whole cluster
      - gba_slice part
      - gba_cluster part
-     - source (R26)
+     - source (R29)
    * - 1.25 times
      - VDD
-     - 1.407%
-     - 0.501%
-     - 1.206%
+     - 1.504%
+     - 0.482%
+     - 1.504%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VSS
-     - 1.406%
-     - 0.455%
-     - 1.007%
+     - 1.428%
+     - 0.482%
+     - 1.176%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VDD, VSS
      - 
-     - 0.500%, 0.448%
-     - 2.254%, 2.290%
+     - 0.481%, 0.472%
+     - 2.265%, 2.307%
      - ir_125, check-ir-125 (slice abstract)
    * - sustained run
      - worse rail
      - 
-     - 0.38%
+     - 0.40%
      - 1.52%
      - ir_workload, sign-off
 
@@ -599,11 +657,12 @@ The slice's part is each copy alone, fed over its M9 pins, and the top's part
 is each instance's drop in the whole solve less its drop in its copy alone.
 Both are within their shares. ir_cluster/ holds the report, both rails'
 voltages at every instance pin, the sources and a drop map of each rail
-(doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png show the same). The
-worst drops lie on the north edges of slices 1 and 2, which are farthest from
-a pad of their net. check-ir-125 solves the top on the slice abstract, which
+(doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png show the same).
+The worst VDD drop lies in the top's own cells on the east edge, beside the
+stream ports (x = 482.2 um, y = 141.2 um), and the worst VSS drop on the north
+edge of slice 2. check-ir-125 solves the top on the slice abstract, which
 leaves the slice's M8 under an obstruction, and reads the top's part about
-1.0 to 1.3 points higher than the whole solve. An integrating level that
+0.8 to 1.1 points higher than the whole solve. An integrating level that
 analyses its own grid on the cluster's abstract will see the same: the
 abstract's M9 straps are tied inside each slice every 1.2 um by M8, which the
 abstract does not show. Every IR figure rests on the SRAM power above and is

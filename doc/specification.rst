@@ -45,8 +45,8 @@ Levels
 
 The estimate is the size as placed, with scan, hold repair and the clock tree.
 By it the cluster holds 8 x 24,000 + 14,000 = 206,000 cells and 80 SRAMs.
-As built, 19,209 cells are placed in each slice and 27,999 in the top,
-181,671 in the cluster, 12% under the estimate (run R26). LANES stays at 4,
+As built, 19,491 cells are placed in each slice and 30,301 in the top,
+186,229 in the cluster, 10% under the estimate (run R29). LANES stays at 4,
 and no logic was added to make up the count.
 The size check at sign-off counts synthesized cells against the planned cells
 of the specification's limits, and passes up to 1.5 times that figure (72,000
@@ -462,7 +462,7 @@ Clock gating
 ------------
 
 The gate bank sits at the west clock entry. Each slice's gate sits behind the
-root buffer, the second cell from the clk port in all eight slices (run R26),
+root buffer, the second cell from the clk port in all eight slices (run R29),
 and the branch to the slice's clk pin follows the gate. Within each level,
 register groups with an enable sit behind gba_clock_gate, so that each level
 meets the gated-flop target of section Workloads. Every gba_clock_gate drives
@@ -472,18 +472,20 @@ whatever its enable register holds.
 Clock trees
 ~~~~~~~~~~~
 
-Every clock buffer at both levels is LVT. A slice's tree reaches its registers
-214 ps after its clk pin at SS on average (sign-off, run R26), and its SRAM
-clock pins hang on an early buffer of that tree. At the top, one root buffer at
-the clk port drives the eight slice gates and a trunk along the middle of the
-spine. Each gate drives a branch of repeaters to its slice's clk pin, and each
-spine region takes a tap from the trunk, with the tree builder's leaf trees
-behind it. LVT pads before the taps and on the near slices' branches bring
-every region's registers and every slice's registers to the latest of them,
-516.6 ps at SS at the clock tree stage (run R26). A slice and the top's
-registers share only the port and the root buffer, so the 5% derates act on
-nearly all of both latencies. Hold is repaired before routing on all corners,
-and once more on each routed level at FF alone, as section Hold margins gives.
+Every clock buffer at both levels is LVT but for the slice's SRAM clocks. Each
+SRAM's clock pins are driven by an RVT buffer of its own (BUFx6f) from the
+output of the slice's root buffer. A slice's tree reaches its registers 211 ps
+after its clk pin at SS on average (sign-off, run R29). At the top, one root
+buffer at the clk port drives the eight slice gates and a trunk along the
+middle of the spine. Each gate drives a branch of repeaters to its slice's clk
+pin, and each spine region takes a tap from the trunk, with the tree builder's
+leaf trees behind it. LVT pads before the taps and on the near slices'
+branches bring every region's registers and every slice's registers to the
+latest of them, 522.8 ps at SS at the clock tree stage (run R29). A slice and
+the top's registers share only the port and the root buffer, so the 5% derates
+act on nearly all of both latencies. Hold is repaired before routing on all
+corners, and once more on each routed level at FF alone, as section Hold
+margins gives.
 
 
 Idle control and wake-up
@@ -508,7 +510,7 @@ in_ready takes sleep_req = 0, and the first beat is accepted at edge 4. The
 requirement is acceptance within 5 cycles, because the upstream skid buffer
 has five entries, so the margin is one cycle. The path from the register near
 slice 3 or 7 to its gate-enable register crosses about 360 um of spine
-(run R26) in one cycle and is the top's critical wake path. The exact
+(run R29) in one cycle and is the top's critical wake path. The exact
 transitions and an edge-by-edge table are in the interface document, sections
 Idle controller and Wake-up timing.
 
@@ -527,7 +529,7 @@ then.
    * - scan_in and scan_out bit
      - chain
      - clock
-     - flops (run R26)
+     - flops (run R29)
    * - 2i and 2i + 1
      - slice i
      - clk, through slice i's gate
@@ -549,9 +551,9 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the port registers. The minimum
-delay of every port is 0 but for three slice inputs, given below. Every input
-port of both levels, clock ports included, is driven by BUFx4_ASAP7_75t_R, and
-every output port drives a load of 10 fF, in both modes.
+delay of every cluster port is 0. Every input port of both levels, clock ports
+included, is driven by BUFx4_ASAP7_75t_R, and every output port drives a load
+of 10 fF, in both modes.
 
 .. list-table:: gba_cluster, func
    :header-rows: 1
@@ -591,99 +593,204 @@ every output port drives a load of 10 fF, in both modes.
      - clk
      - 470 ps
      - team
-   * - rst_n, scan_en, scan_in
+   * - rst_n, scan_en
      - in
      - clk
      - 470 ps
      - team
-   * - scan_out[18:0]
-     - out
+   * - scan_in[18:0], scan_out[18:0]
+     - in, out
      - clk
-     - 380 ps
+     - 100 ps
      - team
-   * - scan_out[19]
-     - out
+   * - scan_in[19], scan_out[19]
+     - in, out
      - pclk
-     - 2.25 ns
+     - 100 ps
      - team
 
-.. list-table:: gba_slice, func
+Scan data carries nothing in func, where scan_en is 0, and the chip holds it
+still. Its paths stay timed with 100 ps outside, since the chains cross the
+whole top from the west edge.
+
+In shift, every cluster port is budgeted at 30% of the 10 ns period, 3.0 ns
+in and out, with the same minimum delays as in func.
+
+At 0.943 ns with 28 ps of setup uncertainty, a cluster input at 470 ps leaves
+0.943 - 0.028 - 0.470 = 0.445 ns inside, and an output at 380 ps leaves
+0.535 ns from the clock at the register to the pin. The APB ports leave
+5.0 - 0.028 - 2.25 = 2.72 ns each way.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Each slice budget is taken from what the routed top delivers at that slice
+pin, in all eight copies, upright and mirrored. The top's figure at a pin is
+counted in the slice's frame, as the budget plus the slice's own sign-off
+slack through the pin less the flat slack through the same pin of one copy
+(for hold, the budget plus the flat slack less the slice's slack). Derates,
+each copy's clock branch and the uncertainty then count once, as in flat
+timing. The early clock at the copy's reference register is not a frame for
+it, because it leaves out the variation of the top's clock branch. On the
+same layouts (R26 and R27 are equal), that frame read the inputs' earliest
+arrival 8 to 43 ps later at SS and 12 to 23 ps later at FF than this one
+(R26's hold census against run R28). ``make budget-census``
+counts every pin of every copy in func and shift, setup at SS and hold at FF
+and SS, and checks that each pin's flat slack reproduces a path search
+through its group of pins in that copy (within 0.002 ps in R28).
+
+.. list-table:: gba_slice
    :header-rows: 1
 
    * - ports
      - direction
-     - delay
+     - func
+     - shift
      - minimum delay
    * - in_valid, in_key, in_value, in_row_valid, in_eos
      - in
-     - 530 ps
-     - 0
+     - 645 ps
+     - 3175 ps
+     - 0, the top pads
    * - out_ready, sleep_req, rst_n
      - in
-     - 500 ps
-     - 65 ps
+     - 530 ps
+     - 3.0 ns
+     - 55 ps
    * - scan_in
      - in
-     - 500 ps
-     - 25 ps
+     - 760 ps
+     - 3660 ps
+     - 20 ps
    * - scan_en
      - in
      - 500 ps
+     - 3.0 ns
      - 0
-   * - in_ready, out_valid, out_data, out_last, sleep_ack, empty, ooo_count,
-       scan_out
+   * - in_ready
      - out
-     - 500 ps
-     - 0
+     - 450 ps
+     - 3070 ps
+     - -5 ps
+   * - out_valid, out_data, out_last
+     - out
+     - 705 ps
+     - 3.0 ns
+     - 0, the top pads
+   * - sleep_ack, empty, ooo_count
+     - out
+     - 730 ps
+     - 3.0 ns
+     - 0, the top pads
+   * - scan_out
+     - out
+     - 705 ps
+     - 3605 ps
+     - 15 ps
 
-In shift, every port of both levels is budgeted at 30% of the 10 ns period,
-3.0 ns in and out, with the same minimum delays as in func.
+Each maximum budget is the latest figure of its group over the eight copies
+on the layouts of release 1.5 (run R27), plus a guard, rounded up to 5 ps.
+The guard is the largest later shift of the group's figure when the slice is
+rebuilt under the new budgets and the top is built again on its views, but
+not less than the 7.1 ps that a new slice view moved the top's regions in
+run R26, plus the 5 ps port allowance of section Setup margin of the power
+recovery. In the trial of run R28 the link inputs' figure moved 7.3 ps later
+and every other group's 17 to 180 ps earlier, since the top now leaves its
+paths to and from the slice pins as routed, where release 1.5's top had
+traded their slack for power. Individual pins moved up to 177 ps either way,
+because the top was built again from synthesis, so the guard follows the
+group's figure, which is what the budget bounds.
 
-At 0.943 ns with 28 ps of setup uncertainty, a cluster input at 470 ps leaves
-0.943 - 0.028 - 0.470 = 0.445 ns inside, and an output at 380 ps leaves
-0.535 ns from the clock at the register to the pin. A slice link input gets
-the top's 470 ps plus 60 ps of top wire across the 8 um edge channel, which
-leaves the slice 0.943 - 0.028 - 0.530 = 0.385 ns from its pin to the link
-register. A slice output at 500 ps leaves 0.415 ns inside the slice, so
-link{i}_ready keeps 0.535 - 0.415 = 0.120 ns for the top wire from the slice's
-north pins to the die edge. out_ready also has 0.415 ns, which its pop of the
-output skid must fit. The APB ports leave 5.0 - 0.028 - 2.25 = 2.72 ns each
-way. These slice budgets are first values, to be revised from the placed top.
+The link inputs are the exception. The first top built under the derived
+budgets (run R29) delivered them up to 660.7 ps, 32.8 ps later than on R27,
+327 of the 3,120 link pins past 645 ps and all on slice 7, while the top's
+hold pads on link paths grew from 1,014 to 2,057. That shift gives a guard of
+37.8 ps and a budget of 670 ps, which the slice cannot meet: its link paths
+carry the hold pads that their minimum of 0 needs, about 170 ps at SS, and at
+670 ps the slowest of them still missed setup by 0.4 ps after the flow's
+repairs, 5.4 ps short of the port allowance (R29). The link budget therefore
+stays at 645 ps, and check-port-budgets lists the link inputs as a miss of up
+to 20 ps. Flat timing keeps its 10 ps margin across these pins (45.8 ps at
+slice 7's in_key[110] in R29). The shift budget of the link inputs follows the
+func one.
 
-The slice's minimum delays come from the routed top of run R18. Each slice
-input pin was timed flat in all eight copies, upright and mirrored, in both
-modes at FF and SS, against the early clock at the slice's reference register,
-from which the slice counts its budgets. The earliest arrivals were:
-
-.. list-table::
+.. list-table:: top's latest figure at SS (run R28, on the layouts of R27)
    :header-rows: 1
 
-   * - slice inputs
-     - earliest arrival past the budget
-     - at
-     - minimum delay
+   * - group
+     - func
+     - shift
+     - trial shift
+     - guard
+     - first value
    * - link inputs
-     - 2.8 ps
-     - FF, upright copies
-     - 0
+     - 627.9 ps, slice 7, in_value[28]
+     - 3157.9 ps
+     - +7.3 ps
+     - 12.3 ps
+     - 530 ps, 3.0 ns
    * - out_ready, sleep_req, rst_n
-     - 78.4 ps
-     - FF, mirrored copies
-     - 65 ps
+     - 516.8 ps, slice 5, out_ready
+     - 516.8 ps
+     - -143.2 ps
+     - 12.1 ps
+     - 500 ps, 3.0 ns
    * - scan_in
-     - 39.7 ps
-     - FF, mirrored copies
-     - 25 ps
+     - 745.5 ps, slice 7, scan_in[0]
+     - 3645.5 ps
+     - -179.8 ps
+     - 12.1 ps
+     - 500 ps, 3.0 ns
+   * - in_ready
+     - 433.8 ps, slice 0
+     - 3053.8 ps
+     - -17.5 ps
+     - 12.1 ps
+     - 500 ps, 3.0 ns
+   * - out_valid, out_data, out_last
+     - 689.9 ps, slice 3, out_valid
+     - 689.9 ps
+     - -118.1 ps
+     - 12.1 ps
+     - 500 ps, 3.0 ns
+   * - sleep_ack, empty, ooo_count
+     - 713.1 ps, slice 7, empty
+     - 713.1 ps
+     - -126.1 ps
+     - 12.1 ps
+     - 500 ps, 3.0 ns
+   * - scan_out
+     - 689.3 ps, slice 7, scan_out[0]
+     - 3589.3 ps
+     - -163.3 ps
+     - 12.1 ps
+     - 500 ps, 3.0 ns
 
-Each minimum is the earliest arrival less 10 ps, rounded down to 5 ps, and
-the same figure serves both modes and both corners, since SS and shift
-arrive later. The link inputs keep 0, as does scan_en, which is constant in
-each mode. On the routed top of run R26 the three groups arrive at least 6.3,
-84.8 and 45.5 ps past the budget at FF, so every minimum holds. Where the top
-needs more than the slice's budgets give, as on the slice outputs (some held
-up to 48 ps past the budget at FF in R18), the top pads each position against
-the slice's timing model, and the slice does not pad for the worst position
-eight times. The top's own link inputs keep a minimum of 0 at its ports.
+The first values of 500 and 530 ps were too kind to every group but
+in_ready, whose budget is tightened to 450 ps. In shift the link, scan and
+in_ready paths start at cluster ports, whose own budget is 3.0 ns, and cross
+up to 375 ps of top wire and buffers before the slice pin, so those groups
+take more than 3.0 ns. The other groups keep 3.0 ns in shift, since the top
+registers that launch or capture them deliver the func figures. scan_en is
+constant in each mode and is timed in neither, so it keeps the first values.
+
+Each minimum delay is the earliest figure over the eight copies at FF and SS
+in both modes, less 10 ps, rounded down to 5 ps, where that pads fewer
+buffers than the top's padding at each position. On R27's layouts the
+earliest figures were 68.9 ps (out_ready), 33.1 ps (scan_in), 6.5 ps
+(in_ready) and 27.3 ps (scan_out), all at FF, which give 55, 20, -5 and
+15 ps. On the layouts of run R29 those groups arrive at least 11.5, 5.2,
+5.6 and 66.3 ps past these minimums. The link inputs arrive up to 34.5 ps
+before the clock at SS (16.2 ps
+at FF), the output stream is needed up to 98.9 ps after it and the status
+outputs 101.5 ps after it. By the rule they would take -45, -110 and -115 ps,
+and the slice would pad every one of its 390 link inputs and 215 outputs in
+every copy, about 27 ns of delay, where the top pads only the positions that
+need it (1,014 and 270 hold buffers at the top in R26's hold census). They keep
+0, and the top pads the remainder. The earlier statement that every minimum
+holds was measured against the early clock at the copy's reference register
+and does not stand in this frame: the link inputs' figure is below 0 in some
+copy at both corners.
 
 Flat timing across both levels keeps the hold margin of section Hold margins
 in every mode and corner.
@@ -702,11 +809,12 @@ session as sign-off times each corner: sign-off's extraction of the DEF, the
 router's timer taking a gate's joined inputs one by one, and output budgets
 against their reference pin's late arrival for setup and early arrival for
 hold. Its report then agrees with sign-off's hold at FF within 0.22 ps in
-every class of path (run R26), but for the listed gaps below. Its agreement on
-setup is given in section Setup margin of the power recovery, whose margin it
-keeps on the paths that it pads. The comparison of both sides in shift at SS
-and FF and in func at TT stays within the same bounds, 0.57 ps at most (run
-R27), so the margins serve both modes and every corner.
+every class of path (run R26; 0.31 ps in R29), but for the listed gaps below.
+Its agreement on setup is given in section Setup margin of the power recovery,
+whose margin it keeps on the paths that it pads. The comparison of both sides
+in shift at SS and FF and in func at TT stays within the same bounds, 0.57 ps
+at most in R27 and 0.51 ps in R29, so the margins serve both modes and every
+corner.
 
 The pass adds hold buffers and routes their nets after it last timed them,
 which moves the slack of the ends that it repaired. Its margin is therefore
@@ -729,23 +837,28 @@ those ends, rounded up to half a ps:
      - 1.42 ps, as at margins of 12 and 11.5 ps in R25
      - 11.5 ps
 
+On the layouts of run R29 the largest loss was 0.58 ps in the slice (44 ends
+repaired) and 2.21 ps at the top (2,671 ends), more than these margins allow
+for, on ends that kept 15.35 and 11.68 ps of hold at sign-off. The margins
+were not derived again for those layouts.
+
 Two gaps between the router's timer and sign-off's cannot be removed in the
 flow, and each keeps an allowance on the paths that it acts on. The router's
-timer reads the 50 fF clock pin of an SRAM as an effective load of 47 fF on its
-clock buffer, so hold into the SRAMs reads up to 2.58 ps better than at
-sign-off (R26). The slice's routed pass gives the SRAM clock pins 3 ps more
-hold uncertainty. Port budgets count from the register whose clock arrives
-nearest the mean, and the two timers can pick different registers among those
-that tie within a few hundredths of a ps. At FF the tied registers' early
-arrivals span 0.18 ps in the slice and 1.34 ps at the top (R22), which set the
-routed pass's offsets below. With SS and FF in one session the register is the
-one nearest both corners' means, which made the pass read hold from the top's
-pclk ports up to 4.27 ps better than sign-off, from its clk ports 0.76 ps
-better and from the slice's ports 0.05 ps better (R25). The routed pass
-therefore counts every minimum port budget 0.5 ps earlier in the slice, and
-1.5 ps (clk) and 4.5 ps (pclk) earlier at the top. At SS the slice's ties span
-4.8 ps (R26), which setup at the ports (95 ps of slack or more at sign-off,
-R26) absorbs.
+timer reads the 50 fF clock pin of an SRAM as an effective load of 47 fF on
+its clock buffer, so hold into the SRAMs read up to 2.58 ps better than at
+sign-off (R26; 0.45 ps at most in R29). The slice's routed pass gives the SRAM
+clock pins 3 ps more hold uncertainty. Port budgets count from the register
+whose clock arrives nearest the mean, and the two timers can pick different
+registers among those that tie within a few hundredths of a ps. At FF the tied
+registers' early arrivals span 0.18 ps in the slice and 1.34 ps at the top
+(R22), which set the routed pass's offsets below. With SS and FF in one
+session the register is the one nearest both corners' means, which made the
+pass read hold from the top's pclk ports up to 4.27 ps better than sign-off,
+from its clk ports 0.76 ps better and from the slice's ports 0.05 ps better
+(R25). The routed pass therefore counts every minimum port budget 0.5 ps
+earlier in the slice, and 1.5 ps (clk) and 4.5 ps (pclk) earlier at the top.
+At SS the slice's ties spanned 4.8 ps in R26 and 0.77 ps in R29, which the
+port allowance of section Setup margin of the power recovery covers.
 
 Hold repair before routing keeps 50 ps of setup on the paths that it pads at
 the top. At 10 ps it padded the input branch of m0_axis_tready that two
@@ -764,8 +877,8 @@ wires, then a cell to a smaller drive of its function, whose nets are routed
 again. A change stands only if every path through the cell, through the
 drivers of its inputs and through the cells that it drives keeps the margin,
 and no slew, capacitance or fanout limit is newly broken. The clock network,
-the scan enable's nets and, in the slice, every path from or to a port keep
-their cells.
+the scan enable's nets and, at the top, every path from or to a slice pin
+keep their cells.
 
 The margin is 10 ps plus the largest loss of its class of path from the
 flow's routed report to sign-off and to flat timing, never less than the
@@ -780,30 +893,34 @@ listed gaps' allowances:
    * - gba_slice, registers
      - 0.45 ps to sign-off (R22); 0.22 ps on the recovered layout (R26),
        where six ends read up to 13.43 ps less slack in the flow than at
-       sign-off (a listed gap that costs no margin); none to flat timing
+       sign-off (a listed gap that costs no margin); 0.24 ps (R29); none to
+       flat timing
      - 10.5 ps
    * - gba_slice, SRAM pins
-     - 2.48 ps to sign-off (R22, and again in R26), allowance 3 ps
+     - 2.48 ps to sign-off (R22, and again in R26), 0.29 ps (R29),
+       allowance 3 ps
      - 13.5 ps (3 ps more setup uncertainty on the SRAM clock pins)
    * - gba_slice, from or to a port
-     - allowance 5 ps; 4.36 ps measured (R26)
-     - left as routed
+     - allowance 5 ps; 4.36 ps measured (R26), 0.25 ps (R29)
+     - 15.5 ps (the port budgets 5 ps larger)
    * - gba_cluster, every path
      - 0.41 ps to sign-off on ports, 0.35 ps elsewhere (R22); 0.22 ps on
-       ports and 0.57 ps on the slice outputs (R26); allowance 5 ps on ports
-       and slice pins
+       ports and 0.57 ps on the slice outputs (R26); 0.45 ps on ports and
+       0.51 ps in all (R29); allowance 5 ps on ports and slice pins
      - 15 ps
 
-On the recovered layouts (R26) the slice's worst setup path
-read 10.5 ps in the flow's last report, 10.58 ps at sign-off and 10.5 ps in
-flat timing, and the top's 15.2, 15.07 and 15.2 ps: no class lost more than
-its margin allows.
+On the layouts of R29 the slice's worst setup path read 10.58 ps in the
+flow's last report, 10.69 ps at sign-off and 10.6 ps in flat timing, and the
+top's 15.78, 15.85 and 15.8 ps: no class lost more than its margin allows.
 
 The top takes the port allowance on every path, since most of its paths
 start or end at a port or a slice pin, where flat timing reads the slice's
-netlist in place of its timing view. The slice's maximum port budgets were
-derived before any recovery, so its paths from or to a port stay as routed,
-and the top's paths into and out of the slices see the same budgets.
+netlist in place of its timing view. In the slice, the paths from or to a
+port take it through their budgets, which every setup repair, the recovery
+and the last hold pass count 5 ps larger than the constraints give. The
+slice's budgets are derived from the top's paths to and from the slice pins
+as routed (section Slice budgets), so the top's recovery leaves those paths
+as they are.
 
 A smaller drive changes the cell's pin shapes, and the router moves
 neighbouring wires when it routes the cell's nets again. Those cells are
@@ -889,10 +1006,13 @@ The top routes on M1 to M7. M8 and M9 carry power at both levels.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline was frozen with the RTL. The slice's core is sized for 53%
-utilization of its synthesized cells (3,001 um2) and SRAMs (2,809 um2), which
-gives a core of 10,973 um2 inside a 1.08 um margin. The top's die follows from
-the slice abstract, the column gaps and the spine.
+The outline was frozen with the RTL. The slice's core is the one that 53%
+utilization of its synthesized cells (3,001 um2 in run R27, flops counted at
+the size of their scan twins) and SRAMs (2,809 um2) gave at an aspect of 1.15,
+112.266 x 97.740 um (10,973 um2) inside a 1.08 um margin. It stays fixed, since
+the top's floorplan and the hand-off views are built around it, and a netlist
+that needs more than 54% of it stops the floorplan. The top's die follows
+from the slice abstract, the column gaps and the spine.
 
 .. list-table::
    :header-rows: 1
@@ -964,9 +1084,9 @@ limit of 35% holds only while idle stays near its own limit (planned). Idle
 leakage at SS dominates, so the cell mix matters. At SS the kit's DFFHQNx1
 leaks about 3 nW in RVT, 21 nW in LVT and 137 nW in SLVT, averaged over the
 states that its Liberty lists. Synthesis maps to RVT and LVT, and SLVT is used
-only to repair named paths. As built, idle is far below its limit (2.02% of
-full load, run R26), and at idle the clock network draws 49.5% of the
-standard-cell power and leakage 38.6% (power census of R26).
+only to repair named paths. As built, idle is far below its limit (1.94% of
+full load, run R29), and at idle the clock network draws 48.6% of the
+standard-cell power and leakage 39.2% (power census of R29).
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -975,33 +1095,33 @@ Synthesis maps to RVT and LVT, and the repairs before routing choose the
 threshold and the drive on estimated wires. Once each level is routed, the
 flow takes LVT cells to RVT and cells to smaller drives where the setup
 slack at SS allows (section Setup margin of the power recovery). The clock
-trees' buffers stay LVT at both levels, as run R11 chose them, and the
+trees' LVT buffers stay LVT at both levels, as run R11 chose them, and the
 clock network keeps its cells. The recovered layouts give these figures
-(run R26):
+(run R29):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - R26
+     - R29
    * - standard-cell power, sustained / idle / partial (mW)
-     - 71.070 / 1.433 / 18.900
+     - 71.730 / 1.394 / 19.010
    * - standard-cell leakage at SS, sustained run (mW)
-     - 0.469
+     - 0.455
    * - cluster leakage at SS, sign-off (mW)
-     - 0.474
+     - 0.462
    * - LVT cells of the cluster (clock trees' buffers among them)
-     - 8,940 (2,617)
+     - 8,521 (2,411)
 
 The registers' internal power (45% of full load) and the clock trees (23%)
-are the largest parts of the standard-cell power at full load (run R26).
+are the largest parts of the standard-cell power at full load (run R29).
 
 Grid and bumps
 ~~~~~~~~~~~~~~
 
 Bumps sit at 50 um pitch over the whole die, alternating VDD and VSS, and land
 on M9 straps. Over the die of section Outline at RTL freeze that is 10 x 5 =
-50 bumps, 25 of each net, with two of each net over every slice (run R26).
+50 bumps, 25 of each net, with two of each net over every slice (run R29).
 The bump map is a committed file generated by a script from the outline. Its
 offset evens out the bumps over the slice copies as far as the slice pitches
 of that outline allow. Each level's grid runs M1 rails up to M8 and M9
@@ -1063,7 +1183,7 @@ from the bumps to the slice pins and its own cells.
      - 3.0%
      - 18.9 mV
 
-A slice draws 20.39 mW at full load in sign-off (run R26, an estimate with its
+A slice draws 20.43 mW at full load in sign-off (run R29, an estimate with its
 SRAMs), 32 mA from its two VDD bumps. For IR, each SRAM draws 1.5 mW while
 selected and 0.05 mW while deselected, weighted by that instance's own enable
 duty in the workload.

@@ -318,3 +318,36 @@ each changed in Releases.
      - 0
      - 3,225.8 and 3,565.4
      - 19,209 and 27,999
+   * - R28
+     - both
+     - 469d841 (census), 2bd7bd6 (trial)
+     - slice budget census on R27's layouts before any constraint change: six of seven timed groups' maximum budgets too kind (the top up to 245.5 ps past them), in_ready pessimistic, link inputs up to 34.5 ps before their minimum in the slice's frame; budgets derived with a guard from a trial rebuild of both levels (runs/r28_budget_census.rst)
+     - trial +10.6 and +15.5 (flow)
+     - 0
+     - trial +10.8 and +11.6 (FF, flow)
+     - none
+     - 0 (first trial 1,178 at the slice's east SRAMs, core then fixed)
+     - 3,225.5 and 3,769.7 (trial)
+     - 19,416 and 30,269 (trial)
+   * - R29
+     - both
+     - 2bd7bd6 (first attempt), 709d59d (record run)
+     - both levels rebuilt under the derived budgets, port paths recovered at 15.5 ps; a first clean make signoff failed the slice's sdc (configuration), routing (one M5 minimum area at an SRAM pin) and record checks; after the fixes make signoff with --record: SIGNOFF PASS at both levels, record renewed (b9f768c); a link budget of 670 ps could not be met (runs/r29_budget_rebuild.rst)
+     - +10.7 and +15.9 (SS)
+     - 0
+     - +10.6 and +10.8 (FF)
+     - none
+     - 0
+     - 3,239.0 and 3,761.9
+     - 19,491 and 30,301
+   * - R30
+     - both
+     - b9f768c, make signoff and make handoff from a clean clone, release bars
+     - release 1.6: slice budgets derived from the routed top, port paths recovered; layouts as R29's; SIGNOFF PASS at both levels, 18 own checks pass (check-port-budgets with the link inputs listed, check-signoff-margins new), hand-off package built (runs/r30_release.rst)
+     - +10.7 and +15.9 (SS)
+     - 0
+     - +10.6 and +10.8 (FF)
+     - none
+     - 0
+     - 3,239.0 and 3,761.9
+     - 19,491 and 30,301

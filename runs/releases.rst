@@ -7,7 +7,9 @@ folder, under the release bars (``--release``, nothing open), followed by
 unchecked. Every release so far has the RTL of commit f0224fd and the
 outlines frozen with it. The scripts that place the outlines, pins, bump
 sites and grids (flow/slice and flow/cluster: floorplan, pins, grid, and the
-committed bump map) have not changed since R15's commit 43815b3.
+committed bump map) had not changed since R15's commit 43815b3 until release
+1.6, which fixes the slice's core at the size that its derivation gave and
+closes the next layer's first track along each SRAM pin edge.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +70,14 @@ committed bump map) have not changed since R15's commit 43815b3.
      - 8,321
      - +10.6 and +15.1
      - 71.070 / 1.433 / 18.900
+   * - 1.6
+     - R30
+     - b9f768c
+     - PASS, 28 and 29 checks
+     - 186,229
+     - 9,708
+     - +10.7 and +15.9
+     - 71.730 / 1.394 / 19.010
 
 Release 1.0
 -----------
@@ -164,3 +174,32 @@ release 1.4 commit 0818d36. The README shrank from 15,967 to 7,577
 characters; the release history it carried is the sections above. The
 release run took 58 minutes, and CI passed on clean checkouts of 274828b
 and a417318 (13 checks, 18 and 17 minutes).
+
+Release 1.6
+-----------
+
+Release 1.6 derives the slice's port budgets from the routed top. A census
+of release 1.5's layouts (R28) counted what the top delivers at every slice
+pin of the eight copies in the slice's frame, and found six of the seven
+timed groups' first budgets too kind, by up to 245.5 ps, and the link inputs
+arriving up to 34.5 ps before their minimum. The budgets are now the top's
+worst figure plus a guard from a trial rebuild, the minimums follow the
+earliest figures where that pads fewer buffers, and the slice's setup
+repairs, power recovery and last hold pass keep 15.5 ps on its port paths,
+which the recovery now takes (1,093 of their 2,323 cells changed, LVT cells
+there from 242 to 6). The top's recovery leaves its slice-pin paths as
+routed. check-port-budgets and check-signoff-margins are new own checks. The
+rebuilt top delivers slice 7's link inputs 15.7 ps past their 645 ps, a
+listed miss, because the 670 ps that the guard asks for cannot be met by the
+slice's hold-padded link paths (R29).
+
+Against release 1.5 the cluster's standard-cell power rose from 71.070 to
+71.730 mW at full load and from 18.900 to 19.010 mW at partial load, and fell
+from 1.433 to 1.394 mW idle; leakage at SS in sign-off fell from 0.474 to
+0.462 mW and LVT cells from 8,940 to 8,521. Cells rose from 181,671 to
+186,229 and hold buffers from 8,321 to 9,708, above release 1.3's figures:
+the slice grew by 282 cells for its tighter budgets, and the top's hold pads
+on its link paths doubled. Flat timing across the crossings keeps +45.8 ps
+of setup (+36.9 ps before). The first clean ``make signoff`` (2bd7bd6)
+failed the slice's sdc, routing and record checks, which R29 fixed; the
+release run took 58 minutes.
