@@ -12,8 +12,9 @@ Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
 from a later layout. The figures come from run R29, in which both levels
 were rebuilt under the derived slice budgets and ``make signoff`` at commit
-709d59d passed sign-off at both levels. The release run of release 1.6 builds
-these layouts again, and its package is the one this document describes.
+709d59d passed sign-off at both levels. The release run of release 1.6, R30
+(commit b9f768c), built the same layouts file for file, and its package is
+the one this document describes.
 
 
 Hand-off package
