@@ -115,6 +115,14 @@ miss at either corner (f040fdf) and passed on the same copy. The new cases:
    FAIL budget_census: func setup SS link_inputs: g_slice[7].u_slice/in_key[110] at 666.00 ps against 645.0 ps
    FAIL signoff_margins: gba_slice: setup func SS 9.90 ps, under the margin of 10.0 ps
 
+CI
+--
+
+``.ci/run`` with an empty home folder passed on clean checkouts of b9f768c
+(the release commit) and c528ab5 (the case's new expectation and the
+documents): 13 checks, none failed, 18 minutes each. Later commits change
+documents only.
+
 Not checked
 -----------
 

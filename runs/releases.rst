@@ -201,5 +201,6 @@ from 1.433 to 1.394 mW idle; leakage at SS in sign-off fell from 0.474 to
 the slice grew by 282 cells for its tighter budgets, and the top's hold pads
 on its link paths doubled. Flat timing across the crossings keeps +45.8 ps
 of setup (+36.9 ps before). The first clean ``make signoff`` (2bd7bd6)
-failed the slice's sdc, routing and record checks, which R29 fixed; the
-release run took 58 minutes.
+failed the slice's sdc, routing and record checks, which R29 fixed. The
+release run took 53 minutes, and CI passed on clean checkouts of b9f768c and
+c528ab5 (13 checks, 18 minutes each).

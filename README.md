@@ -60,7 +60,8 @@ netlists and GDS equal those of R29's record run. The RTL is that of commit
 f0224fd and the outlines are those frozen with it. The releases and what
 each changed are listed in runs/releases.rst. Commits after b9f768c change a
 case's expected message, documents and pictures. CI (`.ci/run`, empty home
-folder) passed on a clean checkout of b9f768c (runs/r30_release.rst).
+folder) passed on clean checkouts of b9f768c and c528ab5: 13 checks, none
+failed, 18 minutes each.
 
 ## Closed and open
 
