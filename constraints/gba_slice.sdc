@@ -65,12 +65,12 @@ set slice_port_groups [dict create \
 
 if {$mode eq "func"} {
   set slice_max_budgets {
-    link_inputs 645 held_inputs 530 scan_in 760 scan_en 500
+    link_inputs 675 held_inputs 530 scan_in 760 scan_en 500
     in_ready 450 out_stream 705 status 730 scan_out 705
   }
 } else {
   set slice_max_budgets {
-    link_inputs 3175 held_inputs 3000 scan_in 3660 scan_en 3000
+    link_inputs 3205 held_inputs 3000 scan_in 3660 scan_en 3000
     in_ready 3070 out_stream 3000 status 3000 scan_out 3605
   }
 }

@@ -1,7 +1,7 @@
 CHECKS = $(BUILD)/checks
 CHECKS_PLACED = $(CHECKS)/placed
 
-.PHONY: hold-census budget-census check-port-budgets check-port-budgets-case check-signoff-margins check-signoff-margins-case check-flat-timing check-flat-timing-case check-flat-timing-case-margin check-flat-timing-case-unclocked \
+.PHONY: hold-census budget-census link-paths slice-pin-gap check-port-budgets check-port-budgets-case check-signoff-margins check-signoff-margins-case check-flat-timing check-flat-timing-case check-flat-timing-case-margin check-flat-timing-case-unclocked \
   check-flat-timing-case-setup-margin \
   check-ir-125 check-ir-125-case check-ir-125-case-scope
 
@@ -320,31 +320,57 @@ budget-census: scripts/budget_census_flat.tcl scripts/budget_census_slice.tcl sc
 	python3 scripts/budget_census.py $(BUDGET_CENSUS) --modes $(FLAT_MODES) --corners $(BUDGET_CORNERS) \
 	  > $(BUDGET_CENSUS)/census.txt; status=$$?; cat $(BUDGET_CENSUS)/census.txt; exit $$status
 
+# link-path record: the flat path through the latest link pin of each copy
+# at SS and the earliest at FF and SS, split into its parts, from the budget
+# census's per-pin rows
+LINK_PATHS = $(CHECKS)/link_paths/$(BUDGET_STAGE)
+link-paths: scripts/link_paths.tcl scripts/link_paths.py
+	@mkdir -p $(LINK_PATHS); \
+	for corner in SS FF; do { \
+	  python3 scripts/link_paths.py --pick $(BUDGET_CENSUS)/census.tsv --corners $$corner --out $(LINK_PATHS)/pins_$$corner.txt \
+	  && LINK_PINS=$(LINK_PATHS)/pins_$$corner.txt LINK_OUT=$(LINK_PATHS)/link_$$corner.rpt LINK_REFERENCE="$(link_reference)" \
+	    $(budget_flat) FLAT_OUT=$(LINK_PATHS)/flat_func FLAT_EXTRA=scripts/link_paths.tcl FLAT_MODE=func FLAT_CORNER=$$corner \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(LINK_PATHS)/flat_$$corner.log 2>&1 \
+	  || tail -5 $(LINK_PATHS)/flat_$$corner.log; } & \
+	done; wait; \
+	python3 scripts/link_paths.py $(LINK_PATHS)/link_SS.rpt $(LINK_PATHS)/link_FF.rpt --corners SS FF > $(LINK_PATHS)/paths.tsv \
+	  && echo "link paths: $(LINK_PATHS)/paths.tsv"
+link_reference = $$(grep -m1 -o 'reference_pin \[get_pins {[^}]*}' $(CENSUS_SLICE_RUN)/timing/func/$$corner/effective.sdc | sed 's/.*{//; s/}$$//')
+
+# The top's power recovery reads each slice pin in the slice's frame from the
+# slice's reference arrival. Its reading on the finished top against the
+# budget census gives the gap that the recovery's margin covers.
+SLICE_PIN_GAP = $(CHECKS)/slice_pin_gap/$(BUDGET_STAGE)
+slice-pin-gap: scripts/slice_pin_reading.tcl scripts/slice_pin_gap.py flow/common/recovery.tcl
+	@mkdir -p $(SLICE_PIN_GAP)
+	@$(cluster_recover_env) STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb STAGE_SPEF=$(CLUSTER_PNR)/gba_cluster.spef \
+	  RESULTS=$(SLICE_PIN_GAP) READING_OUT=$(SLICE_PIN_GAP)/reading.tsv \
+	  $(PNR_RUN) scripts/slice_pin_reading.tcl > $(SLICE_PIN_GAP)/reading.log 2>&1 \
+	  || { tail -20 $(SLICE_PIN_GAP)/reading.log; exit 1; }
+	@python3 scripts/slice_pin_gap.py $(SLICE_PIN_GAP)/reading.tsv $(BUDGET_CENSUS)/census.tsv | tee $(SLICE_PIN_GAP)/gap.txt
+
 # the census judged: every group's top-side figure within its maximum budget
-# in both modes, and within its minimum but where the top pads each position.
-# The link inputs are a listed miss of up to 20 ps: the top's hold pads on
-# the link paths reach slice 7's pins later than the budget that the slice's
-# own hold-padded link paths can meet (specification, Slice budgets).
+# in both modes, and within its minimum but where the top pads each position
+# (specification, Slice budgets)
 BUDGET_TOP_PADS = link_inputs out_stream status
-BUDGET_LISTED = link_inputs:setup:20
 budget_verdict = python3 scripts/budget_census.py $(1) --modes $(FLAT_MODES) --corners $(BUDGET_CORNERS) \
-  --judge --top-pads $(BUDGET_TOP_PADS) --listed $(BUDGET_LISTED)
+  --judge --top-pads $(BUDGET_TOP_PADS)
 
 check-port-budgets: budget-census
 	@$(call budget_verdict,$(BUDGET_CENSUS)) > $(BUDGET_CENSUS)/verdict.txt; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/verdict.txt; exit $$status
 
 # the check must fail when the top needs one stream output 1 ps more than its
-# budget gives, and when it delivers one link input 21 ps past its budget
+# budget gives, and when it delivers one link input 1 ps past its budget
 check-port-budgets-case: scripts/budget_census.py tests/cases/budget_top_late.py
 	@python3 tests/cases/budget_top_late.py $(BUDGET_CENSUS) $(BUDGET_CENSUS)/case out_stream 1
 	@$(call budget_verdict,$(BUDGET_CENSUS)/case) > $(BUDGET_CENSUS)/case.txt 2>&1; status=$$?; \
 	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/case.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS out_stream' $(BUDGET_CENSUS)/case.txt
-	@python3 tests/cases/budget_top_late.py $(BUDGET_CENSUS) $(BUDGET_CENSUS)/case_listed link_inputs 21
-	@$(call budget_verdict,$(BUDGET_CENSUS)/case_listed) > $(BUDGET_CENSUS)/case_listed.txt 2>&1; status=$$?; \
-	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/case_listed.txt; \
-	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS link_inputs' $(BUDGET_CENSUS)/case_listed.txt
+	@python3 tests/cases/budget_top_late.py $(BUDGET_CENSUS) $(BUDGET_CENSUS)/case_link link_inputs 1
+	@$(call budget_verdict,$(BUDGET_CENSUS)/case_link) > $(BUDGET_CENSUS)/case_link.txt 2>&1; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $(BUDGET_CENSUS)/case_link.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS link_inputs' $(BUDGET_CENSUS)/case_link.txt
 
 # each level's sign-off slack against the specification's margins
 SIGNOFF_MARGIN_REPORTS = $(BUILD)/signoff/gba_slice/report.json $(BUILD)/signoff/gba_cluster/report.json

@@ -38,7 +38,7 @@ load_ff = 10
 [[timing.port]]
 name = ["in_valid", "in_key*", "in_value*", "in_row_valid*", "in_eos"]
 modes = ["func"]
-input_ns = [0.0, 0.645]
+input_ns = [0.0, 0.675]
 
 [[timing.port]]
 name = ["out_valid", "out_data*", "out_last"]
@@ -76,7 +76,7 @@ load_ff = 10
 [[timing.port]]
 name = ["in_valid", "in_key*", "in_value*", "in_row_valid*", "in_eos"]
 modes = ["shift"]
-input_ns = [0.0, 3.175]
+input_ns = [0.0, 3.205]
 
 [[timing.port]]
 name = ["in_ready"]

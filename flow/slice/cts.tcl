@@ -74,11 +74,35 @@ if {![llength $taps]} {
 puts [format "registers at %.1f ps on average, %d tree buffers by %.1f ps" $register_arrival [llength $taps] $latest]
 
 # Each SRAM gets a buffer of its own beside its clock pins, driven by the
-# nearest of those tree buffers.
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set buffer_width [$buffer_master getWidth]
+# nearest of those tree buffers. The input FIFO SRAMs' larger buffers are
+# driven by a feed buffer of their own on the clock port's net, placed below.
+set port_net $root_net
+set root_buffer [[lindex [$port_net getITerms] 0] getInst]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+proc feed_buffer {name master net} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set feed [odb::dbNet_create $::block ${name}_net]
+  $feed setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $feed
+    }
+  }
+  return [list $buffer $feed]
+}
+lassign [feed_buffer input_sram_clock_feed $input_sram_clock_feed $port_net] sram_feed sram_feed_net
+set sram_buffer_points {}
 lassign $sram_halo halo_x halo_y
 foreach inst $srams {
+  set input_fifo [string match $input_fifo_srams [$inst getName]]
+  set buffer_master [[ord::get_db] findMaster [expr {$input_fifo ? $input_sram_clock_buffer : $sram_clock_buffer}]]
+  set buffer_width [$buffer_master getWidth]
   set box [$inst getBBox]
   set pin_box [[lindex [[[$inst findITerm [lindex $sram_clock_pin_names 0]] getMTerm] getMPins] 0] getBBox]
   set pin_y [expr {[$box yMin] + [$pin_box yMin]}]
@@ -108,7 +132,7 @@ foreach inst $srams {
   $buffer setPlacementStatus PLACED
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect [output_net $nearest]
+      $iterm connect [expr {$input_fifo ? $sram_feed_net : [output_net $nearest]}]
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $net
     }
@@ -116,11 +140,64 @@ foreach inst $srams {
   foreach pin $sram_clock_pin_names {
     [$inst findITerm $pin] connect $net
   }
-  puts [format "%s clocked from %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  if {$input_fifo} {
+    lappend sram_buffer_points [list $buffer_x $pin_y]
+    puts [format "%s clocked from %s" [$inst getName] [$sram_feed getName]]
+  } else {
+    puts [format "%s clocked from %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  }
 }
+if {![llength $sram_buffer_points]} {
+  error "no SRAM matches $input_fifo_srams"
+}
+lassign [$root_buffer getLocation] root_x root_y
+set sum_x 0
+set sum_y 0
+foreach point $sram_buffer_points {
+  incr sum_x [lindex $point 0]
+  incr sum_y [lindex $point 1]
+}
+set count [llength $sram_buffer_points]
+$sram_feed setLocation [expr {round($root_x + $input_sram_feed_reach * ($sum_x / $count - $root_x))}] \
+  [expr {round($root_y + $input_sram_feed_reach * ($sum_y / $count - $root_y))}]
+$sram_feed setPlacementStatus PLACED
+
+# The link registers' gate takes the in_valid input, the slice's latest
+# link path, at its enable. Its LVT twin has the smaller setup time there.
+set link_gate [$block findInst $link_clock_gate]
+if {$link_gate eq "NULL"} {
+  error "no link clock gate $link_clock_gate"
+}
+set gate_master [[$link_gate getMaster] getName]
+$link_gate swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_L} $gate_master]]
+puts "$link_clock_gate from $gate_master to [[$link_gate getMaster] getName]"
 global_connect
 detailed_placement
 estimate_parasitics -placement
+proc mean_late_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set link_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match $link_registers [get_full_name $pin]]} {
+    lappend link_clock_pins $pin
+  }
+}
+if {![llength $link_clock_pins]} {
+  error "no register matches $link_registers"
+}
+set link_offset [expr {[mean_late_arrival $link_clock_pins] - [mean_late_arrival [all_registers -clock_pins]]}]
+puts [format "link registers: %d, clocked %.1f ps from the registers' mean at SS" [llength $link_clock_pins] $link_offset]
+if {abs($link_offset) > $link_clock_window} {
+  error [format "the link registers are clocked %.1f ps from the mean, outside %.1f ps" $link_offset $link_clock_window]
+}
 foreach inst $srams {
   set pin [get_pins [$inst getName]/[lindex $sram_clock_pin_names 0]]
   puts [format "%s clock %.1f ps ahead of the registers" [$inst getName] \

@@ -101,6 +101,24 @@ set clock_max_slew 50
 set sram_clock_lead 150
 set sram_clock_buffer BUFx6f_ASAP7_75t_R
 
+# input FIFO SRAMs and link registers
+# The six input FIFO SRAMs along the north edge hung on the root's net with
+# up to 104 um of wire each. That load slowed the branch of the link
+# registers' gate, whose registers were clocked 18 ps after the registers'
+# mean at SS and FF, and every link input carried about 50 ps of hold pads at
+# FF for it (R31). Those SRAMs' clock buffers, larger ones, are fed instead
+# by a buffer of their own on the clock port's net, half way from the root
+# to them, which brings the link registers to the mean and keeps the SRAMs'
+# 50 ps of hold met by skew. The build stops if the link registers' mean
+# lies further from the registers' mean than the window, inside the 47 ps
+# that sign-off allows port registers.
+set input_sram_clock_feed BUFx16f_ASAP7_75t_L
+set input_sram_clock_buffer BUFx12f_ASAP7_75t_L
+set input_sram_feed_reach 0.5
+set link_clock_gate u_link_in.u_gate.u_icg
+set link_registers {u_link_in.*}
+set link_clock_window 30
+
 # repair after the tree, setup at SS and hold at FF
 # The repairs before routing time SS and FF in one session on estimated
 # wires, and so does the hold pass on the routed wires, on sign-off's
