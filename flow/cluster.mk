@@ -125,9 +125,9 @@ $(CLUSTER_PNR)/5_route.odb: $(CLUSTER_PNR)/5_1_global_route.odb $(call digest,gb
 # power recovery at SS on the routed wires and sign-off's parasitics
 cluster_recover_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
   REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
-  CORNER=SS STAGE_SPEF=$(CLUSTER_PNR)/5_route.spef
+  CORNER=SS STAGE_SPEF=$(CLUSTER_PNR)/5_route.spef SLICE_FRAME=$(SLICE_FRAME)
 
-$(CLUSTER_PNR)/5_2_recover.odb: $(CLUSTER_PNR)/5_route.odb \
+$(CLUSTER_PNR)/5_2_recover.odb: $(CLUSTER_PNR)/5_route.odb $(SLICE_FRAME) \
   $(call digest,gba_cluster-recover,flow/cluster/recover.tcl flow/common/recover.tcl flow/common/recovery.tcl flow/common/open.tcl flow/common/port_budgets.tcl $(CLUSTER_SETTINGS) tools/pnr.mk flow/common/extract.tcl)
 	@mkdir -p $(CLUSTER_PNR)/logs
 	$(cluster_recover_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/recover.tcl > $(CLUSTER_PNR)/logs/5_2_recover.log 2>&1 \

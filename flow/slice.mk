@@ -124,17 +124,27 @@ $(SLICE_PNR)/gba_slice.gds: $(SLICE_PNR)/6_final.odb flow/common/gds.py
 	  > $(SLICE_PNR)/logs/7_gds.log 2>&1 || { tail -20 $(SLICE_PNR)/logs/7_gds.log; exit 1; }
 	@tail -2 $(SLICE_PNR)/logs/7_gds.log
 
+SLICE_FRAME = $(SLICE_ROUTED_VIEWS)/gba_slice_frame_func_SS.tsv
+$(SLICE_FRAME): $(SLICE_ROUTED_VIEWS)/gba_slice.lef ;
+
+frame_env = STAGE_SPEF=$(SLICE_PNR)/gba_slice.spef
 routed_model_env = SDC_FILE=$(SLICE_ROUTED_VIEWS)/gba_slice_views.sdc SPEF_FILE=$(SLICE_PNR)/gba_slice.spef
 
 # The abstract and the filtered SDC come from the placed views' script on the
 # routed database. Its slow model, from estimated wires, is then replaced by
 # one from the extracted parasitics like the other two.
 $(SLICE_ROUTED_VIEWS)/gba_slice.lef: $(SLICE_PNR)/6_final.odb $(SLICE_PNR)/gba_slice.gds \
-  $(call digest,gba_slice-routed-views,flow/common/views.tcl flow/slice/routed_model.tcl flow/common/kit.tcl flow/common/liberty.tcl)
+  $(call digest,gba_slice-routed-views,flow/common/views.tcl flow/slice/routed_model.tcl flow/slice/frame.tcl flow/common/kit.tcl flow/common/liberty.tcl)
 	$(call slice_stage,flow/common/views.tcl,$<,$(SLICE_ROUTED_VIEWS),8_views)
 	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_ss,$(routed_model_env) CORNER=SS)
 	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_tt,$(routed_model_env) CORNER=TT)
 	$(call slice_stage,flow/slice/routed_model.tcl,$<,$(SLICE_ROUTED_VIEWS),8_model_ff,$(routed_model_env) CORNER=FF)
+	$(call slice_stage,flow/slice/frame.tcl,$<,$(SLICE_ROUTED_VIEWS),8_frame_func_SS,$(frame_env) FRAME_MODE=func CORNER=SS)
+	$(call slice_stage,flow/slice/frame.tcl,$<,$(SLICE_ROUTED_VIEWS),8_frame_func_TT,$(frame_env) FRAME_MODE=func CORNER=TT)
+	$(call slice_stage,flow/slice/frame.tcl,$<,$(SLICE_ROUTED_VIEWS),8_frame_func_FF,$(frame_env) FRAME_MODE=func CORNER=FF)
+	$(call slice_stage,flow/slice/frame.tcl,$<,$(SLICE_ROUTED_VIEWS),8_frame_shift_SS,$(frame_env) FRAME_MODE=shift CORNER=SS)
+	$(call slice_stage,flow/slice/frame.tcl,$<,$(SLICE_ROUTED_VIEWS),8_frame_shift_TT,$(frame_env) FRAME_MODE=shift CORNER=TT)
+	$(call slice_stage,flow/slice/frame.tcl,$<,$(SLICE_ROUTED_VIEWS),8_frame_shift_FF,$(frame_env) FRAME_MODE=shift CORNER=FF)
 	cp $(SLICE_PNR)/gba_slice_final.v $(SLICE_ROUTED_VIEWS)/gba_slice.v
 	cp $(SLICE_PNR)/gba_slice.spef $(SLICE_PNR)/gba_slice.gds $(SLICE_ROUTED_VIEWS)/
 	cp $(SLICE_SDC) $(SLICE_ROUTED_VIEWS)/gba_slice.sdc

@@ -166,11 +166,13 @@ set port_hold_allowance {clk 1.5 pclk 4.5}
 # the larger margin that rerouting their nets takes. Most of the top's paths
 # run from or to a port or a slice pin, so all keep the 5 ps allowance of
 # port paths (specification, Setup margin of the power recovery). The paths
-# from and to the slice pins keep their cells, since the slice's budgets were
-# derived from them as routed.
+# from and to the slice pins are recovered too, but every slice pin keeps
+# its figure within its group's budget less the port allowance and the gap
+# between the recovery's reading of the pin and the budget census.
 set recovery_setup_margin 15
 set recovery_resize_margin 25
-set recovery_keep_block_paths 1
+set recovery_keep_block_paths 0
+set recovery_slice_pin_margin 10.5
 set port_setup_allowance 0
 
 # The kit's hold buffers (HB*xp67) give about twice the delay of a BUFx4 of

@@ -21,11 +21,31 @@ set ends_before [setup_ends]
 
 # cells left as they are
 # The clock network keeps its cells, and so do the nets behind the scan
-# enable. At the top, the paths from and to the slice pins keep theirs, since
-# the slice's port budgets were derived from them as routed.
+# enable. With recovery_keep_block_paths, the paths from and to the pins of
+# a hardened block keep theirs too.
 set port_cells [port_path_insts 1]
 if {$recovery_keep_block_paths} {
   set port_cells [dict merge $port_cells [block_path_insts]]
+}
+
+# slice pins against the slice's budgets
+# At the top, a change stands only where every slice pin that the cell
+# reaches keeps its figure within its budget less the margin, or, past it,
+# no later than before (specification, Setup margin of the power recovery).
+if {[info exists recovery_slice_pin_margin]} {
+  if {![info exists ::env(SLICE_FRAME)]} {
+    error "SLICE_FRAME names no frame of the slice's build"
+  }
+  set ::slice_frame [read_slice_frame $::env(SLICE_FRAME)]
+  set slice_pin_count [slice_pins $recovery_slice_pin_margin]
+  set past 0
+  dict for {name figure} $::slice_pin_start {
+    if {$figure > [dict get $::slice_pin_limits $name]} {
+      incr past
+    }
+  }
+  puts [format "recovery: %d slice pins within their budgets less %.1f ps but %d, %d cells on their paths" \
+    $slice_pin_count $recovery_slice_pin_margin $past [dict size $::slice_pin_cells]]
 }
 set threshold_candidates {}
 set drive_candidates {}
@@ -87,6 +107,11 @@ foreach entry [cells_by_slack $drive_candidates] {
   }
 }
 lassign [restore_margin $changed $recovery_setup_margin] changed restored
+lassign [restore_slice_pins $changed] changed restored_pins left_pins
+incr restored $restored_pins
+if {$left_pins} {
+  error "$left_pins slice pins are later than their limits after the changes were taken back"
+}
 set resized {}
 set masters_before {}
 set swapped 0
@@ -157,8 +182,14 @@ dict for {name master} $changed {
     dict set threshold_changes $name $master
   }
 }
-lassign [restore_margin $threshold_changes $recovery_setup_margin] - restored_routed
+lassign [restore_margin $threshold_changes $recovery_setup_margin] threshold_changes restored_routed
+lassign [restore_slice_pins $threshold_changes] - restored_pins left_pins
+incr restored_routed $restored_pins
 puts [format "recovery: setup %.1f ps on the new wires, %d cells back to LVT" [worst_slack -max] $restored_routed]
+if {[info exists ::slice_pin_entries]} {
+  write_slice_pins $reports/5_2_recover_slice_pins.tsv
+  puts "recovery: $left_pins slice pins later than their limits and than before, on the new wires"
+}
 set ends_routed [setup_ends]
 
 write_db $results/5_2_recover.odb

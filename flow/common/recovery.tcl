@@ -161,15 +161,17 @@ proc limit_violations {} {
           + [sta::max_fanout_violation_count]}
 }
 
-# Tries each master in turn and keeps the first that holds the margin.
+# Tries each master in turn and keeps the first that holds the margin, and
+# every slice pin that the cell reaches its limit.
 # Returns the master kept, or "" with the cell as it was.
 proc try_masters {cell masters margin} {
   set original [get_property $cell ref_name]
   set pins [guarded_pins $cell]
   set limits [limit_violations]
+  set slice_pins [slice_pins_of [get_full_name $cell]]
   foreach master $masters {
     replace_cell $cell $master
-    if {[worst_pin_slack $pins] >= $margin && [limit_violations] <= $limits} {
+    if {[worst_pin_slack $pins] >= $margin && [limit_violations] <= $limits && [slice_pins_held $slice_pins]} {
       return $master
     }
   }
@@ -268,4 +270,157 @@ proc restore_margin {changed margin} {
     incr restored $found
   }
   return [list $changed $restored]
+}
+
+# Slice pins timed against the slice's budgets
+# Each slice pin's figure is what the top delivers there in the slice's
+# frame (specification, Slice budgets): the pin's budget plus the slice's
+# own setup slack through it, from the frame file of the slice's build, less
+# the top's slack through the pin on the slice's timing view. The frame file
+# gives the register that the budgets count from and its arrivals too.
+proc read_slice_frame {file} {
+  set channel [open $file]
+  set frame [dict create budgets {}]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    switch -- [lindex $fields 0] {
+      reference {
+        if {[lindex $fields 1] ne "late_ps"} {
+          dict set frame reference [lrange $fields 1 end]
+        }
+      }
+      port {}
+      default {
+        lassign $fields port direction max_ps min_ps slack_ps
+        if {$slack_ps ne "untimed"} {
+          dict set frame budgets $port [list $direction $max_ps $slack_ps]
+        }
+      }
+    }
+  }
+  close $channel
+  if {![dict exists $frame reference]} {
+    error "$file gives no reference register"
+  }
+  if {![dict size [dict get $frame budgets]]} {
+    error "$file gives no timed port"
+  }
+  return $frame
+}
+
+# the top's figure at a slice pin, or "" where no path is timed through it
+proc slice_pin_figure {entry} {
+  lassign $entry pin budget own
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || abs($slack) > 1e20} {
+    return ""
+  }
+  return [expr {$budget + $own - $slack}]
+}
+
+# Every timed pin of every slice copy with its limit, its budget less the
+# margin, and the cells on its paths up to the first registers: a map from
+# each cell to the pins that it reaches.
+proc slice_pins {margin} {
+  set ::slice_pin_entries {}
+  set ::slice_pin_limits {}
+  set ::slice_pin_cells {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set port [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || ![dict exists [dict get $::slice_frame budgets] $port]} {
+        continue
+      }
+      lassign [dict get $::slice_frame budgets $port] direction budget own
+      set pin [get_pins "[$inst getName]/$port"]
+      set name [get_full_name $pin]
+      set entry [list $pin $budget $own]
+      if {[slice_pin_figure $entry] eq ""} {
+        continue
+      }
+      dict set ::slice_pin_entries $name $entry
+      dict set ::slice_pin_limits $name [expr {$budget - $margin}]
+      set cone [expr {$direction eq "input" ? [cells_from_nets [list $net] backward 1] : [cells_from_nets [list $net] forward 1]}]
+      foreach cell [dict keys $cone] {
+        dict lappend ::slice_pin_cells $cell $name
+      }
+    }
+  }
+  set ::slice_pin_start [slice_pin_figures [dict keys $::slice_pin_entries]]
+  return [dict size $::slice_pin_entries]
+}
+
+proc slice_pin_figures {names} {
+  set figures {}
+  foreach name $names {
+    dict set figures $name [slice_pin_figure [dict get $::slice_pin_entries $name]]
+  }
+  return $figures
+}
+
+# A pin holds where its figure keeps its limit, or, past it, is no later
+# than before the recovery.
+proc slice_pins_held {names} {
+  foreach name $names {
+    set figure [slice_pin_figure [dict get $::slice_pin_entries $name]]
+    set bound [expr {max([dict get $::slice_pin_limits $name], [dict get $::slice_pin_start $name])}]
+    if {$figure eq "" || $figure > $bound + 1e-3} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc slice_pins_of {cell_name} {
+  if {![info exists ::slice_pin_cells] || ![dict exists $::slice_pin_cells $cell_name]} {
+    return {}
+  }
+  return [lsort -unique [dict get $::slice_pin_cells $cell_name]]
+}
+
+# Changes are taken back on the paths of every pin that no longer holds.
+proc restore_slice_pins {changed} {
+  set restored 0
+  if {![info exists ::slice_pin_entries]} {
+    return [list $changed 0 0]
+  }
+  set failing {}
+  dict for {name -} $::slice_pin_entries {
+    if {![slice_pins_held [list $name]]} {
+      lappend failing $name
+    }
+  }
+  foreach name $failing {
+    dict for {cell pins} $::slice_pin_cells {
+      if {$name in $pins && [dict exists $changed $cell]} {
+        replace_cell [get_cells $cell] [dict get $changed $cell]
+        dict unset changed $cell
+        incr restored
+      }
+    }
+  }
+  set left 0
+  dict for {name -} $::slice_pin_entries {
+    if {![slice_pins_held [list $name]]} {
+      incr left
+    }
+  }
+  return [list $changed $restored $left]
+}
+
+proc write_slice_pins {file} {
+  set channel [open $file w]
+  puts $channel "pin\tlimit_ps\tbefore_ps\tafter_ps"
+  dict for {name entry} $::slice_pin_entries {
+    puts $channel [format "%s\t%.3f\t%.3f\t%.3f" $name [dict get $::slice_pin_limits $name] \
+      [dict get $::slice_pin_start $name] [slice_pin_figure $entry]]
+  }
+  close $channel
 }
