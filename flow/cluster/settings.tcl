@@ -168,11 +168,13 @@ set port_hold_allowance {clk 1.5 pclk 4.5}
 # port paths (specification, Setup margin of the power recovery). The paths
 # from and to the slice pins are recovered too, but every slice pin keeps
 # its figure within its group's budget less the port allowance and the gap
-# between the recovery's reading of the pin and the budget census.
+# between the recovery's reading of the pin and the budget census: the
+# reading of the inputs fell 5.5 ps and then 6.7 ps early of the census on
+# the trial's two tops (R32), by a constant offset a group, so 5 + 7 ps.
 set recovery_setup_margin 15
 set recovery_resize_margin 25
 set recovery_keep_block_paths 0
-set recovery_slice_pin_margin 10.5
+set recovery_slice_pin_margin 12
 set port_setup_allowance 0
 
 # The kit's hold buffers (HB*xp67) give about twice the delay of a BUFx4 of
