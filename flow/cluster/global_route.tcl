@@ -32,6 +32,33 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent \
   {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
+
+# Each output port's driver is moved to its pin before legalisation. The
+# top's timing model counts a driver's delay over its load and leaves out
+# the wire from the driver to the pin, which made one stream output's clock
+# to output 10.6 ps later when routed than in the model, with its driver
+# 16 um from the pin (R32).
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$pin_box xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin_box yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "$moved output port drivers moved to their pins"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
