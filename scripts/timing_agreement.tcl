@@ -119,8 +119,13 @@ foreach entry [dict values $midway] {
 set channel [open $out/$tag.worst.txt w]
 puts $channel [format "setup %.6f\nhold %.6f\nendpoints_setup %d\nendpoints_hold %d\nclock_pins %d" \
   [worst_slack -max] [worst_slack -min] [dict get $counted max] [dict get $counted min] $clock_pins]
-puts $channel [format "reference_ties %d\ntie_early_spread %.3f\ntie_late_spread %.3f" [llength $tie_early] \
-  [expr {[tcl::mathfunc::max {*}$tie_early] - [tcl::mathfunc::min {*}$tie_early]}] \
-  [expr {[tcl::mathfunc::max {*}$tie_late] - [tcl::mathfunc::min {*}$tie_late]}]]
+# With no register that close to the mean, the spreads are none.
+if {[llength $tie_early]} {
+  puts $channel [format "reference_ties %d\ntie_early_spread %.3f\ntie_late_spread %.3f" [llength $tie_early] \
+    [expr {[tcl::mathfunc::max {*}$tie_early] - [tcl::mathfunc::min {*}$tie_early]}] \
+    [expr {[tcl::mathfunc::max {*}$tie_late] - [tcl::mathfunc::min {*}$tie_late]}]]
+} else {
+  puts $channel "reference_ties 0\ntie_early_spread none\ntie_late_spread none"
+}
 close $channel
 puts "agreement $tag: [dict get $counted max] setup and [dict get $counted min] hold endpoints, $clock_pins clock pins"
