@@ -11,8 +11,9 @@ routed timing agree with sign-off's gave DR-19 to DR-21, and that work found
 DR-22 to DR-27. A review of the plan to recover standard-cell power on the
 routed layouts gave DR-28 to DR-32, and that work found DR-33 to DR-36.
 The comparison of the flow's timing in shift and at TT found DR-37 and DR-38,
-and the derivation of the slice's port budgets from the routed top DR-39 to
-DR-44.
+the derivation of the slice's port budgets from the routed top DR-39 to
+DR-44, and the split of the link inputs' hold padding and the top's recovery
+under the slice budgets DR-45 to DR-50.
 A finding is serious when its case loses or corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
@@ -493,9 +494,75 @@ such check passed again in R30.
        at which the slice's link paths, which carry the hold pads of their
        own minimum of 0, missed setup by 0.4 ps.
      - serious
-     - Not mended. The link budget stays at 645 ps and check-port-budgets
-       lists the link inputs as a miss of up to 20 ps, so a larger excess
-       fails. Flat timing keeps 45.8 ps across those pins. A mend would
-       move the link paths' hold padding to one level.
-     - R29, R30; check-port-budgets-case, whose link input 21 ps past its
-       budget fails (R30)
+     - Mended in release 1.7 (DR-45): with the link registers at the
+       registers' mean the slice's link paths need half their pads and meet
+       675 ps, the guard's rule gives 675 ps from a trial that delivered
+       629.6 ps, and check-port-budgets lists no miss. In release 1.6 the
+       budget stayed at 645 ps with the link inputs listed.
+     - R29, R30; R32, R33; check-port-budgets-case, whose link input 1 ps
+       past its budget fails (R32)
+   * - DR-45
+     - The slice's link registers were clocked 18 ps after the registers'
+       mean at SS and FF: their gate hung on a leaf buffer 55 um from the
+       root, on a root net that also carried the input FIFO SRAMs' six 66
+       to 104 um clock wires. With derate, uncertainty, hold time and margin
+       that asked every link input for about 50 ps of hold pads at FF, 738
+       pads in each copy.
+     - serious
+     - The input FIFO SRAMs' clock buffers are fed by a buffer of their own
+       half way from the root; the link registers are clocked 8.5 ps ahead
+       of the mean at the clock tree stage, the SRAMs about 70 ps ahead of
+       the registers, and the slice's link pads fell to about one a pin.
+       The stage stops if the link registers lie more than 30 ps from the
+       mean.
+     - R31, R32 (the stage with a 5 ps window stops), R33
+   * - DR-46
+     - Feeding the link registers' gate ahead of the tree would have taken
+       the rest of their pads, but the gate's enable comes from in_valid,
+       the slice's latest link path: with the gate clocked 54 ps earlier
+       its enable missed setup by 10.8 ps after repair.
+     - minor
+     - The gate stays on the tree and takes its LVT twin, whose smaller
+       setup time gave the enable 13 ps.
+     - R32 (clock tree stage)
+   * - DR-47
+     - Where the link inputs' hold is padded sets the count of pads, not
+       the hold that each position needs. Minimums below 0 cost 8% to 72%
+       more pad delay; above 0 they save up to 5.5% only if the top pads
+       every position to the budget, which its hold repair against the
+       slice's timing view does not do.
+     - minor
+     - The link minimum stays 0: the slice pads its own frame's need, the
+       top each position's rest, and flat timing judges the link inputs'
+       hold, as it does the stream and status outputs'; check-port-budgets
+       judges every other group's minimum.
+     - R31; check-flat-timing and check-port-budgets (R33)
+   * - DR-48
+     - With the slice-pin paths left as routed the top's recovery did not
+       keep the slice budgets; and while a group was a listed miss, nothing
+       held the top from making its pins later still.
+     - minor
+     - The top's recovery opens those paths and keeps every slice pin's
+       figure within its budget less 12 ps, and never makes a pin that is
+       past that limit later than it was; its reading is checked against the
+       budget census by make slice-pin-gap.
+     - R32, R33
+   * - DR-49
+     - Counted from the slice's reference register's arrival, the top read
+       the slice outputs up to 38 ps early of the census: the slice's tree
+       starts after its clock port's wire and driver, which the top's clock
+       pin does not carry.
+     - minor
+     - The top reads, pin by pin, the slice's own setup slack from the
+       slice's frame file, whose reference arrivals stay as information. That
+       reading differs from the census by a constant offset a group, up to
+       6.7 ps early, which the margin's 7 ps cover.
+     - R32, R33 (slice-pin-gap)
+   * - DR-50
+     - The goals of release 1.7 for cells, hold buffers and power come from
+       R29's slices, which grew for budgets that stay, with release 1.5's
+       top; release 1.3's bars stay as the README's targets.
+     - minor
+     - The goals are release 1.7's and are measured on its release run,
+       each part above its goal listed with its cause.
+     - R33

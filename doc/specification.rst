@@ -472,9 +472,24 @@ whatever its enable register holds.
 Clock trees
 ~~~~~~~~~~~
 
-Every clock buffer at both levels is LVT but for the slice's SRAM clocks. Each
-SRAM's clock pins are driven by an RVT buffer of its own (BUFx6f) from the
-output of the slice's root buffer. A slice's tree reaches its registers 211 ps
+Every clock buffer at both levels is LVT but for the slice's output FIFO
+SRAM clocks. Each SRAM's clock pins are driven by a buffer of its own beside
+them: an RVT BUFx6f from the output of the slice's root buffer for the four
+output FIFO SRAMs, and an LVT BUFx12f for the six input FIFO SRAMs, fed by a
+BUFx16f of their own on the clock port's net, half way from the root to
+them. Their 66 to 104 um wires used to hang on the root's net, whose load
+made the branch of the link registers' gate late: those 391 registers were
+clocked 18 ps after the registers' mean at SS and FF, and every link input
+carried about 50 ps of hold pads at FF for it (R31). With the feed they are
+clocked 8.5 ps ahead of the mean at the clock tree stage, and the input
+FIFO SRAMs about 70 ps ahead of the registers, which keeps the SRAMs' 50 ps
+of hold at their data inputs, which the link registers drive, met by skew
+(R32). The build stops if the link registers' mean lies more than 30 ps from
+the registers' mean, inside the 47 ps that sign-off allows port registers.
+The link registers' gate is the LVT ICGx2, whose smaller setup time at its
+enable, from the in_valid input, gave that path 13 ps. Feeding that gate
+ahead of the tree instead clocked it about 54 ps earlier, and its enable then
+missed setup by 10.8 ps after repair (R32). A slice's tree reaches its registers 211 ps
 after its clk pin at SS on average (sign-off, run R29). At the top, one root
 buffer at the clk port drives the eight slice gates and a trunk along the
 middle of the spine. Each gate drives a branch of repeaters to its slice's clk
@@ -649,8 +664,8 @@ through its group of pins in that copy (within 0.002 ps in R28).
      - minimum delay
    * - in_valid, in_key, in_value, in_row_valid, in_eos
      - in
-     - 645 ps
-     - 3175 ps
+     - 675 ps
+     - 3205 ps
      - 0, the top pads
    * - out_ready, sleep_req, rst_n
      - in
@@ -701,18 +716,16 @@ traded their slack for power. Individual pins moved up to 177 ps either way,
 because the top was built again from synthesis, so the guard follows the
 group's figure, which is what the budget bounds.
 
-The link inputs are the exception. The first top built under the derived
-budgets (run R29) delivered them up to 660.7 ps, 32.8 ps later than on R27,
-327 of the 3,120 link pins past 645 ps and all on slice 7, while the top's
-hold pads on link paths grew from 1,014 to 2,057. That shift gives a guard of
-37.8 ps and a budget of 670 ps, which the slice cannot meet: its link paths
-carry the hold pads that their minimum of 0 needs, about 170 ps at SS, and at
-670 ps the slowest of them still missed setup by 0.4 ps after the flow's
-repairs, 5.4 ps short of the port allowance (R29). The link budget therefore
-stays at 645 ps, and check-port-budgets lists the link inputs as a miss of up
-to 20 ps. Flat timing keeps its 10 ps margin across these pins (45.8 ps at
-slice 7's in_key[110] in R29). The shift budget of the link inputs follows the
-func one.
+The link inputs' budget was derived again when their hold padding was
+split anew (R31, R32). On R30's layouts the top delivered them up to 660.7 ps
+(slice 7's in_key[110]), carried there by the top's hold pads on slice 7's
+link paths. Once the link registers' clock came to the registers' mean
+(section Clock trees) the slice's link paths needed half their pads, and a
+trial of both levels under a link budget of 675 ps delivered them up to
+629.6 ps, 31.1 ps earlier. The guard is then the 12.1 ps floor, and the
+budget 660.7 + 12.1 ps rounded up, 675 ps, at which the slice keeps 16.2 ps
+of its own setup through them, the 15.5 ps of its recovery's margin on port
+paths. The shift budget of the link inputs follows the func one, 3205 ps.
 
 .. list-table:: top's latest figure at SS (run R28, on the layouts of R27)
    :header-rows: 1
@@ -792,8 +805,21 @@ holds was measured against the early clock at the copy's reference register
 and does not stand in this frame: the link inputs' figure is below 0 in some
 copy at both corners.
 
-Flat timing across both levels keeps the hold margin of section Hold margins
-in every mode and corner.
+Moving a hold pad between the levels leaves its pin's flat slack as it is;
+the split sets how many pads there are. A slice pad serves all eight copies,
+a top pad one position. On R30's figures at FF (R31), a link minimum of -45
+to -10 ps asks for 8% to 72% more pad delay than 0, and one of +10 to +45 ps
+saves up to 5.5% only if the top delivers the minimum at every position,
+which its hold repair, padding against the slice's timing view, does not.
+The link minimum therefore stays 0: the slice pads what its own frame needs
+and the top the rest at each position.
+
+Which check judges a minimum: where the top pads the positions (the link
+inputs, the stream and the status outputs, each with a minimum of 0), flat
+timing does, with its hold margin; every other group's minimum is judged by
+check-port-budgets at every pin of every copy. Flat timing across both
+levels keeps the hold margin of section Hold margins in every mode and
+corner.
 
 
 Hold margins
@@ -825,22 +851,26 @@ those ends, rounded up to half a ps:
    :header-rows: 1
 
    * - level
-     - ends repaired (R26)
-     - largest loss (R26)
+     - ends repaired (R32 trial)
+     - largest loss (R32 trial)
      - margin of the routed pass
    * - gba_slice
-     - 3
-     - 0.16 ps
+     - 48
+     - none: the ends gained up to 0.02 ps
      - 10.5 ps
    * - gba_cluster
-     - 2,240
-     - 1.42 ps, as at margins of 12 and 11.5 ps in R25
+     - 3,008
+     - 1.50 ps
      - 11.5 ps
 
-On the layouts of run R29 the largest loss was 0.58 ps in the slice (44 ends
-repaired) and 2.21 ps at the top (2,671 ends), more than these margins allow
-for, on ends that kept 15.35 and 11.68 ps of hold at sign-off. The margins
-were not derived again for those layouts.
+The losses were measured on the trial layouts of run R32, before the
+release build, by sign-off's timing of that build. The slice's margin stays
+at 10.5 ps, since no margin is lowered; the top's is 10 + 1.50 ps. In R26 the
+losses were 0.16 ps (3 ends) and 1.42 ps (2,240 ends); on the layouts of run
+R29 they were 0.58 ps (44 ends) and 2.21 ps (2,671 ends), more than the
+margins allowed for, on ends that kept 15.35 and 11.68 ps at sign-off, and
+those layouts were replaced. The release build's losses are given in its
+record (run R33).
 
 Two gaps between the router's timer and sign-off's cannot be removed in the
 flow, and each keeps an allowance on the paths that it acts on. The router's
@@ -876,9 +906,24 @@ cell at a time: an LVT cell to its RVT twin, which has the same footprint and
 wires, then a cell to a smaller drive of its function, whose nets are routed
 again. A change stands only if every path through the cell, through the
 drivers of its inputs and through the cells that it drives keeps the margin,
-and no slew, capacitance or fanout limit is newly broken. The clock network,
-the scan enable's nets and, at the top, every path from or to a slice pin
-keep their cells.
+and no slew, capacitance or fanout limit is newly broken. The clock network
+and the scan enable's nets keep their cells. At the top, a change on a path
+from or to a slice pin stands only if every slice pin that the cell reaches
+keeps its figure within its group's budget less 12 ps, or, where a pin is
+past that already, no later than before; and once the resized cells' nets
+are routed again, the pins that no longer hold take their cells back to LVT.
+The figure is the pin's budget plus the slice's own setup slack through it,
+both from the frame file that the slice's routed views carry for each mode
+and corner (with the register that the budgets count from and its
+arrivals), less the top's slack through the pin on the slice's timing view.
+The 12 ps are the 5 ps port allowance and 7 ps for that reading's gap to the
+budget census: the reading fell 5.5 and 6.7 ps early of the census on the
+trial's tops and 5.4 ps on the rebuilt one (R32), by a constant offset in
+each group, which comes from the slice's timing view. No budget enters the
+hold repairs. The top's figure counted from the slice's reference register's
+arrival instead read the outputs up to 38 ps early of the census (R32),
+since the slice's tree starts after its clock port's wire, which the top's
+clock pin does not carry.
 
 The margin is 10 ps plus the largest loss of its class of path from the
 flow's routed report to sign-off and to flat timing, never less than the
@@ -917,10 +962,7 @@ The top takes the port allowance on every path, since most of its paths
 start or end at a port or a slice pin, where flat timing reads the slice's
 netlist in place of its timing view. In the slice, the paths from or to a
 port take it through their budgets, which every setup repair, the recovery
-and the last hold pass count 5 ps larger than the constraints give. The
-slice's budgets are derived from the top's paths to and from the slice pins
-as routed (section Slice budgets), so the top's recovery leaves those paths
-as they are.
+and the last hold pass count 5 ps larger than the constraints give.
 
 A smaller drive changes the cell's pin shapes, and the router moves
 neighbouring wires when it routes the cell's nets again. Those cells are
