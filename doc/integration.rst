@@ -10,11 +10,15 @@ Cilacapa-GBA specification.
 
 Every figure below is read from a view or report that make writes, and names
 the run that made it and the file that holds it, so that it can be read again
-from a later layout. The figures come from run R29, in which both levels
-were rebuilt under the derived slice budgets and ``make signoff`` at commit
-709d59d passed sign-off at both levels. The release run of release 1.6, R30
-(commit b9f768c), built the same layouts file for file, and its package is
-the one this document describes.
+from a later layout. The figures come from the record run of run R32, in
+which both levels were rebuilt with the link inputs' hold split anew and the
+top's recovery under the slice budgets, and ``make signoff`` at commit
+5a6795c passed sign-off at both levels with every own check. The release run
+of release 1.7, R33, builds the same layouts, and its package is the one this
+document describes. Figures still marked R29 were read on release 1.6's
+layouts and were not read again: the abstract's pins and outline shares, the
+clock entries and clock table, the mean arrival's reference and the scan
+chains.
 
 
 Hand-off package
@@ -245,8 +249,8 @@ which are clocked ahead on purpose. The latest are the slices' registers,
 behind each slice's own tree, and the top's registers that the tree balances
 against them. The routed top's clock report gives late arrivals of the rising
 edge, which are longer than the models' delays. At SS it reaches the slices'
-registers at 495.9 to 525.1 ps and the top's own at 339.1 to 540.5 ps
-(gba_cluster/pnr/reports/6_final_clock.txt, R29). The mean arrival over the
+registers at 482.8 to 512.9 ps and the top's own at 322.9 to 536.7 ps
+(gba_cluster/pnr/reports/6_final_clock.txt, R32). The mean arrival over the
 top's registers is sign-off's figure (signoff/gba_cluster/report.json, R29),
 taken with BUFx4_ASAP7_75t_R driving the clock port, and is the point from
 which the port budgets count.
@@ -274,23 +278,23 @@ pclk, lie inside the cluster.
      - stream clock to output, latest (ps)
      - stream clock to output, earliest (ps)
    * - SS
-     - -93.8
-     - 383.7
-     - 794.0
-     - 599.9
+     - -111.9
+     - 372.5
+     - 906.2
+     - 580.5
    * - TT
-     - -109.7
-     - 282.5
-     - 563.7
-     - 435.6
+     - -108.8
+     - 273.3
+     - 634.6
+     - 421.0
    * - FF
-     - -111.6
-     - 229.4
-     - 431.7
-     - 342.0
+     - -102.7
+     - 222.4
+     - 481.8
+     - 330.1
 
 The figures are at a sharp edge on every input and 10 fF on every output
-(model_vs_routed.txt, R29). A negative setup time means that a link input may
+(model_vs_routed.txt, R32). A negative setup time means that a link input may
 arrive that long after the capturing edge at the clk pin, because the tree
 delays the edge at the slices' registers by about 0.5 ns at SS, as given
 under Clocks. The 98 constant outputs (m{s}_axis_tdata[255:208] and
@@ -298,9 +302,11 @@ m{s}_axis_tid[2]) have no arc.
 ``make check-model-gba_cluster`` times the routed top at each corner in the
 models' terms and fails where a model is off by more than 2 ps on a check or
 an insertion delay, or by more than 10 ps on a clock to output, whose model is
-the driver's table over its load without the wire to the pin. In R29 the
-checks and insertion delays agree to within 0.05 ps, and the clock to output
-to 9.0 ps (SS, m0_axis_tdata[1]).
+the driver's table over its load without the wire to the pin. Each output
+port's driver therefore sits within 4 um of its pin (R32). In R32 the checks
+and insertion delays agree to within 0.05 ps, and the clock to output to
+2.4 ps (SS, m1_axis_tdata[45]); with a driver 16 um from its pin a first
+build had read 10.6 ps.
 
 
 Port budgets
@@ -359,7 +365,7 @@ The hand-off SDC of each mode holds these budgets with the reference register
 resolved on the routed tree, times in ps and capacitances in fF. With them the
 worst margins of either mode are as follows, in sign-off of the top and in
 flat timing of the top with its eight slices on sign-off's netlists and
-parasitics (signoff/gba_cluster/report.json and check-flat-timing, R29).
+parasitics (signoff/gba_cluster/report.json and check-flat-timing, R32).
 
 .. list-table::
    :header-rows: 1
@@ -370,27 +376,28 @@ parasitics (signoff/gba_cluster/report.json and check-flat-timing, R29).
      - hold at FF (ps)
    * - sign-off
      - the top
-     - +15.9
-     - +10.8
+     - +15.3
+     - +11.6
    * - flat timing
      - within the top
-     - +15.8
-     - +10.9
+     - +15.2
+     - +11.6
    * - flat timing
      - between the top and a slice
-     - +45.8
-     - +12.2
+     - +38.0
+     - +11.4
    * - flat timing
      - within a slice
      - +10.6
-     - +10.6
+     - +10.9
 
 The flow trades setup slack above its margin for power on the routed layout
 of each level (specification, Setup margin of the power recovery), so setup
 at SS sits near that margin throughout. Sign-off's worst setup path runs from
-the tap register u_regs.ooo_tap[5][0] to bit 30 of slice 5's out-of-order
-total (u_regs.g_ooo[5].total[30]), and its worst hold path runs from the APB
-input paddr[2] to the bridge's register u_bridge.access_addr[0]. The thinnest
+the bridge's register u_bridge.access_addr[4] to bit 28 of slice 7's
+out-of-order total (u_regs.g_ooo[7].total[28]), and its worst hold path is a
+scan hop in stream 0's first hop (g_stream[0].u_hop0.head_data[72] to
+tail_data[71]). The thinnest
 hold of flat timing lies inside a slice, on a scan hop. Both levels and flat
 timing keep the specification's 10 ps of hold in both modes. A link input must
 not change before its minimum delay of 0 after the mean clock arrival.
@@ -421,25 +428,25 @@ copy.
      - this top, earliest
    * - in_valid, in_key, in_value, in_row_valid, in_eos
      - in
-     - 645 ps
-     - 3175 ps
+     - 675 ps
+     - 3205 ps
      - 0
-     - 660.7 ps
-     - -28.2 ps
+     - 630.4 ps
+     - -11.6 ps
    * - out_ready, sleep_req, rst_n
      - in
      - 530 ps
      - 3.0 ns
      - 55 ps
-     - 459.9 ps
-     - 66.5 ps
+     - 512.3 ps
+     - 61.3 ps
    * - scan_in
      - in
      - 760 ps
      - 3660 ps
      - 20 ps
-     - 638.3 ps
-     - 25.2 ps
+     - 713.0 ps
+     - 28.7 ps
    * - scan_en
      - in
      - 500 ps
@@ -452,37 +459,38 @@ copy.
      - 450 ps
      - 3070 ps
      - -5 ps
-     - 419.4 ps
-     - 0.6 ps
+     - 426.8 ps
+     - 9.5 ps
    * - out_valid, out_data, out_last
      - out
      - 705 ps
      - 3.0 ns
      - 0
-     - 612.0 ps
-     - -89.5 ps
+     - 673.3 ps
+     - -99.8 ps
    * - sleep_ack, empty, ooo_count
      - out
      - 730 ps
      - 3.0 ns
      - 0
-     - 590.4 ps
-     - -76.4 ps
+     - 695.0 ps
+     - -95.1 ps
    * - scan_out
      - out
      - 705 ps
      - 3605 ps
      - 15 ps
-     - 618.0 ps
-     - 81.3 ps
+     - 650.1 ps
+     - 53.0 ps
 
 The last two columns are this top's figures in func on the layouts of run
-R29, as input or output delays in the slice's frame: the latest at SS over the
+R32, as input or output delays in the slice's frame: the latest at SS over the
 eight copies, the earliest over FF and SS.
 
-This top delivers slice 7's link inputs up to 15.7 ps past their budget, since
-its hold pads on those paths are slow at SS, and flat timing keeps 45.8 ps
-of setup there. Where a placing level delivers an input earlier, or needs an
+This top delivers every group within its budget at every pin of every copy,
+the link inputs by 44.6 ps; its power recovery keeps each slice pin within
+its budget less 12 ps in its own reading of the pin (specification, Setup
+margin of the power recovery). Where a placing level delivers an input earlier, or needs an
 output held longer, than the minimum delays allow, as this top does for the
 link inputs and the stream and status outputs, that level pads each position
 against the slice's timing model, whose hold checks and clock-to-output arcs
@@ -578,35 +586,36 @@ beat per cycle with 16-row groups.
      - standard cells (mW)
      - share of full load
      - limit
-     - source (R29)
+     - source (R32)
    * - idle
-     - 1.394
-     - 1.94%
+     - 1.389
+     - 1.96%
      - 12%
      - power/idle.txt
    * - partial, slices 0 and 5 streaming
-     - 19.010
-     - 26.50%
+     - 18.910
+     - 26.62%
      - 35%
      - power/partial.txt
    * - sustained
-     - 71.730
+     - 71.040
      - 100%
      -
      - power/sustained.txt
 
-At the sustained run sign-off gives the cluster 172.5 mW, of which 163.5 mW
-are the slices at 20.43 mW each and 9.0 mW the top's own cells
-(signoff/LEVEL/report.json, R29). These totals include the SRAMs at the
+At the sustained run sign-off gives the cluster 171.8 mW, of which 162.7 mW
+are the slices at 20.34 mW each and 9.0 mW the top's own cells
+(signoff/LEVEL/report.json, R32). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
 figure of the design. Sign-off's leakage at SS is 0.048 mW a slice and
-0.076 mW in the top's own cells, 0.462 mW for the cluster. The standard cells
-are 177,708 RVT and 8,521 LVT cells, and no cell is SLVT (the routed power
-check's sustained.instances.tsv, R29). The clock trees' buffers are LVT but
-for the SRAMs' own clock buffers. The standard cells leak 0.455 mW at full
-load (power/sustained.txt, R29), 0.140 mW of it in LVT cells, of which 2,411
-are in the clock network (power census of R29's layouts).
+0.065 mW in the top's own cells, 0.450 mW for the cluster. The standard cells
+are 174,842 RVT and 7,863 LVT cells, and no cell is SLVT (the routed power
+check's sustained.instances.tsv, R32). The clock trees' buffers are LVT but
+for the output FIFO SRAMs' own clock buffers. The standard cells leak
+0.445 mW at full load (power/sustained.txt, R32), 0.133 mW of it in LVT
+cells, of which 2,466 are in the clock network (power census of R32's
+layouts).
 
 The static IR limit of 3% per rail at 1.25 times full load is shared between
 the levels, whose drops add: 0.6% for the slice and 1.8% for the top at full
@@ -628,29 +637,29 @@ keep them at least this large.
      - whole cluster
      - gba_slice part
      - gba_cluster part
-     - source (R29)
+     - source (R32)
    * - 1.25 times
      - VDD
-     - 1.504%
-     - 0.482%
-     - 1.504%
+     - 1.435%
+     - 0.539%
+     - 1.367%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VSS
-     - 1.428%
-     - 0.482%
-     - 1.176%
+     - 1.480%
+     - 0.512%
+     - 1.039%
      - ir_cluster, check-ir-cluster
    * - 1.25 times
      - VDD, VSS
      - 
-     - 0.481%, 0.472%
-     - 2.265%, 2.307%
+     - 0.533%, 0.506%
+     - 2.261%, 2.303%
      - ir_125, check-ir-125 (slice abstract)
    * - sustained run
      - worse rail
      - 
-     - 0.40%
+     - 0.41%
      - 1.52%
      - ir_workload, sign-off
 
@@ -659,9 +668,8 @@ is each instance's drop in the whole solve less its drop in its copy alone.
 Both are within their shares. ir_cluster/ holds the report, both rails'
 voltages at every instance pin, the sources and a drop map of each rail
 (doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png show the same).
-The worst VDD drop lies in the top's own cells on the east edge, beside the
-stream ports (x = 482.2 um, y = 141.2 um), and the worst VSS drop on the north
-edge of slice 2. check-ir-125 solves the top on the slice abstract, which
+The worst drops lie at the input FIFO SRAMs' clock buffers, on the north
+edge of slices 1 (VDD, x = 135.9 um, y = 236.0 um) and 2 (VSS). check-ir-125 solves the top on the slice abstract, which
 leaves the slice's M8 under an obstruction, and reads the top's part about
 0.8 to 1.1 points higher than the whole solve. An integrating level that
 analyses its own grid on the cluster's abstract will see the same: the

@@ -45,8 +45,8 @@ Levels
 
 The estimate is the size as placed, with scan, hold repair and the clock tree.
 By it the cluster holds 8 x 24,000 + 14,000 = 206,000 cells and 80 SRAMs.
-As built, 19,491 cells are placed in each slice and 30,301 in the top,
-186,229 in the cluster, 10% under the estimate (run R29). LANES stays at 4,
+As built, 19,060 cells are placed in each slice and 30,225 in the top,
+182,705 in the cluster, 11% under the estimate (run R32). LANES stays at 4,
 and no logic was added to make up the count.
 The size check at sign-off counts synthesized cells against the planned cells
 of the specification's limits, and passes up to 1.5 times that figure (72,000
@@ -489,14 +489,14 @@ the registers' mean, inside the 47 ps that sign-off allows port registers.
 The link registers' gate is the LVT ICGx2, whose smaller setup time at its
 enable, from the in_valid input, gave that path 13 ps. Feeding that gate
 ahead of the tree instead clocked it about 54 ps earlier, and its enable then
-missed setup by 10.8 ps after repair (R32). A slice's tree reaches its registers 211 ps
-after its clk pin at SS on average (sign-off, run R29). At the top, one root
+missed setup by 10.8 ps after repair (R32). A slice's tree reaches its
+registers 214 ps after its clk pin at SS on average (sign-off, run R32). At the top, one root
 buffer at the clk port drives the eight slice gates and a trunk along the
 middle of the spine. Each gate drives a branch of repeaters to its slice's clk
 pin, and each spine region takes a tap from the trunk, with the tree builder's
 leaf trees behind it. LVT pads before the taps and on the near slices'
 branches bring every region's registers and every slice's registers to the
-latest of them, 522.8 ps at SS at the clock tree stage (run R29). A slice and
+latest of them, 505.6 ps at SS at the clock tree stage (run R32). A slice and
 the top's registers share only the port and the root buffer, so the 5% derates
 act on nearly all of both latencies. Hold is repaired before routing on all
 corners, and once more on each routed level at FF alone, as section Hold
@@ -1126,9 +1126,9 @@ limit of 35% holds only while idle stays near its own limit (planned). Idle
 leakage at SS dominates, so the cell mix matters. At SS the kit's DFFHQNx1
 leaks about 3 nW in RVT, 21 nW in LVT and 137 nW in SLVT, averaged over the
 states that its Liberty lists. Synthesis maps to RVT and LVT, and SLVT is used
-only to repair named paths. As built, idle is far below its limit (1.94% of
-full load, run R29), and at idle the clock network draws 48.6% of the
-standard-cell power and leakage 39.2% (power census of R29).
+only to repair named paths. As built, idle is far below its limit (1.96% of
+full load, run R32), and at idle the clock network draws 49.5% of the
+standard-cell power and leakage 38.1% (power census of R32).
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -1139,24 +1139,24 @@ flow takes LVT cells to RVT and cells to smaller drives where the setup
 slack at SS allows (section Setup margin of the power recovery). The clock
 trees' LVT buffers stay LVT at both levels, as run R11 chose them, and the
 clock network keeps its cells. The recovered layouts give these figures
-(run R29):
+(run R32):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - R29
+     - R32
    * - standard-cell power, sustained / idle / partial (mW)
-     - 71.730 / 1.394 / 19.010
+     - 71.040 / 1.389 / 18.910
    * - standard-cell leakage at SS, sustained run (mW)
-     - 0.455
+     - 0.445
    * - cluster leakage at SS, sign-off (mW)
-     - 0.462
+     - 0.450
    * - LVT cells of the cluster (clock trees' buffers among them)
-     - 8,521 (2,411)
+     - 7,863 (2,466)
 
 The registers' internal power (45% of full load) and the clock trees (23%)
-are the largest parts of the standard-cell power at full load (run R29).
+are the largest parts of the standard-cell power at full load (run R32).
 
 Grid and bumps
 ~~~~~~~~~~~~~~
@@ -1225,7 +1225,7 @@ from the bumps to the slice pins and its own cells.
      - 3.0%
      - 18.9 mV
 
-A slice draws 20.43 mW at full load in sign-off (run R29, an estimate with its
+A slice draws 20.34 mW at full load in sign-off (run R32, an estimate with its
 SRAMs), 32 mA from its two VDD bumps. For IR, each SRAM draws 1.5 mW while
 selected and 0.05 mW while deselected, weighted by that instance's own enable
 duty in the workload.

@@ -351,3 +351,25 @@ each changed in Releases.
      - 0
      - 3,239.0 and 3,761.9
      - 19,491 and 30,301
+   * - R31
+     - both
+     - 2f5922a (scripts), on R30's build
+     - link-path record before any change: every link pin of every copy from the census's per-pin rows; the flat path through each copy's latest and earliest link pin split into its parts; the slice's pads sized at FF by its link registers' clock 18 ps after the mean, slice 7 latest at SS by the top's pads of its FF-late copy, the top's link pads doubled as the slice's own link hold slack fell; the split's pad delay for link minimums from -45 to +45 ps (runs/r31_link_record.rst)
+     - +10.7 and +15.9 (SS, R30)
+     - 0
+     - +10.6 and +10.8 (FF, R30)
+     - none
+     - 0
+     - 3,239.0 and 3,761.9
+     - 19,491 and 30,301
+   * - R32
+     - both
+     - 43de659, 726a99b, 45aa5ce (trial), 5a6795c (record run)
+     - the input FIFO SRAMs' clocks fed off the root, link registers from 18 ps after the mean to 8.5 ps ahead, LVT link gate; link budget 675 ps by the guard's rule (trial 629.6 ps), no miss; the top's recovery under the slice budgets less 12 ps; hold margins from the trial's losses (slice none, top 1.50 ps); a first record run failed check-timing-agreement (empty tie list) and check-model-gba_cluster (10.6 ps, output driver 16 um from its pin); after the fixes make signoff with --record: SIGNOFF PASS at both levels, 18 own checks pass, record renewed (runs/r32_split_rebuild.rst)
+     - +10.7 and +15.3 (SS)
+     - 0
+     - +10.9 and +11.6 (FF)
+     - none
+     - 0
+     - 3,197.5 and 3,744.6
+     - 19,060 and 30,225
