@@ -373,3 +373,14 @@ each changed in Releases.
      - 0
      - 3,197.5 and 3,744.6
      - 19,060 and 30,225
+   * - R33
+     - both
+     - 2244e7c, make signoff and make handoff from a clean clone, release bars
+     - release 1.7: link hold split anew, link registers at the mean, link budget 675 ps with no miss, the top's recovery under the slice budgets; layouts as R32's record run; SIGNOFF PASS at both levels, 18 own checks pass, hand-off package built; cells 182,705, hold buffers 6,871, standard-cell power 71.040 / 1.389 / 18.910 mW (runs/r33_release.rst)
+     - +10.7 and +15.3 (SS)
+     - 0
+     - +10.9 and +11.6 (FF)
+     - none
+     - 0
+     - 3,197.5 and 3,744.6
+     - 19,060 and 30,225

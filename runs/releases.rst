@@ -9,7 +9,8 @@ outlines frozen with it. The scripts that place the outlines, pins, bump
 sites and grids (flow/slice and flow/cluster: floorplan, pins, grid, and the
 committed bump map) had not changed since R15's commit 43815b3 until release
 1.6, which fixes the slice's core at the size that its derivation gave and
-closes the next layer's first track along each SRAM pin edge.
+closes the next layer's first track along each SRAM pin edge. Release 1.7
+moves each of the top's output port drivers to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +79,14 @@ closes the next layer's first track along each SRAM pin edge.
      - 9,708
      - +10.7 and +15.9
      - 71.730 / 1.394 / 19.010
+   * - 1.7
+     - R33
+     - 2244e7c
+     - PASS, 28 and 29 checks
+     - 182,705
+     - 6,871
+     - +10.7 and +15.3
+     - 71.040 / 1.389 / 18.910
 
 Release 1.0
 -----------
@@ -204,3 +213,32 @@ of setup (+36.9 ps before). The first clean ``make signoff`` (2bd7bd6)
 failed the slice's sdc, routing and record checks, which R29 fixed. The
 release run took 53 minutes, and CI passed on clean checkouts of b9f768c and
 c528ab5 (13 checks, 18 minutes each).
+
+Release 1.7
+-----------
+
+Release 1.7 pads the link inputs' hold at each level for its own frame once,
+and takes out the cause that the slice's pads covered. A record of release
+1.6's layouts (R31) found the slice's link registers clocked 18 ps after the
+registers' mean, through a leaf buffer slowed by the input FIFO SRAMs' clock
+wires on the root's net, and slice 7's link inputs late at SS because the
+top padded its FF-late copy most. Those SRAMs' clock buffers now hang on a
+feed buffer of their own, which brings the link registers 8.5 ps ahead of
+the mean; the slice's link pads fell from 738 to 377 a copy, and the slice
+meets a link budget of 675 ps, which the guard's rule gives from a trial
+that delivered 629.6 ps. check-port-budgets lists no miss. The top's power
+recovery now opens its slice-pin paths and keeps every slice pin within its
+budget less 12 ps (R32).
+
+Against release 1.6 the cluster's standard-cell power fell from 71.730 to
+71.040 mW at full load, 1.394 to 1.389 mW idle and 19.010 to 18.910 mW at
+partial load; leakage at SS in sign-off from 0.462 to 0.450 mW and LVT cells
+from 8,521 to 7,863. Cells fell from 186,229 to 182,705 and hold buffers from
+9,708 to 6,871, within the release's goals of 183,927 and 8,553; link pads
+over both levels from 7,961 to 5,834. Flat timing across the crossings keeps
++38.0 ps of setup (+45.8 ps before), since the top's recovery now spends the
+slack of its slice-pin paths. A first record run failed
+check-timing-agreement, which stopped on an empty list of reference ties,
+and check-model-gba_cluster, whose clock to output read 10.6 ps early at an
+output driven from 16 um away; both were mended before the record run that
+the release repeats (R32).

@@ -8,35 +8,35 @@ sum, count, minimum and maximum. The top merges the slices' rows onto two
 every idle slice. It is built in the ASAP7 PDK for 1.06 GHz (0.943 ns) at the
 SS corner, with the slice hardened once and placed eight times.
 
-![The top routed with its eight slices (R30)](doc/images/gba_cluster_routed.png)
+![The top routed with its eight slices (R33)](doc/images/gba_cluster_routed.png)
 
-The routed top with its eight slices, the lower row mirrored (R30). The
+The routed top with its eight slices, the lower row mirrored (R33). The
 routed slice and the drop maps at 1.25 times full load are in doc/images.
 
 ## Targets and results
 
-| target | limit | measured (R30) |
+| target | limit | measured (R33) |
 |---|---|---|
 | sign-off, slice and top | SIGNOFF PASS under --release | PASS, 28 and 29 checks |
-| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns and 10 ps of margin at each level and flat | slice +10.7, top +15.9, flat +10.6 ps |
-| hold at FF, func and shift | 10 ps of margin | slice +10.6, top +10.8, flat +10.6 ps |
-| slice pins, the top's figure in the slice's frame | within each group's budget; link inputs a listed miss of up to 20 ps | within; link inputs 15.7 ps past 645 ps on slice 7, flat +45.8 ps there |
-| the flow's routed timing against sign-off's, per end | 2 ps a class; listed gaps: SRAM pins 3 ps, port paths 5 ps, slice registers 14 ps where the flow reads less | within in func and shift at SS, FF and TT: 0.51 ps; SRAM pins 0.45, ports 0.45 ps |
-| standard-cell power, sustained / idle / partial | below 72.050 / 1.560 / 19.220 mW (release 1.3) | 71.730 / 1.394 / 19.010 mW |
-| cluster leakage at SS | below 0.540 mW | 0.462 mW |
-| cells and hold buffers, cluster | at most 182,013 and 8,403 (release 1.3) | 186,229 and 9,708: missed, see Open |
+| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns and 10 ps of margin at each level and flat | slice +10.7, top +15.3, flat +10.6 ps |
+| hold at FF, func and shift | 10 ps of margin | slice +10.9, top +11.6, flat +10.9 ps |
+| slice pins, the top's figure in the slice's frame | within each group's budget, no miss listed | within at every pin of every copy; link inputs 630.4 ps against 675 ps |
+| the flow's routed timing against sign-off's, per end | 2 ps a class; listed gaps: SRAM pins 3 ps, port paths 5 ps, slice registers 14 ps where the flow reads less | within in func and shift at SS, FF and TT: 0.47 ps; ports 1.47 ps |
+| standard-cell power, sustained / idle / partial | below 72.050 / 1.560 / 19.220 mW (release 1.3); release 1.7's goals 71.36 / 1.394 / 19.010 mW | 71.040 / 1.389 / 18.910 mW |
+| cluster leakage at SS | below 0.540 mW | 0.450 mW |
+| cells and hold buffers, cluster | at most 182,013 and 8,403 (release 1.3); release 1.7's goals 183,927 and 8,553 | 182,705 and 6,871: release 1.7's goals met; cells 692 above release 1.3's, see Open |
 | slice throughput, 16-row groups | 0.99 beats a cycle | 1.0000 |
 | cluster throughput | 31.68 rows a cycle | 32.0 |
-| idle power | 12% of full load | 1.94% |
-| two slices streaming, six idle | 35% of full load | 26.50% |
+| idle power | 12% of full load | 1.96% |
+| two slices streaming, six idle | 35% of full load | 26.62% |
 | flops behind clock gates | 95% at each level | slice 98.6%, top 96.5% |
 | slice clock gated within two levels of the root | 2 | 2 |
 | SRAM enabled without an access | none | none (80 SRAMs, 4 workloads) |
 | SLVT share of cells | 32% | 0% |
 | first beat after valid, idle slice | 5 cycles | edge 4 |
-| static IR at 1.25 times full load, per rail | 3% | VDD 1.504%, VSS 1.428% |
-| each level's part of it | slice 0.75%, top 2.25% | slice 0.482%, top 1.504% (VDD) |
-| static IR at the workload | slice 0.6%, top 1.8% | 0.40% and 1.52% |
+| static IR at 1.25 times full load, per rail | 3% | VDD 1.435%, VSS 1.480% |
+| each level's part of it | slice 0.75%, top 2.25% | slice 0.539%, top 1.367% (VDD) |
+| static IR at the workload | slice 0.6%, top 1.8% | 0.41% and 1.52% |
 | die area | 11,431.2 and 121,109 um2 | 11,431.2 and 121,108.8 um2 |
 | scan shift | all 20 chains | all 20 |
 | control output unknown after reset | none | none |
@@ -49,19 +49,21 @@ estimates. Each row's check and its report are given in runs/r27_release.rst.
 
 ## Release
 
-The figures come from release 1.6, run R30: `make signoff` from a clean
-checkout of commit b9f768c with an empty home folder, under the release bars
-(`--release`, nothing open), then `make handoff` (runs/r30_release.rst). Both
+The figures come from release 1.7, run R33: `make signoff` from a clean
+checkout of commit 2244e7c with an empty home folder, under the release bars
+(`--release`, nothing open), then `make handoff` (runs/r33_release.rst). Both
 levels give SIGNOFF PASS, the slice with 28 checks and the top with 29, and
-all 18 of the project's own checks pass. Release 1.6 derives the slice's
-port budgets from the routed top and rebuilds both levels under them
-(runs/r28_budget_census.rst, runs/r29_budget_rebuild.rst); its DEFs,
-netlists and GDS equal those of R29's record run. The RTL is that of commit
-f0224fd and the outlines are those frozen with it. The releases and what
-each changed are listed in runs/releases.rst. Commits after b9f768c change a
-case's expected message, documents and pictures. CI (`.ci/run`, empty home
-folder) passed on clean checkouts of b9f768c and c528ab5: 13 checks, none
-failed, 18 minutes each.
+all 18 of the project's own checks pass. Release 1.7 pads the link inputs'
+hold at each level once for its own frame, with the slice's link registers
+brought to their clock's mean, derives the link budget again (675 ps, no
+miss), and times the top's power recovery against the slice budgets
+(runs/r31_link_record.rst, runs/r32_split_rebuild.rst). Its layouts are
+those of R32's record run. The RTL is that of commit f0224fd and the
+outlines are those frozen with it. The releases and what each changed are
+listed in runs/releases.rst. Commits after 2244e7c change documents and
+pictures only. CI (`.ci/run`, empty home folder) passed on a clean checkout
+of 5a6795c, whose flow and checks 2244e7c keeps: 13 checks, none failed, 22
+minutes while a sign-off run shared the machine.
 
 ## Closed and open
 
@@ -74,32 +76,34 @@ Closed, each with its record:
 - Static IR of the whole cluster with every slice's own grid (R16, R17).
 - Hold buffers padded once by cause, at least 10 ps of hold (R18 to R20).
 - The flow's routed timing agrees with sign-off's; routed hold margins from
-  the measured loss (R21, R22), in func and shift at SS, FF and TT (R27).
+  the measured loss (R21, R22), in func and shift at SS, FF and TT (R27),
+  derived again on release 1.7's trial and checked on its record run (R32).
 - Standard-cell power recovered on the routed layouts (R24 to R26).
 - The slice's port budgets taken from what the routed top delivers in the
   slice's frame, its port paths recovered at 15.5 ps, and each level's
   sign-off margins checked (R28 to R30).
+- The link inputs' hold split between the levels, the slice's link registers
+  at their clock's mean, the link budget met at every pin of every copy, the
+  top's recovery timed against the slice budgets, and release 1.7's goals for
+  cells, hold buffers and power met (R31 to R33).
 
 Open, with reasons:
 
-- The top delivers slice 7's link inputs up to 15.7 ps past their 645 ps
-  budget, a listed miss of check-port-budgets: the guard asks for 670 ps,
-  which the slice's hold-padded link paths cannot meet (R29, DR-44). Flat
-  timing keeps 45.8 ps there.
-- Cells and hold buffers of the cluster (186,229 and 9,708) are above release
-  1.3's figures: the slice grew for its tighter budgets and the top's hold
-  pads on its link paths doubled (R29).
-- The routed hold pass lost up to 0.58 ps (slice) and 2.21 ps (top) to
-  sign-off in R29, more than its margins allow for; those ends kept 15.35 and
-  11.68 ps, and the margins were not derived again.
+- The cluster's cells (182,705) stay 692 above release 1.3's 182,013; its
+  hold buffers (6,871) are below release 1.3's. The slice grew for budgets
+  that stay (R29), and release 1.7's goal of 183,927 is met.
+- The top pads about one hold buffer at each of the 3,120 link positions
+  (2,818): each copy's clock branch shares only the root with the top's
+  registers, so the derates act on about 310 ps of insertion at FF. The
+  branches were not shortened (R32).
 - Three gaps between the router's timer and sign-off's keep a listed
-  allowance, though R29 measured them under 0.5 ps: an SRAM clock pin's load
+  allowance, though R32 measured them under 1.5 ps: an SRAM clock pin's load
   (DR-26), the port budgets' reference register among near ties (DR-25), and
   one loaded full adder's slew in the slice (DR-36).
-- The clock trees (16.6 mW) and the registers' internal power (32.4 mW) are
+- The clock trees (16.5 mW) and the registers' internal power (32.3 mW) are
   untouched by the recovery. A synthesis mapped RVT first was not run (DR-32).
 - check-ir-125, on the slice's abstract, reads the top's part above its
-  share (2.265%, 2.307%), since the abstract hides the slice's M8 (R14, R29).
+  share (2.261%, 2.303%), since the abstract hides the slice's M8 (R14, R32).
 - The bump pads and their V9 cuts exist only in the IR analyses (R16).
 - The merge hop's surviving mutant changes only an order that the interface
   leaves free; the idle controller's is proved equivalent (R10).
