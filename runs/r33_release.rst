@@ -109,7 +109,9 @@ CI
 
 ``.ci/run`` with an empty home folder passed on a clean checkout of 5a6795c
 (13 checks, none failed, 22 minutes while R32's record run shared the
-machine). The release commit adds the record and documents to it.
+machine), and on a clean checkout of ebe0401, which adds the record and this
+release's documents (13 checks, none failed, 20 minutes). Later commits
+change documents only.
 
 Not checked
 -----------

@@ -61,9 +61,10 @@ miss), and times the top's power recovery against the slice budgets
 those of R32's record run. The RTL is that of commit f0224fd and the
 outlines are those frozen with it. The releases and what each changed are
 listed in runs/releases.rst. Commits after 2244e7c change documents and
-pictures only. CI (`.ci/run`, empty home folder) passed on a clean checkout
-of 5a6795c, whose flow and checks 2244e7c keeps: 13 checks, none failed, 22
-minutes while a sign-off run shared the machine.
+pictures only. CI (`.ci/run`, empty home folder) passed on clean checkouts
+of 5a6795c, whose flow and checks 2244e7c keeps (22 minutes while a sign-off
+run shared the machine), and of ebe0401, the release's documents (20
+minutes): 13 checks, none failed.
 
 ## Closed and open
 
