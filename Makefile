@@ -51,6 +51,7 @@ help:
 	@echo "  check-reset-x(-case) check-wake(-case) check-sram-clock-case-gba_slice"
 	@echo "  check-floorplan-LEVEL check-floorplan-case-LEVEL"
 	@echo "  check-model-gba_cluster check-model-case-gba_cluster   the top's timing models against the routed top"
+	@echo "  check-budget-origin(-case)   each level's hand-off SDC per mode and corner, counted from sign-off's reference register"
 	@echo "  proof-idle-ctrl(-case)   the idle controller's proof under the interface's input rules"
 
 # checks of every landing, in order; scripts/ci.sh runs each as a target
@@ -113,7 +114,7 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 # project's own checks, in that order. Outside CI: it takes hours.
 OWN_CHECKS = check-flat-timing check-timing-agreement check-ir-cluster check-ir-125 check-idle-power check-partial-power check-clock-gating \
   check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
-  check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster check-port-budgets check-signoff-margins
+  check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster check-port-budgets check-signoff-margins check-budget-origin
 
 .PHONY: signoff signoff-gba_slice signoff-gba_cluster
 

@@ -106,6 +106,43 @@ check-model-case-gba_cluster: $(CLUSTER_VIEWS)/model_vs_routed.txt
 	  test $$status -ne 0 && grep -q '^FAIL model_vs_routed: .*clock_tree_max .* off by' $(CLUSTER_CASES)/model/verdict.txt \
 	  && echo "check-model-gba_cluster fails on tests/cases/model_clock_ideal.tcl, as it must"
 
+# hand-off SDC of each level, mode and corner, counted from the register
+# that sign-off picks in that mode and corner, and the origin's arrivals
+HANDOFF_SDC = $(BUILD)/handoff_sdc
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+ORIGIN_MODES = func shift
+origin_report = python3 scripts/budget_origin.py report $(HANDOFF_SDC) --signoff-runs $(SIGNOFF_RUNS) --modes $(ORIGIN_MODES) \
+  --corners $(CLUSTER_CORNERS)
+origin_env_gba_slice = DESIGN=gba_slice STAGE_INPUT=$(SLICE_PNR)/6_final.odb STAGE_SPEF=$(SLICE_PNR)/gba_slice.spef \
+  SDC_FILE=$(SLICE_SDC)
+origin_env_gba_cluster = DESIGN=gba_cluster STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb STAGE_SPEF=$(CLUSTER_PNR)/gba_cluster.spef \
+  SDC_FILE=$(CLUSTER_SDC) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$$corner.lib
+
+.PHONY: check-budget-origin check-budget-origin-case
+check-budget-origin: $(foreach level,$(LEVELS),$(HANDOFF_SDC)/$(level)_origin.txt)
+	@cat $^
+
+$(HANDOFF_SDC)/%_origin.txt: $(SIGNOFF_RUNS)/%/report.json flow/common/handoff_sdc.tcl flow/common/liberty.tcl \
+  scripts/budget_origin.py $(SLICE_SDC) $(CLUSTER_SDC) $(SLICE_PNR)/6_final.odb $(CLUSTER_PNR)/6_final.odb
+	@mkdir -p $(HANDOFF_SDC); rm -f $@
+	@for mode in $(ORIGIN_MODES); do for corner in $(CLUSTER_CORNERS); do \
+	  references=$$(python3 scripts/budget_origin.py references $(SIGNOFF_RUNS)/$*/timing/$$mode/$$corner/effective.sdc) || exit 1; \
+	  $(origin_env_$*) SIGNOFF_MODE=$$mode CORNER=$$corner ORIGIN_OUT=$(HANDOFF_SDC) ORIGIN_REFERENCES="$$references" \
+	    $(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SDC)/$*_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_SDC)/$*_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@$(origin_report) --level $* --signoff-report $< > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
+
+# The check must fail on an origin whose mean lies 1 ps from sign-off's.
+check-budget-origin-case: $(HANDOFF_SDC)/gba_cluster_origin.txt
+	@rm -rf $(HANDOFF_SDC)/case && mkdir -p $(HANDOFF_SDC)/case && cp $(HANDOFF_SDC)/gba_cluster_origin_*.tsv $(HANDOFF_SDC)/case/
+	@python3 tests/cases/origin_mean_off.py $(HANDOFF_SDC)/case/gba_cluster_origin_func_FF.tsv clk 1.0
+	@python3 scripts/budget_origin.py report $(HANDOFF_SDC)/case --signoff-runs $(SIGNOFF_RUNS) --modes $(ORIGIN_MODES) \
+	  --corners $(CLUSTER_CORNERS) --level gba_cluster --signoff-report $(SIGNOFF_RUNS)/gba_cluster/report.json \
+	  > $(HANDOFF_SDC)/case/verdict.txt; status=$$?; grep FAIL $(HANDOFF_SDC)/case/verdict.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL budget origin: func FF clk: mean' $(HANDOFF_SDC)/case/verdict.txt \
+	  && echo "check-budget-origin fails on tests/cases/origin_mean_off.py, as it must"
+
 # hand-off package
 # Reports that only the whole sign-off run writes (make signoff), and those of
 # the IR check at 1.25 times full load, are taken as they stand: a missing one
@@ -113,7 +150,6 @@ check-model-case-gba_cluster: $(CLUSTER_VIEWS)/model_vs_routed.txt
 # must also come from the layouts in the package, which the manifest script
 # checks against the hashes that each sign-off run recorded.
 HANDOFF = $(BUILD)/handoff
-SIGNOFF_RUNS ?= $(BUILD)/signoff
 HANDOFF_MEASURE = $(CHECKS)/targets/routed
 HANDOFF_POWER = $(foreach run,idle partial sustained,$(HANDOFF_MEASURE)/power/$(run).txt $(HANDOFF_MEASURE)/power/$(run).rpt)
 HANDOFF_ACTIVITY = $(foreach run,idle partial sustained,$(HANDOFF_MEASURE)/activity/$(run).saif)
