@@ -48,6 +48,7 @@ help:
 	@echo "  check-signoff-margins(-case)   each level's sign-off slack against the setup and hold margins"
 	@echo "  check-idle-power(-case) check-partial-power check-clock-gating(-case) check-sram-enables(-case)"
 	@echo "  check-cell-mix(-case) check-scan check-scan-case-cut check-scan-case-test-enable"
+	@echo "  check-scan-report-case-skip   the package's chain report on a slice netlist with one flop off its chain"
 	@echo "  check-reset-x(-case) check-wake(-case) check-sram-clock-case-gba_slice"
 	@echo "  check-floorplan-LEVEL check-floorplan-case-LEVEL"
 	@echo "  check-model-gba_cluster check-model-case-gba_cluster   the top's timing models against the routed top"

@@ -19,7 +19,7 @@ else grep -E '^(ERROR|WAKE slice)' $(2) | head -20; echo "FAIL $(1), log in $(2)
 endef
 
 .PHONY: check-scan check-reset-x check-wake \
-  check-scan-case-cut check-scan-case-test-enable check-reset-x-case check-wake-case
+  check-scan-case-cut check-scan-case-test-enable check-reset-x-case check-wake-case check-scan-report-case-skip
 
 # LVT wrappers of the kit's RVT models, and empty physical cells
 $(NETLIST_CHECKS)/cells.v: $(check_netlists) scripts/cell_models.py scripts/netlist.py
@@ -41,6 +41,12 @@ check-scan: $(NETLIST_CHECKS)/cells.v
 	@$(call sim_check_netlist,$(NETLIST_CHECKS)/scan/scan.log,gba_scan_tb,$(netlist_sources) tb/gba_scan_tb.sv,$(NETLIST_CHECKS)/scan/chains.f,$(NETLIST_CHECKS)/scan); \
 	  status=$$?; grep -E ': chain [0-9]+,' $(NETLIST_CHECKS)/scan/scan.log | grep -v ' 0 wrong$$'; \
 	  $(call judge,check-scan,$(NETLIST_CHECKS)/scan/scan.log,SCAN PASS)
+
+# The chains as the hand-off netlists hold them, for the package. The kit's
+# cell models give only the pin directions.
+# $(1) slice netlist, $(2) cluster netlist, $(3) report
+scan_report = python3 scripts/scan_chains.py --top gba_cluster --models $(KIT_CELL_MODELS) \
+  --netlist $(1) --netlist $(2) --clock 0-18=clk --clock 19=pclk --report $(3)
 
 # from unknown through both resets at their minimum lengths, on the RTL and
 # on the netlists
@@ -94,3 +100,17 @@ check-reset-x-case: $(check_netlists)
 
 check-wake-case: $(check_netlists)
 	$(call netlist_case,wake_gate_late,check-wake,slice 2 took its beat at edge 5)
+
+# one flop dropped from a slice chain of the package's netlists
+PACKAGE_NETLISTS = $(BUILD)/handoff/gba_slice/gba_slice.v $(BUILD)/handoff/gba_cluster/gba_cluster.v
+SCAN_SKIP = $(NETLIST_CHECKS)/cases/scan_chain_skip
+
+check-scan-report-case-skip: $(PACKAGE_NETLISTS) tests/cases/scan_chain_skip.edit scripts/scan_chains.py scripts/netlist_edit.py
+	@mkdir -p $(SCAN_SKIP)
+	@python3 scripts/netlist_edit.py --case tests/cases/scan_chain_skip.edit --level gba_slice \
+	  $(word 1,$(PACKAGE_NETLISTS)) $(SCAN_SKIP)/gba_slice.v
+	@$(call scan_report,$(SCAN_SKIP)/gba_slice.v,$(word 2,$(PACKAGE_NETLISTS)),$(SCAN_SKIP)/scan_chains.txt) \
+	  > $(SCAN_SKIP)/report.log 2>&1; \
+	  status=$$?; grep '^ERROR' $(SCAN_SKIP)/report.log; \
+	  test $$status -ne 0 && grep -q '^ERROR [0-9]* of [0-9]* scan flops are on the chains$$' $(SCAN_SKIP)/scan_chains.txt \
+	  && echo "the scan report fails on tests/cases/scan_chain_skip.edit, as it must"

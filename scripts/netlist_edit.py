@@ -44,6 +44,14 @@ def tie(statements, pattern, pin, value):
     statements[index] = statement[:start] + f"1'b{value}" + statement[end:]
 
 
+def connect(statements, pattern, pin, source_pattern, source_pin):
+    net = connection(statements[find(statements, source_pattern)], source_pin)
+    index = find(statements, pattern)
+    statement = statements[index]
+    start, end = pin_span(statement, pin)
+    statements[index] = statement[:start] + net + statement[end:]
+
+
 # One register in front of the pin, clocked like the instance, so that the pin
 # sees its old net one cycle late.
 def delay(statements, pattern, pin, number):
@@ -62,7 +70,7 @@ def delay(statements, pattern, pin, number):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", required=True, help="edit list: LEVEL tie INSTANCE PIN VALUE, or LEVEL delay INSTANCE PIN")
+    parser.add_argument("--case", required=True, help="edit list: LEVEL tie INSTANCE PIN VALUE, LEVEL connect INSTANCE PIN SOURCE SOURCE_PIN, or LEVEL delay INSTANCE PIN")
     parser.add_argument("--level", required=True)
     parser.add_argument("netlist")
     parser.add_argument("output")
@@ -78,6 +86,8 @@ def main():
                 continue
             if words[1] == "tie":
                 tie(statements, words[2], words[3], words[4])
+            elif words[1] == "connect":
+                connect(statements, words[2], words[3], words[4], words[5])
             elif words[1] == "delay":
                 delay(statements, words[2], words[3], edits)
             else:

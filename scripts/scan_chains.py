@@ -20,8 +20,10 @@ def cell_kind(cell):
         return "inverter"
     if base.startswith("SDF"):
         return "scan flop"
-    if re.match(r"(DFF|DHL|DLL)", base):
+    if base.startswith("DFF"):
         return "flop"
+    if re.match(r"(DHL|DLL)", base):
+        return "latch"
     if base.startswith("ICG"):
         return "gate"
     return "logic"
@@ -49,6 +51,7 @@ class Tracer:
     def chain(self, module_name, net):
         drivers = self.design.driver_map(module_name)
         flops = []
+        latches = []
         inverters = 0
         buffers = 0
         seen = set()
@@ -62,7 +65,7 @@ class Tracer:
                     raise ChainError(f"cut: {net} drives the chain")
                 raise ChainError(f"cut: net {net} has no driver")
             if driver[0] == "port":
-                return net, flops, inverters, buffers
+                return net, flops, latches, inverters, buffers
             if driver[0] == "assign":
                 net = driver[1]
                 if net.startswith("1'b"):
@@ -72,10 +75,11 @@ class Tracer:
             kind = cell_kind(inst.cell)
             if inst.cell in self.design.modules:
                 try:
-                    port, inner_flops, inner_inverters, inner_buffers = self.block_chain(inst.cell, pin)
+                    port, inner_flops, inner_latches, inner_inverters, inner_buffers = self.block_chain(inst.cell, pin)
                 except ChainError as error:
                     raise ChainError(f"in {inst.name}, {error}") from None
                 flops += [(f"{inst.name}.{name}", clock) for name, clock in inner_flops]
+                latches += [(f"{inst.name}.{name}", clock) for name, clock in inner_latches]
                 inverters += inner_inverters
                 buffers += inner_buffers
                 net = self.net_of(inst, port)
@@ -86,6 +90,9 @@ class Tracer:
             elif kind == "scan flop" and pin == "QN":
                 flops.append((inst.name, (module_name, inst.pins["CLK"][0])))
                 net = inst.pins["SI"][0]
+            elif kind == "latch" and pin == "Q":
+                latches.append((inst.name, (module_name, inst.pins["CLK"][0])))
+                net = inst.pins["D"][0]
             else:
                 raise ChainError(f"the chain passes through {inst.cell} {inst.name}/{pin}")
             if net.startswith("1'b"):
@@ -158,6 +165,16 @@ def plain_flops(module):
     return [inst.name for inst in module.instances if cell_kind(inst.cell) == "flop"]
 
 
+def latches(module):
+    return [inst.name for inst in module.instances if cell_kind(inst.cell) == "latch"]
+
+
+# runs of one clock net along a chain
+def clock_runs(flops):
+    nets = [clock for _, clock in flops]
+    return len(set(nets)), sum(1 for before, after in zip(nets, nets[1:]) if before != after)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="name of the top module")
@@ -166,8 +183,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--clock", action="append", default=[], help="FIRST-LAST=PORT, the clock of those chains")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--plusargs", required=True)
-    parser.add_argument("--gates", required=True, help="include file that forces every clock gate enable")
+    parser.add_argument("--plusargs", help="chain lengths and inversions for the shift simulation")
+    parser.add_argument("--gates", help="include file that forces every clock gate enable")
     args = parser.parse_args()
 
     design = Design(args.netlist, args.models, args.macro)
@@ -182,16 +199,20 @@ def main():
 
     errors = []
     rows = []
+    ends = []
     plusargs = []
     on_chains = {}
+    latches_on_chains = set()
     outputs = sorted(top.bits("scan_out"), key=lambda bit: int(bit.split("[")[1].rstrip("]")))
     plusargs.append(f"+chains={len(outputs)}")
     for output in outputs:
         chain = int(output.split("[")[1].rstrip("]"))
         try:
-            port, flops, inverters, buffers = tracer.chain(args.top, output)
+            port, flops, lockups, inverters, buffers = tracer.chain(args.top, output)
             if port != f"scan_in[{chain}]":
                 raise ChainError(f"scan_out[{chain}] is fed from {port}")
+            if not flops:
+                raise ChainError("no flop between scan_in and scan_out")
             roots = set()
             for name, (module_name, net) in flops:
                 root, inversions = tracer.clock_root(name, module_name, net)
@@ -204,36 +225,63 @@ def main():
                 raise ChainError("flops on the falling edge")
             if chain in expected_clock and root != expected_clock[chain]:
                 raise ChainError(f"flops on {root}, expected {expected_clock[chain]}")
+            latches_on_chains.update(name for name, _ in lockups)
             invert = (len(flops) + inverters) % 2
-            rows.append(f"{chain:<6}{len(flops):>7}{inverters:>11}{buffers:>9}  {'yes' if invert else 'no':<10}{root}")
+            nets, changes = clock_runs(flops)
+            rows.append(f"{chain:<6}{len(flops):>7}{len(lockups):>9}{inverters:>11}{buffers:>9}  "
+                        f"{'yes' if invert else 'no':<11}{root:<7}{nets:>10}{changes:>11}")
+            # traced from scan_out back, so the last flop comes first
+            ends.append(f"{chain:<6}{flops[-1][0]}  {flops[0][0]}")
             plusargs.append(f"+chain_length_{chain}={len(flops)}")
             plusargs.append(f"+chain_invert_{chain}={invert}")
         except ChainError as error:
             errors.append(f"chain {chain}: {error}")
             rows.append(f"{chain:<6}{'broken':>7}")
+    for chain in sorted(set(expected_clock) - {int(bit.split("[")[1].rstrip("]")) for bit in outputs}):
+        errors.append(f"chain {chain}: no scan_out[{chain}] in {args.top}")
 
-    # every scan flop on exactly one chain, and no flop without scan
+    # every scan flop on exactly one chain, no flop without scan, and no latch
+    # off the chains
     total = 0
+    plain = 0
+    latch_count = 0
     for module_name, module in design.modules.items():
         copies = 1 if module_name == args.top else sum(inst.cell == module_name for inst in top.instances)
+        prefixes = [""] if module_name == args.top else [f"{inst.name}." for inst in top.instances if inst.cell == module_name]
         total += len(scan_flops(module)) * copies
+        plain += len(plain_flops(module)) * copies
+        latch_count += len(latches(module)) * copies
         for name in plain_flops(module):
             errors.append(f"{module_name}: flop {name} has no scan input")
+        for name in latches(module):
+            for prefix in prefixes:
+                if prefix + name not in latches_on_chains:
+                    errors.append(f"latch {prefix}{name} is on no chain")
     for name, count in on_chains.items():
         if count > 1:
             errors.append(f"{name} is on {count} chains")
     counted = len(on_chains)
+    if total == 0:
+        errors.append(f"no scan flop in {args.top}")
     if counted != total:
         errors.append(f"{counted} of {total} scan flops are on the chains")
 
     with open(args.report, "w") as handle:
-        handle.write("chain  flops  inverters  buffers  inverting clock\n")
-        handle.write("\n".join(rows) + "\n")
+        handle.write("chain  flops  latches  inverters  buffers  inverting  clock  clock nets  crossings\n")
+        handle.write("\n".join(rows) + "\n\n")
+        handle.write("chain first flop (from scan_in)  last flop (to scan_out)\n")
+        handle.write("\n".join(ends) + "\n\n")
         handle.write(f"scan flops on chains: {counted} of {total}\n")
+        handle.write(f"flops without scan: {plain}\n")
+        handle.write(f"lockup latches on chains: {len(latches_on_chains)} of {latch_count} latches\n")
         for error in errors:
             handle.write(f"ERROR {error}\n")
-    with open(args.plusargs, "w") as handle:
-        handle.write("\n".join(plusargs) + "\n")
+    if args.plusargs:
+        with open(args.plusargs, "w") as handle:
+            handle.write("\n".join(plusargs) + "\n")
+    print(open(args.report).read(), end="")
+    if not args.gates:
+        return 1 if errors else 0
 
     # the gates of the blocks' own clocks stay closed while the others are forced
     block_clocks = {(name, port) for (name, _), (port, _) in tracer.clock_roots.items() if name != args.top}
@@ -266,7 +314,6 @@ def main():
             handle.write(f"  release dut.{path}.ENA;\n")
         handle.write("endtask\n")
 
-    print(open(args.report).read(), end="")
     print(f"clock gates: {len(gates)}, {sum(closed)} of them on the blocks' clocks")
     return 1 if errors else 0
 
