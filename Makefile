@@ -52,6 +52,7 @@ help:
 	@echo "  check-reset-x(-case) check-wake(-case) check-sram-clock-case-gba_slice"
 	@echo "  check-floorplan-LEVEL check-floorplan-case-LEVEL"
 	@echo "  check-model-gba_cluster check-model-case-gba_cluster   the top's timing models against the routed top"
+	@echo "  check-handoff-case   make handoff must stop on a power report made from another layout"
 	@echo "  check-budget-origin(-case)   each level's hand-off SDC per mode and corner, counted from sign-off's reference register"
 	@echo "  proof-idle-ctrl(-case)   the idle controller's proof under the interface's input rules"
 

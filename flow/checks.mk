@@ -85,6 +85,7 @@ $(MEASURE_OUT)/activity/%.saif: $(MEASURE_OUT)/sim/%/run.log
 	  grep '^FIGURE window' $(@D)/$*.log | cmp -s - $(@D)/$*.window \
 	    || { echo "FAIL the $* run cut at $$end ps does not close its window there, log in $(@D)/$*.log"; exit 1; }
 	@mv $@.part $@
+	@$(call layout_digest,$@,gba_slice/gba_slice.v=$(MEASURE_SLICE_NETLIST) gba_cluster/gba_cluster.v=$(MEASURE_CLUSTER_NETLIST))
 
 # power at SS with a run's activity
 # $(1) workload, $(2) activity, $(3) result, $(4) case script
@@ -101,6 +102,8 @@ endef
 
 $(MEASURE_OUT)/power/%.txt: $(MEASURE_OUT)/activity/%.saif $(MEASURE_SLICE_SPEF) $(MEASURE_CLUSTER_SPEF) scripts/activity_power.tcl flow/common/liberty.tcl
 	@$(call measure_power,$*,$<,$@,)
+	@$(call layout_digest,$@ $(basename $@).rpt,gba_slice/gba_slice.v=$(MEASURE_SLICE_NETLIST) gba_slice/gba_slice_SS.spef=$(MEASURE_SLICE_SPEF) \
+	  gba_cluster/gba_cluster.v=$(MEASURE_CLUSTER_NETLIST) gba_cluster/gba_cluster_SS.spef=$(MEASURE_CLUSTER_SPEF))
 
 # idle and partial-load power, each against full load
 check-idle-power: $(MEASURE_OUT)/power/idle.txt $(MEASURE_OUT)/power/sustained.txt scripts/power_ratio.tcl

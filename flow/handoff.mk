@@ -91,6 +91,8 @@ $(CLUSTER_VIEWS)/model_vs_routed.txt: $(CLUSTER_VIEWS)/gba_cluster.lef scripts/p
 	$(call port_timing,FF)
 	@$(model_vs_routed) $(foreach corner,$(CLUSTER_CORNERS),--corner $(corner) $(CLUSTER_VIEWS)/gba_cluster_$(corner).lib \
 	  $(CLUSTER_COMPARE)/routed_$(corner).txt) > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
+	@$(call layout_digest,$@,gba_cluster/6_final.odb=$(CLUSTER_PNR)/6_final.odb gba_cluster/gba_cluster_SS.spef=$(CLUSTER_PNR)/gba_cluster.spef \
+	  $(foreach corner,$(CLUSTER_CORNERS),gba_slice/gba_slice_$(corner).lib=$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib))
 
 # The comparison must fail on a model written with the clock left ideal, as
 # it would be before the tree.
@@ -148,7 +150,10 @@ check-budget-origin-case: $(HANDOFF_SDC)/gba_cluster_origin.txt
 # the IR check at 1.25 times full load, are taken as they stand: a missing one
 # fails the package with the command that writes it. The sign-off reports
 # must also come from the layouts in the package, which the manifest script
-# checks against the hashes that each sign-off run recorded.
+# checks against the hashes that each sign-off run recorded. Every other
+# report and activity file carries a sidecar that the rule which made it
+# wrote (layout_digest below), and the manifest script checks it against the
+# package's layout files.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MEASURE = $(CHECKS)/targets/routed
 HANDOFF_POWER = $(foreach run,idle partial sustained,$(HANDOFF_MEASURE)/power/$(run).txt $(HANDOFF_MEASURE)/power/$(run).rpt)
@@ -157,7 +162,23 @@ HANDOFF_SIGNOFF = $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json
   $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(foreach rail,VDD VSS,$(SIGNOFF_RUNS)/$(level)/ir/$(rail).log \
   $(SIGNOFF_RUNS)/$(level)/ir/$(rail).voltage.csv))
 HANDOFF_IR_125 = $(foreach level,$(LEVELS),$(IR_OUT)/$(level)/ir_125.rpt $(IR_OUT)/$(level)/ir_125.result \
-  $(IR_OUT)/$(level)/VDD.voltage.csv $(IR_OUT)/$(level)/VSS.voltage.csv)
+  $(IR_OUT)/$(level)/ir_125.log $(IR_OUT)/$(level)/VDD.voltage.csv $(IR_OUT)/$(level)/VSS.voltage.csv)
+
+# layout digests
+# Writes REPORT.layout beside each report: the report's own SHA-256 under its
+# file name, then a "sha256 role" line for each layout file that the tool
+# read, the role naming the file as the package holds it
+# (gba_cluster/gba_cluster_SS.spef), or by level for a database or DEF, which
+# the package lacks (gba_cluster/6_final.odb). Call it in the rule that makes
+# the report, with the variables that gave the tool its files. It keeps a
+# failed status of the command before it, so that a check whose verdict fails
+# still ties its reports.
+# usage: $(call layout_digest,REPORTS,ROLE=FILE ...)
+layout_digest = status=$$?; python3 scripts/layout_digest.py $(1) $(addprefix --read ,$(2)) || status=1; test $$status -eq 0
+
+# layout files that the package lacks, under their roles
+HANDOFF_LAYOUT_SOURCES = gba_slice/6_final.odb=$(SLICE_PNR)/6_final.odb gba_slice/6_final.def=$(SLICE_PNR)/6_final.def \
+  gba_cluster/6_final.odb=$(CLUSTER_PNR)/6_final.odb gba_cluster/6_final.def=$(CLUSTER_PNR)/6_final.def
 
 # The power checks make their reports from the routed netlists only once
 # routed layouts stand at the start of a make call.
@@ -181,12 +202,34 @@ HANDOFF_IR_CLUSTER = $(foreach name,ir_cluster.rpt ir_cluster.setup ir_slices.se
 $(HANDOFF_IR_CLUSTER): $(IR_SLICE_DB) $(IR_CLUSTER_DB)
 	@echo "FAIL handoff: $@ is missing or older than the layouts; run make check-ir-cluster MEASURE_STAGE=routed, as make signoff does"; exit 1
 
+# Reports tied by their sidecars, each with the command that remakes it. Make
+# remakes a report only when it is older than its inputs, so the command
+# removes the report first where its target is a file.
+# $(1) folder in the package, $(2) reports, $(3) command
+handoff_reports = $(foreach report,$(2),--report $(1)/$(notdir $(report)) '$(strip $(3))')
+handoff_power_check = check-$(if $(filter partial,$(1)),partial,idle)-power
+
+HANDOFF_REPORTS = $(foreach run,idle partial sustained, \
+    $(call handoff_reports,power,$(filter %/$(run).txt %/$(run).rpt,$(HANDOFF_POWER)), \
+      rm -f $(HANDOFF_MEASURE)/power/$(run).txt && make $(call handoff_power_check,$(run)) MEASURE_STAGE=routed) \
+    $(call handoff_reports,activity,$(filter %/$(run).saif,$(HANDOFF_ACTIVITY)), \
+      rm -f $(HANDOFF_MEASURE)/activity/$(run).saif && make $(call handoff_power_check,$(run)) MEASURE_STAGE=routed)) \
+  $(foreach level,$(LEVELS),$(call handoff_reports,ir_125/$(level),$(filter $(IR_OUT)/$(level)/%,$(HANDOFF_IR_125)), \
+    make check-ir-125 MEASURE_STAGE=routed)) \
+  $(call handoff_reports,ir_cluster,$(HANDOFF_IR_CLUSTER),make check-ir-cluster MEASURE_STAGE=routed) \
+  $(call handoff_reports,gba_cluster,$(CLUSTER_VIEWS)/model_vs_routed.txt, \
+    rm -f $(CLUSTER_VIEWS)/model_vs_routed.txt && make check-model-gba_cluster)
+HANDOFF_REPORT_FOLDERS = power activity ir_125 ir_cluster
+
+# $(1) reports, $(2) folder in the package; a sidecar goes where there is one
+handoff_copy = cp $(1) $(HANDOFF)/$(2)/ && for report in $(1); do test ! -f $$report.layout || cp $$report.layout $(HANDOFF)/$(2)/; done
+
 HANDOFF_DOCS = doc/specification.rst doc/interface.rst doc/integration.rst
 
 HANDOFF_INPUTS = $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_PNR)/gba_slice.gds \
   $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/model_vs_routed.txt $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_BUMPS) \
   $(HANDOFF_POWER) $(HANDOFF_ACTIVITY) $(HANDOFF_SIGNOFF) $(HANDOFF_IR_125) $(HANDOFF_IR_CLUSTER) $(HANDOFF_DOCS) \
-  scripts/handoff_manifest.py
+  scripts/handoff_manifest.py scripts/layout_digest.py
 
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
@@ -200,14 +243,38 @@ handoff: $(HANDOFF_INPUTS)
 	  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).lib $(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
 	  $(CLUSTER_VIEWS)/gba_cluster_func.sdc $(CLUSTER_VIEWS)/gba_cluster_shift.sdc $(CLUSTER_VIEWS)/model_vs_routed.txt \
 	  $(CLUSTER_BUMPS) $(HANDOFF)/gba_cluster/
-	cp $(HANDOFF_POWER) $(HANDOFF)/power/
-	cp $(HANDOFF_ACTIVITY) $(HANDOFF)/activity/
+	test ! -f $(CLUSTER_VIEWS)/model_vs_routed.txt.layout || cp $(CLUSTER_VIEWS)/model_vs_routed.txt.layout $(HANDOFF)/gba_cluster/
+	$(call handoff_copy,$(HANDOFF_POWER),power)
+	$(call handoff_copy,$(HANDOFF_ACTIVITY),activity)
 	cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
-	cp $(HANDOFF_IR_CLUSTER) $(HANDOFF)/ir_cluster/
+	$(call handoff_copy,$(HANDOFF_IR_CLUSTER),ir_cluster)
 	$(foreach level,$(LEVELS),cp $(SIGNOFF_RUNS)/$(level)/ir/*.log $(SIGNOFF_RUNS)/$(level)/ir/*.voltage.csv \
 	  $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(HANDOFF)/ir_workload/$(level)/ && \
 	  cp $(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/power/power.log $(HANDOFF)/signoff/$(level)/ && \
-	  cp $(IR_OUT)/$(level)/ir_125.* $(IR_OUT)/$(level)/*.voltage.csv $(HANDOFF)/ir_125/$(level)/ &&) true
+	  $(call handoff_copy,$(filter $(IR_OUT)/$(level)/%,$(HANDOFF_IR_125)),ir_125/$(level)) &&) true
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
 	  --layout $(SIGNOFF_RUNS)/gba_slice/report.json $(SLICE_PNR)/6_final.def $(SLICE_PNR)/gba_slice.gds \
-	  --layout $(SIGNOFF_RUNS)/gba_cluster/report.json $(CLUSTER_PNR)/6_final.def $(CLUSTER_PNR)/gba_cluster.gds
+	  --layout $(SIGNOFF_RUNS)/gba_cluster/report.json $(CLUSTER_PNR)/6_final.def $(CLUSTER_PNR)/gba_cluster.gds \
+	  $(addprefix --source ,$(HANDOFF_LAYOUT_SOURCES)) $(addprefix --report-folder ,$(HANDOFF_REPORT_FOLDERS)) \
+	  $(HANDOFF_REPORTS)
+
+# The package must stop on a power report whose sidecar records the slice's
+# placed netlist in place of the routed one, and on nothing else. It is built
+# in a folder of its own, from copies of the routed power reports and
+# activity.
+.PHONY: check-handoff-case
+HANDOFF_CASE = $(BUILD)/handoff_case
+
+check-handoff-case: $(HANDOFF_INPUTS) tests/cases/report_other_netlist.py
+	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)/measure/power $(HANDOFF_CASE)/measure/activity
+	@cp $(HANDOFF_POWER) $(addsuffix .layout,$(HANDOFF_POWER)) $(HANDOFF_CASE)/measure/power/
+	@cp $(HANDOFF_ACTIVITY) $(addsuffix .layout,$(HANDOFF_ACTIVITY)) $(HANDOFF_CASE)/measure/activity/
+	@python3 tests/cases/report_other_netlist.py $(HANDOFF_CASE)/measure/power/idle.txt.layout gba_slice/gba_slice.v \
+	  $(SLICE_PNR)/gba_slice_placed.v
+	@$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_CASE)/package HANDOFF_MEASURE=$(HANDOFF_CASE)/measure \
+	  > $(HANDOFF_CASE)/handoff.txt 2>&1; status=$$?; grep '^FAIL' $(HANDOFF_CASE)/handoff.txt; \
+	  test $$status -ne 0 && test ! -f $(HANDOFF_CASE)/package/MANIFEST.txt \
+	  && test $$(grep -c '^FAIL' $(HANDOFF_CASE)/handoff.txt) -eq 1 \
+	  && grep -q '^FAIL handoff: power/idle.txt was made from another gba_slice/gba_slice.v than .*; remake it: rm -f .*/idle.txt && make check-idle-power MEASURE_STAGE=routed$$' \
+	    $(HANDOFF_CASE)/handoff.txt \
+	  && echo "make handoff stops on a power report made from the slice's placed netlist, as it must"

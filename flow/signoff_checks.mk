@@ -143,7 +143,9 @@ diff -q $(CLUSTER_BUMPS) $(IR_OUT)/bumps.csv > /dev/null \
 $(call ir_level,gba_slice,$(IR_SLICE_DB),pins,$(slice_env) IR_SAIF_SCOPE='$(IR_SLICE_SCOPE)'); \
 $(call ir_level,gba_cluster,$(IR_CLUSTER_DB),$(CLUSTER_BUMPS),$(cluster_env) SLICE_LIB=$(IR_SLICE_MODEL) IR_SAIF_SCOPE='$(IR_CLUSTER_SCOPE)' IR_EXTRA=$(1) \
   IR_PAD_UM=$(IR_PAD_UM) IR_CONTACT_UM=$(IR_CONTACT_UM) IR_SLICE_MW=$$(sed -n 's/.* full_load_mw \([0-9.]*\) .*/\1/p' $(IR_OUT)/gba_slice/ir_125.result)); \
-python3 scripts/ir_125_verdict.py $(IR_OUT)/gba_slice/ir_125.result $(IR_OUT)/gba_cluster/ir_125.result --scale $(IR_SCALE)
+python3 scripts/ir_125_verdict.py $(IR_OUT)/gba_slice/ir_125.result $(IR_OUT)/gba_cluster/ir_125.result --scale $(IR_SCALE); \
+$(call layout_digest,$(addprefix $(IR_OUT)/gba_slice/,ir_125.rpt ir_125.result ir_125.log VDD.voltage.csv VSS.voltage.csv),gba_slice/6_final.odb=$(IR_SLICE_DB)); \
+$(call layout_digest,$(addprefix $(IR_OUT)/gba_cluster/,ir_125.rpt ir_125.result ir_125.log VDD.voltage.csv VSS.voltage.csv),gba_cluster/6_final.odb=$(IR_CLUSTER_DB) gba_slice/6_final.odb=$(IR_SLICE_DB))
 endef
 
 IR_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(IR_SAIF) $(IR_SLICE_MODEL) $(CLUSTER_PNR)/1_floorplan.odb $(CLUSTER_BUMPS) \
@@ -209,7 +211,9 @@ $(foreach net,VDD VSS,$(KLAYOUT_PYTHON) scripts/ir_map.py $(IR_CLUSTER_OUT)/$(ne
   $(CLUSTER_BUMPS) $(net) $(IR_CLUSTER_OUT)/$(net)_drop.png 900 > $(IR_CLUSTER_OUT)/$(net)_map.log 2>&1 \
   || { tail -5 $(IR_CLUSTER_OUT)/$(net)_map.log; echo "FAIL ir_cluster: no $(net) drop map"; exit 1; };) \
 python3 scripts/ir_cluster_verdict.py $(IR_CLUSTER_OUT) --power-result $(IR_POWER_RESULT) --power-table $(2) \
-  --report $(IR_CLUSTER_OUT)/ir_cluster.rpt
+  --report $(IR_CLUSTER_OUT)/ir_cluster.rpt; \
+$(call layout_digest,$(addprefix $(IR_CLUSTER_OUT)/,ir_cluster.rpt ir_cluster.setup ir_slices.setup VDD_drop.png VSS_drop.png \
+  VDD.voltage.csv VSS.voltage.csv VDD.sources.csv VSS.sources.csv),gba_slice/6_final.odb=$(IR_SLICE_DB) gba_cluster/6_final.odb=$(IR_CLUSTER_DB))
 endef
 
 IR_CLUSTER_INPUTS = $(IR_SLICE_DB) $(IR_CLUSTER_DB) $(IR_POWER_RESULT) $(CLUSTER_PNR)/1_floorplan.odb $(CLUSTER_BUMPS) $(IR_CLUSTER_SCRIPTS)
