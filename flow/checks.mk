@@ -179,7 +179,9 @@ check-cell-mix: $(MEASURE_SLICE_DEF) $(MEASURE_CLUSTER_DEF) $(SLICE_LEF) scripts
 	  $(call show_verdicts,$(MEASURE_OUT)/cell_mix/gba_slice.txt,cell mix of gba_slice); \
 	  $(call measure_cell_mix,gba_cluster,$(MEASURE_CLUSTER_DEF),$(MEASURE_OUT)/cell_mix/gba_cluster.txt,); top=$$?; \
 	  $(call show_verdicts,$(MEASURE_OUT)/cell_mix/gba_cluster.txt,cell mix of gba_cluster); \
-	  test $$slice -eq 0 -a $$top -eq 0
+	  test $$slice -eq 0 -a $$top -eq 0; \
+	  $(call layout_digest,$(MEASURE_OUT)/cell_mix/gba_slice.counts,gba_slice/$(notdir $(MEASURE_SLICE_DEF))=$(MEASURE_SLICE_DEF)); \
+	  $(call layout_digest,$(MEASURE_OUT)/cell_mix/gba_cluster.counts,gba_cluster/$(notdir $(MEASURE_CLUSTER_DEF))=$(MEASURE_CLUSTER_DEF))
 
 # the check must fail on tests/cases/cell_mix_slvt_swap.tcl
 check-cell-mix-case: $(MEASURE_SLICE_DEF) scripts/cell_mix.tcl

@@ -134,6 +134,10 @@ $(HANDOFF_SDC)/%_origin.txt: $(SIGNOFF_RUNS)/%/report.json flow/common/handoff_s
 	    || { tail -20 $(HANDOFF_SDC)/$*_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	@$(origin_report) --level $* --signoff-report $< > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
+	@$(call layout_digest,$@,$*/6_final.odb=$(if $(filter gba_slice,$*),$(SLICE_PNR),$(CLUSTER_PNR))/6_final.odb \
+	  $*/$*_SS.spef=$(if $(filter gba_slice,$*),$(SLICE_PNR)/gba_slice.spef,$(CLUSTER_PNR)/gba_cluster.spef) \
+	  $(if $(filter gba_cluster,$*),$(foreach corner,$(CLUSTER_CORNERS),gba_slice/gba_slice_$(corner).lib=$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib)) \
+	  signoff/$*/report.json=$<)
 
 # The check must fail on an origin whose mean lies 1 ps from sign-off's.
 check-budget-origin-case: $(HANDOFF_SDC)/gba_cluster_origin.txt
@@ -178,7 +182,8 @@ layout_digest = status=$$?; python3 scripts/layout_digest.py $(1) $(addprefix --
 
 # layout files that the package lacks, under their roles
 HANDOFF_LAYOUT_SOURCES = gba_slice/6_final.odb=$(SLICE_PNR)/6_final.odb gba_slice/6_final.def=$(SLICE_PNR)/6_final.def \
-  gba_cluster/6_final.odb=$(CLUSTER_PNR)/6_final.odb gba_cluster/6_final.def=$(CLUSTER_PNR)/6_final.def
+  gba_cluster/6_final.odb=$(CLUSTER_PNR)/6_final.odb gba_cluster/6_final.def=$(CLUSTER_PNR)/6_final.def \
+  $(foreach level,$(LEVELS),$(call run_layout,$(level)=$(SIGNOFF_RUNS)/$(level),$(CLUSTER_CORNERS)))
 
 # The power checks make their reports from the routed netlists only once
 # routed layouts stand at the start of a make call.
@@ -218,31 +223,61 @@ HANDOFF_REPORTS = $(foreach run,idle partial sustained, \
     make check-ir-125 MEASURE_STAGE=routed)) \
   $(call handoff_reports,ir_cluster,$(HANDOFF_IR_CLUSTER),make check-ir-cluster MEASURE_STAGE=routed) \
   $(call handoff_reports,gba_cluster,$(CLUSTER_VIEWS)/model_vs_routed.txt, \
-    rm -f $(CLUSTER_VIEWS)/model_vs_routed.txt && make check-model-gba_cluster)
-HANDOFF_REPORT_FOLDERS = power activity ir_125 ir_cluster
+    rm -f $(CLUSTER_VIEWS)/model_vs_routed.txt && make check-model-gba_cluster) \
+  $(foreach level,$(LEVELS),$(call handoff_reports,$(level),$(HANDOFF_SDC)/$(level)_origin.txt, \
+    rm -f $(HANDOFF_SDC)/$(level)_origin.txt && make check-budget-origin)) \
+  $(call handoff_reports,budgets,$(HANDOFF_CENSUS),make check-port-budgets BUDGET_STAGE=signoff) \
+  $(call handoff_reports,flat_timing,$(HANDOFF_FLAT),make check-flat-timing FLAT_STAGE=signoff) \
+  $(call handoff_reports,cells,$(HANDOFF_CELLS),make check-cell-mix MEASURE_STAGE=routed) \
+  $(call handoff_reports,gba_cluster,abstract.txt scan_chains.txt,make handoff) \
+  $(call handoff_reports,signoff,worst_paths.txt,make handoff)
+HANDOFF_REPORT_FOLDERS = power activity ir_125 ir_cluster budgets flat_timing cells
 
 # $(1) reports, $(2) folder in the package; a sidecar goes where there is one
 handoff_copy = cp $(1) $(HANDOFF)/$(2)/ && for report in $(1); do test ! -f $$report.layout || cp $$report.layout $(HANDOFF)/$(2)/; done
+
+# the origin and SDCs of each level, and the reports of the own checks that
+# the integration notes cite
+HANDOFF_ORIGIN = $(foreach level,$(LEVELS),$(HANDOFF_SDC)/$(level)_origin.txt)
+handoff_sdcs = $(foreach mode,$(ORIGIN_MODES),$(foreach corner,$(CLUSTER_CORNERS),$(HANDOFF_SDC)/$(1)_$(mode)_$(corner).sdc))
+HANDOFF_CENSUS = $(CHECKS)/budget_census/signoff/census.txt $(CHECKS)/budget_census/signoff/census.tsv
+HANDOFF_FLAT = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_timing/signoff/$(mode)_$(corner).result \
+  $(CHECKS)/flat_timing/signoff/$(mode)_$(corner).rpt))
+HANDOFF_CELLS = $(foreach level,$(LEVELS),$(HANDOFF_MEASURE)/cell_mix/$(level).counts)
+
+$(HANDOFF_CENSUS):
+	@echo "FAIL handoff: no $@ or its sidecar; run make check-port-budgets BUDGET_STAGE=signoff, as make signoff does"; exit 1
+$(HANDOFF_FLAT):
+	@echo "FAIL handoff: no $@ or its sidecar; run make check-flat-timing FLAT_STAGE=signoff, as make signoff does"; exit 1
+$(HANDOFF_CELLS):
+	@echo "FAIL handoff: no $@ or its sidecar; run make check-cell-mix MEASURE_STAGE=routed, as make signoff does"; exit 1
 
 HANDOFF_DOCS = doc/specification.rst doc/interface.rst doc/integration.rst
 
 HANDOFF_INPUTS = $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_PNR)/gba_slice.gds \
   $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/model_vs_routed.txt $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_BUMPS) \
   $(HANDOFF_POWER) $(HANDOFF_ACTIVITY) $(HANDOFF_SIGNOFF) $(HANDOFF_IR_125) $(HANDOFF_IR_CLUSTER) $(HANDOFF_DOCS) \
-  scripts/handoff_manifest.py scripts/layout_digest.py
+  $(HANDOFF_ORIGIN) $(HANDOFF_CENSUS) $(HANDOFF_FLAT) $(HANDOFF_CELLS) \
+  scripts/handoff_manifest.py scripts/layout_digest.py scripts/abstract_report.py scripts/lef_obstruction.py \
+  scripts/signoff_paths.py scripts/scan_chains.py scripts/netlist.py
 
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gba_slice $(HANDOFF)/gba_cluster $(HANDOFF)/power $(HANDOFF)/activity $(HANDOFF)/doc $(HANDOFF)/ir_cluster \
+	  $(HANDOFF)/budgets $(HANDOFF)/flat_timing $(HANDOFF)/cells \
 	  $(foreach level,$(LEVELS),$(HANDOFF)/ir_workload/$(level) $(HANDOFF)/ir_125/$(level) $(HANDOFF)/signoff/$(level))
 	cp $(SLICE_PNR)/gba_slice.gds $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_ROUTED_VIEWS)/gba_slice.v \
 	  $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib $(SLICE_ROUTED_VIEWS)/gba_slice_TT.lib $(SLICE_ROUTED_VIEWS)/gba_slice_FF.lib \
-	  $(SLICE_ROUTED_VIEWS)/gba_slice.sdc $(SLICE_ROUTED_VIEWS)/gba_slice_views.sdc $(HANDOFF)/gba_slice/
+	  $(call handoff_sdcs,gba_slice) $(HANDOFF)/gba_slice/
 	for corner in $(CLUSTER_CORNERS); do cp $(SLICE_ROUTED_VIEWS)/gba_slice.spef $(HANDOFF)/gba_slice/gba_slice_$$corner.spef; done
 	cp $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/gba_cluster.v \
 	  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).lib $(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
-	  $(CLUSTER_VIEWS)/gba_cluster_func.sdc $(CLUSTER_VIEWS)/gba_cluster_shift.sdc $(CLUSTER_VIEWS)/model_vs_routed.txt \
+	  $(call handoff_sdcs,gba_cluster) $(CLUSTER_VIEWS)/model_vs_routed.txt \
 	  $(CLUSTER_BUMPS) $(HANDOFF)/gba_cluster/
+	$(foreach level,$(LEVELS),$(call handoff_copy,$(HANDOFF_SDC)/$(level)_origin.txt,$(level)) &&) true
+	$(call handoff_copy,$(HANDOFF_CENSUS),budgets)
+	$(call handoff_copy,$(HANDOFF_FLAT),flat_timing)
+	$(call handoff_copy,$(HANDOFF_CELLS),cells)
 	test ! -f $(CLUSTER_VIEWS)/model_vs_routed.txt.layout || cp $(CLUSTER_VIEWS)/model_vs_routed.txt.layout $(HANDOFF)/gba_cluster/
 	$(call handoff_copy,$(HANDOFF_POWER),power)
 	$(call handoff_copy,$(HANDOFF_ACTIVITY),activity)
@@ -252,6 +287,14 @@ handoff: $(HANDOFF_INPUTS)
 	  $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(HANDOFF)/ir_workload/$(level)/ && \
 	  cp $(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/power/power.log $(HANDOFF)/signoff/$(level)/ && \
 	  $(call handoff_copy,$(filter $(IR_OUT)/$(level)/%,$(HANDOFF_IR_125)),ir_125/$(level)) &&) true
+	python3 scripts/abstract_report.py $(HANDOFF) --output $(HANDOFF)/gba_cluster/abstract.txt
+	@$(call layout_digest,$(HANDOFF)/gba_cluster/abstract.txt,$(foreach file,gba_cluster/gba_cluster.lef gba_cluster/bumps.csv \
+	  gba_slice/gba_slice.lef,$(file)=$(HANDOFF)/$(file)))
+	$(call scan_report,$(HANDOFF)/gba_slice/gba_slice.v,$(HANDOFF)/gba_cluster/gba_cluster.v,$(HANDOFF)/gba_cluster/scan_chains.txt)
+	@$(call layout_digest,$(HANDOFF)/gba_cluster/scan_chains.txt,$(foreach file,gba_slice/gba_slice.v gba_cluster/gba_cluster.v,$(file)=$(HANDOFF)/$(file)))
+	python3 scripts/signoff_paths.py $(foreach level,$(LEVELS),$(HANDOFF)/signoff/$(level)/report.json) \
+	  --output $(HANDOFF)/signoff/worst_paths.txt
+	@$(call layout_digest,$(HANDOFF)/signoff/worst_paths.txt,$(foreach level,$(LEVELS),signoff/$(level)/report.json=$(HANDOFF)/signoff/$(level)/report.json))
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
 	  --layout $(SIGNOFF_RUNS)/gba_slice/report.json $(SLICE_PNR)/6_final.def $(SLICE_PNR)/gba_slice.gds \
 	  --layout $(SIGNOFF_RUNS)/gba_cluster/report.json $(CLUSTER_PNR)/6_final.def $(CLUSTER_PNR)/gba_cluster.gds \

@@ -66,8 +66,16 @@ for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
     > $(1)/$${mode}_$$corner.log 2>&1 || tail -5 $(1)/$${mode}_$$corner.log; \
 done; done; \
 python3 scripts/flat_timing_verdict.py $(1) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --stage $(FLAT_STAGE) \
-  --hold-margin $(FLAT_HOLD_MARGIN) --setup-margin $(FLAT_SETUP_MARGIN)
+  --hold-margin $(FLAT_HOLD_MARGIN) --setup-margin $(FLAT_SETUP_MARGIN)$(if $(filter signoff,$(FLAT_STAGE)),; \
+$(call layout_digest,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner).result \
+  $(1)/$(mode)_$(corner).rpt)),$(flat_layout)))
 endef
+flat_layout = $(foreach run,gba_slice=$(FLAT_SLICE_RUN) gba_cluster=$(FLAT_CLUSTER_RUN),$(call run_layout,$(run),$(FLAT_CORNERS)))
+
+# a sign-off run's netlist and parasitics under their roles
+# $(1) LEVEL=RUN folder, $(2) corners
+run_layout = signoff/$(word 1,$(subst =, ,$(1)))/final.v=$(word 2,$(subst =, ,$(1)))/layout/final.v \
+  $(foreach corner,$(2),signoff/$(word 1,$(subst =, ,$(1)))/$(corner).spef=$(word 2,$(subst =, ,$(1)))/parasitics/$(corner).spef)
 
 check-flat-timing: $(FLAT_INPUTS) flow/common/liberty.tcl scripts/flat_timing.tcl scripts/flat_timing_verdict.py
 	@$(call flat_timing,$(FLAT_OUT),)
@@ -307,6 +315,11 @@ budget_flat = FLAT_STAGE=signoff FLAT_SLICE_NETLIST=$(CENSUS_SLICE_RUN)/layout/f
 budget_reference = $$(grep -m1 -o 'reference_pin \[get_pins {[^}]*}' $(CENSUS_SLICE_RUN)/timing/$$mode/$$corner/effective.sdc \
   | sed 's/.*{//; s/}$$//')
 endif
+budget_layout = gba_slice/6_final.odb=$(SLICE_PNR)/6_final.odb gba_cluster/6_final.def=$(CLUSTER_PNR)/6_final.def \
+  $(if $(filter routed,$(BUDGET_STAGE)),gba_slice/gba_slice.v=$(SLICE_PNR)/gba_slice_final.v \
+    gba_slice/gba_slice_SS.spef=$(SLICE_PNR)/gba_slice.spef gba_cluster/gba_cluster.v=$(CLUSTER_PNR)/gba_cluster_final.v \
+    gba_cluster/gba_cluster_SS.spef=$(CLUSTER_PNR)/gba_cluster.spef, \
+  $(foreach run,gba_slice=$(CENSUS_SLICE_RUN) gba_cluster=$(CENSUS_CLUSTER_RUN),$(call run_layout,$(run),$(BUDGET_CORNERS))))
 
 budget-census: scripts/budget_census_flat.tcl scripts/budget_census_slice.tcl scripts/budget_groups.tcl scripts/budget_census.py
 	@mkdir -p $(BUDGET_CENSUS); rm -f $(BUDGET_CENSUS)/*.tsv; \
@@ -322,7 +335,8 @@ budget-census: scripts/budget_census_flat.tcl scripts/budget_census_slice.tcl sc
 	    || tail -5 $(BUDGET_CENSUS)/flat_$${mode}_$$corner.log; } & \
 	done; done; wait; \
 	python3 scripts/budget_census.py $(BUDGET_CENSUS) --modes $(FLAT_MODES) --corners $(BUDGET_CORNERS) \
-	  > $(BUDGET_CENSUS)/census.txt; status=$$?; cat $(BUDGET_CENSUS)/census.txt; exit $$status
+	  > $(BUDGET_CENSUS)/census.txt; $(call layout_digest,$(BUDGET_CENSUS)/census.txt $(BUDGET_CENSUS)/census.tsv,$(budget_layout)); \
+	  status=$$?; cat $(BUDGET_CENSUS)/census.txt; exit $$status
 
 # link-path record: the flat path through the latest link pin of each copy
 # at SS and the earliest at FF and SS, split into its parts, from the budget
