@@ -2,6 +2,8 @@ CLUSTER_VIEWS = $(BUILD)/gba_cluster/routed_views
 CLUSTER_READ = $(CLUSTER_VIEWS)/read
 CLUSTER_COMPARE = $(CLUSTER_VIEWS)/compare
 CLUSTER_VIEW_SDC = $(CLUSTER_VIEWS)/gba_cluster_views.sdc
+CLUSTER_MODES = func shift
+CLUSTER_MODELS = $(foreach mode,$(CLUSTER_MODES),$(foreach corner,$(CLUSTER_CORNERS),gba_cluster_$(mode)_$(corner)))
 # the SDC's load on every output, at which the models are compared
 PORT_LOAD_FF = 10
 
@@ -33,80 +35,106 @@ DESIGN=gba_cluster READ_VIEW=$(1) VIEW_FILE=$(2) READ_OUT=$(CLUSTER_READ) $(4) \
     rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
 endef
 
+# $(1) mode
+cluster_model_env = SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef SIGNOFF_MODE=$(1)
+
 read_netlist_env = SLICE_LEF=$(SLICE_ROUTED_VIEWS)/gba_slice.lef SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib
 
 CLUSTER_VIEW_INPUTS = flow/cluster/abstract.tcl flow/cluster/views_sdc.tcl flow/cluster/routed_model.tcl \
   flow/cluster/read_views.tcl flow/common/open.tcl flow/common/kit.tcl flow/common/liberty.tcl \
   $(CLUSTER_SDC) $(CLUSTER_SETTINGS) $(CLUSTER_BUMPS)
 
-# The abstract, the SDC of each mode, then the models from the routed
-# parasitics. The kit's extraction rules hold one corner, so one SPEF serves
-# all three and is given each corner's name. The netlist of the final stage
-# already leaves out taps, fillers and decaps.
+# The abstract, the SDC of each mode, then the models of each mode and corner
+# from the routed parasitics. The kit's extraction rules hold one corner, so
+# one SPEF serves all three and is given each corner's name. The netlist of
+# the final stage already leaves out taps, fillers and decaps.
 $(CLUSTER_VIEWS)/gba_cluster.lef: $(CLUSTER_PNR)/6_final.odb $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_PNR)/gba_cluster.spef \
   $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib) \
   $(call digest,gba_cluster-routed-views,$(CLUSTER_VIEW_INPUTS))
-	@rm -rf $(CLUSTER_READ) && mkdir -p $(CLUSTER_VIEWS) $(CLUSTER_PNR)/logs
+	@rm -rf $(CLUSTER_READ) $(CLUSTER_VIEWS)/*.lib && mkdir -p $(CLUSTER_VIEWS) $(CLUSTER_PNR)/logs
 	DESIGN=gba_cluster STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb RESULTS=$(CLUSTER_VIEWS) \
 	  $(PNR_RUN) flow/cluster/abstract.tcl > $(CLUSTER_PNR)/logs/9_abstract.log 2>&1 \
 	  || { tail -30 $(CLUSTER_PNR)/logs/9_abstract.log; rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
 	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_func,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=func)
 	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_shift,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=shift)
-	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_ss,SS,SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef)
-	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_tt,TT,SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef)
-	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_ff,FF,SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef)
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_func_ss,SS,$(call cluster_model_env,func))
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_func_tt,TT,$(call cluster_model_env,func))
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_func_ff,FF,$(call cluster_model_env,func))
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_shift_ss,SS,$(call cluster_model_env,shift))
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_shift_tt,TT,$(call cluster_model_env,shift))
+	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_shift_ff,FF,$(call cluster_model_env,shift))
 	cp $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_VIEWS)/gba_cluster.v
 	for corner in $(CLUSTER_CORNERS); do cp $(CLUSTER_PNR)/gba_cluster.spef $(CLUSTER_VIEWS)/gba_cluster_$$corner.spef; done
 	$(call read_view,lef,$(CLUSTER_VIEWS)/gba_cluster.lef,lef,BUMPS=$(CLUSTER_BUMPS))
-	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_SS.lib,liberty_ss)
-	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_TT.lib,liberty_tt)
-	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_FF.lib,liberty_ff)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_func_SS.lib,liberty_func_ss)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_func_TT.lib,liberty_func_tt)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_func_FF.lib,liberty_func_ff)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_shift_SS.lib,liberty_shift_ss)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_shift_TT.lib,liberty_shift_tt)
+	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_shift_FF.lib,liberty_shift_ff)
 	$(call read_view,netlist,$(CLUSTER_VIEWS)/gba_cluster.v,netlist,$(read_netlist_env))
 	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_func,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_func.sdc)
 	$(call read_view,sdc,$(CLUSTER_VIEWS)/gba_cluster.v,sdc_shift,$(read_netlist_env) SDC_FILE=$(CLUSTER_VIEWS)/gba_cluster_shift.sdc)
-	@for view in lef gba_cluster_SS gba_cluster_TT gba_cluster_FF; do \
+	@for view in lef $(CLUSTER_MODELS); do \
 	  cmp -s $(CLUSTER_READ)/ports_netlist.txt $(CLUSTER_READ)/ports_$$view.txt \
 	    || { echo "FAIL the ports of $$view differ from the netlist's ($(CLUSTER_READ))"; rm -f $@; exit 1; }; \
 	done
 	@echo "views of gba_cluster written and read back, ports alike in abstract, models and netlist"
 
-$(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).lib $(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
+$(foreach model,$(CLUSTER_MODELS),$(CLUSTER_VIEWS)/$(model).lib $(CLUSTER_VIEWS)/reports/$(model)_conditions.txt) \
+  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
   $(foreach mode,func shift,$(CLUSTER_VIEWS)/gba_cluster_$(mode).sdc) $(CLUSTER_VIEWS)/gba_cluster.v: $(CLUSTER_VIEWS)/gba_cluster.lef
 
 # models against the routed top
-# $(1) corner
+# $(1) mode, $(2) corner
 define port_timing
 @mkdir -p $(CLUSTER_COMPARE)
-$(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$(1).lib CORNER=$(1) RESULTS=$(CLUSTER_COMPARE) \
-  SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef PORT_LOAD_FF=$(PORT_LOAD_FF) \
-  PORT_TIMING=$(CLUSTER_COMPARE)/routed_$(1).txt $(PNR_RUN) scripts/port_timing.tcl > $(CLUSTER_COMPARE)/routed_$(1).log 2>&1 \
-  || { tail -20 $(CLUSTER_COMPARE)/routed_$(1).log; exit 1; }
+$(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$(2).lib CORNER=$(2) RESULTS=$(CLUSTER_COMPARE) \
+  $(call cluster_model_env,$(1)) PORT_LOAD_FF=$(PORT_LOAD_FF) PORT_TIMING=$(CLUSTER_COMPARE)/routed_$(1)_$(2).txt \
+  $(PNR_RUN) scripts/port_timing.tcl > $(CLUSTER_COMPARE)/routed_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(CLUSTER_COMPARE)/routed_$(1)_$(2).log; exit 1; }
 endef
 
 model_vs_routed = python3 scripts/model_vs_routed.py --load-ff $(PORT_LOAD_FF)
+# $(1) mode, $(2) corner, $(3) folder of the model, $(4) folder of its conditions
+model_compare = --compare $(1) $(2) $(3)/gba_cluster_$(1)_$(2).lib $(4)/gba_cluster_$(1)_$(2)_conditions.txt \
+  $(CLUSTER_COMPARE)/routed_$(1)_$(2).txt
+CLUSTER_COMPARISONS = $(foreach mode,$(CLUSTER_MODES),$(foreach corner,$(CLUSTER_CORNERS),\
+  $(call model_compare,$(mode),$(corner),$(CLUSTER_VIEWS),$(CLUSTER_VIEWS)/reports)))
 
 $(CLUSTER_VIEWS)/model_vs_routed.txt: $(CLUSTER_VIEWS)/gba_cluster.lef scripts/port_timing.tcl scripts/model_vs_routed.py
-	$(call port_timing,SS)
-	$(call port_timing,TT)
-	$(call port_timing,FF)
-	@$(model_vs_routed) $(foreach corner,$(CLUSTER_CORNERS),--corner $(corner) $(CLUSTER_VIEWS)/gba_cluster_$(corner).lib \
-	  $(CLUSTER_COMPARE)/routed_$(corner).txt) > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
+	@rm -rf $(CLUSTER_COMPARE)
+	$(call port_timing,func,SS)
+	$(call port_timing,func,TT)
+	$(call port_timing,func,FF)
+	$(call port_timing,shift,SS)
+	$(call port_timing,shift,TT)
+	$(call port_timing,shift,FF)
+	@$(model_vs_routed) $(CLUSTER_COMPARISONS) > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
 	@$(call layout_digest,$@,gba_cluster/6_final.odb=$(CLUSTER_PNR)/6_final.odb gba_cluster/gba_cluster_SS.spef=$(CLUSTER_PNR)/gba_cluster.spef \
 	  $(foreach corner,$(CLUSTER_CORNERS),gba_slice/gba_slice_$(corner).lib=$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib))
 
-# The comparison must fail on a model written with the clock left ideal, as
-# it would be before the tree.
+# The comparison must fail on a func model written with the clock left ideal,
+# as it would be before the tree, and on a shift model whose clock gates pass
+# no rising edge.
 CLUSTER_CASES = $(BUILD)/gba_cluster/cases
+# $(1) mode, $(2) case, $(3) the fault that the comparison must report
+define model_case
+@rm -rf $(CLUSTER_CASES)/model_$(1) && mkdir -p $(CLUSTER_CASES)/model_$(1)
+@$(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib CORNER=SS RESULTS=$(CLUSTER_CASES)/model_$(1) \
+  REPORTS=$(CLUSTER_CASES)/model_$(1) $(call cluster_model_env,$(1)) MODEL_CASE=$(2) \
+  $(PNR_RUN) flow/cluster/routed_model.tcl > $(CLUSTER_CASES)/model_$(1)/model.log 2>&1 \
+  || { tail -20 $(CLUSTER_CASES)/model_$(1)/model.log; exit 1; }
+@$(model_vs_routed) $(call model_compare,$(1),SS,$(CLUSTER_CASES)/model_$(1),$(CLUSTER_CASES)/model_$(1)) > $(CLUSTER_CASES)/model_$(1)/verdict.txt; \
+  status=$$?; cat $(CLUSTER_CASES)/model_$(1)/verdict.txt; \
+  test $$status -ne 0 && grep -q '^fault $(3)' $(CLUSTER_CASES)/model_$(1)/verdict.txt \
+  && echo "check-model-gba_cluster fails on $(2) in $(1), as it must" \
+  || { echo "FAIL check-model-gba_cluster does not report $(2) in $(1) as it must"; exit 1; }
+endef
+
 check-model-case-gba_cluster: $(CLUSTER_VIEWS)/model_vs_routed.txt
-	@mkdir -p $(CLUSTER_CASES)/model
-	@$(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib CORNER=SS RESULTS=$(CLUSTER_CASES)/model \
-	  SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef MODEL_CASE=tests/cases/model_clock_ideal.tcl \
-	  $(PNR_RUN) flow/cluster/routed_model.tcl > $(CLUSTER_CASES)/model/model.log 2>&1 \
-	  || { tail -20 $(CLUSTER_CASES)/model/model.log; exit 1; }
-	@$(model_vs_routed) --corner SS $(CLUSTER_CASES)/model/gba_cluster_SS.lib $(CLUSTER_COMPARE)/routed_SS.txt \
-	  > $(CLUSTER_CASES)/model/verdict.txt; status=$$?; cat $(CLUSTER_CASES)/model/verdict.txt; \
-	  test $$status -ne 0 && grep -q '^FAIL model_vs_routed: .*clock_tree_max .* off by' $(CLUSTER_CASES)/model/verdict.txt \
-	  && echo "check-model-gba_cluster fails on tests/cases/model_clock_ideal.tcl, as it must"
+	$(call model_case,func,tests/cases/model_clock_ideal.tcl,func SS clock_tree_max clk clk .* off by)
+	$(call model_case,shift,tests/cases/model_shift_gates_closed.tcl,shift SS: the model has no clock_to_output_max arc on clk for scan:)
 
 # hand-off SDC of each level, mode and corner, counted from the register
 # that sign-off picks in that mode and corner, and the origin's arrivals
@@ -120,12 +148,19 @@ origin_env_gba_slice = DESIGN=gba_slice STAGE_INPUT=$(SLICE_PNR)/6_final.odb STA
 origin_env_gba_cluster = DESIGN=gba_cluster STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb STAGE_SPEF=$(CLUSTER_PNR)/gba_cluster.spef \
   SDC_FILE=$(CLUSTER_SDC) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$$corner.lib
 
+# the top's SDCs read back on the routed netlist, each held to check_setup
+origin_read_back = for sdc in $(call handoff_sdcs,gba_cluster); do \
+  DESIGN=gba_cluster READ_VIEW=sdc VIEW_FILE=$(CLUSTER_VIEWS)/gba_cluster.v READ_OUT=$(HANDOFF_SDC)/read $(read_netlist_env) \
+    SDC_FILE=$$sdc $(OPENROAD) -no_init -no_splash -exit flow/cluster/read_views.tcl > $$sdc.read.log 2>&1 \
+    || { tail -5 $$sdc.read.log; echo "FAIL reading $$sdc back, log in $$sdc.read.log"; exit 1; }; \
+  done
+
 .PHONY: check-budget-origin check-budget-origin-case
 check-budget-origin: $(foreach level,$(LEVELS),$(HANDOFF_SDC)/$(level)_origin.txt)
 	@cat $^
 
 $(HANDOFF_SDC)/%_origin.txt: $(SIGNOFF_RUNS)/%/report.json flow/common/handoff_sdc.tcl flow/common/liberty.tcl \
-  scripts/budget_origin.py $(SLICE_SDC) $(CLUSTER_SDC) $(SLICE_PNR)/6_final.odb $(CLUSTER_PNR)/6_final.odb
+  flow/cluster/read_views.tcl $(CLUSTER_VIEWS)/gba_cluster.v scripts/budget_origin.py $(SLICE_SDC) $(CLUSTER_SDC) $(SLICE_PNR)/6_final.odb $(CLUSTER_PNR)/6_final.odb
 	@mkdir -p $(HANDOFF_SDC); rm -f $@
 	@for mode in $(ORIGIN_MODES); do for corner in $(CLUSTER_CORNERS); do \
 	  references=$$(python3 scripts/budget_origin.py references $(SIGNOFF_RUNS)/$*/timing/$$mode/$$corner/effective.sdc) || exit 1; \
@@ -133,6 +168,7 @@ $(HANDOFF_SDC)/%_origin.txt: $(SIGNOFF_RUNS)/%/report.json flow/common/handoff_s
 	    $(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SDC)/$*_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_SDC)/$*_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	@$(if $(filter gba_cluster,$*),$(origin_read_back),true)
 	@$(origin_report) --level $* --signoff-report $< > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
 	@$(call layout_digest,$@,$*/6_final.odb=$(if $(filter gba_slice,$*),$(SLICE_PNR),$(CLUSTER_PNR))/6_final.odb \
 	  $*/$*_SS.spef=$(if $(filter gba_slice,$*),$(SLICE_PNR)/gba_slice.spef,$(CLUSTER_PNR)/gba_cluster.spef) \
@@ -271,7 +307,8 @@ handoff: $(HANDOFF_INPUTS)
 	  $(call handoff_sdcs,gba_slice) $(HANDOFF)/gba_slice/
 	for corner in $(CLUSTER_CORNERS); do cp $(SLICE_ROUTED_VIEWS)/gba_slice.spef $(HANDOFF)/gba_slice/gba_slice_$$corner.spef; done
 	cp $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/gba_cluster.v \
-	  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).lib $(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
+	  $(foreach model,$(CLUSTER_MODELS),$(CLUSTER_VIEWS)/$(model).lib) \
+	  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
 	  $(call handoff_sdcs,gba_cluster) $(CLUSTER_VIEWS)/model_vs_routed.txt \
 	  $(CLUSTER_BUMPS) $(HANDOFF)/gba_cluster/
 	$(foreach level,$(LEVELS),$(call handoff_copy,$(HANDOFF_SDC)/$(level)_origin.txt,$(level)) &&) true

@@ -158,6 +158,11 @@ switch $view {
     if {[llength $cells] != 1} {
       error "the model holds [llength $cells] cells named $design"
     }
+    set library [[[lindex $cells 0] liberty_library] name]
+    set file_name [file rootname [file tail $::env(VIEW_FILE)]]
+    if {$library ne $file_name} {
+      error "$::env(VIEW_FILE) holds library $library, not $file_name"
+    }
     set names {}
     set ports [[lindex $cells 0] liberty_port_iterator]
     while {[$ports has_next]} {
@@ -176,7 +181,7 @@ switch $view {
       }
     }
     $ports finish
-    write_ports $names $out/ports_[file rootname [file tail $::env(VIEW_FILE)]].txt
+    write_ports $names $out/ports_$file_name.txt
   }
 
   netlist {

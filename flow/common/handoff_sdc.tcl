@@ -12,9 +12,12 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [kit_library $group $vt $corner]
   }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+# The SRAMs sit in the slice only. Read at the top, their view would put a
+# derate on cells that the top's netlist lacks into its SDC.
 if {[info exists ::env(SLICE_LIB)]} {
   read_liberty $::env(SLICE_LIB)
+} else {
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 read_db $::env(STAGE_INPUT)
 read_spef $::env(STAGE_SPEF)
