@@ -13,7 +13,8 @@ routed layouts gave DR-28 to DR-32, and that work found DR-33 to DR-36.
 The comparison of the flow's timing in shift and at TT found DR-37 and DR-38,
 the derivation of the slice's port budgets from the routed top DR-39 to
 DR-44, and the split of the link inputs' hold padding and the top's recovery
-under the slice budgets DR-45 to DR-50.
+under the slice budgets DR-45 to DR-50. A review of the hand-off package as
+the integrating level reads it gave DR-51 to DR-55.
 A finding is serious when its case loses or corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
@@ -566,3 +567,67 @@ such check passed again in R30 and R33.
      - The goals are release 1.7's and are measured on its release run,
        each part above its goal listed with its cause.
      - R33
+   * - DR-51
+     - The port budgets' origin was written four ways: the mean over the
+       top's registers, the mean at the port registers, the register nearest
+       the mean, and the register that the hand-off SDC named, resolved once
+       at SS without parasitics. Sign-off picks the register in each mode and
+       corner, a different one at each corner, and the hand-off SDC's
+       register lay 3.1 ps early of the mean at SS and 2.0 ps at FF. The
+       notes' pclk mean (112.9 ps at SS) lay after the latest register
+       (109.4 ps), since it was taken with the port's driver and the other
+       columns at a sharp edge.
+     - minor
+     - The specification defines one origin for each clock, mode and
+       corner, sign-off's register, and the hand-off SDC is written for each
+       mode and corner naming it. check-budget-origin gives its arrivals under
+       the constraints' driver and fails where a mean lies over 0.5 ps from
+       sign-off's.
+     - R34 (check-budget-origin)
+   * - DR-52
+     - Figures of the integration notes came from release 1.6's layouts or
+       from no file in the package: the clock table, the abstract's
+       obstructed shares, the pins and clock entries (pclk's at y = 129.2 um
+       where the abstract has 120.492 um), the scan chains, check-ir-125's
+       gap to the whole solve, and the slice pins' earliest figures with no
+       corner. The worst drop's location and sign-off's worst paths were in no
+       record, and the specification and the notes described the chains'
+       order differently.
+     - minor
+     - The package carries reports of the abstract, the scan chains, the
+       origin, sign-off's worst paths, the budget census, flat timing and
+       the cell counts, and every figure of the notes is read from a package
+       file, named with its corner and mode. Both documents describe the
+       scan stages as built.
+     - R34
+   * - DR-53
+     - make handoff wrote the top's timing models from the func constraints
+       only, and nothing said so. An integrator timing scan shift at the chip
+       had no model.
+     - minor
+     - The package carries func and shift models at SS, TT and FF, named
+       by mode, and check-model-gba_cluster compares both modes with the
+       routed top under the same allowances, with a failing case in each.
+     - R34
+   * - DR-54
+     - The notes said that a report which judged another layout stops make
+       handoff. Only the sign-off reports were tied to the layouts, by
+       digest, and the IR reports by date. The power reports and activity
+       files were packaged as they stood.
+     - minor
+     - Every report and activity file carries a sidecar with its own digest
+       and those of the layout files it was made from, written by the rule
+       that made it. make handoff stops on a missing, changed or foreign
+       one, naming the command that remakes it (check-handoff-case).
+     - R34
+   * - DR-55
+     - The README sent the reader to release 1.5's record for each target's
+       check, a record older than check-port-budgets and
+       check-signoff-margins, and headed its results with the release run
+       while some figures came from the run before it on equal layouts. The
+       notes cited a build path that the package does not hold.
+     - minor
+     - The README names the source of its results column and points to the
+       release record's table of checks by target. The notes cite package
+       files only.
+     - R34

@@ -8,17 +8,11 @@ each fed by its scan-and-filter units. Port behaviour is defined in the
 Cilacapa-GBA interface document, and budgets, floorplan and clocking in the
 Cilacapa-GBA specification.
 
-Every figure below is read from a view or report that make writes, and names
-the run that made it and the file that holds it, so that it can be read again
-from a later layout. The figures come from the record run of run R32, in
-which both levels were rebuilt with the link inputs' hold split anew and the
-top's recovery under the slice budgets, and ``make signoff`` at commit
-5a6795c passed sign-off at both levels with every own check. The release run
-of release 1.7, R33, builds the same layouts, and its package is the one this
-document describes. Figures still marked R29 were read on release 1.6's
-layouts and were not read again: the abstract's pins and outline shares, the
-clock entries and clock table, the mean arrival's reference and the scan
-chains.
+Every figure below is read from a file of the hand-off package of release
+1.8, which run R34 built from a clean checkout (``make signoff``, then
+``make handoff``). Each figure names that file by its place in the package,
+and its corner and mode where it has them. Release 1.8 has the layouts of
+release 1.7 (R33), byte for byte.
 
 
 Hand-off package
@@ -27,13 +21,7 @@ Hand-off package
 ``make handoff`` collects the package into handoff/ in the build folder. Its
 MANIFEST.txt gives the commit that built it, whether that tree was clean,
 each level's sign-off verdict, and the SHA-256 and size of every file. The
-package is built and never committed. It is made from the routed layouts, the
-top's views (``make routed-views-gba_cluster``, which reads every view back in
-a session of its own), the comparison of the top's models with its routed
-timing (``make check-model-gba_cluster``), both levels' whole sign-off runs
-and the project's power and IR checks, which ``make signoff`` runs. A missing
-report stops it with the command that writes the report, and so does a
-sign-off run that judged another layout than the one in the package.
+package is built and never committed.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +34,9 @@ sign-off run that judged another layout than the one in the package.
      - gba_cluster.gds, gba_cluster.lef
      - the layout with the slices merged in, and its abstract
    * -
-     - gba_cluster_SS.lib, gba_cluster_TT.lib, gba_cluster_FF.lib
-     - timing models, one corner each
+     - gba_cluster_func_SS.lib, _TT, _FF and gba_cluster_shift_SS.lib, _TT,
+       _FF
+     - timing models, one mode and corner each
    * -
      - gba_cluster.v
      - the routed netlist with its scan chains, without taps, fillers and
@@ -57,16 +46,38 @@ sign-off run that judged another layout than the one in the package.
      - routed parasitics. The kit has one set of extraction rules, so the
        three files hold the same extraction under each corner's name.
    * -
-     - gba_cluster_func.sdc, gba_cluster_shift.sdc
-     - the constraints of each mode as read on the routed clock tree, without
-       input drivers
+     - gba_cluster_func_SS.sdc, _TT, _FF and gba_cluster_shift_SS.sdc, _TT,
+       _FF
+     - the constraints of each mode and corner, with every port budget
+       counted from the register that sign-off picks in that mode and corner,
+       without input drivers
    * -
-     - bumps.csv, model_vs_routed.txt
-     - the bump map, and the models' port timing against the routed top's
+     - gba_cluster_origin.txt
+     - that register and the clock arrivals for each clock, mode and corner
+   * -
+     - model_vs_routed.txt
+     - the models' port timing against the routed top's, in both modes
+   * -
+     - abstract.txt, scan_chains.txt, bumps.csv
+     - the abstract's outline, pins, obstructions, straps and bump landings;
+       the scan chains read from the netlists; the bump map
    * - gba_slice
-     - the same views of the slice, and gba_slice.sdc with its copy
-       gba_slice_views.sdc, which drops the input drivers
+     - the same views of the slice, with gba_slice_origin.txt
      - for reference only, since the cluster's views contain the slices
+   * - signoff
+     - LEVEL/report.json, LEVEL/power.log, worst_paths.txt
+     - each level's sign-off verdict, figures and power, and its worst paths
+       and clock figures by mode and corner
+   * - flat_timing
+     - func_SS, func_FF, shift_SS, shift_FF (.result, .rpt)
+     - timing of the top with its eight slices, flat, on sign-off's netlists
+       and parasitics
+   * - budgets
+     - census.txt, census.tsv
+     - the slice pins' figures in the slice's frame, every pin of every copy
+   * - cells
+     - gba_slice.counts, gba_cluster.counts
+     - cells by threshold voltage
    * - power, activity
      - idle, partial and sustained (.txt, .rpt, .saif)
      - power at SS of the cluster bench's three workloads on the routed
@@ -85,20 +96,31 @@ sign-off run that judged another layout than the one in the package.
      - ir_125.rpt, ir_125.result, ir_125.log, the voltage maps
      - static IR at 1.25 times full load of each level on its own, the top on
        the slice abstract, from activity/sustained.saif
-   * - signoff/LEVEL
-     - report.json, power.log
-     - each level's sign-off verdict, figures and power
    * - doc
      - the specification, the interface document and these notes
      -
+
+Every report and activity file outside signoff/ and ir_workload/ carries a
+sidecar, REPORT.layout, written by the rule that made the report. It gives
+the report's own SHA-256 and that of each layout file that the report was
+made from, under the file's name in the package (gba_slice/gba_slice.v), or
+under the level's name for a database, a DEF or one of sign-off's netlists
+and parasitics, which the package does not hold. ``make handoff`` stops,
+naming the report and the command that remakes it, where a report has no
+sidecar, has changed since its sidecar was written, or records a layout file
+that differs from the package's copy or from the database, DEF or sign-off
+run that the package was made from. The files in signoff/ and ir_workload/
+are sign-off's own, and each run's report.json records the SHA-256 of the
+DEF and GDS that it judged, which ``make handoff`` compares with the
+package's layouts.
 
 
 Outline and pins
 ----------------
 
 The abstract is a block of 482.832 x 250.830 um (121,109 um2), the outline
-frozen at RTL freeze. Every signal pin lies on the die edge as a shape of its
-layer's minimum area.
+frozen at RTL freeze. Every signal pin lies on the die edge as one shape
+(gba_cluster/abstract.txt).
 
 .. list-table::
    :header-rows: 1
@@ -106,41 +128,43 @@ layer's minimum area.
    * - edge
      - ports
      - layer
-     - span (um)
+     - span of the shapes (um)
    * - north
      - link 0 to 3, 391 pins each, every link over its slice
      - M5
-     - x = 7.2 to 475.6
+     - x = 7.200 to 475.608
    * - south
      - link 4 to 7, at the same x as links 0 to 3
      - M5
-     - x = 7.2 to 475.6
+     - x = 7.200 to 475.608
    * - east
-     - m0_axis and m1_axis, stream 0 above stream 1
+     - m0_axis (y = 126.432 to 145.464) and m1_axis (y = 105.312 to
+       124.344)
      - M4, M6
-     - y = 105.3 to 145.5
+     - y = 105.312 to 145.464
    * - west
      - clk, pclk, rst_n, presetn, the APB ports, scan_en, scan_in, scan_out
      - M4, M6
-     - y = 105.3 to 145.5
+     - y = 105.312 to 145.464
 
 Pin shapes are 0.024 x 0.096 um on M5, 0.084 x 0.024 um on M4 and
-0.069 x 0.032 um on M6, where clk's is 0.070 um wide (abstract, R29). The
-cluster is placed R0 or MX. MX swaps the north and south edges and keeps the
-bump sites and the M9 straps in place, since both are symmetric about the
-middle bump row. Mirrored about the vertical axis, the cluster would move its
-bump sites by 0.032 um and swap VDD and VSS on them, and would need a bump
-grid of its own.
+0.069 x 0.032 um on M6, where clk's is 0.070 um wide. clk enters on M6 at
+y = 125.392 um and pclk on M4 at y = 120.492 um, the centres of their shapes.
+The cluster is placed R0 or MX. MX swaps the north and south edges and keeps
+every bump site with its net and every M9 strap on itself. Mirrored about the
+vertical axis, the cluster would move its bump sites by 0.032 um and swap
+VDD and VSS on them, and would need a bump grid of its own.
 
 
 Halo and keep-outs
 ------------------
 
 The abstract obstructs M1 to M7 where the cluster has metal, with shapes
-grown to merge with their neighbours, and M8 over the slices, whose own
+grown to merge with their neighbours, and M8 over the eight slices, whose own
 abstracts close that layer. Every signal pin is kept clear along its edge by
-its layer's spacing, so that a wire of the integrating level reaches it from
-outside the die. M9 carries only the supply pins.
+its layer's spacing (0.024 um on M4 and M5, 0.032 um on M6), so that a wire
+of the integrating level reaches it from outside the die. M9 carries only the
+supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -154,168 +178,248 @@ outside the die. M9 carries only the supply pins.
      - M6
      - M7
      - M8
-   * - share of the outline obstructed (R29)
+   * - share of the outline obstructed
      - 96.2%
-     - 96.7%
-     - 88.7%
-     - 91.7%
-     - 85.5%
-     - 92.0%
-     - 42.9%
+     - 96.4%
+     - 88.5%
+     - 91.5%
+     - 85.3%
+     - 91.8%
+     - 42.7%
      - 75.5%
 
-The shares are those that scripts/lef_obstruction.py reads from the
-abstract. M7 is open over about half of the outline, mostly over the slices between the
-grid's via landings, and wires of the integrating level may cross the cluster
-there. The rest of M8 holds the cluster's own straps, which are supply pins.
-Standard cells of the integrating level should keep 1.08 um from the outline,
-the halo that the cluster leaves around each of its slices. The cluster's own
-rows end about 0.55 um inside the outline.
+The shares are gba_cluster/abstract.txt's, which reads them with the
+project's obstruction script. M7 is open over 57.3% of the outline, mostly
+over the slices between the grid's via landings, and wires of the
+integrating level may cross the cluster there. Standard cells of the
+integrating level should keep 1.08 um from the outline, the halo that the
+cluster leaves around each of its slices: the abstract shows 1.071 to
+1.128 um between each slice's M1 obstruction and the one around it. The
+cluster's own rows end 0.531 to 0.558 um inside the outline.
 
 
 Supply straps and bumps
 -----------------------
 
-VDD and VSS are pins on M8 and M9. The M9 straps run north to south over the
-whole height, 0.48 um wide with 0.12 um between them, and alternate every
-0.6 um, so each net repeats every 1.2 um: VDD from x = 1.44 um to 481.44 um
-(401 straps) and VSS from x = 2.04 um to 480.84 um (400). The M8 straps have
-the same width and period from west to east, VDD from y = 0.90 um and VSS
-from y = 1.50 um, across the spine, the channels and the edges. Over the
-slices M8 belongs to the slices' own grid.
+VDD and VSS are pins on M8 and M9 (gba_cluster/abstract.txt). The M9 straps
+run north to south over the whole height, 0.48 um wide with 0.12 um between
+them, and alternate every 0.6 um, so each net repeats every 1.2 um: VDD from
+x = 1.44 um to 481.44 um (401 straps) and VSS from x = 2.04 um to 480.84 um
+(400). The M8 straps have the same width and period from west to east, VDD
+from y = 0.90 um and VSS from y = 1.50 um, across the spine, the channels and
+the edges, 205 for each net. Of these, 38 VDD and 37 VSS straps run the whole
+width, and the rest are cut into five pieces by the slices, over which M8
+belongs to the slices' own grid. Three positions of each net carry no M8
+strap (VDD at y = 4.5, 144.9 and 245.7 um, VSS at y = 105.9, 144.3 and
+246.3 um).
 
 Fifty bumps sit on a 50 um pitch with 16 um pads, at x = 16.4 + 50i um
 (i = 0 to 9) and y = 25.415 + 50j um (j = 0 to 4), VDD where i + j is even
-and VSS where it is odd, as bumps.csv lists. Every pad crosses at least 13 M9
-straps of its own net (the abstract's read-back, R29). The integrating
-level's bump grid must fall on these points, so the origins of two clusters
-must lie whole multiples of 50 um apart in x and in y, with an even number of
-bumps between them in x and y together, to keep VDD on VDD. A pitch of 500 um
-along x and 300 um along y does so.
+and VSS where it is odd, as gba_cluster/bumps.csv lists. Every pad covers 13
+whole M9 straps of its own net. The integrating level's bump grid must fall
+on these points, so the origins of two clusters must lie whole multiples of
+50 um apart in x and in y, with an even number of bumps between them in x and
+y together, to keep VDD on VDD. A pitch of 500 um along x and 300 um along y
+does so.
 
 
 Clocks
 ------
 
-clk enters on the west edge on M6 at y = 125.4 um, beside the gate bank, and
-pclk on M4 at y = 129.2 um (abstract, R29). They are asynchronous to each
-other. In shift both are driven at 100 MHz. No clock leaves the cluster. Each
-model gives the insertion delay of its clock as min_clock_tree_path and
-max_clock_tree_path, over the transition at the port. With a sharp edge the
-rising edge reaches the earliest and the latest register as follows (R29,
-the models):
+clk and pclk are asynchronous to each other. In shift both are driven at
+100 MHz. No clock leaves the cluster. The table gives the rising edge's
+arrival at the top's own registers, in ps after the edge at the clock port,
+with the port driven by BUFx4_ASAP7_75t_R as the constraints set it and the
+routed parasitics (gba_cluster/gba_cluster_origin.txt, func). The earliest
+and latest columns are over the registers that the clock reaches on its
+rising edge, at their early and late arrivals, and the mean is sign-off's,
+taken midway between each register's early and late arrival. Shift gives the
+same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - earliest register (ps)
-     - latest register (ps)
-     - mean arrival (ps)
+     - registers
+     - earliest (ps)
+     - latest (ps)
+     - mean (ps)
+     - reference register, early and late (ps)
    * - clk
      - SS
-     - 297.5
-     - 504.2
-     - 465.8
+     - 4,707
+     - 276.91
+     - 536.67
+     - 451.07
+     - 417.00, 485.73
    * - clk
      - TT
-     - 217.7
-     - 371.8
-     - 342.0
+     - 4,707
+     - 201.90
+     - 387.35
+     - 332.40
+     - 307.66, 357.03
    * - clk
      - FF
-     - 170.7
-     - 303.3
-     - 270.9
+     - 4,707
+     - 158.12
+     - 300.60
+     - 264.27
+     - 245.36, 283.14
    * - pclk
      - SS
-     - 88.5
-     - 109.4
-     - 112.9
+     - 86
+     - 88.65
+     - 114.29
+     - 101.35
+     - 93.22, 111.05
    * - pclk
      - TT
-     - 61.9
-     - 79.5
-     - 80.1
+     - 86
+     - 62.04
+     - 82.28
+     - 71.01
+     - 65.13, 77.19
    * - pclk
      - FF
-     - 47.6
-     - 62.6
-     - 61.9
+     - 86
+     - 47.58
+     - 64.14
+     - 54.60
+     - 50.18, 59.01
+
+The reference registers are those from which the port budgets count (see
+Port budgets), in both modes: for clk g_stream[0].u_hop2.u_skid
+.head_data[143] at SS, g_stream[0].u_hop2.u_skid.tail_data[115] at TT and
+g_stream[1].u_hop0.head_data[25] at FF, and for pclk
+u_bridge.access_strb[0] at SS and TT and u_bridge.access_addr[3] at FF, each
+at its clock pin CLK (the instance names end in $_DFF_P_).
 
 The earliest clk registers are the gate-enable registers at the west entry,
-which are clocked ahead on purpose. The latest are the slices' registers,
-behind each slice's own tree, and the top's registers that the tree balances
-against them. The routed top's clock report gives late arrivals of the rising
-edge, which are longer than the models' delays. At SS it reaches the slices'
-registers at 482.8 to 512.9 ps and the top's own at 322.9 to 536.7 ps
-(gba_cluster/pnr/reports/6_final_clock.txt, R32). The mean arrival over the
-top's registers is sign-off's figure (signoff/gba_cluster/report.json, R29),
-taken with BUFx4_ASAP7_75t_R driving the clock port, and is the point from
-which the port budgets count.
+which are clocked ahead on purpose. The slices' registers lie behind each
+slice's own tree and are not in the table. The timing models give the
+insertion delay to every register, the slices' included, at a sharp edge
+(see Timing models).
 
 
 Timing models
 -------------
 
 Each model is written from the routed database with the routed parasitics,
-one corner a session, with the clock tree propagated, and from the
+one mode and corner a session, with the clock tree propagated, and from the
 constraints without their input drivers, so that its arcs follow the
-transition that the integrating level delivers. Its setup and hold checks
-hold the cluster's 5% derates, which an integrating level's derates do not
-reach, while its clock-to-output and insertion delays leave them out, so that
-the integrating level's derates scale them once. Clock uncertainty is left to
-the user. The model holds no path exception. The only ones, between clk and
-pclk, lie inside the cluster.
+transition that the integrating level delivers. The func models hold scan_en
+at 0, with clk at 943 ps and pclk at 5 ns. The shift models hold scan_en at
+1, which opens every clock gate through its test enable, with both clocks at
+10 ns. Their setup and hold checks hold the cluster's 5% derates, which an
+integrating level's derates do not reach, while their clock-to-output and
+insertion delays leave them out, so that the integrating level's derates
+scale them once. Clock uncertainty is left to the user. The models hold no
+path exception. The only ones, between clk and pclk, lie inside the cluster.
 
-.. list-table::
+The figures below are the models' arcs at a sharp edge on every input and
+10 fF on every output, the latest or earliest over the ports named
+(gba_cluster/model_vs_routed.txt). A negative setup time means that an input
+may arrive that long after the capturing edge at the clock pin, because the
+tree delays the edge at the registers, the slices' by about 0.5 ns at SS.
+The insertion delays are min_clock_tree_path and max_clock_tree_path, over
+every register that the clock reaches, the slices' included.
+
+.. list-table:: func models
    :header-rows: 1
 
    * - corner
      - link input setup, latest (ps)
      - link input hold, latest (ps)
-     - stream clock to output, latest (ps)
-     - stream clock to output, earliest (ps)
+     - stream clock to output, latest and earliest (ps)
+     - clk insertion, min and max (ps)
+     - pclk insertion, min and max (ps)
    * - SS
      - -111.9
      - 372.5
-     - 906.2
-     - 580.5
+     - 906.2, 580.5
+     - 282.8, 542.8
+     - 81.1, 104.0
    * - TT
      - -108.8
      - 273.3
-     - 634.6
-     - 421.0
+     - 634.6, 421.0
+     - 206.9, 378.8
+     - 57.3, 73.0
    * - FF
      - -102.7
      - 222.4
-     - 481.8
-     - 330.1
+     - 481.8, 330.1
+     - 162.3, 304.2
+     - 44.0, 56.4
 
-The figures are at a sharp edge on every input and 10 fF on every output
-(model_vs_routed.txt, R32). A negative setup time means that a link input may
-arrive that long after the capturing edge at the clk pin, because the tree
-delays the edge at the slices' registers by about 0.5 ns at SS, as given
-under Clocks. The 98 constant outputs (m{s}_axis_tdata[255:208] and
-m{s}_axis_tid[2]) have no arc.
-``make check-model-gba_cluster`` times the routed top at each corner in the
-models' terms and fails where a model is off by more than 2 ps on a check or
-an insertion delay, or by more than 10 ps on a clock to output, whose model is
-the driver's table over its load without the wire to the pin. Each output
-port's driver therefore sits within 4 um of its pin (R32). In R32 the checks
-and insertion delays agree to within 0.05 ps, and the clock to output to
-2.4 ps (SS, m1_axis_tdata[45]); with a driver 16 um from its pin a first
-build had read 10.6 ps.
+The shift models have the same link and stream arcs as the func models, and
+the comparison in shift takes every port but the clocks: the APB, reset,
+ready and scan ports too. scan_en, held at 1, has no arc. The scan arcs are
+these, on clk for bits 0 to 18 and on pclk for bit 19.
+
+.. list-table:: shift models
+   :header-rows: 1
+
+   * - corner
+     - scan_in setup, clk and pclk (ps)
+     - scan_in hold, clk and pclk (ps)
+     - scan_out clock to output on clk, latest and earliest (ps)
+     - scan_out clock to output on pclk, latest and earliest (ps)
+     - clk insertion, min and max (ps)
+   * - SS
+     - 241.1, 51.8
+     - 383.3, 4.9
+     - 1158.9, 660.2
+     - 310.1, 297.3
+     - 282.8, 542.3
+   * - TT
+     - 130.3, 29.5
+     - 283.7, 10.0
+     - 811.1, 465.5
+     - 208.9, 199.5
+     - 206.9, 378.5
+   * - FF
+     - 70.4, 18.1
+     - 225.4, 13.9
+     - 619.4, 352.6
+     - 152.3, 145.7
+     - 162.3, 304.0
+
+The func models carry 270 arcs of other ports (APB, scan, rst_n and the
+link and stream ready ports) that the comparison in func leaves out. The
+comparison in shift times those ports on the shift models. The 98 constant outputs
+(m{s}_axis_tdata[255:208] and m{s}_axis_tid[2]) have no arc in either mode.
+Inside the top, the slices are timed on the slice's func models in both
+modes.
+
+``make check-model-gba_cluster`` times the routed top at each mode and
+corner in the models' terms and fails where a model is off by more than 2 ps
+on a check or an insertion delay, or by more than 10 ps on a clock to
+output, whose model is the driver's table over its load without the wire to
+the pin, or where a model lacks an arc that the routed top times or has one
+that it does not time. Each output port's driver therefore sits within 4 um
+of its pin. It also fails where the conditions of a model's session (mode,
+scan_en, the clock periods) differ from the routed session's. In R34, 102
+figures over both modes and three corners are within: the checks and
+insertion delays to 0.05 ps, and the clock to output to 2.4 ps
+(m1_axis_tdata[45] at SS, in both modes). The models' minimum period and
+pulse width of each clock are not compared.
 
 
 Port budgets
 ------------
 
-The cluster is constrained with these budgets (constraints of the cluster,
-func and shift). Each counts from the mean clock arrival given under Clocks,
-the minimum delay of every port is 0, every input is driven by
-BUFx4_ASAP7_75t_R and every output drives 10 fF.
+The cluster is constrained with these budgets (constraints of the cluster).
+Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
+Each budget counts from the origin that the specification defines (section
+Port budgets): for each clock, mode and corner, the clock pin of the register
+that sign-off picks nearest the mean arrival, a maximum budget from its late
+arrival and a minimum budget from its early arrival. The register differs
+between corners, and the hand-off SDC of each mode and corner names it. The
+registers and their arrivals are those under Clocks, and
+gba_cluster/gba_cluster_origin.txt gives them for both modes.
 
 .. list-table::
    :header-rows: 1
@@ -325,96 +429,127 @@ BUFx4_ASAP7_75t_R and every output drives 10 fF.
      - clock
      - func
      - shift
+     - minimum delay
    * - link{i}_valid, _key, _value, _row_valid, _eos
      - in
      - clk
      - 470 ps
      - 3.0 ns
+     - 0
    * - link{i}_ready
      - out
      - clk
      - 380 ps
      - 3.0 ns
+     - 0
    * - m{s}_axis_tvalid, _tdata, _tlast, _tid
      - out
      - clk
      - 380 ps
      - 3.0 ns
+     - 0
    * - m{s}_axis_tready, rst_n, scan_en
      - in
      - clk
      - 470 ps
      - 3.0 ns
+     - 0
    * - paddr, psel, penable, pwrite, pwdata, pstrb, presetn
      - in
      - pclk
      - 2.25 ns
      - 3.0 ns
+     - 0
    * - prdata, pready, pslverr
      - out
      - pclk
      - 2.25 ns
      - 3.0 ns
+     - 0
    * - scan_in, scan_out (bit 19 on pclk, the others on clk)
      - in, out
      - clk, pclk
      - 100 ps
      - 3.0 ns
+     - 0
 
-The hand-off SDC of each mode holds these budgets with the reference register
-resolved on the routed tree, times in ps and capacitances in fF. With them the
-worst margins of either mode are as follows, in sign-off of the top and in
-flat timing of the top with its eight slices on sign-off's netlists and
-parasitics (signoff/gba_cluster/report.json and check-flat-timing, R32).
+A link input must not change before its minimum delay of 0 after the early
+arrival at its corner's reference register. With these budgets the worst
+margins are as follows, in sign-off of each level (signoff/worst_paths.txt)
+and in flat timing of the top with its eight slices on sign-off's netlists
+and parasitics (flat_timing/MODE_CORNER.rpt).
 
 .. list-table::
    :header-rows: 1
 
    * - timing
      - paths
-     - setup at SS (ps)
-     - hold at FF (ps)
+     - setup, func SS (ps)
+     - hold, func FF (ps)
+     - setup, shift SS (ps)
+     - hold, shift FF (ps)
+   * - sign-off
+     - the slice
+     - +10.66
+     - +10.92
+     - +6,185.60
+     - +10.92
    * - sign-off
      - the top
-     - +15.3
-     - +11.6
+     - +15.29
+     - +11.55
+     - +218.25
+     - +11.55
    * - flat timing
      - within the top
      - +15.2
+     - +11.6
+     - +218.3
      - +11.6
    * - flat timing
      - between the top and a slice
      - +38.0
      - +11.4
+     - +6,236.6
+     - +11.4
    * - flat timing
      - within a slice
      - +10.6
      - +10.9
+     - +9,067.6
+     - +10.9
 
 The flow trades setup slack above its margin for power on the routed layout
-of each level (specification, Setup margin of the power recovery), so setup
-at SS sits near that margin throughout. Sign-off's worst setup path runs from
-the bridge's register u_bridge.access_addr[4] to bit 28 of slice 7's
-out-of-order total (u_regs.g_ooo[7].total[28]), and its worst hold path is a
-scan hop in stream 0's first hop (g_stream[0].u_hop0.head_data[72] to
-tail_data[71]). The thinnest
-hold of flat timing lies inside a slice, on a scan hop. Both levels and flat
-timing keep the specification's 10 ps of hold in both modes. A link input must
-not change before its minimum delay of 0 after the mean clock arrival.
+of each level (specification, Setup margin of the power recovery), so func
+setup at SS sits near that margin throughout. In func at SS, the slice's
+worst setup path runs inside the prefix tree (u_prefix.g_level[0].g_lane[1]
+.g_node.min_q[3] to u_prefix.g_level[1].g_lane[3].g_node.min_q[1]) and the
+top's within slice 0's out-of-order total (u_regs.g_ooo[0].total[0] to
+total[30]). In shift at SS, the top's runs from the bridge's register
+u_bridge.access_addr[4] to u_regs.g_ooo[7].total[28]. At FF both levels'
+worst hold paths are scan hops: in the slice from
+u_in_fifo.g_flag_row[73].flags_q[3] to u_in_fifo.read_flags[1], and in the
+top in stream 0's first hop (g_stream[0].u_hop0.head_data[72] to
+tail_data[71]). signoff/worst_paths.txt gives every level, mode and corner,
+TT included. Both levels and flat timing keep the specification's 10 ps of
+hold in both modes.
 
 Slice pins
 ~~~~~~~~~~
 
 Inside the cluster each slice is a hardened block with its own budgets, and
 the top's sign-off times the eight copies on the slice's timing model. The
-budgets count from the slice's reference register, the register nearest the
-mean arrival of the slice's own tree. A level that places the slice, this top
-or another, must deliver each input no later than its budget and no earlier
-than its minimum delay, and take each output no later than its budget, in the
-slice's frame: the figure that flat timing gives at the pin, with the
-variation of the placing level's clock branch counted (specification, Slice
-budgets). ``make budget-census`` gives these figures for every pin of every
-copy.
+budgets count from the slice's origin as the specification defines it: the
+register that the slice's sign-off picks nearest the mean arrival of the
+slice's own tree in each mode and corner (gba_slice/gba_slice_origin.txt).
+A level that places the slice, this top or another, must deliver each input
+no later than its budget and no earlier than its minimum delay, and take each
+output no later than its budget, in the slice's frame: the figure that flat
+timing gives at the pin, with the variation of the placing level's clock
+branch counted (specification, Slice budgets). The last three columns are
+this top's figures in func over the eight copies, as input or output delays
+in the slice's frame (budgets/census.txt): the latest at SS, and the earliest
+at SS and at FF.
 
 .. list-table::
    :header-rows: 1
@@ -424,29 +559,33 @@ copy.
      - budget, func
      - budget, shift
      - minimum delay
-     - this top, latest
-     - this top, earliest
+     - latest, SS
+     - earliest, SS
+     - earliest, FF
    * - in_valid, in_key, in_value, in_row_valid, in_eos
      - in
      - 675 ps
      - 3205 ps
      - 0
-     - 630.4 ps
-     - -11.6 ps
+     - 630.38 ps
+     - -11.64 ps
+     - -7.43 ps
    * - out_ready, sleep_req, rst_n
      - in
      - 530 ps
      - 3.0 ns
      - 55 ps
-     - 512.3 ps
-     - 61.3 ps
+     - 512.26 ps
+     - 165.54 ps
+     - 61.34 ps
    * - scan_in
      - in
      - 760 ps
      - 3660 ps
      - 20 ps
-     - 713.0 ps
-     - 28.7 ps
+     - 712.97 ps
+     - 47.59 ps
+     - 28.71 ps
    * - scan_en
      - in
      - 500 ps
@@ -454,47 +593,51 @@ copy.
      - 0
      - constant
      - constant
+     - constant
    * - in_ready
      - out
      - 450 ps
      - 3070 ps
      - -5 ps
-     - 426.8 ps
-     - 9.5 ps
+     - 426.78 ps
+     - 17.56 ps
+     - 9.50 ps
    * - out_valid, out_data, out_last
      - out
      - 705 ps
      - 3.0 ns
      - 0
-     - 673.3 ps
-     - -99.8 ps
+     - 673.28 ps
+     - -99.84 ps
+     - -46.54 ps
    * - sleep_ack, empty, ooo_count
      - out
      - 730 ps
      - 3.0 ns
      - 0
-     - 695.0 ps
-     - -95.1 ps
+     - 694.98 ps
+     - -95.07 ps
+     - -39.79 ps
    * - scan_out
      - out
      - 705 ps
      - 3605 ps
      - 15 ps
-     - 650.1 ps
-     - 53.0 ps
+     - 650.08 ps
+     - 114.07 ps
+     - 53.03 ps
 
-The last two columns are this top's figures in func on the layouts of run
-R32, as input or output delays in the slice's frame: the latest at SS over the
-eight copies, the earliest over FF and SS.
-
-This top delivers every group within its budget at every pin of every copy,
-the link inputs by 44.6 ps; its power recovery keeps each slice pin within
-its budget less 12 ps in its own reading of the pin (specification, Setup
-margin of the power recovery). Where a placing level delivers an input earlier, or needs an
-output held longer, than the minimum delays allow, as this top does for the
-link inputs and the stream and status outputs, that level pads each position
-against the slice's timing model, whose hold checks and clock-to-output arcs
-carry the slice's paths inside.
+In shift every group keeps the spare that it has in func, and the earliest
+figures are the same. The census reads SS and FF, the corners that bound the
+budgets, and not TT. This top delivers every group within its budget at
+every pin of every copy, the link inputs by 44.62 ps; its power recovery
+keeps each slice pin within its budget less 12 ps in its own reading of the
+pin (specification, Setup margin of the power recovery). Where a placing
+level delivers an input earlier, or needs an output held longer, than the
+minimum delays allow, as this top does for the link inputs and the stream and
+status outputs, that level pads each position against the slice's timing
+model, whose hold checks and clock-to-output arcs carry the slice's paths
+inside.
 
 Resets
 ------
@@ -532,8 +675,9 @@ Scan
 
 scan_en is 1 in shift and 0 in functional operation, and opens every clock
 gate. Both clocks shift at the rate given under Clocks. The kit's scan flop
-has only an inverted output, so a chain of odd length returns its data
-inverted.
+has only an inverted output, and timing repair placed inverters on the slice
+chains, so a chain returns its data inverted when its flops and inverters
+together are odd in number.
 
 .. list-table::
    :header-rows: 1
@@ -541,24 +685,36 @@ inverted.
    * - scan_in and scan_out bits
      - chains
      - clock
-     - flops a chain (R29)
-   * - 2i, 2i + 1
-     - slice i
+     - flops a chain
+     - returns data inverted
+   * - 2i
+     - slice i, west half
      - clk, through slice i's gate
-     - 2,433 and 2,434
+     - 2,433
+     - yes
+   * - 2i + 1
+     - slice i, east half
+     - clk, through slice i's gate
+     - 2,434
+     - no
    * - 16, 17, 18
      - top
      - clk
      - 1,569
+     - yes
    * - 19
      - top
      - pclk
      - 86
+     - no
 
-The 20 chains hold all 43,729 flops, as the scan shift check traced them on
-the routed netlists (check-scan, R29). Inside each slice the chain runs
-through the flops of one clock net after another, in the order that the
-slice's clock tree stage gave it.
+The 20 chains hold all 43,729 flops and no latch (gba_cluster/scan_chains.txt,
+read from the package's two netlists). Each slice chain is stitched by
+location and then reordered by clock net once the slice's tree is built, so
+that it runs through the flops of one clock net after another and crosses
+between nets 175 times (chain 2i) or 171 times (chain 2i + 1). The top's
+chains are stitched by location alone, each running east and back west
+through a band of the spine (specification, Scan).
 
 The kit's clock gate (ICGx*_ASAP7_75t_R) has a falling arc from CLK to GCLK
 under the condition (ENA) + (!ENA * SE). With scan_en, and so SE, held at 1,
@@ -586,7 +742,7 @@ beat per cycle with 16-row groups.
      - standard cells (mW)
      - share of full load
      - limit
-     - source (R32)
+     - source
    * - idle
      - 1.389
      - 1.96%
@@ -603,19 +759,16 @@ beat per cycle with 16-row groups.
      -
      - power/sustained.txt
 
-At the sustained run sign-off gives the cluster 171.8 mW, of which 162.7 mW
-are the slices at 20.34 mW each and 9.0 mW the top's own cells
-(signoff/LEVEL/report.json, R32). These totals include the SRAMs at the
+At the sustained run sign-off gives the cluster 171.77 mW, of which
+162.75 mW are the slices at 20.34 mW each and 9.02 mW the top's own cells
+(signoff/LEVEL/report.json). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
 figure of the design. Sign-off's leakage at SS is 0.048 mW a slice and
 0.065 mW in the top's own cells, 0.450 mW for the cluster. The standard cells
-are 174,842 RVT and 7,863 LVT cells, and no cell is SLVT (the routed power
-check's sustained.instances.tsv, R32). The clock trees' buffers are LVT but
-for the output FIFO SRAMs' own clock buffers. The standard cells leak
-0.445 mW at full load (power/sustained.txt, R32), 0.133 mW of it in LVT
-cells, of which 2,466 are in the clock network (power census of R32's
-layouts).
+are 174,842 RVT and 7,863 LVT cells, and no cell is SLVT: a slice has 18,180
+RVT and 880 LVT cells, the top 29,402 and 823 (cells/LEVEL.counts). The
+standard cells leak 0.445 mW at full load (power/sustained.txt).
 
 The static IR limit of 3% per rail at 1.25 times full load is shared between
 the levels, whose drops add: 0.6% for the slice and 1.8% for the top at full
@@ -637,46 +790,49 @@ keep them at least this large.
      - whole cluster
      - gba_slice part
      - gba_cluster part
-     - source (R32)
+     - source
    * - 1.25 times
      - VDD
      - 1.435%
      - 0.539%
      - 1.367%
-     - ir_cluster, check-ir-cluster
+     - ir_cluster/ir_cluster.rpt
    * - 1.25 times
      - VSS
      - 1.480%
      - 0.512%
      - 1.039%
-     - ir_cluster, check-ir-cluster
+     - ir_cluster/ir_cluster.rpt
    * - 1.25 times
      - VDD, VSS
-     - 
+     -
      - 0.533%, 0.506%
      - 2.261%, 2.303%
-     - ir_125, check-ir-125 (slice abstract)
+     - ir_125/LEVEL/ir_125.result (slice abstract)
    * - sustained run
      - worse rail
-     - 
+     -
      - 0.41%
      - 1.52%
-     - ir_workload, sign-off
+     - signoff/LEVEL/report.json
 
 The slice's part is each copy alone, fed over its M9 pins, and the top's part
 is each instance's drop in the whole solve less its drop in its copy alone.
 Both are within their shares. ir_cluster/ holds the report, both rails'
 voltages at every instance pin, the sources and a drop map of each rail
-(doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png show the same).
-The worst drops lie at the input FIFO SRAMs' clock buffers, on the north
-edge of slices 1 (VDD, x = 135.9 um, y = 236.0 um) and 2 (VSS). check-ir-125 solves the top on the slice abstract, which
-leaves the slice's M8 under an obstruction, and reads the top's part about
-0.8 to 1.1 points higher than the whole solve. An integrating level that
-analyses its own grid on the cluster's abstract will see the same: the
-abstract's M9 straps are tied inside each slice every 1.2 um by M8, which the
-abstract does not show. Every IR figure rests on the SRAM power above and is
-an estimate. Drop above the bumps, in the package and the board, is not part
-of the budget.
+(doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png in the repository show
+the same). The worst drops lie at the input FIFO SRAMs' clock buffers on the
+north edge of the slices: VDD at g_slice[1].u_slice/u_in_fifo.g_bank[0]
+.u_sram.u_ram_clock_buffer (x = 135.92 um, y = 235.98 um), VSS at
+g_slice[2].u_slice/u_in_fifo.g_bank[5].u_sram.u_ram_clock_buffer
+(x = 346.85 um, y = 235.71 um). check-ir-125 solves the top on the slice
+abstract, which leaves the slice's M8 under an obstruction, and reads the
+top's part 0.89 points higher than the whole solve on VDD and 1.26 points on
+VSS. An integrating level that analyses its own grid on the cluster's
+abstract will see the same: the abstract's M9 straps are tied inside each
+slice every 1.2 um by M8, which the abstract does not show. Every IR figure
+rests on the SRAM power above and is an estimate. Drop above the bumps, in
+the package and the board, is not part of the budget.
 
 
 SRAM abstract
@@ -698,6 +854,7 @@ What was not checked
   landing on the M9 straps.
 - The models against the routed top at input transitions other than a sharp
   edge and at loads other than 10 fF.
+- The slice pins' figures at TT, which the census does not read.
 - Crosstalk, electromigration, which the kit gives no current limits for,
   and antennas, for which the kit has no rules and the abstract no values.
 - IR drop above the bumps, and dynamic drop. The bump pads and their V9

@@ -534,9 +534,26 @@ Scan
 ----
 
 Each slice has two chains and the top four. A chain never mixes clk and pclk
-registers, so no lockup latch is needed. The chains are stitched by location
-after the first global placement, and scan_out is tied low in the RTL until
-then.
+registers, so no lockup latch is needed. The RTL ties scan_out low. At each
+level every flop is replaced by the kit's scan flop before placement, and the
+chains are stitched after global and detailed placement.
+
+In the slice, the flops are split by x into two halves of equal count, chain
+0 the west half and chain 1 the east half. Each chain is first stitched in
+vertical strips 10 um wide, from the strip nearest its scan_in pin, running
+up and down the strips in turn. Once the clock tree is built, the flops of
+each chain are reordered by the clock net at their clock pin, because a hop
+between two clock nets sees the whole skew between them and most such hops
+missed hold at FF. The nets follow in the order in which the strip order
+first reaches them, the flops of one net keep their strip order, the first
+and last flops keep their places and no flop changes chain.
+
+In the top, the pclk flops form chain 19, and the clk flops are split by y
+into three bands of equal count, chain 16 the lowest. Each top chain runs
+east through the upper half of its band and back west through the lower
+half, so that it starts and ends near the scan pins on the west edge. Where a
+chain would end on the first stage of a synchronizer, its last two flops are
+swapped. The top's chains are not reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +561,7 @@ then.
    * - scan_in and scan_out bit
      - chain
      - clock
-     - flops (run R29)
+     - flops (run R34)
    * - 2i and 2i + 1
      - slice i
      - clk, through slice i's gate
@@ -558,17 +575,38 @@ then.
      - pclk
      - 86
 
-The kit's scan flop has only an inverted output, so a chain inverts its data at
-every stage and a chain of odd length returns its input inverted.
+The kit's scan flop has only an inverted output, so each flop inverts the
+data that it shifts, and timing repair can place inverters on a chain. A chain
+returns its data inverted when its flops and inverters together are odd in
+number, as the chain report of the hand-off package gives for each chain.
 
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the port registers. The minimum
-delay of every cluster port is 0. Every input port of both levels, clock ports
-included, is driven by BUFx4_ASAP7_75t_R, and every output port drives a load
-of 10 fF, in both modes.
+Every input port of both levels, clock ports included, is driven by
+BUFx4_ASAP7_75t_R, and every output port drives a load of 10 fF, in both
+modes. The minimum delay of every cluster port is 0.
+
+The budgets of both levels count from one origin for each clock, mode and
+corner, the clock pin of the reference register. Of the registers that the
+clock reaches on its rising edge, clock gates and hardened blocks left out,
+it is the one whose arrival, midway between early and late, lies nearest the
+mean of those arrivals. The arrivals are taken on the routed layout with that
+corner alone loaded, the routed parasitics read and the ports driven as
+above. A maximum budget counts from the register's late arrival and a minimum
+budget from its early arrival. Before the clock tree is built, the budgets
+count from the clock's edge at its port. The register is the one that
+sign-off picks in each mode and corner, so it can differ between corners:
+the top's clk budgets count from three different registers at SS, TT and FF.
+Registers tie at the mean within a few hundredths of a ps, and where the
+router's timer picks another of them (section Hold margins) the budgets still
+count from sign-off's. The hand-off SDC of each level is written for each
+mode and corner and names that register, and ``make check-budget-origin``
+gives its arrivals and fails where the mean lies more than 0.5 ps from
+sign-off's. Release 1.7 and earlier handed off one SDC a mode, resolved at SS
+without parasitics, which at the top named a register 3.1 ps early of the
+mean at SS and 2.0 ps early at FF (run R34).
 
 .. list-table:: gba_cluster, func
    :header-rows: 1
@@ -1351,7 +1389,10 @@ them on the routed layouts after the sign-off runs of both levels:
   layers), which CI also runs
 - a proof that the idle controller's surviving mutant is equivalent under
   the interface's input rules
-- a comparison of the top's timing models with its routed timing
+- a comparison of the top's timing models in func and shift with its routed
+  timing
+- each level's hand-off SDC for every mode and corner, counted from
+  sign-off's reference register, with the mean arrival against sign-off's
 
 
 Estimates
