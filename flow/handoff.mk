@@ -279,7 +279,7 @@ handoff_sdcs = $(foreach mode,$(ORIGIN_MODES),$(foreach corner,$(CLUSTER_CORNERS
 HANDOFF_CENSUS = $(CHECKS)/budget_census/signoff/census.txt $(CHECKS)/budget_census/signoff/census.tsv
 HANDOFF_FLAT = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_timing/signoff/$(mode)_$(corner).result \
   $(CHECKS)/flat_timing/signoff/$(mode)_$(corner).rpt))
-HANDOFF_CELLS = $(foreach level,$(LEVELS),$(HANDOFF_MEASURE)/cell_mix/$(level).counts)
+HANDOFF_CELLS = $(foreach level,$(LEVELS),$(CHECKS)/targets/routed/cell_mix/$(level).counts)
 
 $(HANDOFF_CENSUS):
 	@echo "FAIL handoff: no $@ or its sidecar; run make check-port-budgets BUDGET_STAGE=signoff, as make signoff does"; exit 1
