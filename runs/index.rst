@@ -384,3 +384,14 @@ each changed in Releases.
      - 0
      - 3,197.5 and 3,744.6
      - 19,060 and 30,225
+   * - R34
+     - both
+     - 5bd1a13, make signoff and make handoff from a clean clone beside the locked limits, release bars
+     - release 1.8: one origin for the port budgets with an SDC for each mode and corner, the top's models in func and shift, every package report tied to its layout, the integration notes read from the package; layouts as R33's; SIGNOFF PASS at both levels, 19 own checks pass, hand-off package built (runs/r34_release.rst)
+     - +10.7 and +15.3 (SS)
+     - 0
+     - +10.9 and +11.6 (FF)
+     - none
+     - 0
+     - 3,197.5 and 3,744.6
+     - 19,060 and 30,225

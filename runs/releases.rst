@@ -87,6 +87,14 @@ moves each of the top's output port drivers to its pin.
      - 6,871
      - +10.7 and +15.3
      - 71.040 / 1.389 / 18.910
+   * - 1.8
+     - R34
+     - 5bd1a13
+     - PASS, 29 and 30 checks
+     - 182,705
+     - 6,871
+     - +10.7 and +15.3
+     - 71.040 / 1.389 / 18.910
 
 Release 1.0
 -----------
@@ -242,3 +250,21 @@ check-timing-agreement, which stopped on an empty list of reference ties,
 and check-model-gba_cluster, whose clock to output read 10.6 ps early at an
 output driven from 16 um away; both were mended before the record run that
 the release repeats (R32).
+
+Release 1.8
+-----------
+
+The layouts of release 1.7, byte for byte: release 1.8 changes the hand-off
+as the integrating level reads it. The port budgets of both levels count
+from one origin, the register that sign-off picks nearest the mean clock
+arrival in each mode and corner, and the package carries an SDC for each mode
+and corner that names it; release 1.7's single SDC a mode named a register
+resolved at SS without parasitics, 3.1 ps early of the mean at SS and 2.0 ps
+at FF. The top's timing models now come in func and shift at SS, TT and FF,
+each checked against the routed top. Every report and activity file of the
+package carries the digests of the layout files that it was made from, and
+make handoff stops on one from another layout. The integration notes read
+every figure from the package, among them a pclk entry that had been given
+8.7 um off and a clock table whose means came from release 1.6's layouts.
+check-budget-origin is a new own check (R34).
+

@@ -10,61 +10,64 @@ SS corner, with the slice hardened once and placed eight times.
 
 ![The top routed with its eight slices (R33)](doc/images/gba_cluster_routed.png)
 
-The routed top with its eight slices, the lower row mirrored (R33). The
+The routed top with its eight slices, the lower row mirrored (R33, the
+layout that release 1.8 rebuilt byte for byte). The
 routed slice and the drop maps at 1.25 times full load are in doc/images.
 
 ## Targets and results
 
-| target | limit | measured (R33) |
-|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS under --release | PASS, 28 and 29 checks |
-| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns and 10 ps of margin at each level and flat | slice +10.7, top +15.3, flat +10.6 ps |
-| hold at FF, func and shift | 10 ps of margin | slice +10.9, top +11.6, flat +10.9 ps |
-| slice pins, the top's figure in the slice's frame | within each group's budget, no miss listed | within at every pin of every copy; link inputs 630.4 ps against 675 ps |
-| the flow's routed timing against sign-off's, per end | 2 ps a class; listed gaps: SRAM pins 3 ps, port paths 5 ps, slice registers 14 ps where the flow reads less | within in func and shift at SS, FF and TT: 0.47 ps; ports 1.47 ps |
-| standard-cell power, sustained / idle / partial | below 72.050 / 1.560 / 19.220 mW (release 1.3); release 1.7's goals 71.36 / 1.394 / 19.010 mW | 71.040 / 1.389 / 18.910 mW |
-| cluster leakage at SS | below 0.540 mW | 0.450 mW |
-| cells and hold buffers, cluster | at most 182,013 and 8,403 (release 1.3); release 1.7's goals 183,927 and 8,553 | 182,705 and 6,871: release 1.7's goals met; cells 692 above release 1.3's, see Open |
-| slice throughput, 16-row groups | 0.99 beats a cycle | 1.0000 |
-| cluster throughput | 31.68 rows a cycle | 32.0 |
-| idle power | 12% of full load | 1.96% |
-| two slices streaming, six idle | 35% of full load | 26.62% |
-| flops behind clock gates | 95% at each level | slice 98.6%, top 96.5% |
-| slice clock gated within two levels of the root | 2 | 2 |
-| SRAM enabled without an access | none | none (80 SRAMs, 4 workloads) |
-| SLVT share of cells | 32% | 0% |
-| first beat after valid, idle slice | 5 cycles | edge 4 |
-| static IR at 1.25 times full load, per rail | 3% | VDD 1.435%, VSS 1.480% |
-| each level's part of it | slice 0.75%, top 2.25% | slice 0.539%, top 1.367% (VDD) |
-| static IR at the workload | slice 0.6%, top 1.8% | 0.41% and 1.52% |
-| die area | 11,431.2 and 121,109 um2 | 11,431.2 and 121,108.8 um2 |
-| scan shift | all 20 chains | all 20 |
-| control output unknown after reset | none | none |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 30 and 20, top 28 and 20 |
-| lines and branches covered | 90% | 100% at both levels |
-| top timing models against the routed top | 2 ps, 10 ps clock to output | 24 figures within |
+| target | limit | measured (R34) | source |
+|---|---|---|---|
+| sign-off, slice and top | SIGNOFF PASS under --release | PASS, 29 and 30 checks | signoff/LEVEL/report.json |
+| setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns and 10 ps of margin at each level and flat | slice +10.7, top +15.3, flat +10.6 ps | signoff/worst_paths.txt, flat_timing/func_SS.rpt |
+| hold at FF, func and shift | 10 ps of margin | slice +10.9, top +11.6, flat +10.9 ps | signoff/worst_paths.txt, flat_timing/func_FF.rpt, shift_FF.rpt |
+| slice pins, the top's figure in the slice's frame | within each group's budget, no miss listed | within at every pin of every copy; link inputs 630.4 ps against 675 ps | budgets/census.txt |
+| the flow's routed timing against sign-off's, per end | 2 ps a class; listed gaps: SRAM pins 3 ps, port paths 5 ps, slice registers 14 ps where the flow reads less | within in func and shift at SS, FF and TT: 0.47 ps; ports 1.47 ps | check-timing-agreement |
+| standard-cell power, sustained / idle / partial | below 72.050 / 1.560 / 19.220 mW (release 1.3); release 1.7's goals 71.36 / 1.394 / 19.010 mW | 71.040 / 1.389 / 18.910 mW | power/LOAD.txt |
+| cluster leakage at SS | below 0.540 mW | 0.450 mW | signoff/LEVEL/report.json |
+| cells and hold buffers, cluster | at most 182,013 and 8,403 (release 1.3); release 1.7's goals 183,927 and 8,553 | 182,705 and 6,871: release 1.7's goals met; cells 692 above release 1.3's, see Open | signoff/LEVEL/report.json; hold buffers counted in the netlists |
+| slice throughput, 16-row groups | 0.99 beats a cycle | 1.0000 | signoff/gba_slice/report.json |
+| cluster throughput | 31.68 rows a cycle | 32.0 | signoff/gba_cluster/report.json |
+| idle power | 12% of full load | 1.96% | power/idle.txt |
+| two slices streaming, six idle | 35% of full load | 26.62% | power/partial.txt |
+| flops behind clock gates | 95% at each level | slice 98.6%, top 96.5% | check-clock-gating |
+| slice clock gated within two levels of the root | 2 | 2 | check-clock-gating |
+| SRAM enabled without an access | none | none (80 SRAMs, 4 workloads) | check-sram-enables |
+| SLVT share of cells | 32% | 0% | cells/LEVEL.counts |
+| first beat after valid, idle slice | 5 cycles | edge 4 | check-wake |
+| static IR at 1.25 times full load, per rail | 3% | VDD 1.435%, VSS 1.480% | ir_cluster/ir_cluster.rpt |
+| each level's part of it | slice 0.75%, top 2.25% | slice 0.539%, top 1.367% (VDD) | ir_cluster/ir_cluster.rpt |
+| static IR at the workload | slice 0.6%, top 1.8% | 0.41% and 1.52% | signoff/LEVEL/report.json |
+| die area | 11,431.2 and 121,109 um2 | 11,431.2 and 121,108.8 um2 | signoff/LEVEL/report.json |
+| scan shift | all 20 chains | all 20 | check-scan, gba_cluster/scan_chains.txt |
+| control output unknown after reset | none | none | check-reset-x |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 30 and 20, top 28 and 20 | signoff/LEVEL/report.json |
+| lines and branches covered | 90% | 100% at both levels | signoff/LEVEL/report.json |
+| top timing models against the routed top, func and shift | 2 ps, 10 ps clock to output | 102 figures within; clock to output 2.4 ps | gba_cluster/model_vs_routed.txt |
 
+Every figure comes from the release run R34. A source that names a file is
+that file of its hand-off package (see Hand-off); one that names a check is
+that check's report in the run, quoted in its record. The record's table
+"Checks by target" (runs/r34_release.rst) gives each row's check and figure.
 Figures that include the SRAMs rest on the kit's abstract SRAM and are
-estimates. Each row's check and its report are given in runs/r27_release.rst.
+estimates.
 
 ## Release
 
-The figures come from release 1.7, run R33: `make signoff` from a clean
-checkout of commit 2244e7c with an empty home folder, under the release bars
-(`--release`, nothing open), then `make handoff` (runs/r33_release.rst). Both
-levels give SIGNOFF PASS, the slice with 28 checks and the top with 29, and
-all 18 of the project's own checks pass. Release 1.7 pads the link inputs'
-hold at each level once for its own frame, with the slice's link registers
-brought to their clock's mean, derives the link budget again (675 ps, no
-miss), and times the top's power recovery against the slice budgets
-(runs/r31_link_record.rst, runs/r32_split_rebuild.rst). Its layouts are
-those of R32's record run. The RTL is that of commit f0224fd and the
-outlines are those frozen with it. The releases and what each changed are
-listed in runs/releases.rst. Commits after 2244e7c change documents and
-pictures only. CI (`.ci/run`, empty home folder) passed on clean checkouts
-of 5a6795c, whose flow and checks 2244e7c keeps (22 minutes while a sign-off
-run shared the machine), and of ebe0401, the release's documents (20
-minutes): 13 checks, none failed.
+The figures come from release 1.8, run R34: `make signoff` from a clean
+checkout of commit 5bd1a13 with an empty home folder, under the release bars
+(`--release`, nothing open), then `make handoff` (runs/r34_release.rst). Both
+levels give SIGNOFF PASS, the slice with 29 checks and the top with 30, and
+all 19 of the project's own checks pass. The clone lay where the sign-off
+command finds the locked limits, so its lock check ran, which the clones of
+earlier releases reported as not applicable. Release 1.8 changes no RTL, limit,
+constraint value or layout script: its layouts equal release 1.7's byte for
+byte. It counts the port budgets of both levels from one origin, sign-off's
+reference register in each mode and corner, and hands off an SDC for each;
+it adds the top's timing models in shift; it ties every report of the
+package to the layout it was made from; and the integration notes read every
+figure from the package. The releases and what each changed are listed in
+runs/releases.rst.
 
 ## Closed and open
 
@@ -87,6 +90,10 @@ Closed, each with its record:
   at their clock's mean, the link budget met at every pin of every copy, the
   top's recovery timed against the slice budgets, and release 1.7's goals for
   cells, hold buffers and power met (R31 to R33).
+- The hand-off read as the integrating level reads it: one origin for the
+  port budgets with an SDC for each mode and corner, the top's models in func
+  and shift, every report tied to its layout, and the integration notes read
+  from the package (R34).
 
 Open, with reasons:
 
@@ -109,14 +116,28 @@ Open, with reasons:
 - The merge hop's surviving mutant changes only an order that the interface
   leaves free; the idle controller's is proved equivalent (R10).
 - keep_closed crosses the top twice in one cycle, with margin (R06).
+- The slice has timing models in func only, so the top's sign-off and its
+  shift models see each slice through its func models (R34).
+- check-model-gba_cluster does not compare the models' minimum period and
+  pulse width of each clock, and in func leaves out the ports that the shift
+  comparison times (R34).
+- A package report's sidecar ties it to the layout files, not to the activity
+  or power table that it read, and the databases that stand for the DEFs are
+  tied to them only by make's dates (R34).
 
 ## Hand-off
 
 `make handoff`, after `make signoff`, collects into build/handoff/ the GDS,
-abstracts, timing models at SS, TT and FF, netlists, SPEF and SDC of both
-levels, the bump map, the power and IR reports with their activity files and
-drop maps, and MANIFEST.txt with each file's SHA-256 and the commit that built
-it. doc/integration.rst is written for the engineer who places the cluster.
+abstracts, netlists and SPEF of both levels, the top's timing models for func
+and shift at SS, TT and FF, an SDC for each mode and corner with the origin
+that its budgets count from, the bump map, reports of the abstract, the scan
+chains, sign-off's worst paths, flat timing, the budget census and the cell
+counts, the power and IR reports with their activity files and drop maps, and
+MANIFEST.txt with each file's SHA-256 and the commit that built it. Every
+report carries a sidecar with the digests of the layout files it was made
+from, and `make handoff` stops on one made from another layout.
+doc/integration.rst is written for the engineer who places the cluster, and
+reads every figure from the package.
 
 ## Building and testing
 
