@@ -109,8 +109,8 @@ and parasitics, which the package does not hold. ``make handoff`` stops,
 naming the report and the command that remakes it, where a report has no
 sidecar, has changed since its sidecar was written, or records a layout file
 that differs from the package's copy or from the database, DEF or sign-off
-run that the package was made from. The files in signoff/ and ir_workload/
-are sign-off's own, and each run's report.json records the SHA-256 of the
+run that the package was made from. The files in signoff/LEVEL/ and
+ir_workload/ are sign-off's own, and each run's report.json records the SHA-256 of the
 DEF and GDS that it judged, which ``make handoff`` compares with the
 package's layouts.
 

@@ -419,10 +419,17 @@ CI
 ``.ci/run`` with an empty home folder passed on a clean checkout of a0149c8
 (13 checks, none failed, 18 minutes while the release run's first attempt
 shared the machine), whose flow and checks 5bd1a13 keeps but for the cell
-counts' path in the hand-off rules, which CI does not run. XCIFINAL
+counts' path in the hand-off rules, which CI does not run. It passed again on a
+clean checkout of c5c60e9, which adds this record and the release's
+documents (13 checks, none failed, 19 minutes). Later commits change
+documents only.
 
 Not checked
 -----------
+
+- After the release, one sentence of the integration notes was corrected:
+  the package's copy says that the files in signoff/ are sign-off's own,
+  where signoff/worst_paths.txt is the project's report, with a sidecar.
 
 - The budget census reads SS and FF, the corners that bound the budgets, so
   the notes give no slice-pin figure at TT.

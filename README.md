@@ -67,7 +67,11 @@ reference register in each mode and corner, and hands off an SDC for each;
 it adds the top's timing models in shift; it ties every report of the
 package to the layout it was made from; and the integration notes read every
 figure from the package. The releases and what each changed are listed in
-runs/releases.rst.
+runs/releases.rst. CI (`.ci/run`, empty home folder) passed on clean
+checkouts of a0149c8, whose flow and checks 5bd1a13 keeps but for the hand-off
+rules' cell counts path, and of c5c60e9, the release's documents (13 checks,
+none failed, 18 and 19 minutes). Commits after 5bd1a13 change documents,
+records and tools/README.rst only.
 
 ## Closed and open
 
