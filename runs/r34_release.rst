@@ -62,7 +62,10 @@ The package's reports equal, byte for byte, those that the same make rules
 wrote on a copy of R33's build while this release was prepared, but for the
 parasitics' date line (and so the sidecars that record their digests), the
 IR logs' run times and sign-off's run times. Every figure of the notes is
-therefore the release's.
+therefore the release's. The routed pictures of both levels and the drop maps
+that doc/images holds equal R34's byte for byte; the placed pictures there
+were release 1.6's and are now R34's (``make picture-gba_slice
+picture-gba_cluster`` on the release build).
 
 The origin of the port budgets
 ------------------------------

@@ -8,11 +8,13 @@ sum, count, minimum and maximum. The top merges the slices' rows onto two
 every idle slice. It is built in the ASAP7 PDK for 1.06 GHz (0.943 ns) at the
 SS corner, with the slice hardened once and placed eight times.
 
-![The top routed with its eight slices (R33)](doc/images/gba_cluster_routed.png)
+![The top routed with its eight slices (R34)](doc/images/gba_cluster_routed.png)
 
-The routed top with its eight slices, the lower row mirrored (R33, the
-layout that release 1.8 rebuilt byte for byte). The
-routed slice and the drop maps at 1.25 times full load are in doc/images.
+The routed top with its eight slices, the lower row mirrored (R34, whose
+picture equals R33's byte for byte, as its layout does). The routed and
+placed pictures of both levels and the drop maps at 1.25 times full load in
+doc/images are R34's, made by flow/slice/picture.py and
+flow/cluster/picture.py and by the IR check.
 
 ## Targets and results
 
