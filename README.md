@@ -13,7 +13,7 @@ SS corner, with the slice hardened once and placed eight times.
 The routed top with its eight slices, the lower row mirrored (R34, whose
 picture equals R33's byte for byte, as its layout does). The routed and
 placed pictures of both levels and the drop maps at 1.25 times full load in
-doc/images are R34's, made by flow/slice/picture.py and
+doc/images are R34's, made by flow/common/picture.tcl, flow/slice/picture.py and
 flow/cluster/picture.py and by the IR check.
 
 ## Targets and results
