@@ -109,6 +109,7 @@ RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('des
 -include flow/signoff_checks.mk
 -include flow/formal.mk
 -include flow/agreement.mk
+-include flow/eco.mk
 # reads the other includes' variables, so it comes last
 -include flow/handoff.mk
 
