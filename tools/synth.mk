@@ -42,3 +42,7 @@ equiv-gba_slice: $(if $(EQUIV_NETLIST),,synth-gba_slice)
 
 equiv-gba_cluster: $(if $(EQUIV_NETLIST),,synth-gba_cluster)
 	@$(EQUIV_ENV) tools/eqcheck/run.sh $(BUILD) gba_cluster $(or $(EQUIV_NETLIST),$(BUILD)/gba_cluster/synth/gba_cluster.v) $(RTL_CLUSTER)
+
+# the ECO'd top (or EQUIV_NETLIST) against the patched RTL
+equiv-gba_cluster_eco: eco-sources $(if $(EQUIV_NETLIST),,$(BUILD)/gba_cluster_eco/pnr/gba_cluster_final.v)
+	@$(EQUIV_ENV) tools/eqcheck/run.sh $(BUILD) gba_cluster_eco $(or $(EQUIV_NETLIST),$(BUILD)/gba_cluster_eco/pnr/gba_cluster_final.v) $(RTL_CLUSTER_ECO)

@@ -13,9 +13,12 @@ dir=$(realpath -m "$build")/$level/equiv
 rm -rf "$dir"
 mkdir -p "$dir/in"
 
+# the ECO'd top is the cluster under another build folder
+top=${level%_eco}
+
 # clocks and resets
 extra=()
-case $level in
+case $top in
   gba_slice)
     clocks="'clk'"
     extra+=("reset: {rst_n: 0}" "reset_cycles: 2")
@@ -43,13 +46,13 @@ options=()
 for lib in "${libs[@]}"; do
   options+=(--lib "$lib")
 done
-if [ "$level" = gba_cluster ]; then
+if [ "$top" = gba_cluster ]; then
   options+=(--blackbox gba_slice)
 fi
 if [ $scan = 1 ]; then
   options+=(--remove-port scan_out)
 fi
-gatesyn ref --top "$level" "${options[@]}" --findings "$dir/in/findings.txt" \
+gatesyn ref --top "$top" "${options[@]}" --findings "$dir/in/findings.txt" \
   -o "$dir/in/reference.v" "$@" > "$dir/reference.log" 2>&1 \
   || { tail -20 "$dir/reference.log"; exit 1; }
 # where the RTL leaves a value open (an x, a read past an end, a full or parallel case),
@@ -80,7 +83,7 @@ fi
 
 # job
 lib_list=$(printf "'%s', " $(realpath "${libs[@]}"))
-sed -e "s|@TOP@|$level|g" -e "s|@CLOCKS@|$clocks|" -e "s|@LIBS@|${lib_list%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
+sed -e "s|@TOP@|$top|g" -e "s|@CLOCKS@|$clocks|" -e "s|@LIBS@|${lib_list%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
   -e "s|@THREADS@|${THREADS:-4}|" -e "s|@BUDGET@|${EQUIV_BUDGET_S:-1800}|" \
   "$(dirname "$0")/job.yaml.in" > "$dir/job.yaml"
 if [ ! -d "$dir/in/stages" ]; then
