@@ -1,5 +1,8 @@
 AGREE_OUT = $(CHECKS)/agreement
-AGREE_SIGNOFF ?= $(BUILD)/signoff
+# the top is the one that ships, and its run is the ECO's
+AGREE_SIGNOFF ?= $(SIGNOFF_RUNS)
+agree_pnr = if [ $(1) = gba_cluster ]; then echo $(SHIP_PNR); else echo $(BUILD)/$(1)/pnr; fi
+agree_run = if [ $(1) = gba_cluster ]; then echo $(AGREE_SIGNOFF)/$(notdir $(SHIP_RUN)); else echo $(AGREE_SIGNOFF)/$(1); fi
 AGREE_SESSIONS = func:SS func:FF func:TT shift:SS shift:FF
 AGREE_LIMIT = 2
 
@@ -13,14 +16,14 @@ AGREE_SLICE_ALLOW = --pessimistic-allow registers=14
 .PHONY: check-timing-agreement check-timing-agreement-case check-timing-agreement-case-duplicate
 
 # $(1) level, $(2) mode, $(3) corner, $(4) SPEF, $(5) tag, $(6) more settings
-agreement_session = AGREE_LEVEL=$(1) AGREE_MODE=$(2) AGREE_CORNER=$(3) AGREE_DB=$(BUILD)/$(1)/pnr/6_final.odb \
+agreement_session = AGREE_LEVEL=$(1) AGREE_MODE=$(2) AGREE_CORNER=$(3) AGREE_DB=$$($(call agree_pnr,$(1)))/6_final.odb \
   AGREE_SPEF=$(4) AGREE_SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_@CORNER@.lib AGREE_OUT=$(AGREE_OUT) AGREE_TAG=$(5) \
   $(6) $(PNR_RUN) scripts/timing_agreement.tcl > $(AGREE_OUT)/$(5).log 2>&1 \
   || { tail -5 $(AGREE_OUT)/$(5).log; exit 1; }
 
 # $(1) level, $(2) mode, $(3) corner, $(4) more options
 agreement_verdict = python3 scripts/timing_agreement.py --level $(1) --flow $(AGREE_OUT)/$(1)_$(2)_$(3)_flow \
-  --session $(AGREE_OUT)/$(1)_$(2)_$(3)_signoff --signoff $(AGREE_SIGNOFF)/$(1)/timing/$(2)/$(3)/sta.tsv \
+  --session $(AGREE_OUT)/$(1)_$(2)_$(3)_signoff --signoff $$($(call agree_run,$(1)))/timing/$(2)/$(3)/sta.tsv \
   --limit $(AGREE_LIMIT) $(AGREE_ALLOW) $(4)
 
 # both sides in every mode and corner that sign-off times
@@ -28,8 +31,9 @@ check-timing-agreement: scripts/timing_agreement.tcl scripts/timing_agreement.py
 	@mkdir -p $(AGREE_OUT)
 	@for level in gba_slice gba_cluster; do for session in $(AGREE_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
-	  $(call agreement_session,$$level,$$mode,$$corner,$(BUILD)/$$level/pnr/$$level.spef,$${level}_$${mode}_$${corner}_flow); \
-	  $(call agreement_session,$$level,$$mode,$$corner,$(AGREE_SIGNOFF)/$$level/parasitics/$$corner.spef,$${level}_$${mode}_$${corner}_signoff); \
+	  pnr=$$($(call agree_pnr,$$level)); run=$$($(call agree_run,$$level)); \
+	  $(call agreement_session,$$level,$$mode,$$corner,$$pnr/$$level.spef,$${level}_$${mode}_$${corner}_flow); \
+	  $(call agreement_session,$$level,$$mode,$$corner,$$run/parasitics/$$corner.spef,$${level}_$${mode}_$${corner}_signoff); \
 	done; done
 	@status=0; for level in gba_slice gba_cluster; do for session in $(AGREE_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; options=; \

@@ -2,7 +2,7 @@ CHECKS ?= $(BUILD)/checks
 CHECKS_PLACED ?= $(CHECKS)/placed
 
 routed_outputs = $(SLICE_PNR)/gba_slice_final.v $(SLICE_PNR)/gba_slice.spef \
-  $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_PNR)/gba_cluster.spef
+  $(SHIP_PNR)/gba_cluster_final.v $(SHIP_PNR)/gba_cluster.spef
 # routed once both levels have a netlist and SPEF from routing
 MEASURE_STAGE ?= $(if $(filter 4,$(words $(wildcard $(routed_outputs)))),routed,placed)
 MEASURE_OUT = $(CHECKS)/targets/$(MEASURE_STAGE)
@@ -11,13 +11,14 @@ MEASURE_CASES = $(MEASURE_OUT)/cases
 ifeq ($(MEASURE_STAGE),routed)
 MEASURE_SLICE_NETLIST = $(SLICE_PNR)/gba_slice_final.v
 MEASURE_SLICE_SPEF = $(SLICE_PNR)/gba_slice.spef
-MEASURE_CLUSTER_NETLIST = $(CLUSTER_PNR)/gba_cluster_final.v
-MEASURE_CLUSTER_SPEF = $(CLUSTER_PNR)/gba_cluster.spef
+MEASURE_CLUSTER_NETLIST = $(SHIP_PNR)/gba_cluster_final.v
+MEASURE_CLUSTER_SPEF = $(SHIP_PNR)/gba_cluster.spef
 MEASURE_SLICE_DEF = $(SLICE_PNR)/6_final.def
-MEASURE_CLUSTER_DEF = $(CLUSTER_PNR)/6_final.def
+MEASURE_CLUSTER_DEF = $(SHIP_PNR)/6_final.def
 MEASURE_SLICE_LIB = $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib
 else
-# the placed netlists, with parasitics estimated from the placement
+# the placed netlists, with parasitics estimated from the placement; the
+# top's is release 1.8's, which the ECO leaves placed as it was
 MEASURE_SLICE_NETLIST = $(CHECKS_PLACED)/gba_slice.v
 MEASURE_SLICE_SPEF = $(CHECKS_PLACED)/gba_slice.spef
 MEASURE_CLUSTER_NETLIST = $(CHECKS_PLACED)/gba_cluster.v
@@ -49,8 +50,9 @@ endef
 
 # netlist runs
 MEASURE_MODELS = $(foreach vt,R L SL,$(CHECKS)/targets/models/asap7_$(vt).v)
-bench_own_files = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/gba_cluster.json'))['bench']['files']))")
-bench_plusargs = $(shell python3 -c "import json;d=json.load(open('designs/gba_cluster.json'));print(' '.join(p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$(1)'))")
+# the patched bench of the top that ships
+bench_own_files = $(shell python3 -c "import json;print(' '.join(json.load(open('$(SHIP_DESIGN)'))['bench']['files']))")
+bench_plusargs = $(shell python3 -c "import json;d=json.load(open('$(SHIP_DESIGN)'));print(' '.join(p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$(1)'))")
 measure_sources = $(MEASURE_MODELS) sim/fakeregfile_128x64.sv rtl/gba_pkg.sv $(bench_own_files) \
   $(MEASURE_SLICE_NETLIST) $(MEASURE_CLUSTER_NETLIST)
 
@@ -153,7 +155,7 @@ check-sram-enables: $(foreach run,$(SRAM_ENABLE_RUNS),$(MEASURE_OUT)/sim/$(run)/
 
 # The check must fail on the RTL with tests/cases/gba_sram_128x64_read_on_write.sv
 # in place of the SRAM wrapper, with which the bench still passes.
-sram_case_sources = $(subst rtl/gba_sram_128x64.sv,tests/cases/gba_sram_128x64_read_on_write.sv,$(RTL_CLUSTER)) \
+sram_case_sources = $(subst rtl/gba_sram_128x64.sv,tests/cases/gba_sram_128x64_read_on_write.sv,$(SHIP_RTL)) \
   $(bench_own_files) scripts/sram_enables.sv
 
 check-sram-enables-case: $(sram_case_sources) scripts/sram_enables.tcl

@@ -15,8 +15,6 @@ $(ECO)/$(1): $(1) eco/$(basename $(notdir $(1))).patch
 endef
 $(foreach file,$(ECO_PATCHED),$(eval $(call eco_patch_rule,$(file))))
 
-RTL_CLUSTER_ECO = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/gba_cluster_eco.json'))['files']))")
-
 .PHONY: eco-sources function-gba_cluster_eco
 eco-sources: $(ECO_SOURCES)
 
@@ -65,3 +63,41 @@ synth-gba_cluster_eco: $(BUILD)/gba_cluster_eco/synth/gba_cluster.v
 $(BUILD)/gba_cluster_eco/synth/gba_cluster.v: $(ECO_SOURCES) $(SYNTH_SLICE_LIB) \
   $(call digest,synth-gba_cluster_eco,$(filter-out $(BUILD)/%,$(RTL_CLUSTER_ECO)) eco/gba_regs.patch constraints/gba_cluster.sdc tools/synth.tcl tools/synth.mk $(SYNTH_SLICE_LIB))
 	$(call synth_recipe,gba_cluster,$(RTL_CLUSTER_ECO),$(SYNTH_SLICE_LIB))
+
+.PHONY: picture-routed-gba_cluster_eco
+picture-routed-gba_cluster_eco: $(ECO_PNR)/gba_cluster_routed.png
+
+$(ECO_PNR)/gba_cluster_routed.png: $(ECO_PNR)/6_final.odb flow/cluster/picture.py
+	$(KLAYOUT_PYTHON) flow/cluster/picture.py $(ECO_PNR)/6_final.def $@ 800 $(CLUSTER_LEFS) \
+	  > $(ECO_PNR)/logs/8_picture.log 2>&1 || { tail -20 $(ECO_PNR)/logs/8_picture.log; exit 1; }
+
+# the ECO's cone before and after, each on its layout's routed parasitics,
+# with the routed margins of the top: 15 ps of setup at SS, 11.5 ps of hold
+# at FF (specification, Functional ECO)
+.PHONY: check-eco-cone check-eco-cone-case
+ECO_SETUP_MARGIN = 15
+ECO_HOLD_MARGIN = 11.5
+# $(1) layout folder, $(2) output, $(3) case script
+eco_cone = $(eco_env) CORNERS="SS FF" STAGE_INPUT=$(1)/6_final.odb STAGE_SPEF=$(1)/gba_cluster.spef RESULTS=$(dir $(2)) \
+  CONE_OUT=$(2) CONE_CASE=$(3) $(PNR_RUN) scripts/eco_cone.tcl > $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
+eco_cone_verdict = awk -v setup=$(ECO_SETUP_MARGIN) -v hold=$(ECO_HOLD_MARGIN) \
+  '/^setup_/ && $$2 < setup { bad = bad " setup " $$2 " ps under " setup } \
+   /^hold_/ && $$2 < hold { bad = bad " hold " $$2 " ps under " hold } \
+   END { if (NR == 0) { print "FAIL eco_cone: empty report"; exit 1 } \
+     if (bad != "") { print "FAIL eco_cone:" bad; exit 1 } print "PASS eco_cone: the cone keeps the routed margins" }' $(1)
+
+check-eco-cone: $(ECO_PNR)/6_final.odb $(CLUSTER_PNR)/6_final.odb scripts/eco_cone.tcl flow/cluster/eco_query.tcl
+	@mkdir -p $(ECO_PNR)/reports
+	@$(call eco_cone,$(CLUSTER_PNR),$(ECO_PNR)/reports/eco_cone_before.txt,)
+	@$(call eco_cone,$(ECO_PNR),$(ECO_PNR)/reports/eco_cone_after.txt,)
+	@for side in before after; do echo "$$side: $$(grep -h '^setup\|^hold' $(ECO_PNR)/reports/eco_cone_$$side.txt | tr '\n' ' ')"; done
+	@$(call eco_cone_verdict,$(ECO_PNR)/reports/eco_cone_after.txt)
+
+# the check must fail when the clear-all's net carries 60 fF more
+check-eco-cone-case: $(ECO_PNR)/6_final.odb scripts/eco_cone.tcl tests/cases/eco_clear_all_loaded.tcl
+	@mkdir -p $(ECO_PNR)/cases
+	@$(call eco_cone,$(ECO_PNR),$(ECO_PNR)/cases/eco_cone.txt,tests/cases/eco_clear_all_loaded.tcl)
+	@$(call eco_cone_verdict,$(ECO_PNR)/cases/eco_cone.txt) > $(ECO_PNR)/cases/eco_cone_verdict.txt; status=$$?; \
+	  cat $(ECO_PNR)/cases/eco_cone_verdict.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL eco_cone: setup' $(ECO_PNR)/cases/eco_cone_verdict.txt \
+	  && echo "check-eco-cone fails on tests/cases/eco_clear_all_loaded.tcl, as it must"

@@ -1,4 +1,4 @@
-CLUSTER_VIEWS = $(BUILD)/gba_cluster/routed_views
+CLUSTER_VIEWS = $(BUILD)/gba_cluster_eco/routed_views
 CLUSTER_READ = $(CLUSTER_VIEWS)/read
 CLUSTER_COMPARE = $(CLUSTER_VIEWS)/compare
 CLUSTER_VIEW_SDC = $(CLUSTER_VIEWS)/gba_cluster_views.sdc
@@ -14,16 +14,16 @@ check-model-gba_cluster: $(CLUSTER_VIEWS)/model_vs_routed.txt
 	@cat $<
 
 cluster_view_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) REPORTS=$(CLUSTER_VIEWS)/reports \
-  SLICE_LEF=$(SLICE_ROUTED_VIEWS)/gba_slice.lef STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb
+  SLICE_LEF=$(SLICE_ROUTED_VIEWS)/gba_slice.lef STAGE_INPUT=$(SHIP_PNR)/6_final.odb
 
 # A failed step removes the abstract, so that the next call writes every view
 # again.
 # $(1) script, $(2) log, $(3) corner, $(4) more settings
 define cluster_view
-@mkdir -p $(CLUSTER_PNR)/logs
+@mkdir -p $(SHIP_PNR)/logs
 $(cluster_view_env) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$(3).lib CORNER=$(3) $(4) RESULTS=$(CLUSTER_VIEWS) \
-  $(PNR_RUN) $(1) > $(CLUSTER_PNR)/logs/$(2).log 2>&1 \
-  || { tail -30 $(CLUSTER_PNR)/logs/$(2).log; rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
+  $(PNR_RUN) $(1) > $(SHIP_PNR)/logs/$(2).log 2>&1 \
+  || { tail -30 $(SHIP_PNR)/logs/$(2).log; rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
 endef
 
 # $(1) view, $(2) file, $(3) log, $(4) more settings
@@ -36,7 +36,7 @@ DESIGN=gba_cluster READ_VIEW=$(1) VIEW_FILE=$(2) READ_OUT=$(CLUSTER_READ) $(4) \
 endef
 
 # $(1) mode
-cluster_model_env = SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(CLUSTER_PNR)/gba_cluster.spef SIGNOFF_MODE=$(1)
+cluster_model_env = SDC_FILE=$(CLUSTER_VIEW_SDC) SPEF_FILE=$(SHIP_PNR)/gba_cluster.spef SIGNOFF_MODE=$(1)
 
 read_netlist_env = SLICE_LEF=$(SLICE_ROUTED_VIEWS)/gba_slice.lef SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib
 
@@ -48,13 +48,13 @@ CLUSTER_VIEW_INPUTS = flow/cluster/abstract.tcl flow/cluster/views_sdc.tcl flow/
 # from the routed parasitics. The kit's extraction rules hold one corner, so
 # one SPEF serves all three and is given each corner's name. The netlist of
 # the final stage already leaves out taps, fillers and decaps.
-$(CLUSTER_VIEWS)/gba_cluster.lef: $(CLUSTER_PNR)/6_final.odb $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_PNR)/gba_cluster.spef \
+$(CLUSTER_VIEWS)/gba_cluster.lef: $(SHIP_PNR)/6_final.odb $(SHIP_PNR)/gba_cluster_final.v $(SHIP_PNR)/gba_cluster.spef \
   $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib) \
   $(call digest,gba_cluster-routed-views,$(CLUSTER_VIEW_INPUTS))
-	@rm -rf $(CLUSTER_READ) $(CLUSTER_VIEWS)/*.lib && mkdir -p $(CLUSTER_VIEWS) $(CLUSTER_PNR)/logs
-	DESIGN=gba_cluster STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb RESULTS=$(CLUSTER_VIEWS) \
-	  $(PNR_RUN) flow/cluster/abstract.tcl > $(CLUSTER_PNR)/logs/9_abstract.log 2>&1 \
-	  || { tail -30 $(CLUSTER_PNR)/logs/9_abstract.log; rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
+	@rm -rf $(CLUSTER_READ) $(CLUSTER_VIEWS)/*.lib && mkdir -p $(CLUSTER_VIEWS) $(SHIP_PNR)/logs
+	DESIGN=gba_cluster STAGE_INPUT=$(SHIP_PNR)/6_final.odb RESULTS=$(CLUSTER_VIEWS) \
+	  $(PNR_RUN) flow/cluster/abstract.tcl > $(SHIP_PNR)/logs/9_abstract.log 2>&1 \
+	  || { tail -30 $(SHIP_PNR)/logs/9_abstract.log; rm -f $(CLUSTER_VIEWS)/gba_cluster.lef; exit 1; }
 	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_func,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=func)
 	$(call cluster_view,flow/cluster/views_sdc.tcl,9_sdc_shift,SS,SDC_FILE=$(CLUSTER_SDC) SIGNOFF_MODE=shift)
 	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_func_ss,SS,$(call cluster_model_env,func))
@@ -63,8 +63,8 @@ $(CLUSTER_VIEWS)/gba_cluster.lef: $(CLUSTER_PNR)/6_final.odb $(CLUSTER_PNR)/gba_
 	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_shift_ss,SS,$(call cluster_model_env,shift))
 	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_shift_tt,TT,$(call cluster_model_env,shift))
 	$(call cluster_view,flow/cluster/routed_model.tcl,9_model_shift_ff,FF,$(call cluster_model_env,shift))
-	cp $(CLUSTER_PNR)/gba_cluster_final.v $(CLUSTER_VIEWS)/gba_cluster.v
-	for corner in $(CLUSTER_CORNERS); do cp $(CLUSTER_PNR)/gba_cluster.spef $(CLUSTER_VIEWS)/gba_cluster_$$corner.spef; done
+	cp $(SHIP_PNR)/gba_cluster_final.v $(CLUSTER_VIEWS)/gba_cluster.v
+	for corner in $(CLUSTER_CORNERS); do cp $(SHIP_PNR)/gba_cluster.spef $(CLUSTER_VIEWS)/gba_cluster_$$corner.spef; done
 	$(call read_view,lef,$(CLUSTER_VIEWS)/gba_cluster.lef,lef,BUMPS=$(CLUSTER_BUMPS))
 	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_func_SS.lib,liberty_func_ss)
 	$(call read_view,liberty,$(CLUSTER_VIEWS)/gba_cluster_func_TT.lib,liberty_func_tt)
@@ -111,13 +111,13 @@ $(CLUSTER_VIEWS)/model_vs_routed.txt: $(CLUSTER_VIEWS)/gba_cluster.lef scripts/p
 	$(call port_timing,shift,TT)
 	$(call port_timing,shift,FF)
 	@$(model_vs_routed) $(CLUSTER_COMPARISONS) > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
-	@$(call layout_digest,$@,gba_cluster/6_final.odb=$(CLUSTER_PNR)/6_final.odb gba_cluster/gba_cluster_SS.spef=$(CLUSTER_PNR)/gba_cluster.spef \
+	@$(call layout_digest,$@,gba_cluster/6_final.odb=$(SHIP_PNR)/6_final.odb gba_cluster/gba_cluster_SS.spef=$(SHIP_PNR)/gba_cluster.spef \
 	  $(foreach corner,$(CLUSTER_CORNERS),gba_slice/gba_slice_$(corner).lib=$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib))
 
 # The comparison must fail on a func model written with the clock left ideal,
 # as it would be before the tree, and on a shift model whose clock gates pass
 # no rising edge.
-CLUSTER_CASES = $(BUILD)/gba_cluster/cases
+CLUSTER_CASES = $(BUILD)/gba_cluster_eco/cases
 # $(1) mode, $(2) case, $(3) the fault that the comparison must report
 define model_case
 @rm -rf $(CLUSTER_CASES)/model_$(1) && mkdir -p $(CLUSTER_CASES)/model_$(1)
@@ -141,11 +141,10 @@ check-model-case-gba_cluster: $(CLUSTER_VIEWS)/model_vs_routed.txt
 HANDOFF_SDC = $(BUILD)/handoff_sdc
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 ORIGIN_MODES = func shift
-origin_report = python3 scripts/budget_origin.py report $(HANDOFF_SDC) --signoff-runs $(SIGNOFF_RUNS) --modes $(ORIGIN_MODES) \
-  --corners $(CLUSTER_CORNERS)
+origin_report = python3 scripts/budget_origin.py report $(HANDOFF_SDC) --modes $(ORIGIN_MODES) --corners $(CLUSTER_CORNERS)
 origin_env_gba_slice = DESIGN=gba_slice STAGE_INPUT=$(SLICE_PNR)/6_final.odb STAGE_SPEF=$(SLICE_PNR)/gba_slice.spef \
   SDC_FILE=$(SLICE_SDC)
-origin_env_gba_cluster = DESIGN=gba_cluster STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb STAGE_SPEF=$(CLUSTER_PNR)/gba_cluster.spef \
+origin_env_gba_cluster = DESIGN=gba_cluster STAGE_INPUT=$(SHIP_PNR)/6_final.odb STAGE_SPEF=$(SHIP_PNR)/gba_cluster.spef \
   SDC_FILE=$(CLUSTER_SDC) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_$$corner.lib
 
 # the top's SDCs read back on the routed netlist, each held to check_setup
@@ -159,28 +158,30 @@ origin_read_back = for sdc in $(call handoff_sdcs,gba_cluster); do \
 check-budget-origin: $(foreach level,$(LEVELS),$(HANDOFF_SDC)/$(level)_origin.txt)
 	@cat $^
 
-$(HANDOFF_SDC)/%_origin.txt: $(SIGNOFF_RUNS)/%/report.json flow/common/handoff_sdc.tcl flow/common/liberty.tcl \
-  flow/cluster/read_views.tcl $(CLUSTER_VIEWS)/gba_cluster.v scripts/budget_origin.py $(SLICE_SDC) $(CLUSTER_SDC) $(SLICE_PNR)/6_final.odb $(CLUSTER_PNR)/6_final.odb
+$(HANDOFF_SDC)/gba_slice_origin.txt: $(call level_run,gba_slice)/report.json
+$(HANDOFF_SDC)/gba_cluster_origin.txt: $(call level_run,gba_cluster)/report.json
+$(HANDOFF_SDC)/%_origin.txt: flow/common/handoff_sdc.tcl flow/common/liberty.tcl \
+  flow/cluster/read_views.tcl $(CLUSTER_VIEWS)/gba_cluster.v scripts/budget_origin.py $(SLICE_SDC) $(CLUSTER_SDC) $(SLICE_PNR)/6_final.odb $(SHIP_PNR)/6_final.odb
 	@mkdir -p $(HANDOFF_SDC); rm -f $@
 	@for mode in $(ORIGIN_MODES); do for corner in $(CLUSTER_CORNERS); do \
-	  references=$$(python3 scripts/budget_origin.py references $(SIGNOFF_RUNS)/$*/timing/$$mode/$$corner/effective.sdc) || exit 1; \
+	  references=$$(python3 scripts/budget_origin.py references $(call level_run,$*)/timing/$$mode/$$corner/effective.sdc) || exit 1; \
 	  $(origin_env_$*) SIGNOFF_MODE=$$mode CORNER=$$corner ORIGIN_OUT=$(HANDOFF_SDC) ORIGIN_REFERENCES="$$references" \
 	    $(PNR_RUN) flow/common/handoff_sdc.tcl > $(HANDOFF_SDC)/$*_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_SDC)/$*_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	@$(if $(filter gba_cluster,$*),$(origin_read_back),true)
-	@$(origin_report) --level $* --signoff-report $< > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
-	@$(call layout_digest,$@,$*/6_final.odb=$(if $(filter gba_slice,$*),$(SLICE_PNR),$(CLUSTER_PNR))/6_final.odb \
-	  $*/$*_SS.spef=$(if $(filter gba_slice,$*),$(SLICE_PNR)/gba_slice.spef,$(CLUSTER_PNR)/gba_cluster.spef) \
+	@$(origin_report) --level $* --signoff-run $(call level_run,$*) --signoff-report $(call level_run,$*)/report.json > $@.part; status=$$?; cat $@.part; test $$status -eq 0 && mv $@.part $@
+	@$(call layout_digest,$@,$*/6_final.odb=$(if $(filter gba_slice,$*),$(SLICE_PNR),$(SHIP_PNR))/6_final.odb \
+	  $*/$*_SS.spef=$(if $(filter gba_slice,$*),$(SLICE_PNR)/gba_slice.spef,$(SHIP_PNR)/gba_cluster.spef) \
 	  $(if $(filter gba_cluster,$*),$(foreach corner,$(CLUSTER_CORNERS),gba_slice/gba_slice_$(corner).lib=$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib)) \
-	  signoff/$*/report.json=$<)
+	  signoff/$*/report.json=$(call level_run,$*)/report.json)
 
 # The check must fail on an origin whose mean lies 1 ps from sign-off's.
 check-budget-origin-case: $(HANDOFF_SDC)/gba_cluster_origin.txt
 	@rm -rf $(HANDOFF_SDC)/case && mkdir -p $(HANDOFF_SDC)/case && cp $(HANDOFF_SDC)/gba_cluster_origin_*.tsv $(HANDOFF_SDC)/case/
 	@python3 tests/cases/origin_mean_off.py $(HANDOFF_SDC)/case/gba_cluster_origin_func_FF.tsv clk 1.0
-	@python3 scripts/budget_origin.py report $(HANDOFF_SDC)/case --signoff-runs $(SIGNOFF_RUNS) --modes $(ORIGIN_MODES) \
-	  --corners $(CLUSTER_CORNERS) --level gba_cluster --signoff-report $(SIGNOFF_RUNS)/gba_cluster/report.json \
+	@python3 scripts/budget_origin.py report $(HANDOFF_SDC)/case --modes $(ORIGIN_MODES) --corners $(CLUSTER_CORNERS) \
+	  --level gba_cluster --signoff-run $(call level_run,gba_cluster) --signoff-report $(call level_run,gba_cluster)/report.json \
 	  > $(HANDOFF_SDC)/case/verdict.txt; status=$$?; grep FAIL $(HANDOFF_SDC)/case/verdict.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL budget origin: func FF clk: mean' $(HANDOFF_SDC)/case/verdict.txt \
 	  && echo "check-budget-origin fails on tests/cases/origin_mean_off.py, as it must"
@@ -198,9 +199,9 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_MEASURE = $(CHECKS)/targets/routed
 HANDOFF_POWER = $(foreach run,idle partial sustained,$(HANDOFF_MEASURE)/power/$(run).txt $(HANDOFF_MEASURE)/power/$(run).rpt)
 HANDOFF_ACTIVITY = $(foreach run,idle partial sustained,$(HANDOFF_MEASURE)/activity/$(run).saif)
-HANDOFF_SIGNOFF = $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/power/power.log \
-  $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(foreach rail,VDD VSS,$(SIGNOFF_RUNS)/$(level)/ir/$(rail).log \
-  $(SIGNOFF_RUNS)/$(level)/ir/$(rail).voltage.csv))
+HANDOFF_SIGNOFF = $(foreach level,$(LEVELS),$(call level_run,$(level))/report.json $(call level_run,$(level))/power/power.log \
+  $(call level_run,$(level))/activity/activity.tcl $(foreach rail,VDD VSS,$(call level_run,$(level))/ir/$(rail).log \
+  $(call level_run,$(level))/ir/$(rail).voltage.csv))
 HANDOFF_IR_125 = $(foreach level,$(LEVELS),$(IR_OUT)/$(level)/ir_125.rpt $(IR_OUT)/$(level)/ir_125.result \
   $(IR_OUT)/$(level)/ir_125.log $(IR_OUT)/$(level)/VDD.voltage.csv $(IR_OUT)/$(level)/VSS.voltage.csv)
 
@@ -218,8 +219,8 @@ layout_digest = status=$$?; python3 scripts/layout_digest.py $(1) $(addprefix --
 
 # layout files that the package lacks, under their roles
 HANDOFF_LAYOUT_SOURCES = gba_slice/6_final.odb=$(SLICE_PNR)/6_final.odb gba_slice/6_final.def=$(SLICE_PNR)/6_final.def \
-  gba_cluster/6_final.odb=$(CLUSTER_PNR)/6_final.odb gba_cluster/6_final.def=$(CLUSTER_PNR)/6_final.def \
-  $(foreach level,$(LEVELS),$(call run_layout,$(level)=$(SIGNOFF_RUNS)/$(level),$(CLUSTER_CORNERS)))
+  gba_cluster/6_final.odb=$(SHIP_PNR)/6_final.odb gba_cluster/6_final.def=$(SHIP_PNR)/6_final.def \
+  $(foreach level,$(LEVELS),$(call run_layout,$(level)=$(call level_run,$(level)),$(CLUSTER_CORNERS)))
 
 # The power checks make their reports from the routed netlists only once
 # routed layouts stand at the start of a make call.
@@ -291,7 +292,7 @@ $(HANDOFF_CELLS):
 HANDOFF_DOCS = doc/specification.rst doc/interface.rst doc/integration.rst
 
 HANDOFF_INPUTS = $(SLICE_ROUTED_VIEWS)/gba_slice.lef $(SLICE_PNR)/gba_slice.gds \
-  $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/model_vs_routed.txt $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_BUMPS) \
+  $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/model_vs_routed.txt $(SHIP_PNR)/gba_cluster.gds $(CLUSTER_BUMPS) \
   $(HANDOFF_POWER) $(HANDOFF_ACTIVITY) $(HANDOFF_SIGNOFF) $(HANDOFF_IR_125) $(HANDOFF_IR_CLUSTER) $(HANDOFF_DOCS) \
   $(HANDOFF_ORIGIN) $(HANDOFF_CENSUS) $(HANDOFF_FLAT) $(HANDOFF_CELLS) \
   scripts/handoff_manifest.py scripts/layout_digest.py scripts/abstract_report.py scripts/lef_obstruction.py \
@@ -306,7 +307,7 @@ handoff: $(HANDOFF_INPUTS)
 	  $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib $(SLICE_ROUTED_VIEWS)/gba_slice_TT.lib $(SLICE_ROUTED_VIEWS)/gba_slice_FF.lib \
 	  $(call handoff_sdcs,gba_slice) $(HANDOFF)/gba_slice/
 	for corner in $(CLUSTER_CORNERS); do cp $(SLICE_ROUTED_VIEWS)/gba_slice.spef $(HANDOFF)/gba_slice/gba_slice_$$corner.spef; done
-	cp $(CLUSTER_PNR)/gba_cluster.gds $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/gba_cluster.v \
+	cp $(SHIP_PNR)/gba_cluster.gds $(CLUSTER_VIEWS)/gba_cluster.lef $(CLUSTER_VIEWS)/gba_cluster.v \
 	  $(foreach model,$(CLUSTER_MODELS),$(CLUSTER_VIEWS)/$(model).lib) \
 	  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/gba_cluster_$(corner).spef) \
 	  $(call handoff_sdcs,gba_cluster) $(CLUSTER_VIEWS)/model_vs_routed.txt \
@@ -320,9 +321,9 @@ handoff: $(HANDOFF_INPUTS)
 	$(call handoff_copy,$(HANDOFF_ACTIVITY),activity)
 	cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
 	$(call handoff_copy,$(HANDOFF_IR_CLUSTER),ir_cluster)
-	$(foreach level,$(LEVELS),cp $(SIGNOFF_RUNS)/$(level)/ir/*.log $(SIGNOFF_RUNS)/$(level)/ir/*.voltage.csv \
-	  $(SIGNOFF_RUNS)/$(level)/activity/activity.tcl $(HANDOFF)/ir_workload/$(level)/ && \
-	  cp $(SIGNOFF_RUNS)/$(level)/report.json $(SIGNOFF_RUNS)/$(level)/power/power.log $(HANDOFF)/signoff/$(level)/ && \
+	$(foreach level,$(LEVELS),cp $(call level_run,$(level))/ir/*.log $(call level_run,$(level))/ir/*.voltage.csv \
+	  $(call level_run,$(level))/activity/activity.tcl $(HANDOFF)/ir_workload/$(level)/ && \
+	  cp $(call level_run,$(level))/report.json $(call level_run,$(level))/power/power.log $(HANDOFF)/signoff/$(level)/ && \
 	  $(call handoff_copy,$(filter $(IR_OUT)/$(level)/%,$(HANDOFF_IR_125)),ir_125/$(level)) &&) true
 	python3 scripts/abstract_report.py $(HANDOFF) --output $(HANDOFF)/gba_cluster/abstract.txt
 	@$(call layout_digest,$(HANDOFF)/gba_cluster/abstract.txt,$(foreach file,gba_cluster/gba_cluster.lef gba_cluster/bumps.csv \
@@ -333,28 +334,34 @@ handoff: $(HANDOFF_INPUTS)
 	  --output $(HANDOFF)/signoff/worst_paths.txt
 	@$(call layout_digest,$(HANDOFF)/signoff/worst_paths.txt,$(foreach level,$(LEVELS),signoff/$(level)/report.json=$(HANDOFF)/signoff/$(level)/report.json))
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
-	  --layout $(SIGNOFF_RUNS)/gba_slice/report.json $(SLICE_PNR)/6_final.def $(SLICE_PNR)/gba_slice.gds \
-	  --layout $(SIGNOFF_RUNS)/gba_cluster/report.json $(CLUSTER_PNR)/6_final.def $(CLUSTER_PNR)/gba_cluster.gds \
+	  --layout $(call level_run,gba_slice)/report.json $(SLICE_PNR)/6_final.def $(SLICE_PNR)/gba_slice.gds \
+	  --layout $(call level_run,gba_cluster)/report.json $(SHIP_PNR)/6_final.def $(SHIP_PNR)/gba_cluster.gds \
 	  $(addprefix --source ,$(HANDOFF_LAYOUT_SOURCES)) $(addprefix --report-folder ,$(HANDOFF_REPORT_FOLDERS)) \
 	  $(HANDOFF_REPORTS)
 
 # The package must stop on a power report whose sidecar records the slice's
-# placed netlist in place of the routed one, and on nothing else. It is built
-# in a folder of its own, from copies of the routed power reports and
-# activity.
+# placed netlist in place of the routed one, and on one whose sidecar records
+# release 1.8's top in place of the ECO'd one, each time on that report
+# alone. Each is built in a folder of its own, from copies of the routed
+# power reports and activity.
 .PHONY: check-handoff-case
 HANDOFF_CASE = $(BUILD)/handoff_case
 
+# $(1) case folder, $(2) report, $(3) role, $(4) the other file, $(5) check that remakes it
+define handoff_case
+@rm -rf $(1) && mkdir -p $(1)/measure/power $(1)/measure/activity
+@cp $(HANDOFF_POWER) $(addsuffix .layout,$(HANDOFF_POWER)) $(1)/measure/power/
+@cp $(HANDOFF_ACTIVITY) $(addsuffix .layout,$(HANDOFF_ACTIVITY)) $(1)/measure/activity/
+@python3 tests/cases/report_other_netlist.py $(1)/measure/power/$(2).layout $(3) $(4)
+@$(MAKE) --no-print-directory handoff HANDOFF=$(1)/package HANDOFF_MEASURE=$(1)/measure \
+  > $(1)/handoff.txt 2>&1; status=$$$$?; grep '^FAIL' $(1)/handoff.txt; \
+  test $$$$status -ne 0 && test ! -f $(1)/package/MANIFEST.txt \
+  && test $$$$(grep -c '^FAIL' $(1)/handoff.txt) -eq 1 \
+  && grep -q '^FAIL handoff: power/$(2) was made from another $(3) than .*; remake it: rm -f .*/$(2) && make $(5) MEASURE_STAGE=routed$$$$' \
+    $(1)/handoff.txt \
+  && echo "make handoff stops on power/$(2) made from $(4), as it must"
+endef
+
 check-handoff-case: $(HANDOFF_INPUTS) tests/cases/report_other_netlist.py
-	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)/measure/power $(HANDOFF_CASE)/measure/activity
-	@cp $(HANDOFF_POWER) $(addsuffix .layout,$(HANDOFF_POWER)) $(HANDOFF_CASE)/measure/power/
-	@cp $(HANDOFF_ACTIVITY) $(addsuffix .layout,$(HANDOFF_ACTIVITY)) $(HANDOFF_CASE)/measure/activity/
-	@python3 tests/cases/report_other_netlist.py $(HANDOFF_CASE)/measure/power/idle.txt.layout gba_slice/gba_slice.v \
-	  $(SLICE_PNR)/gba_slice_placed.v
-	@$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_CASE)/package HANDOFF_MEASURE=$(HANDOFF_CASE)/measure \
-	  > $(HANDOFF_CASE)/handoff.txt 2>&1; status=$$?; grep '^FAIL' $(HANDOFF_CASE)/handoff.txt; \
-	  test $$status -ne 0 && test ! -f $(HANDOFF_CASE)/package/MANIFEST.txt \
-	  && test $$(grep -c '^FAIL' $(HANDOFF_CASE)/handoff.txt) -eq 1 \
-	  && grep -q '^FAIL handoff: power/idle.txt was made from another gba_slice/gba_slice.v than .*; remake it: rm -f .*/idle.txt && make check-idle-power MEASURE_STAGE=routed$$' \
-	    $(HANDOFF_CASE)/handoff.txt \
-	  && echo "make handoff stops on a power report made from the slice's placed netlist, as it must"
+	$(call handoff_case,$(HANDOFF_CASE)/slice_placed,idle.txt,gba_slice/gba_slice.v,$(SLICE_PNR)/gba_slice_placed.v,check-idle-power)
+	$(call handoff_case,$(HANDOFF_CASE)/base_top,partial.txt,gba_cluster/gba_cluster.v,$(CLUSTER_PNR)/gba_cluster_final.v,check-partial-power)

@@ -43,11 +43,11 @@ FLAT_INPUTS = $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_CLUSTER_NETLIST) $
 else ifeq ($(FLAT_STAGE),routed)
 FLAT_SLICE_NETLIST = $(SLICE_PNR)/gba_slice_final.v
 FLAT_SLICE_SPEF = $(SLICE_PNR)/gba_slice.spef
-FLAT_CLUSTER_NETLIST = $(CLUSTER_PNR)/gba_cluster_final.v
-FLAT_CLUSTER_SPEF = $(CLUSTER_PNR)/gba_cluster.spef
+FLAT_CLUSTER_NETLIST = $(SHIP_PNR)/gba_cluster_final.v
+FLAT_CLUSTER_SPEF = $(SHIP_PNR)/gba_cluster.spef
 else
-FLAT_SLICE_RUN ?= $(BUILD)/signoff/gba_slice
-FLAT_CLUSTER_RUN ?= $(BUILD)/signoff/gba_cluster
+FLAT_SLICE_RUN ?= $(call level_run,gba_slice)
+FLAT_CLUSTER_RUN ?= $(call level_run,gba_cluster)
 FLAT_SLICE_NETLIST = $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_SLICE_SPEF = $(FLAT_SLICE_RUN)/parasitics/@CORNER@.spef
 FLAT_CLUSTER_NETLIST = $(FLAT_CLUSTER_RUN)/layout/final.v
@@ -120,7 +120,7 @@ IR_OUT = $(CHECKS)/ir_125
 # in R26).
 ifeq ($(MEASURE_STAGE),routed)
 IR_SLICE_DB ?= $(SLICE_PNR)/6_final.odb
-IR_CLUSTER_DB ?= $(CLUSTER_PNR)/6_final.odb
+IR_CLUSTER_DB ?= $(SHIP_PNR)/6_final.odb
 IR_SLICE_MODEL ?= $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib
 else
 IR_SLICE_DB ?= $(SLICE_PNR)/3_place.odb
@@ -274,11 +274,11 @@ ir-study: $(IR_CLUSTER_INPUTS) $(IR_STUDY)/power/sustained.txt
 # parasitics and reports. The slice pins against their budgets are the budget
 # census's.
 CENSUS = $(CHECKS)/hold_census
-CENSUS_SLICE_RUN ?= $(BUILD)/signoff/gba_slice
-CENSUS_CLUSTER_RUN ?= $(BUILD)/signoff/gba_cluster
+CENSUS_SLICE_RUN ?= $(call level_run,gba_slice)
+CENSUS_CLUSTER_RUN ?= $(call level_run,gba_cluster)
 
 census_level = CENSUS_LEVEL=$(1) CENSUS_MODE=$$mode CENSUS_CORNER=$$corner CENSUS_OUT=$(CENSUS) \
-  CENSUS_DB=$(BUILD)/$(1)/pnr/6_final.odb CENSUS_SPEF=$(2)/parasitics/@CORNER@.spef \
+  CENSUS_DB=$(if $(filter gba_cluster,$(1)),$(SHIP_PNR),$(BUILD)/$(1)/pnr)/6_final.odb CENSUS_SPEF=$(2)/parasitics/@CORNER@.spef \
   $(if $(filter gba_cluster,$(1)),CENSUS_SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_@CORNER@.lib) \
   $(PNR_RUN) scripts/hold_census.tcl > $(CENSUS)/$(1)_$${mode}_$$corner.log 2>&1 || tail -5 $(CENSUS)/$(1)_$${mode}_$$corner.log
 
@@ -305,7 +305,7 @@ BUDGET_CORNERS = SS FF
 ifeq ($(BUDGET_STAGE),routed)
 budget_slice_spef = $(SLICE_PNR)/gba_slice.spef
 budget_flat = FLAT_STAGE=routed FLAT_SLICE_NETLIST=$(SLICE_PNR)/gba_slice_final.v FLAT_SLICE_SPEF=$(SLICE_PNR)/gba_slice.spef \
-  FLAT_CLUSTER_NETLIST=$(CLUSTER_PNR)/gba_cluster_final.v FLAT_CLUSTER_SPEF=$(CLUSTER_PNR)/gba_cluster.spef
+  FLAT_CLUSTER_NETLIST=$(SHIP_PNR)/gba_cluster_final.v FLAT_CLUSTER_SPEF=$(SHIP_PNR)/gba_cluster.spef
 budget_reference =
 else
 budget_slice_spef = $(CENSUS_SLICE_RUN)/parasitics/@CORNER@.spef
@@ -315,10 +315,10 @@ budget_flat = FLAT_STAGE=signoff FLAT_SLICE_NETLIST=$(CENSUS_SLICE_RUN)/layout/f
 budget_reference = $$(grep -m1 -o 'reference_pin \[get_pins {[^}]*}' $(CENSUS_SLICE_RUN)/timing/$$mode/$$corner/effective.sdc \
   | sed 's/.*{//; s/}$$//')
 endif
-budget_layout = gba_slice/6_final.odb=$(SLICE_PNR)/6_final.odb gba_cluster/6_final.def=$(CLUSTER_PNR)/6_final.def \
+budget_layout = gba_slice/6_final.odb=$(SLICE_PNR)/6_final.odb gba_cluster/6_final.def=$(SHIP_PNR)/6_final.def \
   $(if $(filter routed,$(BUDGET_STAGE)),gba_slice/gba_slice.v=$(SLICE_PNR)/gba_slice_final.v \
-    gba_slice/gba_slice_SS.spef=$(SLICE_PNR)/gba_slice.spef gba_cluster/gba_cluster.v=$(CLUSTER_PNR)/gba_cluster_final.v \
-    gba_cluster/gba_cluster_SS.spef=$(CLUSTER_PNR)/gba_cluster.spef, \
+    gba_slice/gba_slice_SS.spef=$(SLICE_PNR)/gba_slice.spef gba_cluster/gba_cluster.v=$(SHIP_PNR)/gba_cluster_final.v \
+    gba_cluster/gba_cluster_SS.spef=$(SHIP_PNR)/gba_cluster.spef, \
   $(foreach run,gba_slice=$(CENSUS_SLICE_RUN) gba_cluster=$(CENSUS_CLUSTER_RUN),$(call run_layout,$(run),$(BUDGET_CORNERS))))
 
 budget-census: scripts/budget_census_flat.tcl scripts/budget_census_slice.tcl scripts/budget_groups.tcl scripts/budget_census.py
@@ -328,7 +328,7 @@ budget-census: scripts/budget_census_flat.tcl scripts/budget_census_slice.tcl sc
 	    BUDGET_DB=$(SLICE_PNR)/6_final.odb BUDGET_SPEF=$(budget_slice_spef) BUDGET_REFERENCE="$(budget_reference)" \
 	    $(PNR_RUN) scripts/budget_census_slice.tcl > $(BUDGET_CENSUS)/slice_$${mode}_$$corner.log 2>&1 \
 	    || tail -5 $(BUDGET_CENSUS)/slice_$${mode}_$$corner.log; \
-	  BUDGET_OUT=$(BUDGET_CENSUS)/flat_$${mode}_$$corner.tsv BUDGET_DEF=$(CLUSTER_PNR)/6_final.def \
+	  BUDGET_OUT=$(BUDGET_CENSUS)/flat_$${mode}_$$corner.tsv BUDGET_DEF=$(SHIP_PNR)/6_final.def \
 	    $(budget_flat) FLAT_OUT=$(BUDGET_CENSUS)/flat_$$mode FLAT_EXTRA=scripts/budget_census_flat.tcl \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(BUDGET_CENSUS)/flat_$${mode}_$$corner.log 2>&1 \
@@ -361,7 +361,7 @@ link_reference = $$(grep -m1 -o 'reference_pin \[get_pins {[^}]*}' $(CENSUS_SLIC
 SLICE_PIN_GAP = $(CHECKS)/slice_pin_gap/$(BUDGET_STAGE)
 slice-pin-gap: scripts/slice_pin_reading.tcl scripts/slice_pin_gap.py flow/common/recovery.tcl
 	@mkdir -p $(SLICE_PIN_GAP)
-	@$(cluster_recover_env) STAGE_INPUT=$(CLUSTER_PNR)/6_final.odb STAGE_SPEF=$(CLUSTER_PNR)/gba_cluster.spef \
+	@$(cluster_recover_env) STAGE_INPUT=$(SHIP_PNR)/6_final.odb STAGE_SPEF=$(SHIP_PNR)/gba_cluster.spef \
 	  RESULTS=$(SLICE_PIN_GAP) READING_OUT=$(SLICE_PIN_GAP)/reading.tsv \
 	  $(PNR_RUN) scripts/slice_pin_reading.tcl > $(SLICE_PIN_GAP)/reading.log 2>&1 \
 	  || { tail -20 $(SLICE_PIN_GAP)/reading.log; exit 1; }
@@ -391,7 +391,7 @@ check-port-budgets-case: scripts/budget_census.py tests/cases/budget_top_late.py
 	  test $$status -ne 0 && grep -q '^FAIL budget_census: func setup SS link_inputs' $(BUDGET_CENSUS)/case_link.txt
 
 # each level's sign-off slack against the specification's margins
-SIGNOFF_MARGIN_REPORTS = $(BUILD)/signoff/gba_slice/report.json $(BUILD)/signoff/gba_cluster/report.json
+SIGNOFF_MARGIN_REPORTS = $(call level_run,gba_slice)/report.json $(call level_run,gba_cluster)/report.json
 signoff_margins = python3 scripts/signoff_margins.py $(1) --setup-margin $(FLAT_SETUP_MARGIN) --hold-margin $(FLAT_HOLD_MARGIN)
 
 check-signoff-margins: scripts/signoff_margins.py
@@ -400,9 +400,9 @@ check-signoff-margins: scripts/signoff_margins.py
 # the check must fail on a slice report with func setup at SS 0.1 ps under the margin
 check-signoff-margins-case: scripts/signoff_margins.py tests/cases/signoff_setup_under_margin.py
 	@mkdir -p $(CHECKS)/signoff_margins
-	@python3 tests/cases/signoff_setup_under_margin.py $(BUILD)/signoff/gba_slice/report.json \
+	@python3 tests/cases/signoff_setup_under_margin.py $(call level_run,gba_slice)/report.json \
 	  $(CHECKS)/signoff_margins/gba_slice_case.json
-	@$(call signoff_margins,$(CHECKS)/signoff_margins/gba_slice_case.json $(BUILD)/signoff/gba_cluster/report.json) \
+	@$(call signoff_margins,$(CHECKS)/signoff_margins/gba_slice_case.json $(call level_run,gba_cluster)/report.json) \
 	  > $(CHECKS)/signoff_margins/case.txt 2>&1; status=$$?; tail -2 $(CHECKS)/signoff_margins/case.txt; \
 	  test $$status -ne 0 && grep -q '^FAIL signoff_margins: gba_slice: setup func SS 9.90 ps, under the margin' \
 	    $(CHECKS)/signoff_margins/case.txt

@@ -57,7 +57,7 @@ def report(args):
             path = Path(args.folder) / f"{args.level}_origin_{mode}_{corner}.tsv"
             if not path.exists():
                 fail(f"no {path}")
-            named = signoff_references(Path(args.signoff_runs) / args.level / "timing" / mode / corner / "effective.sdc")
+            named = signoff_references(Path(args.signoff_run) / "timing" / mode / corner / "effective.sdc")
             rows = read_origin(path)
             if set(rows) != set(named):
                 faults.append(f"{mode} {corner}: clocks {sorted(rows)} against sign-off's {sorted(named)}")
@@ -96,7 +96,7 @@ def main():
     table = commands.add_parser("report", help="the origin of every mode and corner against sign-off's")
     table.add_argument("folder")
     table.add_argument("--level", required=True)
-    table.add_argument("--signoff-runs", required=True)
+    table.add_argument("--signoff-run", required=True, help="the level's sign-off run folder")
     table.add_argument("--signoff-report", required=True)
     table.add_argument("--modes", nargs="+", default=["func", "shift"])
     table.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
