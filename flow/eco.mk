@@ -3,7 +3,7 @@
 # eco/, applied to copies under $(BUILD)/eco. A patch that does not apply
 # exactly stops make.
 ECO = $(BUILD)/eco
-ECO_PATCHED = rtl/gba_regs.sv tb/gba_cluster_tb.sv tb/gba_reset_x_tb.sv
+ECO_PATCHED = rtl/gba_regs.sv model/gba_model_pkg.sv tb/gba_cluster_tb.sv tb/gba_reset_x_tb.sv
 ECO_SOURCES = $(addprefix $(ECO)/,$(ECO_PATCHED))
 
 define eco_patch_rule
@@ -15,11 +15,69 @@ $(ECO)/$(1): $(1) eco/$(basename $(notdir $(1))).patch
 endef
 $(foreach file,$(ECO_PATCHED),$(eval $(call eco_patch_rule,$(file))))
 
-.PHONY: eco-sources function-gba_cluster_eco
+.PHONY: eco-sources function-gba_cluster_eco check-eco-mutants check-eco-mutants-case
 eco-sources: $(ECO_SOURCES)
 
 function-gba_cluster_eco: eco-sources
 	$(SIGNOFF) run signoff/gba_cluster_eco.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/gba_cluster_eco.function
+
+# Hand-made mutants of the register bank's change, each a patch on the patched
+# copy. Every mutant must make one of the runs below print BENCH FAIL, and the
+# patched copy must pass them all. A run that ends without the bench's verdict
+# fails the check.
+ECO_MUTANTS ?= $(sort $(wildcard eco/mutants/*.patch))
+ECO_MUTANT_OUT ?= $(ECO)/mutants
+ECO_MUTANT_RUNS = $(filter +test=ooo +test=apb% +test=resets%,$(call bench_runs,gba_cluster_eco))
+
+# The runs on $(ECO_MUTANT_OUT)/$mutant/gba_regs.sv set verdict to pass, fail
+# or none, and detail to the failed runs with the first error of each.
+define eco_mutant_runs
+verdict=pass; detail=; \
+for run in $(ECO_MUTANT_RUNS); do \
+  args=$$(echo $$run | tr ',' ' '); log=$(ECO_MUTANT_OUT)/$$mutant/$$(echo $$run | tr -c 'a-zA-Z0-9=_\n' '_').log; \
+  $(SIM) sim --cache $(ECO_MUTANT_OUT)/$$mutant/cache $(SIM_MODELS) \
+    $(patsubst %/gba_regs.sv,$(ECO_MUTANT_OUT)/$$mutant/gba_regs.sv,$(call bench_files,gba_cluster_eco)) \
+    --top gba_cluster_tb --seed $(SIM_SEED) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+  if grep -qx 'BENCH FAIL' $$log; then \
+    [ $$verdict = none ] || verdict=fail; detail="$$detail\n  $$args: $$(grep -m1 '^ERROR' $$log)"; \
+  elif [ "$$(tail -1 $$log)" != 'BENCH PASS' ]; then \
+    verdict=none; detail="$$detail\n  $$args ended without the bench's verdict, log in $$log"; \
+  fi; \
+done
+endef
+
+check-eco-mutants: $(ECO_SOURCES) $(ECO_MUTANTS)
+	@test -n "$(ECO_MUTANTS)" || { echo "FAIL check-eco-mutants: no mutant in eco/mutants"; exit 1; }
+	@test "$(words $(ECO_MUTANT_RUNS))" = 3 || { echo "FAIL check-eco-mutants: designs/gba_cluster_eco.json lacks the ooo, apb or resets run"; exit 1; }
+	@rm -rf $(ECO_MUTANT_OUT) && mkdir -p $(ECO_MUTANT_OUT)/patched
+	@start=$$(date +%s); \
+	  mutant=patched; cp $(ECO)/rtl/gba_regs.sv $(ECO_MUTANT_OUT)/patched/gba_regs.sv; \
+	  $(eco_mutant_runs); \
+	  [ $$verdict = pass ] || { printf 'FAIL check-eco-mutants: the patched register bank fails%b\n' "$$detail"; exit 1; }; \
+	  echo "patched: $(words $(ECO_MUTANT_RUNS)) runs pass ($(ECO_MUTANT_RUNS))"; \
+	  survivors=0; \
+	  for patch in $(ECO_MUTANTS); do \
+	    mutant=$$(basename $$patch .patch); mkdir -p $(ECO_MUTANT_OUT)/$$mutant; \
+	    patch --quiet --fuzz=0 --reject-file=- -o - $(ECO)/rtl/gba_regs.sv $$patch > $(ECO_MUTANT_OUT)/$$mutant/gba_regs.sv \
+	      || { echo "FAIL check-eco-mutants: $$patch does not apply to $(ECO)/rtl/gba_regs.sv"; exit 1; }; \
+	    $(eco_mutant_runs); \
+	    case $$verdict in \
+	      fail) printf 'caught %s%b\n' "$$mutant" "$$detail";; \
+	      pass) echo "SURVIVED $$mutant: every run passes"; survivors=$$((survivors + 1));; \
+	      *) printf 'FAIL check-eco-mutants: %s%b\n' "$$mutant" "$$detail"; exit 1;; \
+	    esac; \
+	  done; \
+	  total=$(words $(ECO_MUTANTS)); \
+	  [ $$survivors = 0 ] || { echo "FAIL check-eco-mutants: $$survivors of $$total mutants survived"; exit 1; }; \
+	  echo "PASS check-eco-mutants: $$total of $$total mutants caught in $$(( $$(date +%s) - start )) s"
+
+# a mutant that changes only a comment survives, so the check must fail on it
+check-eco-mutants-case: $(ECO_SOURCES) tests/cases/eco_mutant_comment_only.patch
+	@$(MAKE) --no-print-directory check-eco-mutants ECO_MUTANTS=tests/cases/eco_mutant_comment_only.patch \
+	  ECO_MUTANT_OUT=$(ECO)/mutants_case > $(ECO)/mutants_case.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|SURVIVED)' $(ECO)/mutants_case.log; \
+	  test $$status -ne 0 && grep -qx 'SURVIVED eco_mutant_comment_only: every run passes' $(ECO)/mutants_case.log \
+	  && echo "check-eco-mutants fails on tests/cases/eco_mutant_comment_only.patch, as it must"
 
 # The ECO on release 1.8's routed top, timed on its sign-off parasitics at
 # SS and FF, then the final stage and the GDS as in the base flow. The final
