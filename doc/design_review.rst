@@ -14,7 +14,9 @@ The comparison of the flow's timing in shift and at TT found DR-37 and DR-38,
 the derivation of the slice's port budgets from the routed top DR-39 to
 DR-44, and the split of the link inputs' hold padding and the top's recovery
 under the slice budgets DR-45 to DR-50. A review of the hand-off package as
-the integrating level reads it gave DR-51 to DR-55.
+the integrating level reads it gave DR-51 to DR-55, and a review of the plan
+for release 1.9's functional ECO on the routed top gave E1 to E5, which name
+release 1.9's release run, R35, as their covering run.
 A finding is serious when its case loses or corrupts rows, breaks a handshake or misses a target, and minor when only
 status is wrong. Where the RTL took another fix than the one first written,
 the row gives both and the reason. The covering runs are bench runs (slice or
@@ -632,3 +634,60 @@ such check passed again in R30, R33 and R34.
        release record's table of checks by target. The notes cite package
        files only.
      - R34
+   * - E1
+     - The plan patched only the cluster bench and the reference model, but
+       the reset X check also runs on the ECO'd netlist, and its bench reads
+       ID after reset and expects 0x47420104. The ECO'd top returns
+       0x47420204, so the check fails. The bench is locked and cannot be
+       edited to match.
+     - serious
+     - Every bench that runs on the ECO'd RTL or netlist gets a patched copy
+       from eco/: the cluster bench and its reference model, and the reset X
+       bench. The scan bench reads no register and runs unpatched.
+     - R35 (check-reset-x and check-scan on the ECO'd netlist)
+   * - E2
+     - The plan repaired the ECO to 10 ps of setup, where the routed top
+       keeps 15 ps and its worst path reads 15.29 ps at sign-off (R33, R34).
+       A clear path near that figure that gains an OR stage is repaired only
+       to 10.0 to 10.5 ps, and with the loss to sign-off of 0.51 ps (R29)
+       reads about 9.5 ps, under check-signoff-margins' 10 ps.
+     - serious
+     - The ECO times its cone on sign-off's parasitics and repairs it, where
+       it must, with the top's routed margins, 15 ps of setup at SS and
+       11.5 ps of hold at FF.
+     - R35 (check-eco-cone, check-signoff-margins and check-flat-timing)
+   * - E3
+     - The frozen placement fails on any start cell moved or removed, while
+       the plan's goal allowed 10 removed cells. A repair that deleted a
+       start buffer on a counter's clear net, or upsized a start cell that
+       legalization then moved, fails sign-off's frozen check.
+     - serious
+     - Start cells are locked through legalization and kept out of the
+       repair, which can only size the new cells or add buffers. A change to
+       a start cell would have to be a swap of the same footprint. The stage
+       makes none, and stops on any start cell that has moved or changed its
+       cell. The goals are cells_moved 0 and cells_removed 0, and no
+       exception is needed.
+     - R35 (sign-off's frozen check of gba_cluster_eco and its figures)
+   * - E4
+     - CI takes 18 to 22 minutes (R33, R34). A second full function run of
+       the top on every landing, eleven runs of the eight slices and the
+       mutants, adds most of function-gba_cluster again.
+     - minor
+     - The base top's RTL is frozen and its bench locked, so CI keeps the
+       lock and design check on gba_cluster and runs the bench, coverage and
+       mutants on gba_cluster_eco, the top that ships. make signoff runs
+       both in full.
+     - R35 (CI's time on a clean checkout)
+   * - E5
+     - An ECO's detailed route on a routed ASAP7 block can stop with
+       DRT-1231 on untouched nets. The plan also repaired after routing,
+       which leaves the repair's cells unrouted, and extracted before writing
+       the database, which drops the router's patches.
+     - serious
+     - Edits and repair come first, then incremental global route, then
+       detailed route. On DRT-1231 the named pin's net loses its wires and is
+       routed again, up to three attempts. The database is written before
+       extraction. The bound on rerouted nets is set from a trial run.
+     - R35 (the ECO stage's log, and sign-off's routing, antenna, DRC and
+       LVS of the ECO'd top)

@@ -428,8 +428,9 @@ is this registered value. The rows of a beat that stage B takes at edge n are
 therefore in ooo_count after edge n and in OOO_COUNT_i after edge n + 2.
 Every out-of-order row is added exactly once, and by the time a stream's last
 row leaves the cluster, OOO_COUNT_i includes every out-of-order row of that
-stream. The clear of OOO_COUNT_i by an APB write is described in section
-Registers, and its race with an increment in section Collisions.
+stream. The clears of OOO_COUNT_i by APB writes, of one counter or of all
+eight, are described in section Registers, and their race with an increment
+in section Collisions.
 
 
 Empty and sleep handshake
@@ -617,13 +618,14 @@ bridge. Addresses are byte addresses, and paddr bits 1 and 0 are ignored.
    * - 0x000
      - ID
      - read only
-     - 0x47420104
-     - constant: "G", "B", version 1, LANES 4
+     - 0x47420204
+     - constant: "G", "B", version 2 (bits 15 to 8), LANES 4
    * - 0x004
      - CTRL
-     - read and write
+     - bits 7 to 0 read and write, bit 8 write only
      - 0x000000FF
-     - bits 7 to 0: sleep_enable of slices 7 to 0
+     - bits 7 to 0: sleep_enable of slices 7 to 0. Bit 8: a write of 1
+       clears every OOO_COUNT_i. It holds no state and reads 0.
    * - 0x008
      - IDLE_DELAY
      - read and write
@@ -650,6 +652,20 @@ Read and write registers honour pstrb per byte, so a write with pstrb = 0
 changes nothing and completes without error. A write to OOO_COUNT_i clears
 it, whatever the strobes and data, and a read does not clear it.
 
+A write to CTRL with pstrb[1] = 1 and pwdata[8] = 1 clears all eight
+OOO_COUNT_i at the clk edge that performs the access, the edge at which a
+write to OOO_COUNT_i would clear that counter. Each counter then follows the
+rule of its own clear in section Collisions. Bits 7 to 0 are still written
+under pstrb[0], so one write can set sleep_enable and clear the counts. A
+write to CTRL with pstrb[1] = 0 or pwdata[8] = 0 clears nothing. Clearing the
+counters one by one takes eight accesses of seven pclk cycles each, so the
+first and the last count start about 245 ns (260 clk edges) apart. The write
+to CTRL bit 8 gives the eight counts one zero point.
+
+Release 1.8's top reads ID as 0x47420104 (version 1) and has no CTRL bit 8.
+There bit 8 is an unlisted bit, ignored on writes and read as 0. The version
+field tells the two tops apart.
+
 .. list-table::
    :header-rows: 1
 
@@ -663,6 +679,10 @@ it, whatever the strobes and data, and a read does not clear it.
      - 0
    * - write to CTRL, IDLE_DELAY or SCRATCH
      - bytes selected by pstrb are written
+     - 0
+     - 0
+   * - write to CTRL with pstrb[1] = 1 and pwdata[8] = 1
+     - as above, and every OOO_COUNT_i cleared
      - 0
      - 0
    * - write to OOO_COUNT_i
@@ -957,11 +977,17 @@ Collisions
      - requests that meet
      - outcome
    * - OOO_COUNT_i
-     - APB write-clear and an increment at the same clk edge c
+     - APB clear, by a write to OOO_COUNT_i or to CTRL bit 8, and an
+       increment at the same clk edge c
      - the counter takes that edge's increment, which holds the out-of-order
        rows of the beat that stage B took at edge c - 2. Rows of beats taken
        at c - 3 or earlier are cleared, rows of beats taken at c - 1 or later
-       are added after the clear, and no row is counted twice.
+       are added after the clear, and no row is counted twice. A write to
+       CTRL bit 8 applies this to all eight counters at the same edge.
+   * - OOO_COUNT_i
+     - a clear of one counter and a clear of all of them
+     - never in one access, which has one address. Two accesses are
+       performed at different clk edges, each with the outcome above.
    * - OOO_COUNT_i
      - APB read and an increment in the same clk cycle
      - the read returns the value before the increment
