@@ -16,6 +16,23 @@ gba_cluster,setup_slack_ns,0.015293
 gba_cluster,synth_cells,14283
 gba_cluster,timed_endpoints,26544
 gba_cluster,wire_length_um,360057
+gba_cluster_eco,bench_beats_per_cycle,1
+gba_cluster_eco,bench_rows_per_cycle,32
+gba_cluster_eco,bench_window_end_ns,3197.7
+gba_cluster_eco,bench_window_start_ns,368.7
+gba_cluster_eco,cell_area_um2,3746.4
+gba_cluster_eco,core_area_um2,120313
+gba_cluster_eco,die_area_um2,121109
+gba_cluster_eco,excepted_endpoints,1524
+gba_cluster_eco,exceptions,5
+gba_cluster_eco,hold_slack_ns,0.011554
+gba_cluster_eco,max_delays_ns,0.943
+gba_cluster_eco,period_ns,0.943
+gba_cluster_eco,power_mw,171.767
+gba_cluster_eco,setup_slack_ns,0.015279
+gba_cluster_eco,synth_cells,14246
+gba_cluster_eco,timed_endpoints,26544
+gba_cluster_eco,wire_length_um,360295
 gba_slice,bench_beats_per_cycle,1
 gba_slice,bench_window_end_ns,2225.7
 gba_slice,bench_window_start_ns,292.4
