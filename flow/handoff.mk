@@ -354,10 +354,10 @@ define handoff_case
 @cp $(HANDOFF_ACTIVITY) $(addsuffix .layout,$(HANDOFF_ACTIVITY)) $(1)/measure/activity/
 @python3 tests/cases/report_other_netlist.py $(1)/measure/power/$(2).layout $(3) $(4)
 @$(MAKE) --no-print-directory handoff HANDOFF=$(1)/package HANDOFF_MEASURE=$(1)/measure \
-  > $(1)/handoff.txt 2>&1; status=$$$$?; grep '^FAIL' $(1)/handoff.txt; \
-  test $$$$status -ne 0 && test ! -f $(1)/package/MANIFEST.txt \
-  && test $$$$(grep -c '^FAIL' $(1)/handoff.txt) -eq 1 \
-  && grep -q '^FAIL handoff: power/$(2) was made from another $(3) than .*; remake it: rm -f .*/$(2) && make $(5) MEASURE_STAGE=routed$$$$' \
+  > $(1)/handoff.txt 2>&1; status=$$?; grep '^FAIL' $(1)/handoff.txt; \
+  test $$status -ne 0 && test ! -f $(1)/package/MANIFEST.txt \
+  && test $$(grep -c '^FAIL' $(1)/handoff.txt) -eq 1 \
+  && grep -q '^FAIL handoff: power/$(2) was made from another $(3) than .*; remake it: rm -f .*/$(2) && make $(5) MEASURE_STAGE=routed$$' \
     $(1)/handoff.txt \
   && echo "make handoff stops on power/$(2) made from $(4), as it must"
 endef
