@@ -24,10 +24,11 @@ cluster bench, by plusargs) or flow runs. A bench run marked *passes* passed
 in the sign-off command's bench check at both levels in the release runs R26
 (commit 1cbe83b) and R27 (commit 274828b), which built the same layouts, and
 again in R30 (commit b9f768c) on the layouts rebuilt under the derived slice
-budgets, and in R33 (commit 2244e7c) and R34 (commit 5bd1a13) on release
-1.7's layouts. A row names the runs in which its netlist, timing and IR checks
+budgets, in R33 (commit 2244e7c) and R34 (commit 5bd1a13) on release
+1.7's layouts, and in R35 (commit 6b4c67b), which also ran the patched
+cluster bench on the patched RTL and the ECO'd top. A row names the runs in which its netlist, timing and IR checks
 passed, R26 among them where the check ran on release 1.4's layouts; every
-such check passed again in R30, R33 and R34.
+such check passed again in R30, R33 and R34, and in R35 on the ECO'd top.
 
 .. list-table::
    :header-rows: 1

@@ -9,10 +9,55 @@ Cilacapa-GBA interface document, and budgets, floorplan and clocking in the
 Cilacapa-GBA specification.
 
 Every figure below is read from a file of the hand-off package of release
-1.8, which run R34 built from a clean checkout (``make signoff``, then
+1.9, which run R35 built from a clean checkout (``make signoff``, then
 ``make handoff``). Each figure names that file by its place in the package,
-and its corner and mode where it has them. Release 1.8 has the layouts of
-release 1.7 (R33), byte for byte.
+and its corner and mode where it has them. Release 1.9's top is release 1.8's
+with a functional ECO (specification, section Functional ECO), and the
+slice's files are release 1.8's.
+
+
+What changed in release 1.9
+---------------------------
+
+Release 1.9 changes the top's register bank (interface document, section
+Registers). A write to CTRL with pstrb[1] = 1 and pwdata[8] = 1 clears all
+eight OOO_COUNT_i at one clk edge, and ID reads 0x47420204 (version 2). Release
+1.8's top reads ID as 0x47420104 (version 1) and ignores CTRL bit 8, so a
+software driver tells the two tops apart by ID's version field (bits 15 to 8)
+and clears the counts one by one on version 1.
+
+The ECO adds 20 cells in the spine, reroutes 47 nets, and moves, removes or
+resizes no cell (signoff/gba_cluster/report.json, which holds the ECO's own
+sign-off run, gba_cluster_eco). The outline, ports, pins, pin order, the
+abstract's pin shapes, the supply pins, the clock tree and the place of every
+other cell are release 1.8's, as that run's frozen check and the abstracts of
+both packages show. gba_cluster/gba_cluster.lef differs from release
+1.8's only in the obstructions of M3 to M7 at the west end of the spine
+(x = 1.1 to 33.0 um, y = 113.3 to 140.8 um), where the new wires run. There
+the obstructions gain 29.2 um2 over the five layers and lose 1.8 um2 on M4,
+and the shares under Halo and keep-outs keep their values.
+
+The netlist, SPEF, GDS, timing models, power and IR reports are new, made from
+the ECO'd top. Of the SDCs only those at FF differ, in the reference register
+that they name, and those at SS and TT are release 1.8's. The new wires change
+the extracted capacitance of neighbouring nets too, some clock nets among
+them, so a register's clock arrival moves by up to 0.2 ps although the tree is
+release 1.8's. These figures of the notes moved:
+
+- Clocks (gba_cluster/gba_cluster_origin.txt): arrivals by at most 0.17 ps.
+  At FF the clk reference register is now
+  g_stream[1].u_hop3.u_skid.head_data[54].
+- Timing models (gba_cluster/model_vs_routed.txt): clk insertion 0.1 to
+  0.2 ps later, the link inputs' hold at FF 0.2 ps larger, and scan arcs by
+  up to 0.6 ps.
+- Port budgets (signoff/worst_paths.txt, flat_timing/): the top's setup
+  margin in shift at SS falls from +218.25 to +169.61 ps, since the ECO's
+  decode loads the bridge's request word. The other margins move by at most
+  0.2 ps.
+- Slice pins (budgets/census.txt): by at most 0.16 ps. The link inputs'
+  spare is now 44.53 ps.
+- Power and IR drop: the top has 20 RVT cells more (cells/gba_cluster.counts).
+  Power and IR figures keep their values.
 
 
 Hand-off package
@@ -67,7 +112,8 @@ package is built and never committed.
    * - signoff
      - LEVEL/report.json, LEVEL/power.log, worst_paths.txt
      - each level's sign-off verdict, figures and power, and its worst paths
-       and clock figures by mode and corner
+       and clock figures by mode and corner. The top's are those of the
+       ECO's own run (gba_cluster_eco).
    * - flat_timing
      - func_SS, func_FF, shift_SS, shift_FF (.result, .rpt)
      - timing of the top with its eight slices, flat, on sign-off's netlists
@@ -234,7 +280,9 @@ routed parasitics (gba_cluster/gba_cluster_origin.txt, func). The earliest
 and latest columns are over the registers that the clock reaches on its
 rising edge, at their early and late arrivals, and the mean is sign-off's,
 taken midway between each register's early and late arrival. Shift gives the
-same figures.
+same figures. The register counts equal the flops of the top's chains in
+gba_cluster/scan_chains.txt: 1,569 on each of chains 16 to 18 for clk and 86
+on chain 19 for pclk.
 
 .. list-table::
    :header-rows: 1
@@ -249,50 +297,50 @@ same figures.
    * - clk
      - SS
      - 4,707
-     - 276.91
-     - 536.67
-     - 451.07
-     - 417.00, 485.73
+     - 277.08
+     - 536.79
+     - 451.08
+     - 417.00, 485.74
    * - clk
      - TT
      - 4,707
-     - 201.90
-     - 387.35
+     - 202.01
+     - 387.43
      - 332.40
      - 307.66, 357.03
    * - clk
      - FF
      - 4,707
-     - 158.12
-     - 300.60
-     - 264.27
-     - 245.36, 283.14
+     - 158.19
+     - 300.66
+     - 264.28
+     - 245.08, 283.39
    * - pclk
      - SS
      - 86
      - 88.65
      - 114.29
-     - 101.35
-     - 93.22, 111.05
+     - 101.37
+     - 93.26, 111.10
    * - pclk
      - TT
      - 86
-     - 62.04
+     - 62.03
      - 82.28
-     - 71.01
-     - 65.13, 77.19
+     - 71.02
+     - 65.16, 77.22
    * - pclk
      - FF
      - 86
      - 47.58
      - 64.14
-     - 54.60
-     - 50.18, 59.01
+     - 54.61
+     - 50.20, 59.03
 
 The reference registers are those from which the port budgets count (see
 Port budgets), in both modes: for clk g_stream[0].u_hop2.u_skid
 .head_data[143] at SS, g_stream[0].u_hop2.u_skid.tail_data[115] at TT and
-g_stream[1].u_hop0.head_data[25] at FF, and for pclk
+g_stream[1].u_hop3.u_skid.head_data[54] at FF, and for pclk
 u_bridge.access_strb[0] at SS and TT and u_bridge.access_addr[3] at FF, each
 at its clock pin CLK (the instance names end in $_DFF_P_).
 
@@ -339,19 +387,19 @@ every register that the clock reaches, the slices' included.
      - -111.9
      - 372.5
      - 906.2, 580.5
-     - 282.8, 542.8
+     - 283.0, 542.9
      - 81.1, 104.0
    * - TT
      - -108.8
      - 273.3
      - 634.6, 421.0
-     - 206.9, 378.8
+     - 207.0, 378.9
      - 57.3, 73.0
    * - FF
      - -102.7
-     - 222.4
+     - 222.6
      - 481.8, 330.1
-     - 162.3, 304.2
+     - 162.4, 304.3
      - 44.0, 56.4
 
 The shift models have the same link and stream arcs as the func models, and
@@ -369,23 +417,23 @@ these, on clk for bits 0 to 18 and on pclk for bit 19.
      - scan_out clock to output on pclk, latest and earliest (ps)
      - clk insertion, min and max (ps)
    * - SS
-     - 241.1, 51.8
+     - 240.9, 51.7
      - 383.3, 4.9
-     - 1158.9, 660.2
+     - 1159.0, 660.8
      - 310.1, 297.3
-     - 282.8, 542.3
+     - 283.0, 542.4
    * - TT
-     - 130.3, 29.5
+     - 130.2, 29.5
      - 283.7, 10.0
-     - 811.1, 465.5
+     - 811.1, 465.8
      - 208.9, 199.5
-     - 206.9, 378.5
+     - 207.0, 378.6
    * - FF
-     - 70.4, 18.1
+     - 70.3, 18.1
      - 225.4, 13.9
-     - 619.4, 352.6
+     - 619.4, 352.8
      - 152.3, 145.7
-     - 162.3, 304.0
+     - 162.4, 304.1
 
 The func models carry 270 arcs of other ports (APB, scan, rst_n and the
 link and stream ready ports) that the comparison in func leaves out. The
@@ -401,7 +449,7 @@ output, whose model is the driver's table over its load without the wire to
 the pin, or where a model lacks an arc that the routed top times or has one
 that it does not time. Each output port's driver therefore sits within 4 um
 of its pin. It also fails where the conditions of a model's session (mode,
-scan_en, the clock periods) differ from the routed session's. In R34, 102
+scan_en, the clock periods) differ from the routed session's. In R35, 102
 figures over both modes and three corners are within: the checks and
 insertion delays to 0.05 ps, and the clock to output to 2.4 ps
 (m1_axis_tdata[45] at SS, in both modes). The models' minimum period and
@@ -496,21 +544,21 @@ and parasitics (flat_timing/MODE_CORNER.rpt).
      - +10.92
    * - sign-off
      - the top
-     - +15.29
+     - +15.28
      - +11.55
-     - +218.25
+     - +169.61
      - +11.55
    * - flat timing
      - within the top
      - +15.2
      - +11.6
-     - +218.3
+     - +169.5
      - +11.6
    * - flat timing
      - between the top and a slice
-     - +38.0
+     - +38.2
      - +11.4
-     - +6,236.6
+     - +6,236.7
      - +11.4
    * - flat timing
      - within a slice
@@ -526,11 +574,12 @@ worst setup path runs inside the prefix tree (u_prefix.g_level[0].g_lane[1]
 .g_node.min_q[3] to u_prefix.g_level[1].g_lane[3].g_node.min_q[1]) and the
 top's within slice 0's out-of-order total (u_regs.g_ooo[0].total[0] to
 total[30]). In shift at SS, the top's runs from the bridge's register
-u_bridge.access_addr[4] to u_regs.g_ooo[7].total[28]. At FF both levels'
-worst hold paths are scan hops: in the slice from
-u_in_fifo.g_flag_row[73].flags_q[3] to u_in_fifo.read_flags[1], and in the
-top in stream 0's first hop (g_stream[0].u_hop0.head_data[72] to
-tail_data[71]). signoff/worst_paths.txt gives every level, mode and corner,
+u_bridge.access_addr[0] to the response register's bit 25
+(u_bridge.response_rdata[25]), because the ECO's decode of CTRL and ID loads
+the request word's register outputs. At FF both levels' worst hold paths are
+scan hops: in the slice from u_in_fifo.g_flag_row[73].flags_q[3] to
+u_in_fifo.read_flags[1], and in the top in stream 0's first hop
+(g_stream[0].u_hop0.head_data[72] to tail_data[71]). signoff/worst_paths.txt gives every level, mode and corner,
 TT included. Both levels and flat timing keep the specification's 10 ps of
 hold in both modes.
 
@@ -567,25 +616,25 @@ at SS and at FF.
      - 675 ps
      - 3205 ps
      - 0
-     - 630.38 ps
-     - -11.64 ps
-     - -7.43 ps
+     - 630.47 ps
+     - -11.65 ps
+     - -7.38 ps
    * - out_ready, sleep_req, rst_n
      - in
      - 530 ps
      - 3.0 ns
      - 55 ps
-     - 512.26 ps
-     - 165.54 ps
-     - 61.34 ps
+     - 512.10 ps
+     - 165.51 ps
+     - 61.23 ps
    * - scan_in
      - in
      - 760 ps
      - 3660 ps
      - 20 ps
-     - 712.97 ps
-     - 47.59 ps
-     - 28.71 ps
+     - 712.95 ps
+     - 47.51 ps
+     - 28.75 ps
    * - scan_en
      - in
      - 500 ps
@@ -599,38 +648,38 @@ at SS and at FF.
      - 450 ps
      - 3070 ps
      - -5 ps
-     - 426.78 ps
-     - 17.56 ps
-     - 9.50 ps
+     - 426.83 ps
+     - 17.58 ps
+     - 9.44 ps
    * - out_valid, out_data, out_last
      - out
      - 705 ps
      - 3.0 ns
      - 0
-     - 673.28 ps
-     - -99.84 ps
-     - -46.54 ps
+     - 673.43 ps
+     - -99.76 ps
+     - -46.50 ps
    * - sleep_ack, empty, ooo_count
      - out
      - 730 ps
      - 3.0 ns
      - 0
-     - 694.98 ps
-     - -95.07 ps
+     - 694.84 ps
+     - -95.05 ps
      - -39.79 ps
    * - scan_out
      - out
      - 705 ps
      - 3605 ps
      - 15 ps
-     - 650.08 ps
-     - 114.07 ps
+     - 649.99 ps
+     - 114.23 ps
      - 53.03 ps
 
 In shift every group keeps the spare that it has in func, and the earliest
 figures are the same. The census reads SS and FF, the corners that bound the
 budgets, and not TT. This top delivers every group within its budget at
-every pin of every copy, the link inputs by 44.62 ps; its power recovery
+every pin of every copy, the link inputs by 44.53 ps; its power recovery
 keeps each slice pin within its budget less 12 ps in its own reading of the
 pin (specification, Setup margin of the power recovery). Where a placing
 level delivers an input earlier, or needs an output held longer, than the
@@ -766,8 +815,8 @@ specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
 figure of the design. Sign-off's leakage at SS is 0.048 mW a slice and
 0.065 mW in the top's own cells, 0.450 mW for the cluster. The standard cells
-are 174,842 RVT and 7,863 LVT cells, and no cell is SLVT: a slice has 18,180
-RVT and 880 LVT cells, the top 29,402 and 823 (cells/LEVEL.counts). The
+are 174,862 RVT and 7,863 LVT cells, and no cell is SLVT: a slice has 18,180
+RVT and 880 LVT cells, the top 29,422 and 823 (cells/LEVEL.counts). The
 standard cells leak 0.445 mW at full load (power/sustained.txt).
 
 The static IR limit of 3% per rail at 1.25 times full load is shared between
