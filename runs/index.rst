@@ -395,3 +395,14 @@ each changed in Releases.
      - 0
      - 3,197.5 and 3,744.6
      - 19,060 and 30,225
+   * - R35
+     - both
+     - 6b4c67b, make signoff and make handoff from a clean clone beside the locked limits, release bars
+     - release 1.9: a functional ECO on release 1.8's routed top (CTRL bit 8 clears every out-of-order count, ID version 2), its own sign-off configuration with a frozen table, every own check on the ECO'd top, the package built from it; slice and base top as R34's; SIGNOFF PASS at the slice, the base top and the ECO'd top, 21 own checks pass (runs/r35_release.rst)
+     - +10.7 and +15.3 (SS)
+     - 0
+     - +10.9 and +11.6 (FF)
+     - none
+     - 0
+     - 3,197.5 and 3,746.4
+     - 19,060 and 30,245

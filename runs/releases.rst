@@ -4,7 +4,7 @@ Releases
 Each release is one ``make signoff`` from a clean checkout with an empty home
 folder, under the release bars (``--release``, nothing open), followed by
 ``make handoff``, and its run record gives its figures and what went
-unchecked. Every release so far has the RTL of commit f0224fd and the
+unchecked. Every release up to 1.8 has the RTL of commit f0224fd and the
 outlines frozen with it. The scripts that place the outlines, pins, bump
 sites and grids (flow/slice and flow/cluster: floorplan, pins, grid, and the
 committed bump map) had not changed since R15's commit 43815b3 until release
@@ -92,6 +92,14 @@ moves each of the top's output port drivers to its pin.
      - 5bd1a13
      - PASS, 29 and 30 checks
      - 182,705
+     - 6,871
+     - +10.7 and +15.3
+     - 71.040 / 1.389 / 18.910
+   * - 1.9
+     - R35
+     - 6b4c67b
+     - PASS, 29 and 30 checks, and 30 for the ECO'd top
+     - 182,725
      - 6,871
      - +10.7 and +15.3
      - 71.040 / 1.389 / 18.910
@@ -268,3 +276,20 @@ every figure from the package, among them a pclk entry that had been given
 8.7 um off and a clock table whose means came from release 1.6's layouts.
 check-budget-origin is a new own check (R34).
 
+Release 1.9
+-----------
+
+Release 1.8's layouts, byte for byte, and on its routed top a functional
+ECO of the register bank: a write to CTRL bit 8 clears every out-of-order
+count at one clk edge, where clearing them one by one put the first and the
+last count about 245 ns apart, and ID reads version 2. The RTL, benches,
+constraints and layout scripts of release 1.8 stay as they are; the change
+and the benches' changes are patches in eco/, and a scripted stage adds 20
+cells to release 1.8's final database, places only them and routes 44 nets
+incrementally. The ECO'd top has its own sign-off configuration with a
+frozen table (ports, pins, pin order, outline, clock tree and placement
+kept; no cell moved, removed or resized), passes sign-off, and is the top
+that every own check reads and that the package holds. check-eco-cone and
+check-eco-mutants are new own checks. Timing, power and IR keep release
+1.8's figures but for the top's worst shift path at SS, +218.25 to
++169.61 ps (R35).
