@@ -98,7 +98,7 @@ moves each of the top's output port drivers to its pin.
    * - 1.9
      - R35
      - 6b4c67b
-     - PASS, 29 and 30 checks, and 30 for the ECO'd top
+     - PASS, 29 and 30 checks, and 31 for the ECO'd top
      - 182,725
      - 6,871
      - +10.7 and +15.3

@@ -28,7 +28,7 @@ figure of the top below is measured on the ECO'd top, the one that ships.
 
 | target | limit | measured (R35) | source |
 |---|---|---|---|
-| sign-off, slice, base top and ECO'd top | SIGNOFF PASS under --release | PASS, 29, 30 and 30 checks | signoff/LEVEL/report.json |
+| sign-off, slice, base top and ECO'd top | SIGNOFF PASS under --release | PASS, 29, 30 and 31 checks | signoff/LEVEL/report.json |
 | the ECO frozen on release 1.8's routed top | no port, pin, outline, clock tree or start cell changed | 20 cells added, none moved, removed or resized, 47 nets rerouted | signoff/gba_cluster/report.json |
 | setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns and 10 ps of margin at each level and flat | slice +10.7, top +15.3, flat +10.6 ps | signoff/worst_paths.txt, flat_timing/func_SS.rpt |
 | hold at FF, func and shift | 10 ps of margin | slice +10.9, top +11.6, flat +10.9 ps | signoff/worst_paths.txt, flat_timing/func_FF.rpt, shift_FF.rpt |
@@ -71,13 +71,18 @@ The figures come from release 1.9, run R35: `make signoff` from a clean
 checkout of commit 6b4c67b with an empty home folder, under the release bars
 (`--release`, nothing open), then `make handoff` (runs/r35_release.rst). The
 slice, release 1.8's top and the ECO'd top give SIGNOFF PASS with 29, 30 and
-30 checks, and all 21 of the project's own checks pass on the ECO'd top.
-The slice's and the base top's DEF, netlist and GDS equal R34's byte for
-byte. Release 1.9 leaves the RTL, benches, constraints and layout scripts of
-release 1.8 as they are: its change to the register bank and the benches'
-changes are patches in eco/, and a script applies the change to release
-1.8's routed database (specification, section Functional ECO). The releases
-and what each changed are listed in runs/releases.rst. CI (`.ci/run`, empty home folder) passed on clean checkouts of 4817d4d (14 checks, none failed, 23 minutes while the ECO's record run shared the machine) and of 6b4c67b, the release commit (14 checks, none failed, 21 minutes, function-gba_cluster_eco 935 s of them). Commits after 6b4c67b fix the failing case of check-handoff-case and change documents and records only.
+31 checks (the ECO's adds frozen), and all 21 of the project's own checks pass
+on the ECO'd top. The slice's and the base top's DEF, netlist and GDS equal
+R34's byte for byte. Release 1.9 leaves the RTL, benches, constraints and
+layout scripts of release 1.8 as they are: its change to the register bank and
+the benches' changes are patches in eco/, and a script applies the change to
+release 1.8's routed database (specification, section Functional ECO). The
+releases and what each changed are listed in runs/releases.rst. CI (`.ci/run`,
+empty home folder) passed on clean checkouts of 4817d4d (14 checks, none
+failed, 23 minutes while the ECO's record run shared the machine) and of
+6b4c67b, the release commit (14 checks, none failed, 21 minutes,
+function-gba_cluster_eco 935 s of them). Commits after 6b4c67b fix the failing
+case of check-handoff- case and change documents and records only.
 
 ## Closed and open
 
