@@ -82,7 +82,7 @@ empty home folder) passed on clean checkouts of 4817d4d (14 checks, none
 failed, 23 minutes while the ECO's record run shared the machine) and of
 6b4c67b, the release commit (14 checks, none failed, 21 minutes,
 function-gba_cluster_eco 935 s of them). Commits after 6b4c67b fix the failing
-case of check-handoff- case and change documents and records only.
+case of check-handoff-case and change documents and records only.
 
 ## Closed and open
 
