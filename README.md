@@ -81,8 +81,10 @@ releases and what each changed are listed in runs/releases.rst. CI (`.ci/run`,
 empty home folder) passed on clean checkouts of 4817d4d (14 checks, none
 failed, 23 minutes while the ECO's record run shared the machine) and of
 6b4c67b, the release commit (14 checks, none failed, 21 minutes,
-function-gba_cluster_eco 935 s of them). Commits after 6b4c67b fix the failing
-case of check-handoff-case and change documents and records only.
+function-gba_cluster_eco 935 s of them), and again of 251c437, the release's
+record and documents (14 checks, none failed, 20 minutes on an otherwise idle
+machine). Commits after 6b4c67b fix the failing case of check-handoff-case and
+change documents and records only.
 
 ## Closed and open
 
