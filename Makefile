@@ -13,21 +13,12 @@ help:
 	@echo "make TARGET, where LEVEL is gba_slice or gba_cluster"
 	@echo ""
 	@echo "release and CI"
-	@echo "  signoff                  both levels and the top's ECO to GDS, each sign-off run under the release bars, then every own check"
+	@echo "  signoff                  both levels to GDS, each sign-off run under the release bars, then every own check"
 	@echo "  signoff-LEVEL            one level to GDS and its sign-off run (the top's runs the slice's first)"
-	@echo "  signoff-gba_cluster_eco  the ECO on the routed top and its sign-off run, after both levels'"
 	@echo "  handoff                  the hand-off package in build/handoff, after make signoff"
 	@echo "  ci                       the checks of every landing"
 	@echo "  lock                     the locked limits against signoff/"
 	@echo "  function-LEVEL           the sign-off command's design, bench, coverage and mutant checks"
-	@echo "  function-gba_cluster_eco, design-gba_cluster   the same on the patched top, the lock and design check on the frozen one"
-	@echo ""
-	@echo "the ECO of the top (release 1.9)"
-	@echo "  eco-sources              the patches in eco/ applied to copies of the frozen RTL and benches"
-	@echo "  synth-gba_cluster_eco    the patched RTL through synthesis"
-	@echo "  eco-gba_cluster final-gba_cluster_eco gds-gba_cluster_eco picture-routed-gba_cluster_eco   the ECO's stages"
-	@echo "  equiv-gba_cluster_eco    equivalence of the ECO'd top with the patched RTL"
-	@echo "  check-eco-mutants        hand-made mutants of the patched register bank, each caught by the patched bench"
 	@echo "  early-gba_slice, early-gba_cluster-synth   early sign-off checks of the placed slice and the top's netlist"
 	@echo ""
 	@echo "simulation, synthesis and equivalence"
@@ -64,12 +55,10 @@ help:
 	@echo "  check-handoff-case   make handoff must stop on a power report made from another layout"
 	@echo "  check-budget-origin(-case)   each level's hand-off SDC per mode and corner, counted from sign-off's reference register"
 	@echo "  proof-idle-ctrl(-case)   the idle controller's proof under the interface's input rules"
+	@echo "  check-regs-mutants(-case)   hand-made mutants of the register bank's clear-all and ID logic, each caught by the bench"
 
 # checks of every landing, in order; scripts/ci.sh runs each as a target
-# The top's RTL and bench are frozen at release 1.8: CI keeps the lock and
-# design check on them, and runs the bench, coverage and mutants on the
-# patched top that ships.
-CI_STEPS = lock function-gba_slice design-gba_cluster function-gba_cluster_eco place-gba_slice equiv-placed-gba_slice \
+CI_STEPS = lock function-gba_slice function-gba_cluster place-gba_slice equiv-placed-gba_slice \
   early-gba_slice check-floorplan-gba_slice check-floorplan-case-gba_slice views-gba_slice \
   synth-gba_cluster early-gba_cluster-synth check-floorplan-gba_cluster check-floorplan-case-gba_cluster
 
@@ -79,16 +68,13 @@ ci:
 SIGNOFF = signoff
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: lock function-gba_slice function-gba_cluster design-gba_cluster equiv-placed-gba_slice early-gba_slice early-gba_cluster-synth
+.PHONY: lock function-gba_slice function-gba_cluster equiv-placed-gba_slice early-gba_slice early-gba_cluster-synth
 
 lock:
 	$(SIGNOFF) lock
 
 $(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$*.function
-
-design-gba_cluster:
-	$(SIGNOFF) run signoff/gba_cluster.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/gba_cluster.design
 
 equiv-placed-gba_slice: place-gba_slice
 	$(MAKE) equiv-gba_slice EQUIV_NETLIST=$(BUILD)/gba_slice/pnr/gba_slice_placed.v
@@ -113,16 +99,14 @@ endef
 
 RTL_SLICE = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/gba_slice.json'))['files']))")
 RTL_CLUSTER = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/gba_cluster.json'))['files']))")
-RTL_CLUSTER_ECO = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/gba_cluster_eco.json'))['files']))")
 
-# The top that ships is release 1.9's ECO on release 1.8's routed top
-# (specification, Functional ECO): its layout, sign-off run, RTL and bench.
-# The own checks of the top and the package read these.
-SHIP_PNR = $(BUILD)/gba_cluster_eco/pnr
-SHIP_DESIGN = designs/gba_cluster_eco.json
-SHIP_RTL = $(RTL_CLUSTER_ECO)
+# the top that ships: its layout, sign-off run, RTL and bench, which the own
+# checks of the top and the package read
+SHIP_PNR = $(BUILD)/gba_cluster/pnr
+SHIP_DESIGN = designs/gba_cluster.json
+SHIP_RTL = $(RTL_CLUSTER)
 SIGNOFF_RUNS ?= $(BUILD)/signoff
-SHIP_RUN = $(SIGNOFF_RUNS)/gba_cluster_eco
+SHIP_RUN = $(SIGNOFF_RUNS)/gba_cluster
 # a level's sign-off run folder
 level_run = $(if $(filter gba_cluster,$(1)),$(SHIP_RUN),$(SIGNOFF_RUNS)/$(1))
 
@@ -131,7 +115,7 @@ level_run = $(if $(filter gba_cluster,$(1)),$(SHIP_RUN),$(SIGNOFF_RUNS)/$(1))
 -include tools/pnr.mk
 -include flow/slice.mk
 -include flow/cluster.mk
--include flow/eco.mk
+-include flow/mutants.mk
 -include flow/checks.mk
 -include flow/netlist_checks.mk
 -include flow/signoff_checks.mk
@@ -145,9 +129,9 @@ level_run = $(if $(filter gba_cluster,$(1)),$(SHIP_RUN),$(SIGNOFF_RUNS)/$(1))
 OWN_CHECKS = check-flat-timing check-timing-agreement check-ir-cluster check-ir-125 check-idle-power check-partial-power check-clock-gating \
   check-sram-enables check-cell-mix check-scan check-reset-x check-wake check-floorplan-gba_slice \
   check-floorplan-gba_cluster proof-idle-ctrl check-model-gba_cluster check-port-budgets check-signoff-margins check-budget-origin \
-  check-eco-cone check-eco-mutants
+  check-regs-mutants
 
-.PHONY: signoff signoff-gba_slice signoff-gba_cluster signoff-gba_cluster_eco
+.PHONY: signoff signoff-gba_slice signoff-gba_cluster
 
 # each level's run under the release bars, with nothing open; SIGNOFF_RELEASE=
 # runs without them
@@ -161,16 +145,11 @@ signoff-gba_cluster: signoff-gba_slice
 	$(MAKE) gds-gba_cluster picture-routed-gba_cluster
 	$(SIGNOFF) run signoff/gba_cluster.toml -j 8 $(SIGNOFF_RELEASE)
 
-# the ECO on the base top's routed database, then its own run
-signoff-gba_cluster_eco: signoff-gba_cluster
-	$(MAKE) eco-sources synth-gba_cluster_eco gds-gba_cluster_eco picture-routed-gba_cluster_eco
-	$(SIGNOFF) run signoff/gba_cluster_eco.toml -j 8 $(SIGNOFF_RELEASE)
-
 # the checks read the routed netlists, the sign-off runs' parasitics and the
-# routed databases; the top's are the ECO'd top's
+# routed databases
 ROUTED_CHECK_SETTINGS = MEASURE_STAGE=routed FLAT_STAGE=signoff \
   SIM_SLICE_NETLIST=$(SLICE_PNR)/gba_slice_final.v SIM_CLUSTER_NETLIST=$(SHIP_PNR)/gba_cluster_final.v \
   NETLIST_CHECKS=$(BUILD)/checks_routed
 
-signoff: signoff-gba_cluster_eco
+signoff: signoff-gba_cluster
 	$(ROUTED_CHECK_SETTINGS) scripts/ci.sh $(OWN_CHECKS)

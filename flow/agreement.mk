@@ -1,5 +1,4 @@
 AGREE_OUT = $(CHECKS)/agreement
-# the top is the one that ships, and its run is the ECO's
 AGREE_SIGNOFF ?= $(SIGNOFF_RUNS)
 agree_pnr = if [ $(1) = gba_cluster ]; then echo $(SHIP_PNR); else echo $(BUILD)/$(1)/pnr; fi
 agree_run = if [ $(1) = gba_cluster ]; then echo $(AGREE_SIGNOFF)/$(notdir $(SHIP_RUN)); else echo $(AGREE_SIGNOFF)/$(1); fi

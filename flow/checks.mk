@@ -17,8 +17,7 @@ MEASURE_SLICE_DEF = $(SLICE_PNR)/6_final.def
 MEASURE_CLUSTER_DEF = $(SHIP_PNR)/6_final.def
 MEASURE_SLICE_LIB = $(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib
 else
-# the placed netlists, with parasitics estimated from the placement; the
-# top's is release 1.8's, which the ECO leaves placed as it was
+# the placed netlists, with parasitics estimated from the placement
 MEASURE_SLICE_NETLIST = $(CHECKS_PLACED)/gba_slice.v
 MEASURE_SLICE_SPEF = $(CHECKS_PLACED)/gba_slice.spef
 MEASURE_CLUSTER_NETLIST = $(CHECKS_PLACED)/gba_cluster.v

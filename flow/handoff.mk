@@ -1,4 +1,4 @@
-CLUSTER_VIEWS = $(BUILD)/gba_cluster_eco/routed_views
+CLUSTER_VIEWS = $(BUILD)/gba_cluster/routed_views
 CLUSTER_READ = $(CLUSTER_VIEWS)/read
 CLUSTER_COMPARE = $(CLUSTER_VIEWS)/compare
 CLUSTER_VIEW_SDC = $(CLUSTER_VIEWS)/gba_cluster_views.sdc
@@ -117,7 +117,7 @@ $(CLUSTER_VIEWS)/model_vs_routed.txt: $(CLUSTER_VIEWS)/gba_cluster.lef scripts/p
 # The comparison must fail on a func model written with the clock left ideal,
 # as it would be before the tree, and on a shift model whose clock gates pass
 # no rising edge.
-CLUSTER_CASES = $(BUILD)/gba_cluster_eco/cases
+CLUSTER_CASES = $(BUILD)/gba_cluster/cases
 # $(1) mode, $(2) case, $(3) the fault that the comparison must report
 define model_case
 @rm -rf $(CLUSTER_CASES)/model_$(1) && mkdir -p $(CLUSTER_CASES)/model_$(1)
@@ -341,8 +341,8 @@ handoff: $(HANDOFF_INPUTS)
 
 # The package must stop on a power report whose sidecar records the slice's
 # placed netlist in place of the routed one, and on one whose sidecar records
-# release 1.8's top in place of the ECO'd one, each time on that report
-# alone. Each is built in a folder of its own, from copies of the routed
+# the top's synthesized netlist in place of the routed one, each time on that
+# report alone. Each is built in a folder of its own, from copies of the routed
 # power reports and activity.
 .PHONY: check-handoff-case
 HANDOFF_CASE = $(BUILD)/handoff_case
@@ -364,4 +364,4 @@ endef
 
 check-handoff-case: $(HANDOFF_INPUTS) tests/cases/report_other_netlist.py
 	$(call handoff_case,$(HANDOFF_CASE)/slice_placed,idle.txt,gba_slice/gba_slice.v,$(SLICE_PNR)/gba_slice_placed.v,check-idle-power)
-	$(call handoff_case,$(HANDOFF_CASE)/base_top,partial.txt,gba_cluster/gba_cluster.v,$(CLUSTER_PNR)/gba_cluster_final.v,check-partial-power)
+	$(call handoff_case,$(HANDOFF_CASE)/top_synthesized,partial.txt,gba_cluster/gba_cluster.v,$(CLUSTER_NETLIST),check-partial-power)
