@@ -73,6 +73,8 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 lock:
 	$(SIGNOFF) lock
 
+function-gba_cluster early-gba_cluster-synth: bench-sources
+
 $(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$*.function
 
@@ -115,6 +117,7 @@ level_run = $(if $(filter gba_cluster,$(1)),$(SHIP_RUN),$(SIGNOFF_RUNS)/$(1))
 -include tools/pnr.mk
 -include flow/slice.mk
 -include flow/cluster.mk
+-include flow/bench.mk
 -include flow/mutants.mk
 -include flow/checks.mk
 -include flow/netlist_checks.mk
@@ -142,7 +145,7 @@ signoff-gba_slice:
 	$(SIGNOFF) run signoff/gba_slice.toml -j 8 $(SIGNOFF_RELEASE)
 
 signoff-gba_cluster: signoff-gba_slice
-	$(MAKE) gds-gba_cluster picture-routed-gba_cluster
+	$(MAKE) bench-sources gds-gba_cluster picture-routed-gba_cluster
 	$(SIGNOFF) run signoff/gba_cluster.toml -j 8 $(SIGNOFF_RELEASE)
 
 # the checks read the routed netlists, the sign-off runs' parasitics and the

@@ -47,7 +47,7 @@
     "top": "gba_cluster_tb",
     "files": [
       "model/gba_model_pkg.sv",
-      "tb/gba_cluster_tb.sv"
+      "build/bench/tb/gba_cluster_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -24,7 +24,7 @@ done
 endef
 
 .PHONY: check-regs-mutants check-regs-mutants-case
-check-regs-mutants: rtl/gba_regs.sv $(REGS_MUTANTS)
+check-regs-mutants: rtl/gba_regs.sv $(REGS_MUTANTS) bench-sources
 	@test -n "$(REGS_MUTANTS)" || { echo "FAIL check-regs-mutants: no mutant in tests/mutants/gba_regs"; exit 1; }
 	@test "$(words $(REGS_MUTANT_RUNS))" = 3 || { echo "FAIL check-regs-mutants: designs/gba_cluster.json lacks the ooo, apb or resets run"; exit 1; }
 	@test "$(filter rtl/gba_regs.sv,$(call bench_files,gba_cluster))" = rtl/gba_regs.sv \

@@ -50,19 +50,19 @@ scan_report = python3 scripts/scan_chains.py --top gba_cluster --models $(KIT_CE
 
 # from unknown through both resets at their minimum lengths, on the RTL and
 # on the netlists
-check-reset-x: $(NETLIST_CHECKS)/cells.v
+check-reset-x: $(NETLIST_CHECKS)/cells.v $(BENCH)/tb/gba_reset_x_tb.sv
 	@mkdir -p $(NETLIST_CHECKS)/reset_x
-	@$(call sim_check_rtl,$(NETLIST_CHECKS)/reset_x/rtl.log,gba_reset_x_tb,$(SHIP_RTL) tb/gba_slice_x_monitor.sv tb/gba_reset_x_tb.sv); \
+	@$(call sim_check_rtl,$(NETLIST_CHECKS)/reset_x/rtl.log,gba_reset_x_tb,$(SHIP_RTL) tb/gba_slice_x_monitor.sv $(BENCH)/tb/gba_reset_x_tb.sv); \
 	  status=$$?; grep '^FIGURE' $(NETLIST_CHECKS)/reset_x/rtl.log | sed 's/^/rtl: /'; \
 	  $(call judge,check-reset-x on the RTL,$(NETLIST_CHECKS)/reset_x/rtl.log,RESET X PASS)
-	@$(call sim_check_netlist,$(NETLIST_CHECKS)/reset_x/netlist.log,gba_reset_x_tb,$(netlist_sources) tb/gba_slice_x_monitor.sv tb/gba_reset_x_tb.sv); \
+	@$(call sim_check_netlist,$(NETLIST_CHECKS)/reset_x/netlist.log,gba_reset_x_tb,$(netlist_sources) tb/gba_slice_x_monitor.sv $(BENCH)/tb/gba_reset_x_tb.sv); \
 	  status=$$?; grep '^FIGURE' $(NETLIST_CHECKS)/reset_x/netlist.log | sed 's/^/netlist: /'; \
 	  $(call judge,check-reset-x on the netlists,$(NETLIST_CHECKS)/reset_x/netlist.log,RESET X PASS)
 
 # the cluster bench's wake-up and sleep race runs on the netlists
 WAKE_TESTS = wake sleep_race
 
-check-wake: $(NETLIST_CHECKS)/cells.v
+check-wake: $(NETLIST_CHECKS)/cells.v bench-sources
 	@mkdir -p $(NETLIST_CHECKS)/wake
 	@for test in $(WAKE_TESTS); do \
 	  $(call sim_check_netlist,$(NETLIST_CHECKS)/wake/$$test.log,gba_cluster_tb,$(netlist_sources) $(bench_own_files) tb/gba_wake_monitor.sv +test=$$test); \

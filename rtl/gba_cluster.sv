@@ -252,6 +252,13 @@ module gba_cluster
     logic sleep_req;
     logic sleep_ack;
     logic empty;
+    logic in_ready;
+
+    // The slice clears its in_ready at the first edge at which it samples its
+    // reset low, so the port shows the value from the edge before. The tap's
+    // reset register is low one edge earlier, so no beat transfers at an edge
+    // at which the slice is in reset (interface, section Resets).
+    assign link_ready[i] = in_ready && slice_rst_n[i];
 
     gba_idle_ctrl u_idle_ctrl (
       .clk         (clk),
@@ -271,7 +278,7 @@ module gba_cluster
       .clk         (slice_clk[i]),
       .rst_n       (slice_rst_n[i]),
       .in_valid    (link_valid[i]),
-      .in_ready    (link_ready[i]),
+      .in_ready    (in_ready),
       .in_key      (link_key[i]),
       .in_value    (link_value[i]),
       .in_row_valid(link_row_valid[i]),
