@@ -106,8 +106,9 @@ proc span_edge {inst span} {
   return both
 }
 
-# slice pins on a net, also behind the buffers on it
-proc slice_pins_on {net} {
+# slice pins on a net, also behind the buffers on it and, given gates, behind
+# as many two-input AND gates
+proc slice_pins_on {net {gates 0}} {
   set found {}
   set seen {}
   set front [list $net]
@@ -125,6 +126,13 @@ proc slice_pins_on {net} {
         } elseif {[is_buffer $inst]} {
           foreach other [$inst getITerms] {
             if {[[$other getMTerm] getSigType] in {SIGNAL CLOCK} && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        } elseif {$gates > 0 && [$iterm isOutputSignal] && [string match AND2x* [[$inst getMaster] getName]]} {
+          incr gates -1
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
               lappend next [$other getNet]
             }
           }
@@ -290,7 +298,8 @@ check halos {
     [string trim "[llength $intruders] cells inside the slice halos of $slice_halo um [lrange $intruders 0 4]"]
 }
 
-# pins: sides by interface, each link pin over the slice pin that it feeds,
+# pins: sides by interface, each link pin over the slice pin that it feeds
+# (link{i}_ready through the gate that holds it low in the slice's reset),
 # west and east pins within the spine
 check pins {
   set problems {}
@@ -327,7 +336,11 @@ check pins {
     }
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[regexp {^link([0-9]+)_} $name -> index]} {
-      set pins [slice_pins_on [$bterm getNet]]
+      set pins [slice_pins_on [$bterm getNet] [string match link*_ready $name]]
+      if {[string match link*_ready $name]} {
+        # the gate's other input, the tap's reset register, also drives rst_n
+        set pins [lmap pin $pins {expr {[[$pin getMTerm] getName] eq "in_ready" ? $pin : [continue]}}]
+      }
       set slice [lindex $slices $index]
       if {[llength $pins] != 1 || [[lindex $pins 0] getInst] ne $slice} {
         lappend problems "$name reaches [llength $pins] slice pins, not one of [slice_name $slice]"

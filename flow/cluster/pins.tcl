@@ -10,6 +10,23 @@ set layer [$tech findLayer $link_pin_layer]
 set pin_width [microns [$layer getWidth]]
 set pin_pitch [microns [$layer getPitch]]
 set pin_length [expr {$pin_pitch * ceil([$layer getArea] / double($dbu * $dbu) / $pin_width / $pin_pitch)}]
+# link{i}_ready leaves through the gate that holds it low while the slice is
+# in reset, so its port is found behind that gate.
+proc gated_ports {net} {
+  set ports {}
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$gate getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$gate getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend ports {*}[[$output getNet] getBTerms]
+      }
+    }
+  }
+  return $ports
+}
 set link_pins 0
 foreach inst [slice_instances] index {0 1 2 3 4 5 6 7} {
   foreach iterm [$inst getITerms] {
@@ -18,6 +35,9 @@ foreach inst [slice_instances] index {0 1 2 3 4 5 6 7} {
     }
     set net [$iterm getNet]
     set ports [expr {$net eq "NULL" ? {} : [$net getBTerms]}]
+    if {[[$iterm getMTerm] getName] eq "in_ready" && $net ne "NULL" && [llength $ports] == 0} {
+      set ports [gated_ports $net]
+    }
     if {[llength $ports] != 1 || ![string match link${index}_* [[lindex $ports 0] getName]]} {
       error "[$inst getName]/[[$iterm getMTerm] getName] is not wired to one port of link $index"
     }
