@@ -53,18 +53,26 @@ $(SLICE_PNR)/gba_slice_placed.png: $(SLICE_PNR)/3_place.odb $(call digest,gba_sl
 	  || { tail -20 $(SLICE_PNR)/logs/5_picture.log; exit 1; }
 
 # the placed slice against the floorplan and scan targets
-check_floorplan = CHECK_DEF=$(SLICE_PNR)/3_place.def CHECK_LIMITS=signoff/gba_slice.limits.toml \
+check_floorplan = CHECK_DEF=$(SLICE_PNR)/3_place.def CHECK_LIMITS=signoff/gba_slice.limits.toml CHECK_TOP=gba_slice \
   $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan-gba_slice: $(SLICE_PNR)/3_place.odb
-	CHECK_SETTINGS=$(SLICE_SETTINGS) $(check_floorplan) > $(SLICE_PNR)/reports/check_floorplan.txt 2>&1; \
+check-floorplan-gba_slice: $(SLICE_PNR)/3_place.odb $(SLICE_NETLIST)
+	CHECK_SETTINGS=$(SLICE_SETTINGS) CHECK_NETLIST=$(SLICE_NETLIST) $(check_floorplan) > $(SLICE_PNR)/reports/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|check_floorplan' $(SLICE_PNR)/reports/check_floorplan.txt; exit $$status
 
-# the check must fail on settings that put the link on the wrong edge
-check-floorplan-case-gba_slice: $(SLICE_PNR)/3_place.odb
-	CHECK_SETTINGS=tests/cases/slice_pin_side_swapped.tcl $(check_floorplan) > $(SLICE_PNR)/reports/check_floorplan_case.txt 2>&1; \
+# The check must fail on settings that put the link on the wrong edge, and on
+# a netlist that fills only a quarter of the core at the start.
+check-floorplan-case-gba_slice: $(SLICE_PNR)/3_place.odb $(SLICE_NETLIST) tests/cases/slice_netlist_srams_only.v
+	CHECK_SETTINGS=tests/cases/slice_pin_side_swapped.tcl CHECK_NETLIST=$(SLICE_NETLIST) $(check_floorplan) \
+	  > $(SLICE_PNR)/reports/check_floorplan_case.txt 2>&1; \
 	  status=$$?; grep -E '^FAIL|check_floorplan' $(SLICE_PNR)/reports/check_floorplan_case.txt; \
-	  test $$status -eq 1 && grep -q '^FAIL pins' $(SLICE_PNR)/reports/check_floorplan_case.txt
+	  test $$status -eq 1 && grep -q '^FAIL pins' $(SLICE_PNR)/reports/check_floorplan_case.txt \
+	  && test $$(grep -c '^FAIL' $(SLICE_PNR)/reports/check_floorplan_case.txt) -eq 1
+	CHECK_SETTINGS=$(SLICE_SETTINGS) CHECK_NETLIST=tests/cases/slice_netlist_srams_only.v $(check_floorplan) \
+	  > $(SLICE_PNR)/reports/check_floorplan_case_netlist.txt 2>&1; \
+	  status=$$?; grep -E '^FAIL|check_floorplan' $(SLICE_PNR)/reports/check_floorplan_case_netlist.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL utilization: 25\.[0-9]% at the start' $(SLICE_PNR)/reports/check_floorplan_case_netlist.txt \
+	  && test $$(grep -c '^FAIL' $(SLICE_PNR)/reports/check_floorplan_case_netlist.txt) -eq 1
 
 # Clock tree, routing and hand-off views of the routed slice. The tree and
 # repair stages time SS and FF in one session. Each view corner is written

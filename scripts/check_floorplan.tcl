@@ -1,5 +1,6 @@
 # floorplan limits of the specification, tap reach of the kit
 set spec_utilization 0.53
+set spec_utilization_tolerance 0.01
 set spec_max_aspect 1.3
 set spec_srams 10
 set kit_tap_reach 30.0
@@ -17,6 +18,42 @@ foreach vt {R L SL} {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
+
+# starting utilization from the netlist, over the core that the settings fix
+# Flops count at the size of their scan twins. The netlist's block is dropped
+# before the placed design is read.
+proc start_utilization {netlist} {
+  global core_size
+  read_verilog $netlist
+  link_design $::env(CHECK_TOP)
+  set area 0.0
+  set flops 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} [$master getName] -> size]} {
+      set master [[ord::get_db] findMaster SDFH$size]
+      if {$master eq "NULL"} {
+        error "no scan twin of [[$inst getMaster] getName]"
+      }
+      incr flops
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no cell in $netlist"
+  }
+  lassign $core_size width height
+  odb::dbChip_destroy [[ord::get_db] getChip]
+  return [list [expr {$area / ($width * $height)}] $count $flops]
+}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set start_error ""
+if {[catch {start_utilization $::env(CHECK_NETLIST)} start]} {
+  set start_error $start
+}
+
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -37,8 +74,13 @@ check outline {
     [format "%.2f x %.2f um, aspect %.3f, long edge north, limit %.2f" $width $height $aspect $spec_max_aspect]
 }
 
-# utilization: cells, taps and SRAMs over the core
+# utilization: the netlist's cells and SRAMs at the start, and cells, taps and
+# SRAMs once placed, each over the core
 check utilization {
+  if {$start_error ne ""} {
+    error "starting utilization: $start_error"
+  }
+  lassign $start start_share start_cells start_flops
   set area 0.0
   set macros {}
   foreach inst [$block getInsts] {
@@ -49,9 +91,11 @@ check utilization {
     }
   }
   set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-  result utilization [expr {$core_utilization == $spec_utilization && $utilization >= $spec_utilization - 0.02 \
-      && $utilization <= $spec_utilization + 0.07}] \
-    [format "%.1f%% placed from %.0f%% at the start" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  result utilization [expr {abs($start_share - $spec_utilization) <= $spec_utilization_tolerance \
+      && $utilization >= $spec_utilization - 0.02 && $utilization <= $spec_utilization + 0.07}] \
+    [format "%.1f%% at the start (%d cells of the netlist, the SRAMs among them and %d flops at their scan twins' size; limit %.0f to %.0f%%), %.1f%% placed" \
+      [expr {100 * $start_share}] $start_cells $start_flops [expr {100 * ($spec_utilization - $spec_utilization_tolerance)}] \
+      [expr {100 * ($spec_utilization + $spec_utilization_tolerance)}] [expr {100 * $utilization}]]
 }
 
 # SRAMs: upright, pin edges facing a shared channel, rows at the bands
