@@ -82,7 +82,7 @@ CLUSTER_CLOCK_INPUTS = tools/pnr.mk flow/common/kit.tcl flow/common/liberty.tcl 
 
 cluster_routed_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
   REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
-  CORNERS="$(CLUSTER_CORNERS)"
+  CORNERS="$(CLUSTER_CORNERS)" SLICE_FRAME=$(SLICE_FRAME) SLICE_FRAME_FF=$(SLICE_FRAME_FF)
 
 # $(1) stage script, $(2) input, $(3) log
 define cluster_routed_stage
@@ -107,15 +107,15 @@ picture-routed-gba_cluster: $(CLUSTER_PNR)/gba_cluster_routed.png
 # slice gates at the clk port, the trunk, the taps and the leaf trees, then
 # repair
 $(CLUSTER_PNR)/4_cts.odb: $(CLUSTER_PNR)/3_place.odb $(SLICE_ROUTED_VIEWS)/gba_slice.lef \
-  $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib) \
-  $(call digest,gba_cluster-cts,flow/cluster/cts.tcl $(CLUSTER_CLOCK_INPUTS) $(CLUSTER_SETTINGS) \
+  $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib) $(SLICE_FRAME) $(SLICE_FRAME_FF) \
+  $(call digest,gba_cluster-cts,flow/cluster/cts.tcl flow/cluster/slice_budgets.tcl $(CLUSTER_CLOCK_INPUTS) $(CLUSTER_SETTINGS) \
     $(foreach corner,$(CLUSTER_CORNERS),$(SLICE_ROUTED_VIEWS)/gba_slice_$(corner).lib))
 	@cmp -s $(SLICE_LEF) $(SLICE_ROUTED_VIEWS)/gba_slice.lef \
 	  || { echo "the top was placed on $(SLICE_LEF), which differs from $(SLICE_ROUTED_VIEWS)/gba_slice.lef"; exit 1; }
 	$(call cluster_routed_stage,flow/cluster/cts.tcl,$<,4_cts)
 
 # global route and repair on its wires
-$(CLUSTER_PNR)/5_1_global_route.odb: $(CLUSTER_PNR)/4_cts.odb $(call digest,gba_cluster-grt,flow/cluster/global_route.tcl flow/cluster/channels.tcl tools/pnr.mk)
+$(CLUSTER_PNR)/5_1_global_route.odb: $(CLUSTER_PNR)/4_cts.odb $(call digest,gba_cluster-grt,flow/cluster/global_route.tcl flow/cluster/slice_budgets.tcl flow/cluster/channels.tcl tools/pnr.mk)
 	$(call cluster_routed_stage,flow/cluster/global_route.tcl,$<,5_1_global_route)
 
 # fillers and detailed route
@@ -136,10 +136,10 @@ $(CLUSTER_PNR)/5_2_recover.odb: $(CLUSTER_PNR)/5_route.odb $(SLICE_FRAME) \
 # hold repair at FF on the recovered wires, keeping setup at SS
 cluster_eco_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=$(CLUSTER_SDC) \
   REPORTS=$(CLUSTER_PNR)/reports SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_ROUTED_VIEWS)/gba_slice_SS.lib \
-  CORNERS="SS FF" STAGE_SPEF=$(CLUSTER_PNR)/5_2_recover.spef
+  CORNERS="SS FF" STAGE_SPEF=$(CLUSTER_PNR)/5_2_recover.spef SLICE_FRAME=$(SLICE_FRAME) SLICE_FRAME_FF=$(SLICE_FRAME_FF)
 
-$(CLUSTER_PNR)/5_3_eco.odb: $(CLUSTER_PNR)/5_2_recover.odb \
-  $(call digest,gba_cluster-eco,flow/cluster/eco.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl)
+$(CLUSTER_PNR)/5_3_eco.odb: $(CLUSTER_PNR)/5_2_recover.odb $(SLICE_FRAME) $(SLICE_FRAME_FF) \
+  $(call digest,gba_cluster-eco,flow/cluster/eco.tcl flow/cluster/slice_budgets.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl $(CLUSTER_SETTINGS))
 	@mkdir -p $(CLUSTER_PNR)/logs
 	$(cluster_eco_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/eco.tcl > $(CLUSTER_PNR)/logs/5_3_eco.log 2>&1 \
 	  || { tail -30 $(CLUSTER_PNR)/logs/5_3_eco.log; exit 1; }

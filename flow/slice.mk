@@ -133,7 +133,8 @@ $(SLICE_PNR)/gba_slice.gds: $(SLICE_PNR)/6_final.odb flow/common/gds.py
 	@tail -2 $(SLICE_PNR)/logs/7_gds.log
 
 SLICE_FRAME = $(SLICE_ROUTED_VIEWS)/gba_slice_frame_func_SS.tsv
-$(SLICE_FRAME): $(SLICE_ROUTED_VIEWS)/gba_slice.lef ;
+SLICE_FRAME_FF = $(SLICE_ROUTED_VIEWS)/gba_slice_frame_func_FF.tsv
+$(SLICE_FRAME) $(SLICE_FRAME_FF): $(SLICE_ROUTED_VIEWS)/gba_slice.lef ;
 
 frame_env = STAGE_SPEF=$(SLICE_PNR)/gba_slice.spef
 routed_model_env = SDC_FILE=$(SLICE_ROUTED_VIEWS)/gba_slice_views.sdc SPEF_FILE=$(SLICE_PNR)/gba_slice.spef

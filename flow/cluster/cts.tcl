@@ -5,6 +5,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 source flow/cluster/corners.tcl
+source flow/cluster/slice_budgets.tcl
 
 set slices [slice_instances]
 set gates [slice_gates]
@@ -479,8 +480,10 @@ repair_timing -setup -setup_margin $setup_margin
 # options of the router's own, from the tool binding
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
+set budget_exceptions [budget_exceptions $hold_setup_margin $hold_margin]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent \
   {*}$hold_repair_options
+release_budget_exceptions $budget_exceptions
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 open_channels

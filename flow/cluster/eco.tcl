@@ -4,19 +4,33 @@ source flow/cluster/corners.tcl
 source flow/cluster/query.tcl
 source flow/cluster/channels.tcl
 source flow/common/hold_ends.tcl
+source flow/cluster/slice_budgets.tcl
 set_propagated_clock [all_clocks]
 
 # Setup at SS and hold at FF on the routed wires, on sign-off's parasitics,
 # with the port budgets counted from the register nearest the mean on them.
 # The repairs before routing see all corners at once, and the register that
 # they count port budgets from can lie some ps away. Hold repair keeps the
-# power recovery's setup margin.
+# power recovery's setup margin, and the slice pins keep their budgets:
+# pads that the passes before routing put on a slice input past its budget
+# are trimmed first (flow/cluster/slice_budgets.tcl).
 outputs_at_reference_arrival $port_hold_allowance
 lassign $corners slow fast
 set hold_before [worst_slack -min -corner $fast]
 puts [format "routed: setup %.1f ps at %s, hold %.1f ps at %s" \
   [worst_slack -max -corner $slow] $slow $hold_before $fast]
+set budget_exceptions [budget_exceptions $recovery_setup_margin $eco_hold_margin]
+unset_dont_use [get_lib_cells $hold_cells]
+set trimmed [trim_hold_pads $budget_exceptions $recovery_setup_margin $eco_hold_margin $hold_cells]
+set_dont_use [get_lib_cells $hold_cells]
 set repaired [hold_ends_under $eco_hold_margin]
+
+# The trimmed pads go back to their first masters until the router's
+# incremental mode is started, which then estimates their nets afresh.
+set trimmed_masters [dict map {name master} $trimmed {get_property [get_cells $name] ref_name}]
+dict for {name master} $trimmed {
+  replace_cell [get_cells $name] $master
+}
 
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -26,6 +40,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 close_channels
 global_route -start_incremental
+dict for {name master} $trimmed_masters {
+  replace_cell [get_cells $name] $master
+}
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $recovery_setup_margin \
@@ -33,14 +50,18 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $recovery_setup_
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 write_hold_ends $repaired $reports/5_3_eco_repaired.tsv
+release_budget_exceptions $budget_exceptions
 
-# nets of the new cells lose their old wires
+# nets of the new and the trimmed cells lose their old wires
 set added 0
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} {
-    continue
+    if {![dict exists $trimmed [$inst getName]]} {
+      continue
+    }
+  } else {
+    incr added
   }
-  incr added
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -4,6 +4,7 @@ source flow/cluster/query.tcl
 source flow/cluster/clock.tcl
 source flow/cluster/corners.tcl
 source flow/cluster/channels.tcl
+source flow/cluster/slice_budgets.tcl
 set_propagated_clock [all_clocks]
 close_channels
 
@@ -29,8 +30,10 @@ repair_timing -setup -setup_margin $setup_margin
 # options of the router's own, from the tool binding
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]
+set budget_exceptions [budget_exceptions $hold_setup_margin $hold_margin]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent \
   {*}$hold_repair_options
+release_budget_exceptions $budget_exceptions
 set_dont_use [get_lib_cells $hold_cells]
 
 # Each output port's driver is moved to its pin before legalisation. The

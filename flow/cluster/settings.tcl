@@ -170,12 +170,19 @@ set port_hold_allowance {clk 1.5 pclk 4.5}
 # its figure within its group's budget less the port allowance and the gap
 # between the recovery's reading of the pin and the budget census: the
 # reading of the inputs fell 5.5 ps and then 6.7 ps early of the census on
-# the trial's two tops (R32), by a constant offset a group, so 5 + 7 ps.
+# the trial's two tops (R32), and 9.8 to 11.7 ps on the link inputs of R36's
+# tops, by a constant offset a group, so 5 + 12 ps.
 set recovery_setup_margin 15
 set recovery_resize_margin 25
 set recovery_keep_block_paths 0
-set recovery_slice_pin_margin 12
+set recovery_slice_pin_margin 17
 set port_setup_allowance 0
+
+# Hold repair keeps every slice pin within its maximum budget less
+# recovery_slice_pin_margin, and pads each held input to its minimum budget
+# plus this allowance (flow/cluster/slice_budgets.tcl). The top's view read
+# the hold of slice 7's rst_n 1.7 ps under flat timing (R36).
+set slice_hold_allowance 2
 
 # The kit's hold buffers (HB*xp67) give about twice the delay of a BUFx4 of
 # the same area at FF (R19). The platform bars every xp cell, so they are

@@ -1,9 +1,10 @@
 # The slice's frame for the top: the register that the port budgets count
 # from, its clock arrival after the clock port, and each port's budgets and
-# the slice's own setup slack through it, in one mode and corner of the
-# routed slice, as the top's power recovery reads them (specification, Setup
-# margin of the power recovery). Output budgets count from the reference
-# register's arrival as sign-off reads them.
+# the slice's own setup and hold slack through it, in one mode and corner of
+# the routed slice, as the top's power recovery and hold repair read them
+# (specification, Setup margin of the power recovery, and Slice budgets).
+# Output budgets count from the reference register's arrival as sign-off
+# reads them.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(FRAME_MODE)
 source flow/common/open.tcl
@@ -66,7 +67,7 @@ puts $frame "# mode $::env(FRAME_MODE) corner $corner reference [get_full_name $
 puts $frame "reference\tlate_ps\tearly_ps\ttree_late_ps\ttree_early_ps\tperiod_ps\tsetup_uncertainty_ps"
 puts $frame [format "reference\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f" $reference_late $reference_early $start_late $start_early \
   [get_property [lindex [all_clocks] 0] period] $uncertainty]
-puts $frame "port\tdirection\tmax_ps\tmin_ps\tsetup_slack_ps"
+puts $frame "port\tdirection\tmax_ps\tmin_ps\tsetup_slack_ps\thold_slack_ps"
 foreach port [lsort [dict keys $budgets]] {
   set direction [get_property [get_ports $port] direction]
   foreach side {max min} {
@@ -74,9 +75,12 @@ foreach port [lsort [dict keys $budgets]] {
       error "$port has no $side budget"
     }
   }
-  set slack [get_property [get_ports $port] slack_max]
-  set slack [expr {$slack eq "" || abs($slack) > 1e9 ? "untimed" : [format %.4f $slack]}]
-  puts $frame [format "%s\t%s\t%s\t%s\t%s" $port $direction [dict get $budgets $port max] [dict get $budgets $port min] $slack]
+  set slacks {}
+  foreach property {slack_max slack_min} {
+    set slack [get_property [get_ports $port] $property]
+    lappend slacks [expr {$slack eq "" || abs($slack) > 1e9 ? "untimed" : [format %.4f $slack]}]
+  }
+  puts $frame [format "%s\t%s\t%s\t%s\t%s\t%s" $port $direction [dict get $budgets $port max] [dict get $budgets $port min] {*}$slacks]
 }
 close $frame
 puts [format "frame: %s at %.1f ps late and %.1f ps early, the tree from %.1f and %.1f ps, %d ports" \
