@@ -709,14 +709,17 @@ allows for.
      - sampled low at 4 consecutive pclk edges
 
 Either reset may later be asserted alone, with the outcome given in the
-interface document, section Resets. m{s}_axis_tvalid falls at the second clk
-edge at which rst_n is sampled low and link{i}_ready at the third.
-link{i}_ready rises at the third edge at which rst_n is sampled high, and the
-earliest link transfer is at the fourth. Rows and beats in flight when rst_n
-is asserted are lost, so the stream receivers are reset with the cluster or
-discard rows up to its reset. Asserted together at their minimum lengths,
-presetn ends first, and an APB access started right after it may meet the clk
-side still in reset and then completes with PSLVERR = 1.
+interface document, section Resets. m{s}_axis_tvalid and every
+link{i}_ready fall at the second clk edge at which rst_n is sampled low, so no
+link beat transfers while its slice is in reset, and a beat that a sender
+holds across rst_n transfers in the new stream. link{i}_ready rises at the
+third edge at which rst_n is sampled high, and the earliest link transfer is
+at the fourth. Rows and beats in flight when rst_n is asserted are lost. The
+streams' AXI4-Stream reset is rst_n delayed by one clk edge, so a stream
+receiver reset by rst_n itself discards the rows that transfer at the first
+two edges at which rst_n is sampled low. Asserted together at their minimum
+lengths, presetn ends first, and an APB access started right after it may meet
+the clk side still in reset and then completes with PSLVERR = 1.
 
 
 Scan

@@ -257,7 +257,7 @@ In the link rows, i runs from 0 to 7. In the stream rows, s is 0 or 1.
      - out
      - 1
      - clk
-     - slice i's in_ready, wired straight through
+     - slice i's in_ready, 0 while slice i is in reset
      - 0
    * - link{i}_key
      - in
@@ -342,7 +342,9 @@ edge at which rst_n is sampled 1. Any pattern of in_row_valid is
 legal. A beat with no valid rows and in_eos at 0 changes nothing. in_eos may
 be set on a beat with no valid rows.
 
-At the cluster, link i feeds slice i and link{i}_ready is slice i's in_ready.
+At the cluster, link i feeds slice i. link{i}_ready is slice i's in_ready
+ANDed with the reset register near the slice, so it is 0 at every edge at
+which the slice samples its reset low (section Resets).
 Slices 0 to 3 lie under links 0 to 3 on the north edge and slices 4 to 7 under
 links 4 to 7 on the south edge.
 
@@ -404,12 +406,14 @@ says so:
 While its own slice offers a row, a hop takes at most k passing rows before
 that row. In the free case the own row can therefore go first or after up to
 k passing rows. Over any window of at least 1,000 rows on a saturated stream,
-each slice's share lies between 24% and 26%.
+each slice's share lies between 24% and 26%. A stream is saturated while each
+of its four slices offers a row at every pick of its hop.
 
 Each stream carries one row per cycle while tready is 1 and rows are waiting.
 The latency from a link to a stream is not part of the interface. With tready
-held at 1 and no new beats, a slice delivers every accepted row within 1,000
-clk cycles and the cluster within 4,000 (planned bounds for bench time-outs).
+held at 1 and no new beats, a slice alone on its stream delivers every
+accepted row within 1,000 clk cycles and the cluster within 4,000 (planned
+bounds for bench time-outs).
 
 
 Out-of-order count
@@ -596,8 +600,9 @@ sleep_ack falls at edge 3, and the transfer at edge 4 meets the bound of the
 Cilacapa-GBA specification, section Idle control and wake-up. From draining the
 timing is the same, except that the gate is already open and the slice keeps
 running. From awake, with in_ready already 1, the beat transfers at edge 1. In
-every state, a beat whose valid rises after edge V transfers no later than edge
-V + 4, provided the input FIFO has room.
+every state, a beat whose valid rises after edge V, or that follows at once a
+beat that transferred at edge V, transfers no later than edge V + 4, provided
+the input FIFO has room.
 
 
 Registers
@@ -851,10 +856,10 @@ first at which it is sampled high again.
        controllers awake, the register bank its reset values, and the bridge's
        clk side refuses every access that reaches it from here on. The merge
        hops and output registers are emptied, so every m{s}_axis_tvalid is 0
-       from here on. The register near each slice takes 0.
+       from here on. The register near each slice takes 0, which holds
+       link{i}_ready at 0 from here on.
    * - A + 2
-     - every slice takes its reset through its opened gate. From here on every
-       link{i}_ready is 0.
+     - every slice takes its reset through its opened gate
    * - R
      - the west reset register takes 1
    * - R + 1
@@ -865,10 +870,15 @@ first at which it is sampled high again.
    * - R + 3
      - the earliest link transfer
 
-m{s}_axis_tvalid therefore falls at the second edge at which rst_n is sampled
-low, and link{i}_ready at the third. A row that transfers at edge A + 1 still
-reaches the receiver. A beat that transfers at edge A + 1 or A + 2 is lost
-with everything else that the slice holds.
+m{s}_axis_tvalid and every link{i}_ready therefore fall at the second edge at
+which rst_n is sampled low, so no beat transfers at an edge at which its slice
+is in reset. A beat that transfers at edge A + 1 or earlier is lost with
+everything else that the slice holds, and a sender that holds a beat across
+the reset sees it transfer at R + 3 or later, in the new stream.
+
+The streams' AXI4-Stream reset is rst_n delayed by one clk edge. A receiver
+reset by rst_n itself discards the rows that transfer at edges A and A + 1,
+which belong to the stream that the reset cuts.
 
 rst_n alone
 ~~~~~~~~~~~
@@ -900,10 +910,11 @@ presetn alone
   waits in RETURN. pready, pslverr and prdata are 0, and no access is
   launched.
 - The request word has no reset and keeps its value until the next launch.
-- An access launched before the first edge at which presetn is sampled low
-  has held the request at 1 for at least one pclk period, which the clk side
-  always sees. It is performed exactly once, or refused if the clk domain is in
-  reset. Its response is discarded, and the master sees no completion for it.
+- An access still outstanding at the first edge at which presetn is sampled
+  low has held the request at 1 for at least one pclk period, which the clk
+  side always sees. It is performed exactly once, or refused if the clk domain
+  is in reset. Its response is discarded, and the master sees no completion
+  for it. An access whose pready is 1 at that edge completes normally.
 - An access whose launch edge would have been an edge with presetn sampled low
   is never launched or performed.
 - After presetn the pclk side keeps pready at 0 in RETURN until the
@@ -1020,9 +1031,11 @@ Collisions
        is still 1
      - the new access waits with pready at 0 until the acknowledge falls, and
        the old response is discarded
-   * - slice link
+   * - slice link, at the slice's own port
      - beat and the slice's reset at the same edge
-     - the reset wins and the beat is lost
+     - the reset wins and the beat is lost. At the cluster's link ports this
+       never occurs, since link{i}_ready is 0 at every edge at which slice i
+       samples its reset low.
 
 
 Scan

@@ -116,23 +116,31 @@ stream's last row with out_last set, and the next valid row starts the next
 stream's first group. The end-of-stream beat may carry valid rows or none. A
 stream with no valid rows gives exactly one row with all 208 bits zero and
 out_last set, so that every stream ends with a visible last row. No other row
-with a count of 0 is ever written. Because the last group of a stream stays
+with a count of 0 is ever written, except for a group of a multiple of 2^32
+rows, whose count wraps to 0. Because the last group of a stream stays
 open until its end, every stream ends with exactly one row marked last.
 
 
 Throughput
 ----------
 
-A slice accepts one beat per cycle while its groups average four rows or more.
-The group writer moves one row per cycle, and a beat of four rows then closes
-one group per cycle on average.
+A slice accepts one beat per cycle while every group has four rows or more,
+since a beat then closes at most one group. Groups of mixed length with that
+average can hold the input where beats that close several groups follow each
+other (section Slice pipeline). The group writer moves one row per cycle.
 
 The two output streams carry at most one row per cycle each. With groups of G
 rows, a slice at full rate emits 4 / G rows per cycle and the four slices of a
 stream emit 16 / G. The streams are exactly full at G = 16, so the cluster runs
-at full rate whenever groups average 16 rows or more, which is
+at full rate whenever every group has 16 rows or more, which is
 8 x 4 x 1.06 GHz = 33.92 G rows/s, about 34 G rows/s. Shorter groups hold the
 slices back through the outputs, and the cluster then takes 2G rows per cycle.
+Mixed lengths with an average of 16 can be slower. Where every slice sends
+seven one-row groups and then one of 121 rows, two beats that each close four
+groups follow each other in every 32, so each slice is held three cycles
+(section Slice pipeline) and takes 32 beats in 35 cycles (0.914 beats a
+cycle), and the cluster 29.3 rows a cycle. These figures follow from the hold
+rule; no run of the project's benches sends this pattern.
 
 The cluster's goal is 31.68 rows per cycle, 99% of 32, and the slice's is 0.99
 beats per cycle. LANES is fixed at 4 because no other value in the accepted
@@ -373,6 +381,9 @@ clk and pclk are asynchronous. Setup uncertainty is 28 ps and hold uncertainty
 8 ps in every mode. Derates are 5% early and late on cells and nets, and 10% on
 the SRAM instances, whose Liberty is a single typical view. In func, scan_en
 is 0. In shift, scan_en is 1 and both clock ports are driven at 100 MHz.
+In func both clocks run at their func frequencies. The reset lengths and the
+timing of the interface hold there, and other frequencies are outside this
+specification.
 
 The only crossing between the clocks is the APB bridge. Its request level
 enters clk, and its acknowledge level returns to pclk, each through a
@@ -880,6 +891,19 @@ in shift at SS and FF and in func at TT stays within the same bounds, 0.57 ps
 at most in R27 and 0.51 ps in R29, so the margins serve both modes and every
 corner.
 
+At the top every hold repair also keeps the slice budgets. While it runs,
+each slice input gets a maximum delay of a period less the slice's own setup
+slack through it, plus the recovery's 17 ps, less the repair's setup margin,
+and each input with a minimum budget above zero a minimum delay of the
+slice's own hold slack at FF, plus 2 ps, less the repair's hold margin, both
+from the slice's frame files. The repair's own margins then hold each pin's
+figure within its maximum budget less 17 ps and at its minimum budget plus
+2 ps or later. Before the routed pass pads, it takes each hold buffer on the
+path to a slice input past that limit down to the smallest hold buffer with
+which every path through it keeps the pass's hold margin, since the passes
+before routing judge setup on estimated wires, on which two pads a path
+took slice 7's link inputs past their budget once routed (R36).
+
 The pass adds hold buffers and routes their nets after it last timed them,
 which moves the slack of the ends that it repaired. Its margin is therefore
 10 ps plus the largest loss, from the pass's own report to sign-off, over
@@ -947,18 +971,19 @@ drivers of its inputs and through the cells that it drives keeps the margin,
 and no slew, capacitance or fanout limit is newly broken. The clock network
 and the scan enable's nets keep their cells. At the top, a change on a path
 from or to a slice pin stands only if every slice pin that the cell reaches
-keeps its figure within its group's budget less 12 ps, or, where a pin is
+keeps its figure within its group's budget less 17 ps, or, where a pin is
 past that already, no later than before; and once the resized cells' nets
 are routed again, the pins that no longer hold take their cells back to LVT.
 The figure is the pin's budget plus the slice's own setup slack through it,
 both from the frame file that the slice's routed views carry for each mode
 and corner (with the register that the budgets count from and its
 arrivals), less the top's slack through the pin on the slice's timing view.
-The 12 ps are the 5 ps port allowance and 7 ps for that reading's gap to the
+The 17 ps are the 5 ps port allowance and 12 ps for that reading's gap to the
 budget census: the reading fell 5.5 and 6.7 ps early of the census on the
-trial's tops and 5.4 ps on the rebuilt one (R32), by a constant offset in
-each group, which comes from the slice's timing view. No budget enters the
-hold repairs. The top's figure counted from the slice's reference register's
+trial's tops and 5.4 ps on the rebuilt one (R32), and 9.8 to 11.7 ps on the
+link inputs of R36's tops, by a constant offset in each group, which comes
+from the slice's timing view. The hold repairs keep the same limits (section
+Hold margins). The top's figure counted from the slice's reference register's
 arrival instead read the outputs up to 38 ps early of the census (R32),
 since the slice's tree starts after its clock port's wire, which the top's
 clock pin does not carry.
@@ -1090,8 +1115,10 @@ The outline was frozen with the RTL. The slice's core is the one that 53%
 utilization of its synthesized cells (3,001 um2 in run R27, flops counted at
 the size of their scan twins) and SRAMs (2,809 um2) gave at an aspect of 1.15,
 112.266 x 97.740 um (10,973 um2) inside a 1.08 um margin. It stays fixed, since
-the top's floorplan and the hand-off views are built around it, and a netlist
-that needs more than 54% of it stops the floorplan. The top's die follows
+the top's floorplan and the hand-off views are built around it. The starting
+utilization of a netlist, counted in the same way, must lie within one point
+of 53%, and a netlist that needs more than 54% of the core stops the
+floorplan. The top's die follows
 from the slice abstract, the column gaps and the spine.
 
 .. list-table::
@@ -1286,181 +1313,6 @@ abstract leaves the slice's M8 under an obstruction and its M9 straps untied.
 Sign-off reads each level on its own at the workload.
 
 
-Functional ECO
---------------
-
-Release 1.9 changes the top's register bank. A write to CTRL bit 8 clears
-every OOO_COUNT_i at one clk edge, and ID reads version 2 (interface
-document, section Registers). The change is made as a functional ECO on the
-routed top of release 1.8 (run R34), and the ECO'd top is the top that ships.
-rtl/, model/, tb/, constraints/ and the layout scripts of release 1.8 stay as
-they are, so make still rebuilds release 1.8's layouts and the ECO runs on
-its top's final database. A rebuild from this tree gives DEF, netlists and
-GDS of both levels equal to those of R34.
-
-Patched sources
-~~~~~~~~~~~~~~~
-
-The change to the RTL and the changes to the benches are patches in eco/:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - patch
-     - change
-   * - gba_regs.patch
-     - the clear of every count from CTRL bit 8, and ID version 2
-   * - gba_model_pkg.patch
-     - the reference model's clear, which keeps the beats whose increment
-       reaches the count at the clearing edge or later
-   * - gba_cluster_tb.patch
-     - ID version 2, and the additions of section Verification
-   * - gba_reset_x_tb.patch
-     - ID version 2 in the register reads after reset
-
-``make eco-sources`` applies them with ``patch --fuzz=0`` to copies under
-build/eco/, and a patch that does not apply stops make and CI.
-designs/gba_cluster_eco.json names the patched register bank with the other
-RTL files unchanged, and ``make synth-gba_cluster_eco`` synthesizes it for
-sign-off. The scan bench reads no register and runs unpatched.
-
-ECO stage
-~~~~~~~~~
-
-``make eco-gba_cluster`` (flow/cluster/functional_eco.tcl) reads release
-1.8's final database (build/gba_cluster/pnr/6_final.odb) with its routed
-parasitics and times it at SS and FF. What the change reads is found by query
-from named registers and gates:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - signal
-     - found from
-   * - each counter's clear
-     - the counter's clock gate u_regs.g_ooo[i].u_ooo_gate.u_icg. In the OR
-       at the gate's enable, the term besides the tap bits, and in that term
-       the input other than the synchronized reset u_reset_pipe.top_rst_n.
-       For seven counters this is the clear inverted, feeding an AND with the
-       reset level, and for counter 3 the clear itself, feeding an OR with
-       the inverted reset.
-   * - access start
-     - the enable of u_bridge.u_response_gate
-   * - request word
-     - the QN outputs of u_bridge.access_addr[9:0], access_write,
-       access_strb[1] and access_wdata[8]
-   * - response
-     - the D inputs of u_bridge.response_rdata[8] and [9]
-
-The stage adds 20 cells:
-
-- the decode of CTRL bit 8 (address 1, a write, pstrb[1] and pwdata[8]),
-  qualified by the access start as each counter's own clear is, so the
-  crossing from the bridge is unchanged. It leaves out the reset, which
-  already clears the counts and opens their gates.
-- one gate a counter that takes the clear of every count into the counter's
-  clear: an AND with the inverted clear-all where the net is the inverted
-  clear, an OR where it is the clear
-- at the response register, the decode of an ID read, bit 8 ANDed with "not
-  an ID read" and bit 9 ORed with "ID read and old bit 8"
-
-Under an ID read the old bit 8 equals the reset level, because release 1.8's
-ID has bit 8 set and the clk side returns 0 in reset. Bit 9 therefore needs
-no tap on the reset tree. A first trial that tapped the reset register's
-output loaded the reset tree and took 5.2 ps of setup from a path of a
-slice's idle controller.
-
-Each new cell is moved to the middle of the pins that it connects. Only the
-fillers within 1.0 um in x and 0.3 um in y of a new cell are lifted, every
-start cell is locked, and the legalizer places the new cells on the freed
-sites. The fillers are then put back. The stage stops if a start cell has
-moved or changed its cell.
-
-The ECO's cone is every counter's clear, the access start, the request
-word's bits, the response register's inputs and the nets of the new cells. It
-is timed on sign-off's parasitics, and repair runs only where it misses the
-top's routed margins, 15 ps of setup at SS (section Setup margin of the power
-recovery) and 11.5 ps of hold at FF (section Hold margins). Repair keeps
-every start cell, so it can only size the new cells or add buffers. A repair
-to the 10 ps that sign-off keeps is not enough, because sign-off must still
-find 10 ps after its loss against the flow's timing.
-
-The steps run in this order:
-
-#. the edits, the placement and the repair above
-#. incremental global route of the touched nets, whose old wires are removed
-#. detailed route. A pin without an access point stops the router
-   (DRT-1231). The named pin's net then loses its wires and is routed again,
-   up to three attempts.
-#. the database is written, before extraction, so that it keeps the
-   router's patches
-#. release 1.8's final stage and the GDS merge with the slice's GDS, as in
-   the base flow, into build/gba_cluster_eco/pnr/
-
-``make check-eco-cone`` times the cone on release 1.8's top and on the ECO'd
-top, each on its own sign-off parasitics, and fails where the ECO'd cone is
-under either margin. Its failing case (tests/cases/eco_clear_all_loaded.tcl)
-puts 60 fF on the net of the clear-all. ``make equiv-gba_cluster_eco`` proves
-the ECO'd top's netlist equal to the patched RTL.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-The ECO has its own sign-off configuration, signoff/gba_cluster_eco.toml. It
-includes the locked limits of gba_cluster unchanged and the settings that it
-shares with the base top's configuration (signoff/gba_cluster.common.toml),
-names the patched design, and takes the patched RTL through the project's
-synthesis as its synthesized netlist. Its [frozen] table starts from release
-1.8's final DEF and keeps the ports, pins, pin order, outline, clock tree and
-placement. No exception is listed. Its goals:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - at most
-   * - cells_moved
-     - 0
-   * - cells_removed
-     - 0
-   * - cells_added
-     - 24
-   * - nets_rerouted
-     - 56
-
-The bounds on added cells and rerouted nets lie about a fifth above the
-stage's trial run, which added 20 cells and rerouted 47 nets.
-
-``make signoff`` builds both levels and runs the base top's sign-off run,
-then the ECO, its synthesis and picture, and the ECO's own run
-(gba_cluster_eco). Every own check of the top then runs on the ECO'd top:
-
-- idle, partial and sustained power, from the patched cluster bench's runs and
-  their activity files
-- the gated-flop share, SRAM enables and the wake-up bound
-- static IR at 1.25 times full load (check-ir-125 and check-ir-cluster)
-- scan shift through every chain, and the reset X check with its patched
-  bench
-- flat timing in func and shift at SS and FF, and sign-off's margins
-  (check-signoff-margins)
-- the timing models in both modes, the budget census and the budget origin
-- the ECO's cone (check-eco-cone) and the mutants of the patched register
-  bank (check-eco-mutants)
-
-CI keeps the lock and design check on gba_cluster, whose RTL is frozen and
-whose bench is locked, and runs the bench, coverage and mutants of the top on
-gba_cluster_eco. A second full function run of the top on every landing would
-add most of the cluster's function check again to CI, which aims at 20
-minutes. ``make signoff`` runs both configurations in full.
-
-``make handoff`` builds the package from the ECO'd top, and the slice's views
-are unchanged. It stops on a power report made from release 1.8's top, which
-check-handoff-case tests. The release run's figures are given in its record
-(run R35).
-
-
 Verification
 ------------
 
@@ -1472,9 +1324,12 @@ beats_per_cycle from the slice bench, and FIGURE rows_per_cycle from the
 cluster bench, counted as valid rows accepted on all eight links per clk cycle.
 The cluster's sustained run also gives the activity for full-load power. Every
 run below passes in the sign-off command's bench check, on the RTL and on the
-netlists; runs/ names the sign-off runs. The top that ships runs the patched
-cluster bench and reference model on the patched RTL and the ECO'd netlists
-(section Functional ECO).
+netlists; runs/ names the sign-off runs. tb/gba_cluster_tb.sv and
+tb/gba_reset_x_tb.sv are held at release 1.9's text. The benches that run are
+those files with the patches in tb/patches/ applied to copies under the build
+folder (``make bench-sources``, which stops on a patch that does not apply
+exactly); the cluster bench's patch adds ID version 2, the clear of every
+count and the held-beat case of the resets run below.
 
 .. list-table:: slice bench (gba_slice_tb)
    :header-rows: 1
@@ -1529,7 +1384,10 @@ cluster bench and reference model on the patched RTL and the ECO'd netlists
      - random groups, holes, gaps in valid, back-to-back and empty streams.
    * - +test=ooo
      - out-of-order keys, OOO_COUNT read over APB, and clears racing
-       increments.
+       increments, of one counter and of all eight by CTRL bit 8, with and
+       without an increment at the clearing edge on each slice. Writes to
+       CTRL with pstrb[1] = 0 or pwdata[8] = 0, and writes with bit 8 set to
+       the other registers, clear nothing. CTRL bit 8 reads as 0.
    * - +test=backpressure +seed=13
      - random tready on both streams, per-slice order, payload stability and
        slice shares.
@@ -1540,39 +1398,24 @@ cluster bench and reference model on the patched RTL and the ECO'd netlists
      - a one-beat stream whose valid rises in each cycle from four before to
        five after the sleep decision.
    * - +test=apb +seed=17
-     - every register, strobe and error case with both clocks running.
+     - every register, strobe and error case with both clocks running, ID
+       version 2, a clear of every count while every slice is asleep, and
+       sleep_enable and that clear in one write.
    * - +test=resets +seed=19
      - each reset alone in mid-traffic and in each cycle of an APB transfer,
        both together, minimum lengths from a random start state, and a
-       transfer on every interface in the first cycle after each reset.
-
-The patched cluster bench keeps every run above, expects ID version 2
-(0x47420204) in the apb and resets runs, and adds these cases:
-
-.. list-table:: additions of the patched cluster bench
-   :header-rows: 1
-   :widths: 28 72
-
-   * - run
-     - workload and checks
-   * - +test=ooo
-     - a clear of every count in mid-traffic on all slices, placed with and
-       without an increment at the clearing edge on each slice. Writes to
-       CTRL with pstrb[1] = 0 and with pwdata[8] = 0, and writes with bit 8
-       set to the other registers, which clear nothing. CTRL bit 8 read as 0,
-       and a clear of one counter with bit 8 set.
-   * - +test=apb +seed=17
-     - a clear of every count while every slice is asleep, and sleep_enable
-       and the clear of every count in one write.
-   * - +test=resets +seed=19
-     - a clear of every count performed during rst_n, refused with
-       pslverr = 1, and the counts of the traffic after it.
+       transfer on every interface in the first cycle after each reset. A
+       clear of every count during rst_n, refused with pslverr = 1. Six
+       resets with every sender holding a beat across rst_n (the end of a
+       stream, the first beat of one, a beat without rows and one inside a
+       stream): every link{i}_ready is 0 from edge A + 2 to R + 2, each held
+       beat transfers at R + 3, and the streams that they open are drained
+       and checked.
 
 The sign-off command runs the benches on the RTL and on the synthesized and
 routed netlists, and judges their coverage and how many mutants they catch.
 The project's own scripts cover the rest. ``make signoff`` runs each of
-them on the routed layouts after the sign-off runs of both levels and of the
-ECO. The top's checks read the ECO'd top:
+them on the routed layouts after the sign-off runs of both levels:
 
 - a scan shift simulation through every chain, started with every slice asleep
   and random contents in every gate-enable register
@@ -1593,10 +1436,8 @@ ECO. The top's checks read the ECO'd top:
   timing
 - each level's hand-off SDC for every mode and corner, counted from
   sign-off's reference register, with the mean arrival against sign-off's
-- the slack of the ECO's cone before and after the change, each on its
-  layout's sign-off parasitics, against the top's routed margins
-- hand-made mutants of the patched register bank, each of which the patched
-  cluster bench must catch
+- hand-made mutants of the register bank's clear-all and ID logic, each of
+  which the cluster bench must catch
 
 
 Estimates
