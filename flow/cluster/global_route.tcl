@@ -26,7 +26,9 @@ puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s" \
 # repair on the global routes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+set budget_exceptions [budget_exceptions $setup_margin $hold_margin setup]
 repair_timing -setup -setup_margin $setup_margin
+release_budget_exceptions $budget_exceptions
 # options of the router's own, from the tool binding
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 unset_dont_use [get_lib_cells $hold_cells]

@@ -8,13 +8,7 @@ source flow/cluster/regions.tcl
 check_slice_chains
 
 # a buffer at every port, the links' beside their pins
-# link{i}_ready is driven by the gate that holds it low in the slice's reset,
-# with no buffer after it. A buffer there took the slice's in_ready pin past
-# its budget.
-set ready_nets [get_nets -of_objects [get_ports link*_ready]]
-set_dont_touch $ready_nets
 buffer_ports -inputs -outputs
-unset_dont_touch $ready_nets
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density

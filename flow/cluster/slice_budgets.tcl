@@ -4,21 +4,25 @@
 # the slice's own slack less the slack that the top reads there. Hold repair
 # keeps its setup and hold margins on that reading alone, so a pad could take
 # a pin past its maximum budget, and a path to a held input could stay
-# under its minimum budget. While hold repair runs, every timed slice input
-# gets exceptions that move its reading by the slice's own slack:
-#   - a maximum delay of a period less (own setup slack at SS + the margin of
-#     the power recovery's slice pins - the repair's setup margin), where
-#     that is positive, so that the repair's setup margin keeps the figure
-#     within its budget less that margin
+# under its minimum budget, and setup repair, which reads the same, leaves a
+# slice output's figure past its budget where the top's own slack is large.
+# While the top's setup and hold repairs run, every timed slice pin gets
+# exceptions that move its reading by the slice's own slack:
+#   - a maximum delay, to an input and through an output, of a period less
+#     (own setup slack at SS + the margin of the power recovery's slice
+#     pins - the repair's setup margin), where that is positive, so that the
+#     repair's setup margin keeps the figure within its budget less that
+#     margin
 #   - at an input with a minimum budget above zero, a minimum delay of (own
 #     hold slack at FF + slice_hold_allowance - the repair's hold margin),
 #     where that is positive, so that the repair pads the pin to its
 #     minimum budget plus the allowance
 # The exceptions only tighten the view's checks, and they are removed again
-# before the stage's reports and databases are written. The slice outputs get
-# none: a maximum delay through a pin whose paths end at a port of the top
-# drops the capture clock's latency, and the power recovery and the budget
-# census already hold the outputs' figures.
+# before the stage's reports and databases are written. A maximum delay
+# through an output whose paths end at a port of the top leaves out the
+# capture clock's latency, so the stages set them only once the output
+# budgets count from the reference arrival (outputs_at_reference_arrival),
+# where a port's capture clock has none.
 
 # port -> {direction max_ps min_ps setup_slack_ps hold_slack_ps} of a frame
 proc read_frame_ports {file} {
@@ -57,8 +61,8 @@ proc read_frame_ports {file} {
 }
 
 # Sets the exceptions for a repair with these margins and returns them, for
-# release_budget_exceptions.
-proc budget_exceptions {setup_margin hold_margin} {
+# release_budget_exceptions. checks names which: setup, hold or both.
+proc budget_exceptions {setup_margin hold_margin {checks {setup hold}}} {
   foreach variable {SLICE_FRAME SLICE_FRAME_FF} {
     if {![info exists ::env($variable)]} {
       error "$variable names no frame of the slice's build"
@@ -76,29 +80,27 @@ proc budget_exceptions {setup_margin hold_margin} {
     error "[llength $slices] slice copies, not 8"
   }
   set exceptions {}
-  set counts {max 0 min 0}
+  set counts {input 0 output 0 min 0}
   dict for {port fields} $slow {
     lassign $fields direction - - own_setup -
-    if {$direction ne "input"} {
-      continue
-    }
     set pins [get_pins -quiet [lmap slice $slices {string map {[ \\[ ] \\]} "$slice/$port"}]]
     if {[llength $pins] != 8} {
       error "slice pin $port found on [llength $pins] copies"
     }
-    if {$own_setup ne "untimed"} {
+    if {"setup" in $checks && $own_setup ne "untimed"} {
       set tighter [expr {$own_setup + $::recovery_slice_pin_margin - $setup_margin}]
       if {$tighter > 0} {
-        set_max_delay -to $pins [expr {$period - $tighter}]
-        lappend exceptions [list -setup -to $pins]
-        dict incr counts max
+        set side [expr {$direction eq "input" ? "-to" : "-through"}]
+        set_max_delay $side $pins [expr {$period - $tighter}]
+        lappend exceptions [list -setup $side $pins]
+        dict incr counts $direction
       }
     }
     if {![dict exists $fast $port]} {
       error "$port is in the SS frame and not in the FF frame"
     }
     lassign [dict get $fast $port] - - min_budget - own_hold
-    if {$min_budget > 0 && $own_hold ne "untimed"} {
+    if {"hold" in $checks && $direction eq "input" && $min_budget > 0 && $own_hold ne "untimed"} {
       set later [expr {$own_hold + $::slice_hold_allowance - $hold_margin}]
       if {$later > 0} {
         set_min_delay -to $pins $later
@@ -107,8 +109,8 @@ proc budget_exceptions {setup_margin hold_margin} {
       }
     }
   }
-  puts [format "slice budgets: %d inputs under a maximum delay, %d under a minimum delay, in 8 copies" \
-    [dict get $counts max] [dict get $counts min]]
+  puts [format "slice budgets: %d inputs and %d outputs under a maximum delay, %d inputs under a minimum delay, in 8 copies" \
+    [dict get $counts input] [dict get $counts output] [dict get $counts min]]
   return $exceptions
 }
 
@@ -136,8 +138,8 @@ proc trim_hold_pads {exceptions setup_margin hold_margin hold_cells} {
   set past 0
   set left 0
   foreach exception $exceptions {
-    lassign $exception check - pins
-    if {$check ne "-setup"} {
+    lassign $exception check side pins
+    if {$check ne "-setup" || $side ne "-to"} {
       continue
     }
     foreach pin $pins {
