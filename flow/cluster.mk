@@ -139,7 +139,7 @@ cluster_eco_env = DESIGN=gba_cluster FLOW_SETTINGS=$(CLUSTER_SETTINGS) SDC_FILE=
   CORNERS="SS FF" STAGE_SPEF=$(CLUSTER_PNR)/5_2_recover.spef SLICE_FRAME=$(SLICE_FRAME) SLICE_FRAME_FF=$(SLICE_FRAME_FF)
 
 $(CLUSTER_PNR)/5_3_eco.odb: $(CLUSTER_PNR)/5_2_recover.odb $(SLICE_FRAME) $(SLICE_FRAME_FF) \
-  $(call digest,gba_cluster-eco,flow/cluster/eco.tcl flow/cluster/slice_budgets.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl $(CLUSTER_SETTINGS))
+  $(call digest,gba_cluster-eco,flow/cluster/eco.tcl flow/cluster/slice_budgets.tcl flow/cluster/scan_enable_slew.tcl tools/pnr.mk flow/common/hold_ends.tcl flow/common/open.tcl $(CLUSTER_SETTINGS))
 	@mkdir -p $(CLUSTER_PNR)/logs
 	$(cluster_eco_env) STAGE_INPUT=$< RESULTS=$(CLUSTER_PNR) $(PNR_RUN) flow/cluster/eco.tcl > $(CLUSTER_PNR)/logs/5_3_eco.log 2>&1 \
 	  || { tail -30 $(CLUSTER_PNR)/logs/5_3_eco.log; exit 1; }

@@ -5,6 +5,7 @@ source flow/cluster/query.tcl
 source flow/cluster/channels.tcl
 source flow/common/hold_ends.tcl
 source flow/cluster/slice_budgets.tcl
+source flow/cluster/scan_enable_slew.tcl
 set_propagated_clock [all_clocks]
 
 # Setup at SS and hold at FF on the routed wires, on sign-off's parasitics,
@@ -13,7 +14,8 @@ set_propagated_clock [all_clocks]
 # they count port budgets from can lie some ps away. Hold repair keeps the
 # power recovery's setup margin, and the slice pins keep their budgets:
 # pads that the passes before routing put on a slice input past its budget
-# are trimmed first (flow/cluster/slice_budgets.tcl).
+# are trimmed first (flow/cluster/slice_budgets.tcl), and the scan enable's
+# buffers are sized for sign-off's slew limit (flow/cluster/scan_enable_slew.tcl).
 outputs_at_reference_arrival $port_hold_allowance
 lassign $corners slow fast
 set hold_before [worst_slack -min -corner $fast]
@@ -23,10 +25,17 @@ set budget_exceptions [budget_exceptions $recovery_setup_margin $eco_hold_margin
 unset_dont_use [get_lib_cells $hold_cells]
 set trimmed [trim_hold_pads $budget_exceptions $recovery_setup_margin $eco_hold_margin $hold_cells]
 set_dont_use [get_lib_cells $hold_cells]
+set scan_enable_value [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}]
+dict for {name master} [size_scan_enable scan_en $scan_enable_value $scan_enable_slew_limit $slew_margin] {
+  if {![dict exists $trimmed $name]} {
+    dict set trimmed $name $master
+  }
+}
 set repaired [hold_ends_under $eco_hold_margin]
 
-# The trimmed pads go back to their first masters until the router's
-# incremental mode is started, which then estimates their nets afresh.
+# The trimmed pads and the resized scan enable buffers go back to their
+# first masters until the router's incremental mode is started, which then
+# estimates their nets afresh.
 set trimmed_masters [dict map {name master} $trimmed {get_property [get_cells $name] ref_name}]
 dict for {name master} $trimmed {
   replace_cell [get_cells $name] $master
@@ -52,7 +61,7 @@ detailed_placement
 write_hold_ends $repaired $reports/5_3_eco_repaired.tsv
 release_budget_exceptions $budget_exceptions
 
-# nets of the new and the trimmed cells lose their old wires
+# nets of the new, trimmed and resized cells lose their old wires
 set added 0
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} {

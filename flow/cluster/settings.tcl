@@ -194,6 +194,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # 320 ps limit at SS (R26).
 set slew_margin 10
 set cap_margin 10
+# sign-off's slew limit at SS, which the routed pass keeps on the scan
+# enable's nets (flow/cluster/scan_enable_slew.tcl)
+set scan_enable_slew_limit 320
 
 # routing
 set m8_slice_spacing 1.0
