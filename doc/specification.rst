@@ -350,7 +350,8 @@ Top
      - Registers rst_n at the west edge and again near each slice's spine tap
        before it enters the slice.
 
-Slice i takes link i and its in_ready drives link{i}_ready directly. The link
+Slice i takes link i, and its in_ready, ANDed with the reset register near
+the slice, drives link{i}_ready through the port's buffer. The link
 data enter the slice without a top register, and link{i}_valid is also
 registered near the slice for the idle controller.
 
@@ -891,14 +892,17 @@ in shift at SS and FF and in func at TT stays within the same bounds, 0.57 ps
 at most in R27 and 0.51 ps in R29, so the margins serve both modes and every
 corner.
 
-At the top every hold repair also keeps the slice budgets. While it runs,
-each slice input gets a maximum delay of a period less the slice's own setup
-slack through it, plus the recovery's 17 ps, less the repair's setup margin,
-and each input with a minimum budget above zero a minimum delay of the
-slice's own hold slack at FF, plus 2 ps, less the repair's hold margin, both
-from the slice's frame files. The repair's own margins then hold each pin's
-figure within its maximum budget less 17 ps and at its minimum budget plus
-2 ps or later. Before the routed pass pads, it takes each hold buffer on the
+At the top the setup and hold repairs also keep the slice budgets. While one
+runs, each slice pin gets a maximum delay (to an input, through an output) of
+a period less the slice's own setup slack through it, plus the recovery's
+17 ps, less the repair's setup margin, and each input with a minimum budget
+above zero, during hold repair, a minimum delay of the slice's own hold slack
+at FF, plus 2 ps, less the repair's hold margin, both from the slice's frame
+files. The repair's own margins then hold each pin's figure within its
+maximum budget less 17 ps and at its minimum budget plus 2 ps or later. The
+exceptions are set once the output budgets count from the reference
+register's arrival, where an output port's capture clock carries no latency,
+and are removed before the stage's reports. Before the routed pass pads, it takes each hold buffer on the
 path to a slice input past that limit down to the smallest hold buffer with
 which every path through it keeps the pass's hold margin, since the passes
 before routing judge setup on estimated wires, on which two pads a path
@@ -982,8 +986,8 @@ The 17 ps are the 5 ps port allowance and 12 ps for that reading's gap to the
 budget census: the reading fell 5.5 and 6.7 ps early of the census on the
 trial's tops and 5.4 ps on the rebuilt one (R32), and 9.8 to 11.7 ps on the
 link inputs of R36's tops, by a constant offset in each group, which comes
-from the slice's timing view. The hold repairs keep the same limits (section
-Hold margins). The top's figure counted from the slice's reference register's
+from the slice's timing view. The top's setup and hold repairs keep the
+same limits (section Hold margins). The top's figure counted from the slice's reference register's
 arrival instead read the outputs up to 38 ps early of the census (R32),
 since the slice's tree starts after its clock port's wire, which the top's
 clock pin does not carry.
