@@ -906,7 +906,11 @@ and are removed before the stage's reports. Before the routed pass pads, it take
 path to a slice input past that limit down to the smallest hold buffer with
 which every path through it keeps the pass's hold margin, since the passes
 before routing judge setup on estimated wires, on which two pads a path
-took slice 7's link inputs past their budget once routed (R36).
+took slice 7's link inputs past their budget once routed (R36). The same
+pass sizes the scan enable's buffers up where their loads see more than
+sign-off's 320 ps slew limit at SS less 10%, read on sign-off's parasitics
+without the scan enable's case analysis, under which the flow's timer gives
+those nets no slew.
 
 The pass adds hold buffers and routes their nets after it last timed them,
 which moves the slack of the ends that it repaired. Its margin is therefore
