@@ -3,19 +3,19 @@ gba_cluster,bench_beats_per_cycle,1
 gba_cluster,bench_rows_per_cycle,32
 gba_cluster,bench_window_end_ns,3197.7
 gba_cluster,bench_window_start_ns,368.7
-gba_cluster,cell_area_um2,3744.57
+gba_cluster,cell_area_um2,3727.54
 gba_cluster,core_area_um2,120313
 gba_cluster,die_area_um2,121109
 gba_cluster,excepted_endpoints,1524
 gba_cluster,exceptions,5
-gba_cluster,hold_slack_ns,0.011554
+gba_cluster,hold_slack_ns,0.011499
 gba_cluster,max_delays_ns,0.943
 gba_cluster,period_ns,0.943
-gba_cluster,power_mw,171.767
-gba_cluster,setup_slack_ns,0.015293
-gba_cluster,synth_cells,14283
+gba_cluster,power_mw,171.532
+gba_cluster,setup_slack_ns,0.016023
+gba_cluster,synth_cells,14267
 gba_cluster,timed_endpoints,26544
-gba_cluster,wire_length_um,360057
+gba_cluster,wire_length_um,354953
 gba_cluster_eco,bench_beats_per_cycle,1
 gba_cluster_eco,bench_rows_per_cycle,32
 gba_cluster_eco,bench_window_end_ns,3197.7
