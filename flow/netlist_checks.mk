@@ -96,7 +96,7 @@ check-scan-case-test-enable: $(check_netlists)
 	$(call netlist_case,scan_gate_test_enable_low,check-scan,asleep: scan_out[6] is x)
 
 check-reset-x-case: $(check_netlists)
-	$(call netlist_case,reset_ready_unknown,check-reset-x,link ready is xxxxxxxx)
+	$(call netlist_case,reset_ready_unknown,check-reset-x,u_x_monitor: in_ready x)
 
 check-wake-case: $(check_netlists)
 	$(call netlist_case,wake_gate_late,check-wake,slice 2 took its beat at edge 5)
