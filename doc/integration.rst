@@ -9,55 +9,92 @@ Cilacapa-GBA interface document, and budgets, floorplan and clocking in the
 Cilacapa-GBA specification.
 
 Every figure below is read from a file of the hand-off package of release
-1.9, which run R35 built from a clean checkout (``make signoff``, then
+2.0, which run R37 built from a clean checkout (``make signoff``, then
 ``make handoff``). Each figure names that file by its place in the package,
-and its corner and mode where it has them. Release 1.9's top is release 1.8's
-with a functional ECO (specification, section Functional ECO), and the
-slice's files are release 1.8's.
+and its corner and mode where it has them. The top is laid out from its RTL,
+and the slice's files are release 1.8's layouts.
 
 
-What changed in release 1.9
+What changed in release 2.0
 ---------------------------
 
-Release 1.9 changes the top's register bank (interface document, section
-Registers). A write to CTRL with pstrb[1] = 1 and pwdata[8] = 1 clears all
-eight OOO_COUNT_i at one clk edge, and ID reads 0x47420204 (version 2). Release
-1.8's top reads ID as 0x47420104 (version 1) and ignores CTRL bit 8, so a
-software driver tells the two tops apart by ID's version field (bits 15 to 8)
-and clears the counts one by one on version 1.
+Release 2.0 changes the link ready in reset. link{i}_ready is slice i's
+in_ready ANDed with the reset register near slice i, so it is 0 at every clk
+edge at which slice i samples its reset low, and a beat that a sender holds
+across rst_n transfers in the new stream (interface document, section Resets,
+and Resets below). The register bank is release 1.9's (interface document,
+section Registers). ID reads 0x47420204, and a write of CTRL bit 8 clears all
+eight OOO_COUNT_i at one clk edge. The register bank and the link ready both
+stand in the RTL, and the top is laid out anew from it, where release 1.9's
+top was release 1.8's routed top with a functional ECO.
 
-The ECO adds 20 cells in the spine, reroutes 47 nets, and moves, removes or
-resizes no cell (signoff/gba_cluster/report.json, which holds the ECO's own
-sign-off run, gba_cluster_eco). The outline, ports, pins, pin order, the
-abstract's pin shapes, the supply pins, the clock tree and the place of every
-other cell are release 1.8's, as that run's frozen check and the abstracts of
-both packages show. gba_cluster/gba_cluster.lef differs from release
-1.8's only in the obstructions of M3 to M7 at the west end of the spine
-(x = 1.1 to 33.0 um, y = 113.3 to 140.8 um), where the new wires run. There
-the obstructions gain 29.2 um2 over the five layers and lose 1.8 um2 on M4,
-and the shares under Halo and keep-outs keep their values.
+The top's netlist, SPEF, GDS, abstract, timing models, SDCs, power and IR
+reports are therefore new. Its setup and hold repairs keep the slice budgets,
+and the routed hold pass sizes the scan enable's buffers for sign-off's slew
+limit (specification, sections Hold margins and Setup margin of the power
+recovery). The outline, the supply straps and the bumps keep their figures
+(gba_cluster/abstract.txt). The link pins and clk keep their places, and the
+other pins of the east and west edges are placed anew within the same spans,
+as the final DEFs of R35 and R37 show. The slice's GDS, abstract, netlist and
+timing models equal release 1.9's byte for byte, and its SPEF differs only in
+its date line.
 
-The netlist, SPEF, GDS, timing models, power and IR reports are new, made from
-the ECO'd top. Of the SDCs only those at FF differ, in the reference register
-that they name, and those at SS and TT are release 1.8's. The new wires change
-the extracted capacitance of neighbouring nets too, some clock nets among
-them, so a register's clock arrival moves by up to 0.2 ps although the tree is
-release 1.8's. These figures of the notes moved:
+The main figures that moved against release 1.9 are listed below. Every
+reference register of the top's port budgets is another (see Clocks), and the
+slice's own figures keep their values. The sections below give every figure
+of release 2.0.
 
-- Clocks (gba_cluster/gba_cluster_origin.txt): arrivals by at most 0.17 ps.
-  At FF the clk reference register is now
-  g_stream[1].u_hop3.u_skid.head_data[54].
-- Timing models (gba_cluster/model_vs_routed.txt): clk insertion 0.1 to
-  0.2 ps later, the link inputs' hold at FF 0.2 ps larger, and scan arcs by
-  up to 0.6 ps.
-- Port budgets (signoff/worst_paths.txt, flat_timing/): the top's setup
-  margin in shift at SS falls from +218.25 to +169.61 ps, since the ECO's
-  decode loads the bridge's request word. The other margins move by at most
-  0.2 ps.
-- Slice pins (budgets/census.txt): by at most 0.16 ps. The link inputs'
-  spare is now 44.53 ps.
-- Power and IR drop: the top has 20 RVT cells more (cells/gba_cluster.counts).
-  Power and IR figures keep their values.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.9
+     - release 2.0
+     - package file
+   * - pclk pin, centre of its shape
+     - y = 120.492 um
+     - y = 130.284 um
+     - gba_cluster/abstract.txt
+   * - M7 obstructed
+     - 42.7%
+     - 43.2%
+     - gba_cluster/abstract.txt
+   * - latest and mean clk arrival at SS
+     - 536.79, 451.08 ps
+     - 527.94, 448.18 ps
+     - gba_cluster/gba_cluster_origin.txt
+   * - latest pclk arrival at SS
+     - 114.29 ps
+     - 125.69 ps
+     - gba_cluster/gba_cluster_origin.txt
+   * - func model at SS, link input setup and stream clock to output, latest
+     - -111.9, 906.2 ps
+     - -76.4, 770.8 ps
+     - gba_cluster/model_vs_routed.txt
+   * - the top's setup at SS, func and shift
+     - +15.28, +169.61 ps
+     - +16.02, +53.06 ps
+     - signoff/worst_paths.txt
+   * - link inputs at the slice pins, latest at SS and spare
+     - 630.47, 44.53 ps
+     - 671.08, 3.92 ps
+     - budgets/census.txt
+   * - the top's RVT and LVT cells
+     - 29,422 and 823
+     - 29,511 and 1,031
+     - cells/gba_cluster.counts
+   * - standard cells at full load
+     - 71.040 mW
+     - 70.800 mW
+     - power/sustained.txt
+   * - the cluster at the sustained run
+     - 171.77 mW
+     - 171.532 mW
+     - signoff/gba_cluster/report.json
+   * - the top's part of static IR at 1.25 times full load, VDD and VSS
+     - 1.367%, 1.039%
+     - 1.333%, 1.107%
+     - ir_cluster/ir_cluster.rpt
 
 
 Hand-off package
@@ -112,8 +149,7 @@ package is built and never committed.
    * - signoff
      - LEVEL/report.json, LEVEL/power.log, worst_paths.txt
      - each level's sign-off verdict, figures and power, and its worst paths
-       and clock figures by mode and corner. The top's are those of the
-       ECO's own run (gba_cluster_eco).
+       and clock figures by mode and corner
    * - flat_timing
      - func_SS, func_FF, shift_SS, shift_FF (.result, .rpt)
      - timing of the top with its eight slices, flat, on sign-off's netlists
@@ -156,9 +192,9 @@ naming the report and the command that remakes it, where a report has no
 sidecar, has changed since its sidecar was written, or records a layout file
 that differs from the package's copy or from the database, DEF or sign-off
 run that the package was made from. The files in signoff/LEVEL/ and
-ir_workload/ are sign-off's own, and each run's report.json records the SHA-256 of the
-DEF and GDS that it judged, which ``make handoff`` compares with the
-package's layouts.
+ir_workload/ are sign-off's own, and each run's report.json records the
+SHA-256 of the DEF and GDS that it judged, which ``make handoff`` compares
+with the package's layouts.
 
 
 Outline and pins
@@ -184,10 +220,10 @@ frozen at RTL freeze. Every signal pin lies on the die edge as one shape
      - M5
      - x = 7.200 to 475.608
    * - east
-     - m0_axis (y = 126.432 to 145.464) and m1_axis (y = 105.312 to
+     - m0_axis (y = 126.432 to 145.440) and m1_axis (y = 105.312 to
        124.344)
      - M4, M6
-     - y = 105.312 to 145.464
+     - y = 105.312 to 145.440
    * - west
      - clk, pclk, rst_n, presetn, the APB ports, scan_en, scan_in, scan_out
      - M4, M6
@@ -195,7 +231,7 @@ frozen at RTL freeze. Every signal pin lies on the die edge as one shape
 
 Pin shapes are 0.024 x 0.096 um on M5, 0.084 x 0.024 um on M4 and
 0.069 x 0.032 um on M6, where clk's is 0.070 um wide. clk enters on M6 at
-y = 125.392 um and pclk on M4 at y = 120.492 um, the centres of their shapes.
+y = 125.392 um and pclk on M4 at y = 130.284 um, the centres of their shapes.
 The cluster is placed R0 or MX. MX swaps the north and south edges and keeps
 every bump site with its net and every M9 strap on itself. Mirrored about the
 vertical axis, the cluster would move its bump sites by 0.032 um and swap
@@ -226,16 +262,16 @@ supply pins.
      - M8
    * - share of the outline obstructed
      - 96.2%
-     - 96.4%
-     - 88.5%
+     - 96.6%
+     - 87.5%
      - 91.5%
-     - 85.3%
-     - 91.8%
-     - 42.7%
+     - 85.5%
+     - 91.6%
+     - 43.2%
      - 75.5%
 
 The shares are gba_cluster/abstract.txt's, which reads them with the
-project's obstruction script. M7 is open over 57.3% of the outline, mostly
+project's obstruction script. M7 is open over 56.8% of the outline, mostly
 over the slices between the grid's via landings, and wires of the
 integrating level may cross the cluster there. Standard cells of the
 integrating level should keep 1.08 um from the outline, the halo that the
@@ -297,52 +333,53 @@ on chain 19 for pclk.
    * - clk
      - SS
      - 4,707
-     - 277.08
-     - 536.79
-     - 451.08
-     - 417.00, 485.74
+     - 276.28
+     - 527.94
+     - 448.18
+     - 414.31, 481.98
    * - clk
      - TT
      - 4,707
-     - 202.01
-     - 387.43
-     - 332.40
-     - 307.66, 357.03
+     - 201.36
+     - 381.64
+     - 329.25
+     - 304.98, 353.40
    * - clk
      - FF
      - 4,707
-     - 158.19
-     - 300.66
-     - 264.28
-     - 245.08, 283.39
+     - 157.63
+     - 296.50
+     - 261.08
+     - 242.31, 279.71
    * - pclk
      - SS
      - 86
-     - 88.65
-     - 114.29
-     - 101.37
-     - 93.26, 111.10
+     - 86.22
+     - 125.69
+     - 107.26
+     - 96.73, 114.41
    * - pclk
      - TT
      - 86
-     - 62.03
-     - 82.28
-     - 71.02
-     - 65.16, 77.22
+     - 60.79
+     - 90.03
+     - 76.47
+     - 70.33, 82.45
    * - pclk
      - FF
      - 86
-     - 47.58
-     - 64.14
-     - 54.61
-     - 50.20, 59.03
+     - 46.79
+     - 70.15
+     - 59.39
+     - 55.06, 64.00
 
 The reference registers are those from which the port budgets count (see
-Port budgets), in both modes: for clk g_stream[0].u_hop2.u_skid
-.head_data[143] at SS, g_stream[0].u_hop2.u_skid.tail_data[115] at TT and
-g_stream[1].u_hop3.u_skid.head_data[54] at FF, and for pclk
-u_bridge.access_strb[0] at SS and TT and u_bridge.access_addr[3] at FF, each
-at its clock pin CLK (the instance names end in $_DFF_P_).
+Port budgets), in both modes: for clk g_stream[1].u_hop1.u_skid
+.tail_data[11] at SS, g_stream[0].u_hop2.u_skid.tail_data[19] at TT and
+g_stream[1].u_hop3.u_skid.head_data[147] at FF, and for pclk
+u_apb_if.pready at SS and TT and u_bridge.request at FF, each at its clock
+pin CLK. The instance names end in $_DFF_P_ for the clk registers and in
+$_SDFF_PP0_ and $_SDFFE_PP0P_ for the two pclk registers.
 
 The earliest clk registers are the gate-enable registers at the west entry,
 which are clocked ahead on purpose. The slices' registers lie behind each
@@ -384,23 +421,23 @@ every register that the clock reaches, the slices' included.
      - clk insertion, min and max (ps)
      - pclk insertion, min and max (ps)
    * - SS
-     - -111.9
-     - 372.5
-     - 906.2, 580.5
-     - 283.0, 542.9
-     - 81.1, 104.0
+     - -76.4
+     - 343.7
+     - 770.8, 590.5
+     - 282.0, 531.6
+     - 78.6, 113.0
    * - TT
-     - -108.8
-     - 273.3
-     - 634.6, 421.0
-     - 207.0, 378.9
-     - 57.3, 73.0
+     - -84.7
+     - 261.6
+     - 545.3, 428.7
+     - 206.3, 374.1
+     - 56.2, 79.4
    * - FF
-     - -102.7
-     - 222.6
-     - 481.8, 330.1
-     - 162.4, 304.3
-     - 44.0, 56.4
+     - -86.2
+     - 219.1
+     - 418.1, 336.2
+     - 161.8, 307.1
+     - 43.3, 61.3
 
 The shift models have the same link and stream arcs as the func models, and
 the comparison in shift takes every port but the clocks: the APB, reset,
@@ -417,29 +454,29 @@ these, on clk for bits 0 to 18 and on pclk for bit 19.
      - scan_out clock to output on pclk, latest and earliest (ps)
      - clk insertion, min and max (ps)
    * - SS
-     - 240.9, 51.7
-     - 383.3, 4.9
-     - 1159.0, 660.8
-     - 310.1, 297.3
-     - 283.0, 542.4
+     - 243.4, 22.9
+     - 359.6, 29.3
+     - 1168.2, 624.0
+     - 314.5, 300.4
+     - 282.0, 531.2
    * - TT
-     - 130.2, 29.5
-     - 283.7, 10.0
-     - 811.1, 465.8
-     - 208.9, 199.5
-     - 207.0, 378.6
+     - 122.7, 11.3
+     - 267.4, 25.9
+     - 818.2, 441.4
+     - 211.9, 202.1
+     - 206.3, 373.9
    * - FF
-     - 70.3, 18.1
-     - 225.4, 13.9
-     - 619.4, 352.8
-     - 152.3, 145.7
-     - 162.4, 304.1
+     - 55.3, 5.1
+     - 213.0, 24.8
+     - 622.8, 336.0
+     - 154.2, 147.6
+     - 161.8, 306.9
 
-The func models carry 270 arcs of other ports (APB, scan, rst_n and the
-link and stream ready ports) that the comparison in func leaves out. The
-comparison in shift times those ports on the shift models. The 98 constant outputs
-(m{s}_axis_tdata[255:208] and m{s}_axis_tid[2]) have no arc in either mode.
-Inside the top, the slices are timed on the slice's func models in both
+The func models carry 270 arcs of other ports (APB, scan, rst_n and the link
+and stream ready ports) that the comparison in func leaves out. The
+comparison in shift times those ports on the shift models. The 98 constant
+outputs (m{s}_axis_tdata[255:208] and m{s}_axis_tid[2]) have no arc in either
+mode. Inside the top, the slices are timed on the slice's func models in both
 modes.
 
 ``make check-model-gba_cluster`` times the routed top at each mode and
@@ -449,10 +486,10 @@ output, whose model is the driver's table over its load without the wire to
 the pin, or where a model lacks an arc that the routed top times or has one
 that it does not time. Each output port's driver therefore sits within 4 um
 of its pin. It also fails where the conditions of a model's session (mode,
-scan_en, the clock periods) differ from the routed session's. In R35, 102
+scan_en, the clock periods) differ from the routed session's. In R37, 102
 figures over both modes and three corners are within: the checks and
-insertion delays to 0.05 ps, and the clock to output to 2.4 ps
-(m1_axis_tdata[45] at SS, in both modes). The models' minimum period and
+insertion delays to 0.05 ps, and the clock to output to 1.9 ps
+(m0_axis_tdata[28] at SS, in both modes). The models' minimum period and
 pulse width of each clock are not compared.
 
 
@@ -544,22 +581,22 @@ and parasitics (flat_timing/MODE_CORNER.rpt).
      - +10.92
    * - sign-off
      - the top
-     - +15.28
-     - +11.55
-     - +169.61
-     - +11.55
+     - +16.02
+     - +11.50
+     - +53.06
+     - +11.50
    * - flat timing
      - within the top
-     - +15.2
-     - +11.6
-     - +169.5
-     - +11.6
+     - +16.0
+     - +11.5
+     - +53.1
+     - +11.5
    * - flat timing
      - between the top and a slice
-     - +38.2
-     - +11.4
-     - +6,236.7
-     - +11.4
+     - +34.0
+     - +11.6
+     - +6,229.6
+     - +11.6
    * - flat timing
      - within a slice
      - +10.6
@@ -572,16 +609,19 @@ of each level (specification, Setup margin of the power recovery), so func
 setup at SS sits near that margin throughout. In func at SS, the slice's
 worst setup path runs inside the prefix tree (u_prefix.g_level[0].g_lane[1]
 .g_node.min_q[3] to u_prefix.g_level[1].g_lane[3].g_node.min_q[1]) and the
-top's within slice 0's out-of-order total (u_regs.g_ooo[0].total[0] to
-total[30]). In shift at SS, the top's runs from the bridge's register
-u_bridge.access_addr[0] to the response register's bit 25
-(u_bridge.response_rdata[25]), because the ECO's decode of CTRL and ID loads
-the request word's register outputs. At FF both levels' worst hold paths are
-scan hops: in the slice from u_in_fifo.g_flag_row[73].flags_q[3] to
-u_in_fifo.read_flags[1], and in the top in stream 0's first hop
-(g_stream[0].u_hop0.head_data[72] to tail_data[71]). signoff/worst_paths.txt gives every level, mode and corner,
-TT included. Both levels and flat timing keep the specification's 10 ps of
-hold in both modes.
+top's from slice 6's out-of-order tap into its total (u_regs.ooo_tap[6][0]
+to u_regs.g_ooo[6].total[31]). In shift at SS, where both clocks run at
+10 ns, the top's worst path is a crossing from pclk to clk under the bound of
+0.943 ns (specification, section Clocks and modes). It runs from the bridge's
+request word (u_bridge.access_addr[4]) through the register bank's decode to
+slice 6's out-of-order total (u_regs.g_ooo[6].total[20]), and is the worst
+crossing in func too, with the same slack. At FF both levels' worst hold
+paths are scan hops: in the slice from u_in_fifo.g_flag_row[73].flags_q[3]
+to u_in_fifo.read_flags[1], and in the top in stream 1's hop 3
+(g_stream[1].u_hop3.u_skid.tail_data[63] to head_data[47]).
+signoff/worst_paths.txt gives every level, mode and corner, TT included.
+Both levels and flat timing keep the specification's 10 ps of hold in both
+modes.
 
 Slice pins
 ~~~~~~~~~~
@@ -616,25 +656,25 @@ at SS and at FF.
      - 675 ps
      - 3205 ps
      - 0
-     - 630.47 ps
-     - -11.65 ps
-     - -7.38 ps
+     - 671.08 ps
+     - -4.36 ps
+     - -3.36 ps
    * - out_ready, sleep_req, rst_n
      - in
      - 530 ps
      - 3.0 ns
      - 55 ps
-     - 512.10 ps
-     - 165.51 ps
-     - 61.23 ps
+     - 464.82 ps
+     - 162.52 ps
+     - 71.78 ps
    * - scan_in
      - in
      - 760 ps
      - 3660 ps
      - 20 ps
-     - 712.95 ps
-     - 47.51 ps
-     - 28.75 ps
+     - 716.28 ps
+     - 72.02 ps
+     - 38.60 ps
    * - scan_en
      - in
      - 500 ps
@@ -648,45 +688,46 @@ at SS and at FF.
      - 450 ps
      - 3070 ps
      - -5 ps
-     - 426.83 ps
-     - 17.58 ps
-     - 9.44 ps
+     - 420.07 ps
+     - 29.97 ps
+     - 12.67 ps
    * - out_valid, out_data, out_last
      - out
      - 705 ps
      - 3.0 ns
      - 0
-     - 673.43 ps
-     - -99.76 ps
-     - -46.50 ps
+     - 666.23 ps
+     - -89.51 ps
+     - -41.51 ps
    * - sleep_ack, empty, ooo_count
      - out
      - 730 ps
      - 3.0 ns
      - 0
-     - 694.84 ps
-     - -95.05 ps
-     - -39.79 ps
+     - 702.32 ps
+     - -96.79 ps
+     - -42.22 ps
    * - scan_out
      - out
      - 705 ps
      - 3605 ps
      - 15 ps
-     - 649.99 ps
-     - 114.23 ps
-     - 53.03 ps
+     - 657.07 ps
+     - 82.31 ps
+     - 33.07 ps
 
-In shift every group keeps the spare that it has in func, and the earliest
-figures are the same. The census reads SS and FF, the corners that bound the
-budgets, and not TT. This top delivers every group within its budget at
-every pin of every copy, the link inputs by 44.53 ps; its power recovery
-keeps each slice pin within its budget less 12 ps in its own reading of the
-pin (specification, Setup margin of the power recovery). Where a placing
-level delivers an input earlier, or needs an output held longer, than the
-minimum delays allow, as this top does for the link inputs and the stream and
-status outputs, that level pads each position against the slice's timing
-model, whose hold checks and clock-to-output arcs carry the slice's paths
-inside.
+In shift every group keeps at least the spare that it has in func, and the
+earliest figures are the same. The census reads SS and FF, the corners that
+bound the budgets, and not TT. This top delivers every group within its
+budget at every pin of every copy, the link inputs by 3.92 ps. Its setup and
+hold repairs and its power recovery keep each slice pin within its budget
+less 17 ps in their own reading of the pin, and each input with a minimum
+delay above zero at that minimum plus 2 ps or later (specification, sections
+Hold margins and Setup margin of the power recovery). Where a placing level
+delivers an input earlier, or needs an output held longer, than the minimum
+delays allow, as this top does for the link inputs and the stream and status
+outputs, that level pads each position against the slice's timing model,
+whose hold checks and clock-to-output arcs carry the slice's paths inside.
 
 Resets
 ------
@@ -796,31 +837,31 @@ beat per cycle with 16-row groups.
      - limit
      - source
    * - idle
-     - 1.389
-     - 1.96%
+     - 1.392
+     - 1.97%
      - 12%
      - power/idle.txt
    * - partial, slices 0 and 5 streaming
-     - 18.910
-     - 26.62%
+     - 18.810
+     - 26.57%
      - 35%
      - power/partial.txt
    * - sustained
-     - 71.040
+     - 70.800
      - 100%
      -
      - power/sustained.txt
 
-At the sustained run sign-off gives the cluster 171.77 mW, of which
-162.75 mW are the slices at 20.34 mW each and 9.02 mW the top's own cells
+At the sustained run sign-off gives the cluster 171.532 mW, of which
+162.747 mW are the slices at 20.343 mW each and 8.785 mW the top's own cells
 (signoff/LEVEL/report.json). These totals include the SRAMs at the
 specification's 1.5 mW selected and 0.05 mW deselected and are estimates.
 The SRAM power in power/ comes from the kit's placeholder view and is no
 figure of the design. Sign-off's leakage at SS is 0.048 mW a slice and
-0.065 mW in the top's own cells, 0.450 mW for the cluster. The standard cells
-are 174,862 RVT and 7,863 LVT cells, and no cell is SLVT: a slice has 18,180
-RVT and 880 LVT cells, the top 29,422 and 823 (cells/LEVEL.counts). The
-standard cells leak 0.445 mW at full load (power/sustained.txt).
+0.063 mW in the top's own cells, 0.448 mW for the cluster. The standard cells
+are 174,951 RVT and 8,071 LVT cells, and no cell is SLVT: a slice has 18,180
+RVT and 880 LVT cells, the top 29,511 and 1,031 (cells/LEVEL.counts). The
+standard cells leak 0.443 mW at full load (power/sustained.txt).
 
 The static IR limit of 3% per rail at 1.25 times full load is shared between
 the levels, whose drops add: 0.6% for the slice and 1.8% for the top at full
@@ -845,21 +886,21 @@ keep them at least this large.
      - source
    * - 1.25 times
      - VDD
-     - 1.435%
+     - 1.434%
      - 0.539%
-     - 1.367%
+     - 1.333%
      - ir_cluster/ir_cluster.rpt
    * - 1.25 times
      - VSS
-     - 1.480%
+     - 1.481%
      - 0.512%
-     - 1.039%
+     - 1.107%
      - ir_cluster/ir_cluster.rpt
    * - 1.25 times
      - VDD, VSS
      -
      - 0.533%, 0.506%
-     - 2.261%, 2.303%
+     - 2.261%, 2.301%
      - ir_125/LEVEL/ir_125.result (slice abstract)
    * - sustained run
      - worse rail
@@ -872,14 +913,14 @@ The slice's part is each copy alone, fed over its M9 pins, and the top's part
 is each instance's drop in the whole solve less its drop in its copy alone.
 Both are within their shares. ir_cluster/ holds the report, both rails'
 voltages at every instance pin, the sources and a drop map of each rail
-(doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png in the repository show
-the same). The worst drops lie at the input FIFO SRAMs' clock buffers on the
+(doc/images/ir_cluster_VDD.png and ir_cluster_VSS.png in the repository are
+copies of them). The worst drops lie at the input FIFO SRAMs' clock buffers on the
 north edge of the slices: VDD at g_slice[1].u_slice/u_in_fifo.g_bank[0]
 .u_sram.u_ram_clock_buffer (x = 135.92 um, y = 235.98 um), VSS at
 g_slice[2].u_slice/u_in_fifo.g_bank[5].u_sram.u_ram_clock_buffer
 (x = 346.85 um, y = 235.71 um). check-ir-125 solves the top on the slice
 abstract, which leaves the slice's M8 under an obstruction, and reads the
-top's part 0.89 points higher than the whole solve on VDD and 1.26 points on
+top's part 0.93 points higher than the whole solve on VDD and 1.19 points on
 VSS. An integrating level that analyses its own grid on the cluster's
 abstract will see the same: the abstract's M9 straps are tied inside each
 slice every 1.2 um by M8, which the abstract does not show. Every IR figure
