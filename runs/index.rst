@@ -406,3 +406,25 @@ each changed in Releases.
      - 0
      - 3,197.5 and 3,746.4
      - 19,060 and 30,245
+   * - R36
+     - both
+     - a2c26c1 to 7928975 (trial tops and the record run), 71db2a8 (the record committed)
+     - link{i}_ready gated by the reset register near each slice, the top laid out from its RTL again; the first top broke the link inputs' budget (685.05 ps against 675, slice 7 under two hold pads a path) and rst_n's minimum (48.53 against 55 ps); the top's setup and hold repairs under the slice budgets, the routed pass trimming pads and sizing the scan enable's buffers, the recovery's slice pin margin 17 ps; sign-off of the top with --record: 28 passed and levels failed without the slice's own run, power renewed by a --only run once it existed; slice SIGNOFF PASS (runs/r36_link_reset.rst)
+     - +10.7 and +16.0 (SS)
+     - 0
+     - +10.9 and +11.5 (FF)
+     - none
+     - 0
+     - 3,197.5 and 3,727.5
+     - 19,060 and 30,542
+   * - R37
+     - both
+     - 71db2a8, make signoff and make handoff from a clean clone beside the locked limits, release bars
+     - release 2.0: link{i}_ready held at 0 while its slice is in reset, the top laid out from its RTL with the register bank's clear-all and ID version 2, its setup and hold repairs under the slice budgets and the scan enable sized for sign-off's slew limit; slice as R34's, top as R36's record run; SIGNOFF PASS at both levels, 20 own checks pass, hand-off package built; cells 183,022, hold buffers 7,925, standard-cell power 70.800 / 1.392 / 18.810 mW (runs/r37_release.rst)
+     - +10.7 and +16.0 (SS)
+     - 0
+     - +10.9 and +11.5 (FF)
+     - none
+     - 0
+     - 3,197.5 and 3,727.5
+     - 19,060 and 30,542

@@ -10,7 +10,10 @@ sites and grids (flow/slice and flow/cluster: floorplan, pins, grid, and the
 committed bump map) had not changed since R15's commit 43815b3 until release
 1.6, which fixes the slice's core at the size that its derivation gave and
 closes the next layer's first track along each SRAM pin edge. Release 1.7
-moves each of the top's output port drivers to its pin.
+moves each of the top's output port drivers to its pin. Release 2.0 is the
+first whose RTL differs from f0224fd's, in the register bank and the gate
+on link{i}_ready; the outlines stay, and the top's pin script finds
+link{i}_ready's port behind that gate and keeps it over the slice pin.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +106,14 @@ moves each of the top's output port drivers to its pin.
      - 6,871
      - +10.7 and +15.3
      - 71.040 / 1.389 / 18.910
+   * - 2.0
+     - R37
+     - 71db2a8
+     - PASS, 29 and 30 checks
+     - 183,022
+     - 7,925
+     - +10.7 and +16.0
+     - 70.800 / 1.392 / 18.810
 
 Release 1.0
 -----------
@@ -293,3 +304,21 @@ that every own check reads and that the package holds. check-eco-cone and
 check-eco-mutants are new own checks. Timing, power and IR keep release
 1.8's figures but for the top's worst shift path at SS, +218.25 to
 +169.61 ps (R35).
+
+Release 2.0
+-----------
+
+The top is laid out from its RTL again, which now holds release 1.9's change
+to the register bank, and link{i}_ready is slice i's in_ready ANDed with the
+reset register near the slice, so that no link beat transfers at an edge at
+which its slice samples its reset low; a beat that a sender holds across
+rst_n transfers at R + 3 in the new stream. The benches stay at release
+1.9's text, with their changes as patches in tb/patches/. The top's setup and
+hold repairs keep the slice budgets, the routed pass trims hold pads on slice
+inputs past their budget and sizes the scan enable's buffers for sign-off's
+slew limit, and the recovery's slice pin margin is 17 ps. The constant-output
+waiver names each tdata bit that it covers, and the slice's floorplan check
+judges the starting utilization computed from the netlist (52.9%). The
+slice's layout is release 1.8's; the top's cells rose to 30,542 and its hold
+buffers to 4,709. The ECO's scripts stay in the tree as they ran at 6b4c67b.
+check-regs-mutants replaces check-eco-mutants and check-eco-cone (R36, R37).
