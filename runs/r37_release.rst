@@ -206,7 +206,10 @@ CI
 the release commit (13 checks, none failed, 1,291 s, while the release run
 used eight threads beside it). CI runs 13 checks where R35 ran 14: the
 design check of release 1.8's frozen top is gone, and function-gba_cluster
-checks the top that ships.
+checks the top that ships. It passed again on a clean checkout of 73ebca8,
+which adds this record and the release's documents and fixes
+check-reset-x-case (13 checks, none failed, 1,110 s on an otherwise idle
+machine).
 
 Not checked
 -----------

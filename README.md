@@ -73,7 +73,7 @@ run took 60 minutes. The slice and the top give SIGNOFF PASS with 29 and 30
 checks, and all 20 of the project's own checks pass. The slice's DEF,
 netlist and GDS equal R34's byte for byte; the top is new. Its record run
 (R36, runs/r36_link_reset.rst) wrote the top's figures that the release run
-met (record 17 of 17 at both levels).
+met (record 17 of 17 at the slice, 19 of 19 at the top).
 
 Release 1.9 was made as a functional ECO of release 1.8's routed top. Release
 2.0 lays the top out from its RTL, which now holds that change, so the ECO's
@@ -84,7 +84,10 @@ designs/gba_cluster_eco.json) stay in the tree outside the build and CI, and
 run as they did at commit 6b4c67b. The releases and what each changed are
 listed in runs/releases.rst. CI (`.ci/run`, empty home folder) passed on a
 clean checkout of 71db2a8, the release commit (13 checks, none failed,
-22 minutes while the release run shared the machine).
+22 minutes while the release run shared the machine), and of 73ebca8, which
+adds the release's documents and records and fixes check-reset-x-case's
+expected message, which CI does not run (13 checks, none failed, 19 minutes
+on an otherwise idle machine). Later commits change documents only.
 
 ## Closed and open
 
