@@ -153,6 +153,40 @@ same bound, above the top's worst func path (+16.0 ps). Flat timing gives
 +10.6 and +53.1 ps of setup at SS in func and shift, and +10.9 ps of hold at
 FF in both (flat_timing/MODE_CORNER.rpt).
 
+Report excerpts
+---------------
+
+The top's worst paths from the package's signoff/worst_paths.txt (slack in
+ps; the slice's lines equal R35's):
+
+.. code-block:: text
+
+   func   SS      setup         16.02    0   pass    u_regs.ooo_tap[6][0]$_DFF_P_/QN                     u_regs.g_ooo[6].total[31]$_SDFF_PP0_/D
+   func   SS      hold          15.00    0   pass    g_slice[4].u_slice/ooo_count[1]                     u_regs.ooo_tap[4][1]$_DFF_P_/D
+   func   FF      hold          11.50    0   pass    g_stream[1].u_hop3.u_skid.tail_data[63]$_DFF_P_/QN  g_stream[1].u_hop3.u_skid.head_data[47]$_DFF_P_/SI
+   shift  SS      setup         53.06    0   pass    u_bridge.access_addr[4]$_DFF_P_/QN                  u_regs.g_ooo[6].total[20]$_SDFF_PP0_/D
+
+check-port-budgets on sign-off's parasitics (build/checks/budget_census/signoff/verdict.txt;
+groups that the top pads are reported and not judged for hold):
+
+.. code-block:: text
+
+   func   setup  SS     link_inputs     675.0    671.08  g_slice[7].u_slice     in_value[43]         3.92  within
+   func   setup  SS     in_ready        450.0    420.07  g_slice[7].u_slice     in_ready            29.93  within
+   func   hold   FF     held_inputs      55.0     71.78  g_slice[7].u_slice     out_ready           16.78  within
+   func   hold   FF     link_inputs       0.0     -3.36  g_slice[3].u_slice     in_key[128]         -3.36  top pads
+   shift  setup  SS     link_inputs    3205.0   3201.08  g_slice[7].u_slice     in_value[43]         3.92  within
+   PASS budget_census
+
+Power and IR from the own checks' reports:
+
+.. code-block:: text
+
+   PASS idle_power_ratio: idle 1.392 mW of full load 70.800 mW, 1.97% (limit 12%), routed netlists
+   PASS partial_power_ratio: partial 18.810 mW of full load 70.800 mW, 26.57% (limit 35%), routed netlists
+   PASS ir_cluster: VDD 1.434% (top 1.333%, slice 0.539%), VSS 1.481% (top 1.107%, slice 0.512%), limit 3%, shares 2.25% and 0.75%
+   PASS utilization: 52.9% at the start (16630 cells of the netlist, the SRAMs among them and 4867 flops at their scan twins' size; limit 52 to 54%), 54.1% placed
+
 The package
 -----------
 
